@@ -315,7 +315,7 @@ rdq_epoch       in     1      epoch of the header behind the marker
 rsp_valid       out    1      response valid
 rsp_lane        out    1      lane of the response
 rsp_data        out    128    response word, all 0 when rsp_valid is 0
-rsp_starved     out    1      a clear or an update has waited 16 cycles for one SRAM
+rsp_starved     out    1      a clear or an update has waited 16 cycles for one SRAM (pulses)
 rcy_done        out    1      one clear command finished (one pulse per command)
 rcy_busy        out    1      initial clear in progress (1 from reset)
 scan_en         in     1      scan shift enable
@@ -353,10 +353,20 @@ Timing inside the bank:
   e + 2 and written back at e + 3. It issues only when neither e nor e + 3
   is reserved on its SRAM, or, when it takes its word from an older update
   still in flight, only e + 3.
-- A clear command waits until every older update has written back, its
-  epoch equals the epoch of the last marker, and four edges have passed
-  since that marker, so that every readout ahead of the marker has read.
-  Clear writes use free edges only.
-- ``qcr_valid`` pulses once for each entry that leaves the queue.
+- A clear command waits until every older update has written back, a
+  marker with the command's epoch has been seen since reset, and five edges
+  have passed since that marker was registered, so that every readout ahead
+  of the marker has read. Clear writes use free edges only.
+- While a clear command is writing, an update to any SRAM that still has an
+  unwritten word of that command waits. Otherwise a run of forwarded
+  updates in one SRAM could hold the clear off for ever.
+- A bank whose clear or update has waited 16 cycles for one SRAM gives two
+  one-cycle pulses on ``rsp_starved``, three cycles apart. Each pulse stops
+  readout acceptance at the top for two cycles. An update that reads needs
+  free edges e and e + 3, and the two pauses free edges f, f + 1, f + 3 and
+  f + 4 of the SRAM, so a single pause could never let it issue.
+- ``qcr_valid`` pulses once for each entry that leaves the queue storage.
+  An entry leaves it when it moves into the head register, so the bank holds
+  ``QUEUE_DEPTH`` entries plus the head.
 - After reset the bank writes 0 to all 2,048 words, all SRAMs in parallel,
   and holds ``rcy_busy`` at 1 until that is done.
