@@ -202,9 +202,11 @@ addr   name             access  content
 Camera feature bus
 ------------------
 
-``cam_out_valid`` and ``cam_out_data`` repeat ``cam_in_valid`` and
-``cam_in_data`` exactly two ``cam_clk`` edges later. The bus touches no
-other part of the block.
+``cam_out_valid`` repeats ``cam_in_valid`` exactly two ``cam_clk`` edges
+later. ``cam_out_data`` repeats ``cam_in_data`` two edges later for every
+beat with ``cam_in_valid`` at 1, and holds the last valid beat otherwise,
+because each data stage is clock-gated by the valid of its input. The bus
+touches no other part of the block.
 
 Resets
 ------
