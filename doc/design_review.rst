@@ -1,0 +1,144 @@
+Ilmenite-OCC design review
+==========================
+
+The plan was reviewed by reading only, against the requirements and the plan
+itself, with concrete cases worked through it step by step. Every row below is
+a fault shown by its failing case, and the specification now carries the fix.
+R11 and R12 were found the same way while the main sizes were derived.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 30 19
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - Request (0, 0) read banks 0 and 1 at edge 3, but SRAM 0 of bank 0 had a
+       write-back there, so its half came a cycle late and met the lower half
+       of request (2, 0) on one OR-bus lane. A second request to one bank also
+       overwrote the first in the bank input register.
+     - serious
+     - Every readout reads its SRAM on a reserved edge, edge 6 after
+       acceptance, and reaches the FIFO at edge 8 in request order.
+     - ``+test=readout`` with readouts into update bursts and recycles. The
+       latency and single-driver assertions check every read of every run.
+   * - R2
+     - Two clear words and write-backs at edges 3 to 5 on one SRAM, with
+       three readouts to it, put the third readout into the FIFO 10 cycles
+       after acceptance.
+     - serious
+     - Readouts own reserved edges, and clear writes and update reads take
+       the free ones. A bank whose clear or update waits 16 cycles for one
+       SRAM pauses readout acceptance at the east end.
+     - Bank pipeline model (latency bound, no starvation, no deadlock).
+       ``+test=readout_flood`` with a readout every cycle to one SRAM while a
+       recycle is pending.
+   * - R3
+     - A recycle wrote the prior to seven SRAMs while an update wrote back to
+       the eighth at the same edge, over one shared write-data bus. A readout
+       and an update read on the two SRAMs of one pair needed the pair's only
+       2:1 read select.
+     - serious
+     - Each SRAM has its own write-data select. Updates and readouts have
+       separate 8:1 read selects and capture registers.
+     - ``+test=workload``, whose recycles meet write-backs.
+       ``+test=sram_pair`` with a readout and an update read on the two SRAMs
+       of one pair at one edge.
+   * - R4
+     - After a header with dx = +1, a readout of the leaving column checked
+       against the old origin could read after the clear had written the
+       prior, or after an update to column ox + 128, and return it as valid
+       data.
+     - serious
+     - The east end sends a window marker to every bank on the read-request
+       path. A bank writes no word of the recycle before that marker and the
+       readouts ahead of it.
+     - Message model. ``+test=scroll_window`` reads the leaving and the
+       entering column in every cycle around a header.
+   * - R5
+     - The clock gates of PRIOR and of the queue pointers opened only on a
+       write or a push, so a core reset in mid-traffic left PRIOR at +7 and
+       five stale entries in a queue, which were applied after the initial
+       clear.
+     - serious
+     - The gate wrapper opens while its domain's reset is asserted, and the
+       minimum reset length counts that cycle.
+     - ``+test=reset_core`` with PRIOR written and the queues not empty.
+       Four-state simulation after reset.
+   * - R6
+     - The host read ID and the core raised its acknowledge. A core reset
+       5 ns later cleared the acknowledge and the read data after the first
+       synchronizer stage had sampled the acknowledge, so ``reg_ack`` rose
+       with ``reg_rdata`` at 0 or with mixed bits.
+     - serious
+     - The core-side acknowledge and read-data registers are reset only
+       while the synchronized request is low, and no acknowledge is raised
+       while the core is in reset.
+     - ``+test=reset_core_register`` with a core reset in every cycle of a
+       register read and of a register write.
+   * - R7
+     - With ``upd_tvalid`` and ``upd_tready`` at 1 and ``core_rst_n``
+       falling just after edge t, the beat was taken at edge t + 1, the edge
+       at which the skid buffer was cleared.
+     - minor
+     - Resets are staged. Ready and acknowledge registers enter reset one
+       cycle ahead of the logic behind them.
+     - ``+test=reset_all`` with each reset alone and together, asserted in
+       every phase of an accepted beat, and an assertion that no handshake
+       completes into logic at its reset edge.
+   * - R8
+     - A beat whose four lanes hit one column filled one bank at two entries
+       a cycle, while updates to one SRAM issued at 0.5 a cycle.
+     - minor
+     - The sustained workload is stated (uniformly random, every lane
+       present). An update whose word is in flight skips its SRAM read, so
+       runs to one word issue one a cycle.
+     - ``+test=same_word``, which reports its rate. ``+test=workload``
+       measures the sustained rate.
+   * - R9
+     - Scaled from measured ASAP7 blocks, a 50 um bump array with VDD and
+       VSS alternating dropped about 2.6% to 5.4% at the top against a share
+       of 2.0%, while a bank needs far less than 1.0%.
+     - serious
+     - The split is 0.5% in a bank and 2.5% at the top. Bumps are at 35 um
+       pitch in a checkerboard and feed the grid over their 16 um pads. Wide
+       M8 and M9 straps run through every bump and along each SRAM row.
+     - The top's IR check on the grid of the first floorplan.
+   * - R10
+     - At 892.9 ps the 650 um spine transit left about 387 ps of wire.
+       Repeated M4 takes about 480 ps there with derate, and an ECO of 3% of
+       the top's instances cannot repair a whole bus.
+     - serious
+     - Full-length spine nets route on M6 (about 360 ps). Bank inputs are
+       registered within 15% of the period of the pin. Spine transit must
+       close at 892.9 ps on the routed ``base``.
+     - Placed and routed timing of the spine paths, reported at 892.9 ps.
+   * - R11
+     - The host requests column (0, 0) in every cycle, so SRAM 0 of banks 0
+       and 1 has a readout at every edge. An update to column (0, 64) waits
+       for SRAM 0 of bank 0. After 16 cycles the east end pauses for two
+       cycles, which frees edges f and f + 1 only. The update needs its read
+       edge e and its write-back edge e + 3 both free, so it never issues.
+       The bank queue fills and ``upd_tready`` stays low for as long as the
+       readouts go on.
+     - serious
+     - The bank pulses its flag twice, three cycles apart. The two pauses of
+       two cycles free edges f, f + 1, f + 3 and f + 4, so the update reads at
+       f and writes back at f + 3.
+     - Bank pipeline model with an update waiting under a readout at every
+       edge. ``+test=readout_flood`` with an update to the SRAM being read.
+   * - R12
+     - The bank outline of 180 x 149 um is narrower than its own SRAM row.
+       Eight SRAMs of 16.72 um and four pin channels of 12 to 14 um need
+       181.8 to 189.8 um, so the first floorplan would overlap macros or
+       squeeze a channel below its track count.
+     - minor
+     - The width is set by the row (186 um with 13 um channels) and the
+       height by the area at 52% (144 um), which makes the die 800 x 378 um.
+       Bank pins of each bus sit on the half of the edge that faces its far
+       end, which keeps the longest spine run at about 620 um.
+     - The first floorplan run (legal macro placement, bank utilization) and
+       the floorplan check in CI. Spine timing as for R10.
