@@ -13,42 +13,42 @@ transfer on a valid/ready interface happens at an edge at which both are 1.
 Top-level ports
 ---------------
 
-=================  =====  =====  ========  ====  ==========================================
-port               dir    width  clock     edge  use
-=================  =====  =====  ========  ====  ==========================================
-core_clk           in     1      \-        west  core clock, 1.08 GHz
-core_rst_n         in     1      async     west  core reset, active low
-upd_tvalid         in     1      core_clk  west  update stream valid
-upd_tready         out    1      core_clk  west  update stream ready
-upd_tdata          in     256    core_clk  west  four 64-bit lanes, or a header in lane 0
-upd_tkeep          in     32     core_clk  west  byte keep, eight bits per lane
-upd_tuser          in     1      core_clk  west  1 marks a scroll header
-rdq_tvalid         in     1      core_clk  east  readout request valid
-rdq_tready         out    1      core_clk  east  readout request ready
-rdq_tdata          in     30     core_clk  east  x in [14:0], y in [29:15]
-rdo_tvalid         out    1      core_clk  east  readout data valid
-rdo_tready         in     1      core_clk  east  readout data ready
-rdo_tdata          out    256    core_clk  east  word (x, y) in [127:0], word (x ^ 1, y) in [255:128]
-rdo_tuser          out    2      core_clk  east  bit i: word i carries the prior
-reg_clk            in     1      \-        west  register clock, 100 MHz
-reg_rst_n          in     1      async     west  register-port reset, active low
-reg_req            in     1      reg_clk   west  four-phase request
-reg_ack            out    1      reg_clk   west  four-phase acknowledge
-reg_we             in     1      reg_clk   west  1 for a write
-reg_addr           in     6      reg_clk   west  word address
-reg_wdata          in     32     reg_clk   west  write data
-reg_rdata          out    32     reg_clk   west  read data, valid while reg_ack is 1
-cam_clk            in     1      \-        north camera-bus clock, 1.0 GHz
-cam_rst_n          in     1      async     north camera-bus reset, active low
-cam_in_valid       in     1      cam_clk   north camera feature bus in
-cam_in_data        in     512    cam_clk   north camera feature bus in
-cam_out_valid      out    1      cam_clk   south camera feature bus out
-cam_out_data       out    512    cam_clk   south camera feature bus out
-scan_en            in     1      \-        west  scan shift enable
-test_mode          in     1      \-        west  bypasses the reset synchronizers
-scan_in            in     6      per chain west  chains 0 to 3 core, 4 cam, 5 reg
-scan_out           out    6      per chain west  chains 0 to 3 core, 4 cam, 5 reg
-=================  =====  =====  ========  ====  ==========================================
+=============  ===  =====  =========  =====  ====================================================
+port           dir  width  clock      edge   use
+=============  ===  =====  =========  =====  ====================================================
+core_clk       in   1      \-         west   core clock, 1.08 GHz
+core_rst_n     in   1      async      west   core reset, active low
+upd_tvalid     in   1      core_clk   west   update stream valid
+upd_tready     out  1      core_clk   west   update stream ready
+upd_tdata      in   256    core_clk   west   four 64-bit lanes, or a header in lane 0
+upd_tkeep      in   32     core_clk   west   byte keep, eight bits per lane
+upd_tuser      in   1      core_clk   west   1 marks a scroll header
+rdq_tvalid     in   1      core_clk   east   readout request valid
+rdq_tready     out  1      core_clk   east   readout request ready
+rdq_tdata      in   30     core_clk   east   x in [14:0], y in [29:15]
+rdo_tvalid     out  1      core_clk   east   readout data valid
+rdo_tready     in   1      core_clk   east   readout data ready
+rdo_tdata      out  256    core_clk   east   word (x, y) in [127:0], word (x ^ 1, y) in [255:128]
+rdo_tuser      out  2      core_clk   east   bit i: word i carries the prior
+reg_clk        in   1      \-         west   register clock, 100 MHz
+reg_rst_n      in   1      async      west   register-port reset, active low
+reg_req        in   1      reg_clk    west   four-phase request
+reg_ack        out  1      reg_clk    west   four-phase acknowledge
+reg_we         in   1      reg_clk    west   1 for a write
+reg_addr       in   6      reg_clk    west   word address
+reg_wdata      in   32     reg_clk    west   write data
+reg_rdata      out  32     reg_clk    west   read data, valid while reg_ack is 1
+cam_clk        in   1      \-         north  camera-bus clock, 1.0 GHz
+cam_rst_n      in   1      async      north  camera-bus reset, active low
+cam_in_valid   in   1      cam_clk    north  camera feature bus in
+cam_in_data    in   512    cam_clk    north  camera feature bus in
+cam_out_valid  out  1      cam_clk    south  camera feature bus out
+cam_out_data   out  512    cam_clk    south  camera feature bus out
+scan_en        in   1      \-         west   scan shift enable
+test_mode      in   1      \-         west   bypasses the reset synchronizers
+scan_in        in   6      per chain  west   chains 0 to 3 core, 4 cam, 5 reg
+scan_out       out  6      per chain  west   chains 0 to 3 core, 4 cam, 5 reg
+=============  ===  =====  =========  =====  ====================================================
 
 The three clocks are asynchronous to each other. In functional mode
 ``scan_en`` and ``test_mode`` are 0.
@@ -370,5 +370,9 @@ Timing inside the bank:
 - ``qcr_valid`` pulses once for each entry that leaves the queue storage.
   An entry leaves it when it moves into the head register, so the bank holds
   ``QUEUE_DEPTH`` entries plus the head.
+- Every header, zero step included, toggles the epoch and sends one
+  marker to every bank. The scheduler takes no header until the east end
+  has switched to the previous one, so a bank never holds clear commands of
+  two headers whose markers it has not seen.
 - After reset the bank writes 0 to all 2,048 words, all SRAMs in parallel,
   and holds ``rcy_busy`` at 1 until that is done.
