@@ -1,0 +1,36 @@
+source flow/common.tcl
+
+# One corner is loaded in each session, because a session with several
+# gives every view the slow corner's clock-to-output.
+set corner $::env(ABSTRACT_CORNER)
+set libs [dict get {slow SLOW_LIBS fast FAST_LIBS typical TYPICAL_LIBS} $corner]
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+  read_lef $lef
+}
+foreach lib [concat $::env($libs) $::env(MACRO_LIBS)] {
+  read_liberty $lib
+}
+read_db $level_dir/$::env(ABSTRACT_STAGE).odb
+set_flow_options
+
+# The clock port's driving cell would be counted into every arc of the
+# model, so the view is written from the SDC without set_driving_cell.
+set abstract_dir $level_dir/abstract
+file mkdir $abstract_dir
+set file [open [lindex $::env(SDC_FILES) 0] r]
+set text [read $file]
+close $file
+regsub -all -line {^set_driving_cell .*$} $text {} text
+set sdc $abstract_dir/$design.abstract.sdc
+set file [open $sdc w]
+puts -nonewline $file $text
+close $file
+set ::env(SDC_FILES) $sdc
+read_constraints
+
+estimate_parasitics -placement
+write_timing_model -library_name ${design}_$corner $abstract_dir/${design}_$corner.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $abstract_dir/$design.lef
+}

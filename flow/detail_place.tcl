@@ -1,0 +1,27 @@
+source flow/common.tcl
+source flow/repair.tcl
+source flow/port_registers.tcl
+source flow/report.tcl
+load_stage $level_dir/5_gpl.odb
+read_constraints
+
+# PORT REGISTERS AND LEGALISATION
+estimate_parasitics -placement
+pull_port_registers
+detailed_placement
+
+# SETUP REPAIR
+repair_setup
+detailed_placement
+optimize_mirroring
+
+# CHECKS
+check_placement -verbose
+puts "macros checked: [check_macros]"
+connect_supplies
+check_constraints
+
+check_slvt [report_stage 6_dpl]
+save_stage 6_dpl
+write_def $level_dir/6_dpl.def
+write_verilog $level_dir/6_dpl.v

@@ -1,0 +1,39 @@
+source flow/common.tcl
+source flow/scan_stitch.tcl
+source flow/repair.tcl
+source flow/report.tcl
+load_stage $level_dir/4_pdn.odb
+
+# CHECKS
+# Endpoints are checked once the chains are stitched, since an unstitched
+# scan input is an unconstrained endpoint.
+read_constraints
+puts "macros checked: [check_macros]"
+connect_supplies
+
+# PORT BUFFERS
+# Every port that switches gets a buffer of its own, which the placer draws
+# to the pin, so that no register's internal loads hang on a port path.
+buffer_ports -inputs -outputs
+
+# GLOBAL PLACEMENT
+# The timing-driven placer weights the nets of the worst paths by their
+# slack at each overflow point ("Timing-driven placement and repeater
+# insertion", The art of trade-off: weighted wirelength, and The iterative
+# dance of optimisation). Its virtual repair buffers long nets before their
+# slack is read.
+global_placement -timing_driven -density $::env(PLACE_DENSITY) \
+  -timing_driven_net_reweight_overflow $::env(REWEIGHT_OVERFLOW) \
+  -timing_driven_net_weight_max $::env(NET_WEIGHT_MAX) \
+  -timing_driven_nets_percentage $::env(CRITICAL_NETS_PERCENT)
+
+# SCAN CHAINS
+stitch_chains
+check_constraints
+
+# REPEATERS
+repair_electrical
+puts "macros checked: [check_macros]"
+
+report_stage 5_gpl
+save_stage 5_gpl

@@ -1,0 +1,69 @@
+source flow/common.tcl
+load_stage $level_dir/2_floorplan.odb
+
+# FLOP SWAP
+# Every DFFHQN becomes the SDFH of the same drive and flavour, with its
+# scan enable on scan_en. Synchronizer stages stay plain flops.
+set block [ord::get_db_block]
+set db [ord::get_db]
+set scan_enable [$block findNet scan_en]
+if {$scan_enable eq "NULL"} {
+  error "no scan_en net in $design"
+}
+
+proc excluded {name} {
+  foreach pattern $::env(SCAN_EXCLUDE) {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set swapped 0
+set kept {}
+set other {}
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  set name [$inst getName]
+  if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} $master_name -> drive flavour]} {
+    if {[[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock] && ![string match ICG* $master_name]} {
+      lappend other "$name ($master_name)"
+    }
+    continue
+  }
+  if {[excluded $name]} {
+    lappend kept $name
+    continue
+  }
+
+  set nets {}
+  foreach pin {D CLK QN} {
+    dict set nets $pin [[$inst findITerm $pin] getNet]
+  }
+  odb::dbInst_destroy $inst
+  set scan_flop [odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_$flavour] $name]
+  dict for {pin net} $nets {
+    if {$net ne "NULL"} {
+      [$scan_flop findITerm $pin] connect $net
+    }
+  }
+  [$scan_flop findITerm SE] connect $scan_enable
+  incr swapped
+}
+connect_supplies
+
+set file [open $reports/scan_swap.txt w]
+puts $file "scan flops: $swapped"
+puts $file "left out by name: [llength $kept]"
+foreach name $kept {
+  puts $file "  $name"
+}
+puts $file "other sequential cells, not scanned: [llength $other]"
+foreach name $other {
+  puts $file "  $name"
+}
+close $file
+puts "swapped $swapped flops, left out [llength $kept] synchronizer stages and [llength $other] other sequential cells"
+
+save_stage 3_scan
