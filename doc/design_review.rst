@@ -34,7 +34,7 @@ R11 and R12 were found the same way while the main sizes were derived.
        the free ones. A bank whose clear or update waits 16 cycles for one
        SRAM pauses readout acceptance at the east end.
      - Bank pipeline model (latency bound, no starvation, no deadlock).
-       ``+test=readout_flood`` with a readout every cycle to one SRAM while a
+       ``+test=readout`` with a readout every cycle to one SRAM while a
        recycle is pending.
    * - R3
      - A recycle wrote the prior to seven SRAMs while an update wrote back to
@@ -45,7 +45,7 @@ R11 and R12 were found the same way while the main sizes were derived.
      - Each SRAM has its own write-data select. Updates and readouts have
        separate 8:1 read selects and capture registers.
      - ``+test=workload``, whose recycles meet write-backs.
-       ``+test=sram_pair`` with a readout and an update read on the two SRAMs
+       ``+test=readout`` with a readout and an update read on the two SRAMs
        of one pair at one edge.
    * - R4
      - After a header with dx = +1, a readout of the leaving column checked
@@ -56,7 +56,7 @@ R11 and R12 were found the same way while the main sizes were derived.
      - The east end sends a window marker to every bank on the read-request
        path. A bank writes no word of the recycle before that marker and the
        readouts ahead of it.
-     - Message model. ``+test=scroll_window`` reads the leaving and the
+     - Message model. ``+test=readout`` reads the leaving and the
        entering column in every cycle around a header.
    * - R5
      - The clock gates of PRIOR and of the queue pointers opened only on a
@@ -66,7 +66,7 @@ R11 and R12 were found the same way while the main sizes were derived.
      - serious
      - The gate wrapper opens while its domain's reset is asserted, and the
        minimum reset length counts that cycle.
-     - ``+test=reset_core`` with PRIOR written and the queues not empty.
+     - ``+test=reset_alone`` with PRIOR written and the queues not empty.
        Four-state simulation after reset.
    * - R6
      - The host read ID and the core raised its acknowledge. A core reset
@@ -77,7 +77,7 @@ R11 and R12 were found the same way while the main sizes were derived.
      - The core-side acknowledge and read-data registers are reset only
        while the synchronized request is low, and no acknowledge is raised
        while the core is in reset.
-     - ``+test=reset_core_register`` with a core reset in every cycle of a
+     - ``+test=reset_register`` with a core reset in every cycle of a
        register read and of a register write.
    * - R7
      - With ``upd_tvalid`` and ``upd_tready`` at 1 and ``core_rst_n``
@@ -86,7 +86,7 @@ R11 and R12 were found the same way while the main sizes were derived.
      - minor
      - Resets are staged. Ready and acknowledge registers enter reset one
        cycle ahead of the logic behind them.
-     - ``+test=reset_all`` with each reset alone and together, asserted in
+     - ``+test=reset_together`` with each reset alone and together, asserted in
        every phase of an accepted beat, and an assertion that no handshake
        completes into logic at its reset edge.
    * - R8
@@ -129,7 +129,7 @@ R11 and R12 were found the same way while the main sizes were derived.
        two cycles free edges f, f + 1, f + 3 and f + 4, so the update reads at
        f and writes back at f + 3.
      - Bank pipeline model with an update waiting under a readout at every
-       edge. ``+test=readout_flood`` with an update to the SRAM being read.
+       edge. ``+test=readout`` with an update to the SRAM being read.
    * - R12
      - The bank outline of 180 x 149 um is narrower than its own SRAM row.
        Eight SRAMs of 16.72 um and four pin channels of 12 to 14 um need
@@ -142,3 +142,50 @@ R11 and R12 were found the same way while the main sizes were derived.
        end, which keeps the longest spine run at about 620 um.
      - The first floorplan run (legal macro placement, bank utilization) and
        the floorplan check in CI. Spine timing as for R10.
+   * - R13
+     - A header with zero step toggled the epoch but sent no marker. The next
+       header, with step +1, carried the epoch that the banks held from reset,
+       so its clear wrote the prior into the leaving column before the east
+       end had changed the origin. A readout of that column against the old
+       origin then returned the entering column's prior with tuser 0. Found
+       by the message model.
+     - serious
+     - Every header, zero step included, toggles the epoch and sends a
+       marker. The scheduler takes no header until the east end has switched
+       to the previous one, and a bank clears only after a marker with the
+       command's epoch has been seen since reset.
+     - ``+test=recycle`` (zero step followed by +1, with readouts around it).
+       The RTL's variant is not held by the model, which keeps the variant
+       in which only headers with a nonzero step send a marker.
+   * - R14
+     - A clear ready to write, and a run of younger updates to one word of
+       the same SRAM outside the slab. Each forwarded update owns its
+       write-back edge, so the clear found no free edge for as long as the
+       run lasted, and the readout pause cannot help. Found by the bank
+       pipeline model.
+     - serious
+     - While a clear is writing, updates to any SRAM that still has an
+       unwritten word of that clear wait.
+     - Bank pipeline model (fixed pattern, not part of ``make model``).
+       ``+test=recycle`` and ``+test=same_word`` exercise it without a
+       dedicated assertion.
+   * - R15
+     - Readouts to one column pair every cycle with update bursts on the same
+       SRAMs. Both banks of the pair report starvation, and their pauses join,
+       so ``rdq_tready`` stayed low for 7 cycles with ``rdo_tready`` high,
+       where the interface allowed two. Found by the testbench.
+     - minor
+     - The interface now allows pauses of several banks to join, each ending
+       within 16 cycles. No change to the design.
+     - ``+test=readout`` asserts the pause bound.
+   * - R16
+     - First placement of the top at 892.9 ps. The lane bus from the west
+       register crossed about 600 um of spine and then four levels of the
+       slice's select into the bank pin, and missed by 146 ps. R10 counted
+       the wire but not the select.
+     - serious
+     - Each slice output is registered beside its bank. The spine cycle then
+       holds the wire and the select, and the bank's own input path gets the
+       next cycle.
+       Updates reach the bank one cycle later, which the queue credits absorb.
+     - Placed timing of the top at 892.9 ps (run records).

@@ -145,9 +145,11 @@ A request on ``rdq_`` names column (x, y). The response beat holds word
   is nine cycles.
 - The output buffer holds ten beats. ``rdq_tready`` is 0 whenever one more
   request could not be held with every request in flight. With
-  ``rdo_tready`` held at 1, ``rdq_tready`` stays 1, except for pauses of
-  two cycles while a bank reports that a clear or an update has waited 16
-  cycles for its SRAM.
+  ``rdo_tready`` held at 1, ``rdq_tready`` stays 1, except for pauses
+  while banks report that a clear or an update has waited 16 cycles for its
+  SRAM. Each report of one bank stops acceptance for two cycles, and reports
+  of several banks can join into one longer pause, which ends within 16
+  cycles.
 - READ_COUNT counts transferred requests.
 
 A readout returns, for each word, the result of a prefix of that word's

@@ -88,6 +88,8 @@ module ilmenite_occ (
   logic [7:0][1:0]   bus_valid;
   logic [7:0][1:0]   bus_select_first;
   logic [7:0][1:0]   bus_select_second;
+  logic [7:0][1:0]   slice_valid;
+  logic [7:0][91:0]  slice_data;
   logic [7:0][1:0]   qin_valid;
   logic [7:0][91:0]  qin_data;
   logic [7:0]        qcr_valid;
@@ -255,9 +257,34 @@ module ilmenite_occ (
       .bus_valid         (bus_valid[bank]),
       .bus_select_first  (bus_select_first[bank]),
       .bus_select_second (bus_select_second[bank]),
-      .qin_valid         (qin_valid[bank]),
-      .qin_data          (qin_data[bank])
+      .qin_valid         (slice_valid[bank]),
+      .qin_data          (slice_data[bank])
     );
+
+    // The lane bus spends its cycle on the spine and in the slice's select,
+    // so each slice output is registered beside its bank before the bank's
+    // own input register.
+    logic slice_clk;
+
+    occ_clock_gate u_slice_gate (
+      .clk       (core_clk),
+      .enable    (slice_valid[bank][0]),
+      .rst_n     (core_rst_late_n),
+      .scan_en   (scan_en),
+      .gated_clk (slice_clk)
+    );
+
+    always_ff @(posedge core_clk) begin
+      if (!core_rst_late_n) begin
+        qin_valid[bank] <= 2'b00;
+      end else begin
+        qin_valid[bank] <= slice_valid[bank];
+      end
+    end
+
+    always_ff @(posedge slice_clk) begin
+      qin_data[bank] <= slice_data[bank];
+    end
   end
 
   // READOUT PATH

@@ -172,10 +172,23 @@ module occ_bank #(
     .clear_write   (clear_write),
     .clear_word    (clear_word),
     .prior         (prior),
-    .init_busy     (rcy_busy),
+    .init_busy     (init_busy),
     .done          (rcy_done),
     .starve        (clear_starve)
   );
+
+  // BUSY PORT REGISTER
+  // The clear engine's busy register also drives its own loads, so the port
+  // gets a copy that is placed beside the pin.
+  logic init_busy;
+
+  always_ff @(posedge core_clk) begin
+    if (!reset_n) begin
+      rcy_busy <= 1'b1;
+    end else begin
+      rcy_busy <= init_busy;
+    end
+  end
 
   // STARVATION FLAG
   // The flag pulses twice, three cycles apart. The two readout pauses then
