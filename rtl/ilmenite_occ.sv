@@ -323,6 +323,7 @@ module ilmenite_occ (
   occ_read_gather u_read_gather (
     .clk              (core_clk),
     .rst_n            (core_rst_late_n),
+    .early_rst_n      (core_rst_early_n),
     .scan_en          (scan_en),
     .check_valid      (check_valid),
     .check_prior_used (check_prior_used),

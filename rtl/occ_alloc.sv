@@ -68,17 +68,16 @@ module occ_alloc (
   assign command_grant = command_valid & (lane_pending == 4'd0) & (&has_one);
 
   // BANK SLOTS
-  always_comb begin
-    for (int bank = 0; bank < 8; bank++) begin
-      for (int lane = 0; lane < 4; lane++) begin
-        first_hit[bank][lane]  = lane_grant[lane] & (lane_bank[lane] == 3'(bank)) & (rank[lane] == 2'd0);
-        second_hit[bank][lane] = lane_grant[lane] & (lane_bank[lane] == 3'(bank)) & (rank[lane] == 2'd1);
-      end
-      valid_next[bank]  = {|second_hit[bank], (|first_hit[bank]) | command_grant};
-      first_next[bank]  = {first_hit[bank][2] | first_hit[bank][3], first_hit[bank][1] | first_hit[bank][3]};
-      second_next[bank] = {second_hit[bank][2] | second_hit[bank][3], second_hit[bank][1] | second_hit[bank][3]};
-      used[bank]        = 2'(valid_next[bank][0]) + 2'(valid_next[bank][1]);
+  for (genvar bank = 0; bank < 8; bank++) begin : g_slot
+    for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+      assign first_hit[bank][lane]  = lane_grant[lane] & (lane_bank[lane] == 3'(bank)) & (rank[lane] == 2'd0);
+      assign second_hit[bank][lane] = lane_grant[lane] & (lane_bank[lane] == 3'(bank)) & (rank[lane] == 2'd1);
     end
+
+    assign valid_next[bank]  = {|second_hit[bank], (|first_hit[bank]) | command_grant};
+    assign first_next[bank]  = {first_hit[bank][2] | first_hit[bank][3], first_hit[bank][1] | first_hit[bank][3]};
+    assign second_next[bank] = {second_hit[bank][2] | second_hit[bank][3], second_hit[bank][1] | second_hit[bank][3]};
+    assign used[bank]        = 2'(valid_next[bank][0]) + 2'(valid_next[bank][1]);
   end
 
   // CREDITS

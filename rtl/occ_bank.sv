@@ -154,6 +154,7 @@ module occ_bank #(
   logic [7:0][7:0]  clear_word;
   logic [31:0]      prior;
   logic             clear_starve;
+  logic             init_busy;
 
   occ_bank_clear u_clear (
     .clk           (core_clk),
@@ -180,8 +181,6 @@ module occ_bank #(
   // BUSY PORT REGISTER
   // The clear engine's busy register also drives its own loads, so the port
   // gets a copy that is placed beside the pin.
-  logic init_busy;
-
   always_ff @(posedge core_clk) begin
     if (!reset_n) begin
       rcy_busy <= 1'b1;

@@ -2,6 +2,7 @@
 module occ_read_gather (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              early_rst_n,           // reset stage of the ready and valid registers
   input  logic              scan_en,
 
   input  logic              check_valid,
@@ -46,7 +47,8 @@ module occ_read_gather (
   logic [SLOTS-1:0][257:0]       slot_beat;
   logic [257:0]                  stored_beat;
   logic [257:0]                  incoming_beat;
-  logic [257:0]                  output_beat;
+  logic [255:0]                  output_data;
+  logic [1:0]                    output_user;
   logic                          output_clk;
 
   // CHECK RESULTS ALIGNED WITH THE BANK RESPONSES
@@ -122,7 +124,6 @@ module occ_read_gather (
       write_slot <= SLOTS'(1);
       read_slot  <= SLOTS'(1);
       stored     <= '0;
-      rdo_tvalid <= 1'b0;
     end else begin
       if (store_push) begin
         write_slot <= {write_slot[SLOTS-2:0], write_slot[SLOTS-1]};
@@ -131,6 +132,15 @@ module occ_read_gather (
         read_slot <= {read_slot[SLOTS-2:0], read_slot[SLOTS-1]};
       end
       stored     <= stored_next;
+    end
+  end
+
+  // The valid register takes its reset one edge ahead of the buffer, so no
+  // beat is offered at the edge where the buffer enters reset.
+  always_ff @(posedge clk) begin
+    if (!early_rst_n) begin
+      rdo_tvalid <= 1'b0;
+    end else begin
       rdo_tvalid <= bypass | store_pop | ~output_free;
     end
   end
@@ -173,13 +183,25 @@ module occ_read_gather (
 
   always_ff @(posedge output_clk) begin
     if (store_pop) begin
-      output_beat <= stored_beat;
+      output_data <= stored_beat[255:0];
     end else begin
-      output_beat <= incoming_beat;
+      output_data <= incoming_beat[255:0];
     end
   end
 
-  assign rdo_tdata = output_beat[255:0];
-  assign rdo_tuser = output_beat[257:256];
+  // The prior flags come from a delay line without reset, so they are reset
+  // here to keep rdo_tuser known from the end of reset.
+  always_ff @(posedge output_clk) begin
+    if (!rst_n) begin
+      output_user <= 2'b00;
+    end else if (store_pop) begin
+      output_user <= stored_beat[257:256];
+    end else begin
+      output_user <= incoming_beat[257:256];
+    end
+  end
+
+  assign rdo_tdata = output_data;
+  assign rdo_tuser = output_user;
 
 endmodule

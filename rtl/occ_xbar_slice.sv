@@ -18,8 +18,8 @@ module occ_xbar_slice #(
 
   // A clear command carries the slab index, and each bank fills in the low
   // bits of the other coordinate that it holds for that slab.
-  always_comb begin
-    for (int slot = 0; slot < 2; slot++) begin
+  for (genvar slot = 0; slot < 2; slot++) begin : g_slot
+    always_comb begin
       entry[slot] = picked[slot];
       if (picked[slot][occ_pkg::ENTRY_KIND]) begin
         entry[slot][36:34] = picked[slot][39:37] ^ BANK;

@@ -112,6 +112,10 @@ expect_failure fourstate_broken_gate '^fourstate: after .*(x|z)' \
   env FOURSTATE_OUT="$out/fourstate" scripts/fourstate_sim.sh --yosys \
   tests/cases/fakeram_256x128_model.sv tests/cases/ICGx1_ASAP7_75t_R_broken.sv
 
+# SCAN SHIFT SIMULATION
+# One flop's scan input is tied low, so its chain loses the pattern.
+expect_failure scan_si_broken '^scan: FAIL chain' tests/cases/scan_si_broken.sh "$bank_odb" "$out/scan_si_broken"
+
 if [ $failures -ne 0 ]; then
   echo "selftest: FAIL, $failures cases did not fail as expected"
   exit 1
