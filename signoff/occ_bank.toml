@@ -9,6 +9,26 @@ gds = "build/occ_bank/final.gds"
 [[macro]]
 name = "fakeram_256x128"
 
+# PORT BUDGETS
+# Every bank input and output is registered inside the bank within 15% of the
+# period, so 85% lies outside. Scan ports hop straight between neighbouring
+# banks and take half the period each side.
+[[timing.port]]
+name = ["scan_in*", "scan_out*", "scan_en", "test_mode"]
+modes = ["func"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["func", "shift"]
+input_pct = [0, 85]
+output_pct = [0, 85]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
 # MODES
 [[mode]]
 name = "func"
