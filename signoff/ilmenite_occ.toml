@@ -17,6 +17,40 @@ lef = "build/occ_bank/views/occ_bank.lef"
 gds = "build/occ_bank/final.gds"
 lib = { slow = "build/occ_bank/views/occ_bank_slow.lib", fast = "build/occ_bank/views/occ_bank_fast.lib", typical = "build/occ_bank/views/occ_bank_typical.lib" }
 
+# PORT BUDGETS
+# The functional budgets are the specification's. Scan ports take half the
+# period of their chain's clock on each side, and shift mode keeps the
+# functional percentages at its own period.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func", "shift"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = ["upd_*", "rdq_*", "rdo_*", "reg_req", "reg_we", "reg_addr*", "reg_wdata*", "reg_ack", "reg_rdata*"]
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 50]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "cam_in_*"
+modes = ["shift"]
+input_pct = [0, 45]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "cam_out_*"
+modes = ["shift"]
+output_pct = [0, 45]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
 # MODES
 [[mode]]
 name = "func"
