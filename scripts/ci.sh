@@ -39,10 +39,12 @@ finish() {
 start top_function signoff run signoff/ilmenite_occ.toml --only lock,design,bench,mutants -j 4 --out build/signoff/ci_top
 start bank_function signoff run signoff/occ_bank.toml --only lock,design,bench -j 2 --out build/signoff/ci_bank
 
-# BANK THROUGH GLOBAL PLACEMENT, TOP SYNTHESIS
+# BANK THROUGH PLACEMENT, TOP FLOOR PLAN
+# The flow stops with an error on an unconstrained endpoint, a constraint
+# that matches nothing, an illegal macro or an unconnected supply pin.
 flow() {
-  make bank-gpl THREADS=4 &&
-  make top-synth THREADS=2
+  make bank-place bank-abstract THREADS=4 &&
+  make top-synth top-floorplan THREADS=4
 }
 start flow flow
 
@@ -51,9 +53,10 @@ start fourstate scripts/fourstate_sim.sh
 finish
 
 # CONSTRAINTS AND FLOOR PLAN ON WHAT WAS BUILT
-if [ -f build/occ_bank/5_gpl.odb ]; then
+if [ -f build/occ_bank/6_dpl.odb ]; then
   start bank_early signoff run signoff/occ_bank.toml --early build/occ_bank/5_gpl.odb -j 2 --out build/signoff/ci_bank_early
-  start floorplan env BANK_ODB=build/occ_bank/5_gpl.odb openroad -exit -no_init -threads 2 scripts/check_floorplan.tcl
+  start floorplan env BANK_ODB=build/occ_bank/6_dpl.odb REQUIRE_TOP=1 openroad -exit -no_init -threads 2 scripts/check_floorplan.tcl
+  start scan_shift scripts/scan_shift_sim.sh occ_bank
 fi
 if [ -f build/ilmenite_occ/1_synth.v ]; then
   start top_early signoff run signoff/ilmenite_occ.toml --early build/ilmenite_occ/1_synth.v -j 2 --out build/signoff/ci_top_early
