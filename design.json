@@ -85,7 +85,9 @@
       "+test=random +seed=7",
       "+test=reset_alone +seed=8",
       "+test=reset_together +seed=9",
-      "+test=reset_register +seed=10"
+      "+test=reset_register +seed=10",
+      "+test=clears +seed=11",
+      "+test=pauses +seed=12"
     ]
   },
   "spec": "doc/spec.rst",

@@ -188,7 +188,8 @@ addr   name             access  content
                                 bits [4c + 3 : 4c], reset 0
 2      ORIGIN           RO      current origin, ox in [14:0], oy in [29:15]
 3      STATUS           RO      bit 0 initial clear busy, bit 1 recycle pending
-4      UPD_COUNT        RO      lanes applied
+4      UPD_COUNT        RO      lanes taken inside the window (counted when taken,
+                                before they are written)
 5      DROP_COUNT       RO      lanes dropped outside the window
 6      MALFORMED_COUNT  RO      lanes dropped for mixed keep bits
 7      SLAB_COUNT       RO      slabs recycled

@@ -227,6 +227,8 @@ module ilmenite_occ_tb;
   longint      headers_fired      = 0;
   logic [255:0] previous_beat     = '0;
   bit          strict_rdq_ready   = 1'b1;
+  bit          no_pause_expected  = 1'b0;         // no bank has a clear, or readouts on an SRAM that updates use
+  longint      header_cycle       = 0;            // transfer of the last header
 
   initial begin
     for (int i = 0; i < 64; i++) begin
@@ -344,6 +346,8 @@ module ilmenite_occ_tb;
 
     // rdq_tready pauses with rdo_tready held at 1
     rdo_ready_run = rdo_tready ? rdo_ready_run + 1 : 0;
+    if (no_pause_expected && core_ready_seen && rdo_ready_run > 20 && !rdq_tready)
+      fail("rdq_tready paused although no clear or update could wait for its SRAM");
     if (strict_rdq_ready && core_ready_seen && rdo_ready_run > 20 && !rdq_tready) begin
       rdq_low_run++;
       if (rdq_low_run > 64)
@@ -360,9 +364,10 @@ module ilmenite_occ_tb;
       model.apply_beat(upd_tuser, upd_tdata, upd_tkeep, core_cycle);
       beats_taken++;
       last_upd_cycle = core_cycle;
-      if (upd_tuser)
+      if (upd_tuser) begin
         headers_fired++;
-      else
+        header_cycle = core_cycle;
+      end else
         lanes_taken += present_lanes(upd_tkeep);
     end
   endtask
@@ -975,6 +980,14 @@ module ilmenite_occ_tb;
     recycle_step(-128, 129, 1);
     recycle_step(-200, 1000, 1);
 
+    // steps of 4096 whose magnitude has no other bit above 6
+    set_prior(32'h6B2D_94F0);
+    recycle_step(4096, 0, 1);
+    set_prior(32'hD4F0_2B69);
+    recycle_step(0, -4096, 1);
+    set_prior(32'h3CA5_0F78);
+    recycle_step(-4096, 4096, 1);
+
     // 15-bit wrap of the origin
     send_header(15'h7FF0, 15'h7FFA);
     wait_quiet();
@@ -1567,6 +1580,267 @@ module ilmenite_occ_tb;
     check_all_registers();
   endtask
 
+  // CLEARS AGAINST UPDATES
+  // Column of bank b in the slab at a window offset on one axis. The slab
+  // holds 16 columns of each bank, chosen by k.
+  function automatic logic [29:0] slab_column(int bank, bit y_axis, int offset, int k);
+    logic [14:0] x;
+    logic [14:0] y;
+    logic [2:0]  shift;
+    if (y_axis) begin
+      y = stream_oy + 15'(offset);
+      shift = (3'(bank) ^ y[2:0]) - stream_ox[2:0];
+      x = stream_ox + 15'(8 * k) + 15'(shift);
+    end else begin
+      x = stream_ox + 15'(offset);
+      shift = (3'(bank) ^ x[2:0]) - stream_oy[2:0];
+      y = stream_oy + 15'(8 * k) + 15'(shift);
+    end
+    return {y, x};
+  endfunction
+
+  function automatic logic [63:0] slab_lane(int bank, bit y_axis, int offset);
+    logic [29:0] column;
+    column = slab_column(bank, y_axis, offset, pick(16));
+    return lane_of(column[14:0], column[29:15], 2'(pick(4)), random_delta());
+  endfunction
+
+  function automatic logic [63:0] bank_lane(int bank);
+    logic [29:0] column;
+    column = column_at(bank, pick(8), pick(256), stream_ox, stream_oy);
+    return lane_of(column[14:0], column[29:15], 2'(pick(4)), random_delta());
+  endfunction
+
+  // A backlog in one bank ends on words of the slab that the next header
+  // recycles, so some are still in the pipeline when the clear command
+  // arrives; those are lost. Updates right behind the header hit the same
+  // slab words and must land on the prior.
+  task automatic slab_round(int bank, bit y_axis, int backlog);
+    for (int b = 0; b < backlog; b++)
+      send_updates(bank_lane(bank), bank_lane(bank), bank_lane(bank), bank_lane(bank));
+    for (int b = 0; b < 6; b++)
+      send_updates(slab_lane(bank, y_axis, 0), slab_lane(bank, y_axis, 0), slab_lane(bank, y_axis, 0),
+                   slab_lane(bank, y_axis, 0));
+
+    // Without a backlog, readouts of the leaving slab run up to the header
+    // and past it, and those ahead of it must still return the old data.
+    if (backlog == 0) begin
+      wait_stream_empty();
+      for (int i = 0; i < 40; i++) begin
+        logic [29:0] column;
+        column = slab_column(bank, y_axis, 0, pick(16));
+        read_column(column[14:0], column[29:15]);
+      end
+      wait_cycles(12 + pick(12));
+    end
+    send_step(y_axis ? 0 : 1, y_axis ? 1 : 0);
+    for (int b = 0; b < 6; b++) begin
+      logic [63:0] lanes [4];
+      for (int lane = 0; lane < 4; lane++) begin
+        lanes[lane] = lane % 2 ? bank_lane(bank) : slab_lane(bank, y_axis, WINDOW - 1);
+        touched.push_back(lanes[lane][29:0]);
+      end
+      send_updates(lanes[0], lanes[1], lanes[2], lanes[3]);
+    end
+    for (int k = 0; k < 16; k++)
+      touched.push_back(slab_column(bank, y_axis, WINDOW - 1, k));
+    wait_stream_empty();
+  endtask
+
+  // A one-slab header is done well within this many cycles of its
+  // transfer, whatever updates follow it. The command waits for at most a
+  // full queue of older updates, for the marker and five edges, and then
+  // writes two words per SRAM on free edges. Updates behind it wait for
+  // every SRAM with an unwritten word, and no readouts run, so nothing else
+  // can take those edges.
+  localparam int CLEAR_BOUND = 160;
+
+  // A run of updates to one word keeps every write-back edge of its SRAM
+  // busy. The clear must still finish while the run goes on. A backlog on
+  // the other SRAMs of the bank makes the command wait for its write-backs,
+  // so that the run has started when the clear is ready to write.
+  task automatic clear_under_run(int bank);
+    access_t     result;
+    logic [29:0] column;
+    logic [1:0]  z;
+    int          taken;
+    int          run_sram;
+    run_sram = pick(8);
+    wait_quiet();
+    for (int b = 0; b < 8; b++) begin
+      logic [63:0] lanes [4];
+      for (int lane = 0; lane < 4; lane++) begin
+        column = column_at(bank, (run_sram + 1 + pick(7)) % 8, pick(256), stream_ox, stream_oy);
+        lanes[lane] = lane_of(column[14:0], column[29:15], 2'(pick(4)), random_delta());
+      end
+      send_updates(lanes[0], lanes[1], lanes[2], lanes[3]);
+    end
+    taken = headers_fired + 1;
+    send_step(1, 0);
+    do
+      column = column_at(bank, run_sram, pick(256), stream_ox, stream_oy);
+    while (column[14:0] - stream_ox == 15'(WINDOW - 1));
+    z = 2'(pick(4));
+    for (int b = 0; b < 150; b++)
+      send_updates(lane_of(column[14:0], column[29:15], z, random_delta()), lane_of(column[14:0], column[29:15], z, random_delta()),
+                   lane_of(column[14:0], column[29:15], z, random_delta()), lane_of(column[14:0], column[29:15], z, random_delta()));
+    while (headers_fired < taken)
+      @(posedge core_clk);
+    while (core_cycle < header_cycle + CLEAR_BOUND)
+      @(posedge core_clk);
+    reg_access(1'b0, ADDR_STATUS, '0, result);
+    if (upd_queue.size() == 0)
+      fail("the update run ended before STATUS was read, so the clear was not tested under it");
+    if (result.data[1])
+      fail($sformatf("STATUS %08h: the recycle of one slab in bank %0d is still pending %0d cycles after its header, under a run of updates to one word",
+                     result.data, bank, result.request_cycle - header_cycle));
+    touched.push_back(column);
+    wait_stream_empty();
+  endtask
+
+  // Longest run of cycles in which a waiting beat was refused.
+  bit          stall_watch   = 1'b0;
+  int          stall_run     = 0;
+  int          longest_stall = 0;
+
+  always @(posedge core_clk) begin
+    if (stall_watch && upd_tvalid && upd_tready === 1'b0) begin
+      stall_run++;
+      if (stall_run > longest_stall)
+        longest_stall = stall_run;
+    end else begin
+      stall_run = 0;
+    end
+  end
+
+  // Readouts in every cycle to one SRAM of a bank hold off the clear there
+  // until the bank reports starvation. Updates to another SRAM of the bank
+  // wait only for the two clear writes of their own SRAM and the
+  // write-backs ahead of them, and the header holds the stream for a few
+  // cycles while it is taken. A stall of 16 cycles or more means that they
+  // waited for the clear of the busy SRAM.
+  localparam int UPD_STALL_BOUND = 15;
+  int          worst_stall   = 0;
+
+  task automatic updates_beside_clear(int bank, int busy_sram, int offset);
+    int free_sram;
+    free_sram = (busy_sram + 1 + offset) % 8;
+    wait_quiet();
+    one_sram_readouts(bank, busy_sram, 400);
+    wait_cycles(30);
+    send_step(1, 0);
+    for (int b = 0; b < 60; b++) begin
+      logic [63:0] lanes [4];
+      for (int lane = 0; lane < 4; lane++) begin
+        logic [29:0] column;
+        do
+          column = column_at(bank, free_sram, pick(256), stream_ox, stream_oy);
+        while (column[14:0] - stream_ox == 15'(WINDOW - 1));
+        lanes[lane] = lane_of(column[14:0], column[29:15], 2'(pick(4)), random_delta());
+      end
+      send_updates(lanes[0], lanes[1], lanes[2], lanes[3]);
+    end
+    longest_stall = 0;
+    stall_watch = 1'b1;
+    while (upd_queue.size() > 0 || upd_tvalid)
+      @(posedge core_clk);
+    stall_watch = 1'b0;
+    if (longest_stall > UPD_STALL_BOUND)
+      fail($sformatf("upd_tready low for %0d cycles with a beat waiting, updates to SRAM %0d of bank %0d beside a clear held off on SRAM %0d",
+                     longest_stall, free_sram, bank, busy_sram));
+    if (longest_stall > worst_stall)
+      worst_stall = longest_stall;
+    wait_stream_empty();
+  endtask
+
+  task automatic test_clears();
+    set_prior(32'h9A4C_E317);
+
+    // slab words on both sides of a header, in every bank and on both axes
+    for (int bank = 0; bank < 8; bank++) begin
+      for (int round = 0; round < 6; round++)
+        slab_round(bank, 1'(round), round < 4 ? 6 + pick(8) : 0);
+      wait_quiet();
+      read_touched();
+    end
+    check_counters_settled();
+
+    // updates beside a clear that readouts hold off, every bank
+    for (int bank = 0; bank < 16; bank++)
+      updates_beside_clear(bank % 8, pick(8), pick(7));
+
+    $display("longest upd_tready stall beside a held-off clear: %0d cycles", worst_stall);
+
+    // clear under a run of forwarded updates, every bank
+    set_prior(32'h0123_4567);
+    for (int bank = 0; bank < 8; bank++)
+      clear_under_run(bank);
+    wait_quiet();
+    read_touched();
+    read_edges(48);
+    wait_stream_empty();
+    check_counters_settled();
+  endtask
+
+  // READOUT PAUSES
+  // Updates in one bank and readouts only in banks of other pairs: no
+  // bank can wait 16 cycles for an SRAM, so rdq_tready never pauses.
+  task automatic bank_without_pause(int bank);
+    wait_quiet();
+    rdo_ready_pct = 100;
+    wait_cycles(24);
+    no_pause_expected = 1'b1;
+    for (int b = 0; b < 100; b++)
+      send_updates(bank_lane(bank), bank_lane(bank), bank_lane(bank), bank_lane(bank));
+    for (int i = 0; i < 400; i++) begin
+      int          other;
+      logic [29:0] column;
+      do
+        other = pick(8);
+      while (other / 2 == bank / 2);
+      column = column_at(other, pick(8), pick(256), stream_ox, stream_oy);
+      read_column(column[14:0], column[29:15]);
+    end
+    wait_stream_empty();
+    no_pause_expected = 1'b0;
+  endtask
+
+  // Updates under readouts in every cycle to their own SRAM: each update
+  // waits 16 cycles, the bank reports, and the two pauses give it its
+  // edges. That takes under 24 cycles per update, so with the queue full a
+  // beat of four lanes to that SRAM waits well under STARVED_BOUND cycles.
+  localparam int STARVED_BOUND = 160;
+
+  task automatic updates_under_readouts(int bank, int sram);
+    wait_quiet();
+    one_sram_readouts(bank, sram, 1200);
+    wait_cycles(40);
+    one_sram_updates(bank, sram, 10);
+    longest_stall = 0;
+    stall_watch = 1'b1;
+    while (upd_queue.size() > 0 || upd_tvalid)
+      @(posedge core_clk);
+    stall_watch = 1'b0;
+    if (rdq_queue.size() == 0)
+      fail("the readouts ended before the updates were taken, so the updates were not tested under them");
+    if (longest_stall > STARVED_BOUND)
+      fail($sformatf("upd_tready low for %0d cycles with a beat waiting, updates under readouts to SRAM %0d of bank %0d",
+                     longest_stall, sram, bank));
+    $display("longest upd_tready stall under readouts to the same SRAM: %0d cycles", longest_stall);
+    wait_stream_empty();
+  endtask
+
+  task automatic test_pauses();
+    set_prior(32'h5E5E_A1A1);
+    for (int bank = 0; bank < 8; bank++)
+      bank_without_pause(bank);
+    updates_under_readouts(2, 6);
+    updates_under_readouts(5, 1);
+    wait_quiet();
+    read_back_sample(64);
+    check_counters_settled();
+  endtask
+
   // WATCHDOG
   initial begin
     real limit_us;
@@ -1678,6 +1952,22 @@ module ilmenite_occ_tb;
     end
   end
 
+  initial begin
+    @(test_start);
+    if (test_name == "clears") begin
+      test_clears();
+      test_done = 1'b1;
+    end
+  end
+
+  initial begin
+    @(test_start);
+    if (test_name == "pauses") begin
+      test_pauses();
+      test_done = 1'b1;
+    end
+  end
+
   // MAIN
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -1689,7 +1979,7 @@ module ilmenite_occ_tb;
     $display("test %s, seed %0d, core period %0.4f ns", test_name, seed, core_period);
     startup();
     if (!(test_name inside {"workload", "same_word", "recycle", "readout", "registers", "malformed", "random", "reset_alone",
-                            "reset_together", "reset_register"}))
+                            "reset_together", "reset_register", "clears", "pauses"}))
       fail($sformatf("unknown test %s", test_name));
     -> test_start;
     wait (test_done);
