@@ -60,7 +60,16 @@ module occ_read_check (
   logic                      starved_seen;
   logic                      starved_before;
   logic [3:0]                outstanding;
-  logic [3:0]                outstanding_next;
+  logic [3:0]                outstanding_up;
+  logic [3:0]                outstanding_down;
+  logic [3:0]                outstanding_taken;
+  logic [3:0]                outstanding_kept;
+  logic                      ready_base;
+  logic                      ready_same;
+  logic                      ready_up;
+  logic                      ready_down;
+  logic                      ready_taken;
+  logic                      ready_kept;
   logic                      accept;
   logic [14:0]               partner_x;
   logic                      inside_y;
@@ -102,7 +111,20 @@ module occ_read_check (
   // Ten beats fit in the output buffer, so a request is taken only while
   // fewer than ten are accepted and not yet sent. A starved bank stops
   // acceptance for two cycles.
-  assign outstanding_next = outstanding + 4'(accept) - 4'(beat_taken);
+  // The count and ready are precomputed from registered state for each
+  // outcome of the cycle, because rdq_tvalid and rdo_tready arrive late
+  // from the east pins. The output transfer is the last select.
+  assign outstanding_up   = outstanding + 4'd1;
+  assign outstanding_down = outstanding - 4'd1;
+  assign ready_base       = accept_enable & ~starved_seen & ~starved_before;
+  assign ready_same       = ready_base & (outstanding < 4'd10);
+  assign ready_up         = ready_base & (outstanding_up < 4'd10);
+  assign ready_down       = ready_base & (outstanding_down < 4'd10);
+
+  assign outstanding_taken = accept ? outstanding : outstanding_down;
+  assign outstanding_kept  = accept ? outstanding_up : outstanding;
+  assign ready_taken       = accept ? ready_same : ready_down;
+  assign ready_kept        = accept ? ready_up : ready_same;
 
   always_ff @(posedge clk) begin
     if (!rst_late_n) begin
@@ -111,7 +133,7 @@ module occ_read_check (
       starved_seen   <= 1'b0;
       starved_before <= 1'b0;
     end else begin
-      outstanding    <= outstanding_next;
+      outstanding    <= beat_taken ? outstanding_taken : outstanding_kept;
       accept_enable  <= accept_enable_west;
       starved_seen   <= |rsp_starved;
       starved_before <= starved_seen;
@@ -122,7 +144,7 @@ module occ_read_check (
     if (!rst_early_n) begin
       rdq_tready <= 1'b0;
     end else begin
-      rdq_tready <= accept_enable & ~starved_seen & ~starved_before & (outstanding_next < 4'd10);
+      rdq_tready <= beat_taken ? ready_taken : ready_kept;
     end
   end
 

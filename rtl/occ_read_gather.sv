@@ -20,7 +20,7 @@ module occ_read_gather (
   output logic              beat_taken
 );
 
-  localparam int SLOTS = 9;                       // ten beats with the output register
+  localparam int SLOTS = 8;                       // ten beats with the next and output registers
   localparam int DELAY = 6;                       // check register to OR bus
   localparam int COUNT_BITS = $clog2(SLOTS + 1);
 
@@ -35,18 +35,37 @@ module occ_read_gather (
   logic [1:0][127:0]             merged_word;
   logic                          push;
   logic                          output_free;
-  logic                          stored_any;
-  logic                          bypass;
-  logic                          store_pop;
+  logic                          next_valid;
+  logic                          stored_any;                  // stored is not zero
+  logic                          stored_many;
+  logic                          load_output;
+  logic                          load_next;
+  logic                          next_valid_free;
+  logic                          next_valid_held;
   logic                          store_push;
+  logic                          store_push_free;
+  logic                          store_push_held;
+  logic                          store_pop;
+  logic                          store_pop_free;
+  logic [SLOTS-1:0]              slot_write_free;
+  logic [SLOTS-1:0]              slot_write_held;
   logic [SLOTS-1:0]              write_slot;
   logic [SLOTS-1:0]              read_slot;
+  logic                          write_slot_clk;
+  logic                          read_slot_clk;
   logic [COUNT_BITS-1:0]         stored;
-  logic [COUNT_BITS-1:0]         stored_next;
+  logic [COUNT_BITS-1:0]         stored_up;
+  logic [COUNT_BITS-1:0]         stored_down;
+  logic [COUNT_BITS-1:0]         stored_free;
+  logic [COUNT_BITS-1:0]         stored_held;
+  logic                          stored_any_free;
+  logic                          stored_any_held;
   logic [SLOTS-1:0]              slot_clk;
   logic [SLOTS-1:0][257:0]       slot_beat;
   logic [257:0]                  stored_beat;
   logic [257:0]                  incoming_beat;
+  logic [257:0]                  next_beat;
+  logic                          next_clk;
   logic [255:0]                  output_data;
   logic [1:0]                    output_user;
   logic                          output_clk;
@@ -108,30 +127,45 @@ module occ_read_gather (
   assign push = delay_valid[DELAY-1];
 
   // OUTPUT BUFFER
-  // The output register is the buffer's last place, so rdo_tdata leaves
-  // straight from a flop. A beat goes into it directly when nothing is stored
-  // ahead of it, which keeps the empty-buffer latency at one edge.
+  // Beats fill the output register, the next register and then the slots,
+  // in that order. Every source select comes from registered state, and
+  // rdo_tready only chooses between the outcomes for a free output register
+  // (taken or empty) and a held one. A beat enters the output register
+  // directly when nothing is queued ahead of it, which keeps the
+  // empty-buffer latency at one edge.
   assign beat_taken  = rdo_tvalid & rdo_tready;
-  assign output_free = ~rdo_tvalid | beat_taken;
-  assign stored_any  = stored != '0;
-  assign bypass      = push & ~stored_any & output_free;
-  assign store_pop   = stored_any & output_free;
-  assign store_push  = push & ~bypass;
-  assign stored_next = stored + COUNT_BITS'(store_push) - COUNT_BITS'(store_pop);
+  assign output_free = ~rdo_tvalid | rdo_tready;
+  assign stored_many = stored > COUNT_BITS'(1);
+  assign stored_up   = stored + COUNT_BITS'(1);
+  assign stored_down = stored - COUNT_BITS'(1);
+
+  // Output register free
+  assign next_valid_free = next_valid & (stored_any | push);
+  assign store_push_free = push & next_valid & stored_any;
+  assign store_pop_free  = next_valid & stored_any;
+  assign stored_free     = (store_pop_free & ~push) ? stored_down : stored;
+  assign stored_any_free = (store_pop_free & ~push) ? stored_many : stored_any;
+
+  // Output register held
+  assign next_valid_held = next_valid | push;
+  assign store_push_held = push & next_valid;
+  assign stored_held     = store_push_held ? stored_up : stored;
+  assign stored_any_held = stored_any | store_push_held;
+
+  assign load_output = output_free & (next_valid | push);
+  assign load_next   = output_free ? next_valid_free : (push & ~next_valid);
+  assign store_push  = output_free ? store_push_free : store_push_held;
+  assign store_pop   = output_free & store_pop_free;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_slot <= SLOTS'(1);
-      read_slot  <= SLOTS'(1);
+      next_valid <= 1'b0;
       stored     <= '0;
+      stored_any <= 1'b0;
     end else begin
-      if (store_push) begin
-        write_slot <= {write_slot[SLOTS-2:0], write_slot[SLOTS-1]};
-      end
-      if (store_pop) begin
-        read_slot <= {read_slot[SLOTS-2:0], read_slot[SLOTS-1]};
-      end
-      stored     <= stored_next;
+      next_valid <= output_free ? next_valid_free : next_valid_held;
+      stored     <= output_free ? stored_free : stored_held;
+      stored_any <= output_free ? stored_any_free : stored_any_held;
     end
   end
 
@@ -141,16 +175,52 @@ module occ_read_gather (
     if (!early_rst_n) begin
       rdo_tvalid <= 1'b0;
     end else begin
-      rdo_tvalid <= bypass | store_pop | ~output_free;
+      rdo_tvalid <= ~output_free | next_valid | push;
     end
   end
 
-  assign incoming_beat = {delay_prior_used[DELAY-1], merged_word[1], merged_word[0]};
+  // SLOT POINTERS
+  occ_clock_gate u_write_slot_gate (
+    .clk       (clk),
+    .enable    (store_push),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (write_slot_clk)
+  );
+
+  occ_clock_gate u_read_slot_gate (
+    .clk       (clk),
+    .enable    (store_pop),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (read_slot_clk)
+  );
+
+  always_ff @(posedge write_slot_clk) begin
+    if (!rst_n) begin
+      write_slot <= SLOTS'(1);
+    end else begin
+      write_slot <= {write_slot[SLOTS-2:0], write_slot[SLOTS-1]};
+    end
+  end
+
+  always_ff @(posedge read_slot_clk) begin
+    if (!rst_n) begin
+      read_slot <= SLOTS'(1);
+    end else begin
+      read_slot <= {read_slot[SLOTS-2:0], read_slot[SLOTS-1]};
+    end
+  end
+
+  // SLOTS
+  assign incoming_beat   = {delay_prior_used[DELAY-1], merged_word[1], merged_word[0]};
+  assign slot_write_free = store_push_free ? write_slot : '0;
+  assign slot_write_held = store_push_held ? write_slot : '0;
 
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
     occ_clock_gate u_slot_gate (
       .clk       (clk),
-      .enable    (store_push & write_slot[slot]),
+      .enable    (output_free ? slot_write_free[slot] : slot_write_held[slot]),
       .rst_n     (rst_n),
       .scan_en   (scan_en),
       .gated_clk (slot_clk[slot])
@@ -172,18 +242,37 @@ module occ_read_gather (
     end
   end
 
+  // NEXT REGISTER
+  // It holds the beat that follows the output register, so a taken beat is
+  // replaced without going through the slot select in the same cycle.
+  occ_clock_gate u_next_gate (
+    .clk       (clk),
+    .enable    (load_next),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (next_clk)
+  );
+
+  always_ff @(posedge next_clk) begin
+    if (stored_any) begin
+      next_beat <= stored_beat;
+    end else begin
+      next_beat <= incoming_beat;
+    end
+  end
+
   // OUTPUT REGISTER
   occ_clock_gate u_output_gate (
     .clk       (clk),
-    .enable    (bypass | store_pop),
+    .enable    (load_output),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
     .gated_clk (output_clk)
   );
 
   always_ff @(posedge output_clk) begin
-    if (store_pop) begin
-      output_data <= stored_beat[255:0];
+    if (next_valid) begin
+      output_data <= next_beat[255:0];
     end else begin
       output_data <= incoming_beat[255:0];
     end
@@ -194,8 +283,8 @@ module occ_read_gather (
   always_ff @(posedge output_clk) begin
     if (!rst_n) begin
       output_user <= 2'b00;
-    end else if (store_pop) begin
-      output_user <= stored_beat[257:256];
+    end else if (next_valid) begin
+      output_user <= next_beat[257:256];
     end else begin
       output_user <= incoming_beat[257:256];
     end
