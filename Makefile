@@ -62,6 +62,7 @@ libs: $(filter $(LIB_DIR)/%,$(SLOW_LIBS) $(FAST_LIBS) $(TYPICAL_LIBS))
 # LEVEL SETTINGS
 include flow/$(LEVEL).mk
 export RTL_FILES MACRO_CELLS MACRO_LIBS MACRO_LEFS SYNTH_PERIOD
+export SLOW_MACRO_LIBS FAST_MACRO_LIBS TYPICAL_MACRO_LIBS
 
 # STAGE HASHES
 # A stage reruns when the content of its inputs or settings changes. Each
@@ -94,9 +95,11 @@ $(LEVEL_DIR)/1_synth.v: $(LEVEL_DIR)/1_synth.hash
 	$(call run,1_synth,$(YOSYS) -c flow/synth.tcl)
 
 # FLOORPLAN
-FLOORPLAN_SCRIPTS := flow/common.tcl flow/floorplan.tcl $(wildcard flow/$(LEVEL)/floorplan.tcl flow/$(LEVEL)/macros.tcl flow/$(LEVEL)/pins.tcl flow/$(LEVEL)/taps.tcl)
+# A level's layer settings apply in every session after the floorplan.
+LAYER_SCRIPTS := $(wildcard flow/$(LEVEL)/layers.tcl)
+FLOORPLAN_SCRIPTS := $(LAYER_SCRIPTS) flow/common.tcl flow/floorplan.tcl $(wildcard flow/$(LEVEL)/floorplan.tcl flow/$(LEVEL)/macros.tcl flow/$(LEVEL)/pins.tcl flow/$(LEVEL)/taps.tcl)
 
-$(LEVEL_DIR)/2_floorplan.hash: $(LEVEL_DIR)/1_synth.v $(FLOORPLAN_SCRIPTS) $(SDC_FILES) FORCE
+$(LEVEL_DIR)/2_floorplan.hash: $(LEVEL_DIR)/1_synth.v $(FLOORPLAN_SCRIPTS) $(SDC_FILES) $(SLOW_MACRO_LIBS) $(FAST_MACRO_LIBS) $(MACRO_LEFS) FORCE
 	$(call hash,$(FLOORPLAN_SETTINGS) $(DONT_USE_CELLS))
 
 $(LEVEL_DIR)/2_floorplan.odb: $(LEVEL_DIR)/2_floorplan.hash $(filter $(LIB_DIR)/%,$(SLOW_LIBS) $(FAST_LIBS))
@@ -119,7 +122,7 @@ $(LEVEL_DIR)/4_pdn.odb: $(LEVEL_DIR)/4_pdn.hash
 	$(call run,4_pdn,$(call openroad_run,flow/pdn.tcl))
 
 # GLOBAL PLACEMENT, SCAN STITCHING AND REPAIR
-GPL_SCRIPTS := flow/common.tcl flow/global_place.tcl flow/scan_stitch.tcl flow/repair.tcl flow/report.tcl
+GPL_SCRIPTS := flow/common.tcl flow/global_place.tcl flow/scan_stitch.tcl flow/repair.tcl flow/report.tcl $(LAYER_SCRIPTS) $(wildcard flow/$(LEVEL)/place.tcl flow/$(LEVEL)/scan.tcl)
 
 $(LEVEL_DIR)/5_gpl.hash: $(LEVEL_DIR)/4_pdn.odb $(GPL_SCRIPTS) $(SDC_FILES) FORCE
 	$(call hash,$(GPL_SETTINGS) $(DONT_USE_CELLS))
@@ -128,7 +131,7 @@ $(LEVEL_DIR)/5_gpl.odb: $(LEVEL_DIR)/5_gpl.hash
 	$(call run,5_gpl,$(call openroad_run,flow/global_place.tcl))
 
 # DETAILED PLACEMENT
-DPL_SCRIPTS := flow/common.tcl flow/detail_place.tcl flow/repair.tcl flow/port_registers.tcl flow/report.tcl
+DPL_SCRIPTS := flow/common.tcl flow/detail_place.tcl flow/repair.tcl flow/port_registers.tcl flow/report.tcl $(LAYER_SCRIPTS)
 
 $(LEVEL_DIR)/6_dpl.hash: $(LEVEL_DIR)/5_gpl.odb $(DPL_SCRIPTS) $(SDC_FILES) FORCE
 	$(call hash,$(DPL_SETTINGS) $(DONT_USE_CELLS))
@@ -168,6 +171,20 @@ $(addprefix bank-,$(BANK_STAGES)): bank-%:
 
 $(addprefix top-,$(BANK_STAGES)): top-%:
 	$(MAKE) LEVEL=ilmenite_occ $*
+
+# Static IR drop of the top's grid with the bump feed points for sign-off,
+# and the placed timing of the spine buses
+.PHONY: top-ir top-spine
+top-ir top-spine: top-%:
+	$(MAKE) LEVEL=ilmenite_occ $*
+
+# CLOCK TREE, ROUTING AND VIEWS
+include flow/backend.mk
+
+# CONTINUOUS INTEGRATION
+.PHONY: ci
+ci:
+	THREADS=$(THREADS) scripts/ci.sh
 
 # MODELS
 .PHONY: model

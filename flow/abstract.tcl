@@ -3,12 +3,13 @@ source flow/common.tcl
 # One corner is loaded in each session, because a session with several
 # gives every view the slow corner's clock-to-output.
 set corner $::env(ABSTRACT_CORNER)
-set libs [dict get {slow SLOW_LIBS fast FAST_LIBS typical TYPICAL_LIBS} $corner]
+set libs [string toupper $corner]_LIBS
+set macro_libs [string toupper $corner]_MACRO_LIBS
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
   read_lef $lef
 }
-foreach lib [concat $::env($libs) $::env(MACRO_LIBS)] {
+foreach lib [concat $::env($libs) $::env($macro_libs)] {
   read_liberty $lib
 }
 read_db $level_dir/$::env(ABSTRACT_STAGE).odb

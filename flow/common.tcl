@@ -11,10 +11,10 @@ proc read_libraries {} {
   }
 
   define_corners slow fast
-  foreach lib [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)] {
+  foreach lib [concat $::env(SLOW_LIBS) $::env(SLOW_MACRO_LIBS)] {
     read_liberty -corner slow $lib
   }
-  foreach lib [concat $::env(FAST_LIBS) $::env(MACRO_LIBS)] {
+  foreach lib [concat $::env(FAST_LIBS) $::env(FAST_MACRO_LIBS)] {
     read_liberty -corner fast $lib
   }
 }
@@ -34,6 +34,9 @@ proc set_flow_options {} {
 
 proc set_layers {} {
   set_routing_layers -signal M2-$::env(MAX_ROUTING_LAYER) -clock M2-$::env(MAX_ROUTING_LAYER)
+  if {[file exists flow/$::design/layers.tcl]} {
+    source flow/$::design/layers.tcl
+  }
 }
 
 proc load_stage {odb} {

@@ -7,7 +7,14 @@ read_constraints
 
 # PORT REGISTERS AND LEGALISATION
 estimate_parasitics -placement
-pull_port_registers
+if {$::env(PULL_PORT_REGISTERS)} {
+  pull_port_registers
+}
+detailed_placement
+
+# Legalisation moves cells off the wires that global placement buffered, so
+# slew and long wires are repaired again before setup.
+repair_electrical
 detailed_placement
 
 # SETUP REPAIR

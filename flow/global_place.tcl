@@ -1,5 +1,9 @@
 source flow/common.tcl
 source flow/scan_stitch.tcl
+# A level with chains through its macros stitches them its own way.
+if {[file exists flow/$design/scan.tcl]} {
+  source flow/$design/scan.tcl
+}
 source flow/repair.tcl
 source flow/report.tcl
 load_stage $level_dir/4_pdn.odb
@@ -16,6 +20,12 @@ connect_supplies
 # to the pin, so that no register's internal loads hang on a port path.
 buffer_ports -inputs -outputs
 
+# LEVEL SETTINGS
+# Regions, groups and layer settings of the level, where it has them.
+if {[file exists flow/$design/place.tcl]} {
+  source flow/$design/place.tcl
+}
+
 # GLOBAL PLACEMENT
 # The timing-driven placer weights the nets of the worst paths by their
 # slack at each overflow point ("Timing-driven placement and repeater
@@ -26,6 +36,13 @@ global_placement -timing_driven -density $::env(PLACE_DENSITY) \
   -timing_driven_net_reweight_overflow $::env(REWEIGHT_OVERFLOW) \
   -timing_driven_net_weight_max $::env(NET_WEIGHT_MAX) \
   -timing_driven_nets_percentage $::env(CRITICAL_NETS_PERCENT)
+
+# Cells that the level held in place are legalised with the rest.
+if {[info exists held_cells]} {
+  foreach inst $held_cells {
+    $inst setPlacementStatus PLACED
+  }
+}
 
 # SCAN CHAINS
 stitch_chains

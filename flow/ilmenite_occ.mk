@@ -1,13 +1,17 @@
 # SYNTHESIS
 # The bank is a hardened macro here, and its RTL is read for its ports
 # only. The SRAM's Liberty lets the elaborator resolve the bank's body.
-TOP_RTL ?= $(filter-out rtl/occ_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+# Each corner reads the bank view written in that corner's own session.
+TOP_RTL := $(filter-out rtl/occ_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 RTL_FILES := rtl/occ_pkg.sv $(TOP_RTL)
-BANK_ABSTRACT ?= build/occ_bank/abstract
+BANK_ABSTRACT := build/occ_bank/abstract
 MACRO_CELLS := occ_bank
-MACRO_LIBS ?= $(wildcard $(BANK_ABSTRACT)/occ_bank*.lib) $(NLDM)/fakeram_256x128.lib
-MACRO_LEFS ?= $(BANK_ABSTRACT)/occ_bank.lef
-SYNTH_PERIOD ?= 850
+MACRO_LIBS := $(BANK_ABSTRACT)/occ_bank_slow.lib $(NLDM)/fakeram_256x128.lib
+SLOW_MACRO_LIBS := $(BANK_ABSTRACT)/occ_bank_slow.lib
+FAST_MACRO_LIBS := $(BANK_ABSTRACT)/occ_bank_fast.lib
+TYPICAL_MACRO_LIBS := $(BANK_ABSTRACT)/occ_bank_typical.lib
+MACRO_LEFS := $(BANK_ABSTRACT)/occ_bank.lef
+SYNTH_PERIOD := 850
 
 # CONSTRAINTS
 export SDC_FILES := constraints/ilmenite_occ.func.sdc
@@ -16,43 +20,76 @@ export SHIFT_SDC := constraints/ilmenite_occ.shift.sdc
 # FLOORPLAN
 # Ring, channel and spine are the plan's. The die follows from the bank's
 # outline in its abstract.
-export BANK_RING ?= 10
-export BANK_CHANNEL ?= 10.8
-export SPINE_HEIGHT ?= 70
-export CORE_MARGIN ?= 1.08
-export MACRO_HALO ?= 2.0
-export MAX_ROUTING_LAYER ?= M7
-export TAP_DISTANCE ?= 25
-export CAM_PIN_TRACKS ?= 16
+export BANK_RING := 10
+export BANK_CHANNEL := 10.8
+export SPINE_HEIGHT := 70
+export CORE_MARGIN := 1.08
+export MACRO_HALO := 2.0
+export MAX_ROUTING_LAYER := M7
+export TAP_DISTANCE := 25
+export CAM_PIN_TRACKS := 16
 FLOORPLAN_SETTINGS = $(BANK_RING) $(BANK_CHANNEL) $(SPINE_HEIGHT) $(CORE_MARGIN) $(MACRO_HALO) $(MAX_ROUTING_LAYER) $(TAP_DISTANCE) $(CAM_PIN_TRACKS)
 
 # SCAN
-export SCAN_CHAINS ?= 6
-export SCAN_EXCLUDE ?= *sync_stage*
+export SCAN_CHAINS := 6
+export SCAN_EXCLUDE := *sync_stage*
 SCAN_SETTINGS = $(SCAN_CHAINS) $(SCAN_EXCLUDE)
 
 # POWER GRID
-export BUMP_PITCH ?= 35
-export BUMP_PAD ?= 16
-export TOP_STRAP_WIDTH ?= 1.6
-export TOP_STRAP_STEP ?= 4.0
-export CELL_STRAP_PITCH ?= 10.8
+export BUMP_PITCH := 35
+export BUMP_PAD := 16
+export TOP_STRAP_WIDTH := 1.6
+export TOP_STRAP_STEP := 4.0
+export CELL_STRAP_PITCH := 10.8
 PDN_SETTINGS = $(BUMP_PITCH) $(BUMP_PAD) $(TOP_STRAP_WIDTH) $(TOP_STRAP_STEP) $(CELL_STRAP_PITCH)
 
 # IR DROP
 # Typical corner at its nominal 0.7 V. Bank and top logic are estimates
 # until the workload gives their power.
-export IR_SUPPLY ?= 0.7
-export SRAM_MW ?= 3.0
-export BANK_LOGIC_MW ?= 20
-export TOP_LOGIC_MW ?= 20
-export IR_LIMIT_PCT ?= 2.5
-export FEED_SPACING ?= 4.0
+export IR_SUPPLY := 0.7
+export SRAM_MW := 3.0
+export BANK_LOGIC_MW := 20
+export TOP_LOGIC_MW := 20
+export IR_LIMIT_PCT := 2.5
+export FEED_SPACING := 4.0
+IR_SETTINGS = $(IR_SUPPLY) $(SRAM_MW) $(BANK_LOGIC_MW) $(TOP_LOGIC_MW) $(IR_LIMIT_PCT) $(FEED_SPACING) $(BUMP_PITCH) $(BUMP_PAD)
 
-# PLACEMENT
-export PLACE_DENSITY ?= 0.55
-export SETUP_MARGIN ?= 0
-export CAM_BAND ?= 14
-export BUS_LAYER ?= M6
-GPL_SETTINGS = $(PLACE_DENSITY) $(PERIOD) $(JUDGE_PERIOD) $(VT_LIST) $(SETUP_MARGIN) $(CAM_BAND) $(BUS_LAYER)
-DPL_SETTINGS = $(PERIOD) $(JUDGE_PERIOD) $(SETUP_MARGIN)
+$(LEVEL_DIR)/ir.hash: $(LEVEL_DIR)/4_pdn.odb flow/ilmenite_occ/ir.tcl flow/ilmenite_occ/bumps.tcl scripts/bump_sources.tcl FORCE
+	$(call hash,$(IR_SETTINGS))
+
+$(LEVEL_DIR)/reports/ir_floorplan.txt: $(LEVEL_DIR)/ir.hash
+	$(call run,ir,$(call openroad_run,flow/ilmenite_occ/ir.tcl))
+	$(call run,bump_sources,$(call openroad_run,scripts/bump_sources.tcl))
+
+.PHONY: ir
+ir: $(LEVEL_DIR)/reports/ir_floorplan.txt
+
+# GLOBAL PLACEMENT
+# The slice registers are held beside their bank's queue pins, with their
+# select logic in a region that reaches SLICE_DEPTH into the spine, and the
+# camera registers in a band across the middle of the spine.
+export PLACE_DENSITY := 0.55
+export REWEIGHT_OVERFLOW := 79 64 49 29 21
+export NET_WEIGHT_MAX := 5
+export CRITICAL_NETS_PERCENT := 10
+# Spine buses are estimated on M4 to M6, whose best repeater spacing the
+# resizer puts at about 207 um, so a closer spacing only adds delay.
+export REPEATER_SPACING := 200
+export CAM_BAND := 14
+export SLICE_DEPTH := 10
+GPL_SETTINGS = $(PLACE_DENSITY) $(REWEIGHT_OVERFLOW) $(NET_WEIGHT_MAX) $(CRITICAL_NETS_PERCENT) $(REPEATER_SPACING) $(CAM_BAND) $(SLICE_DEPTH) $(MACRO_HALO) $(PERIOD) $(JUDGE_PERIOD) $(VT_LIST)
+
+# DETAILED PLACEMENT AND SETUP REPAIR
+export SETUP_MARGIN := 0
+export SLVT_LIMIT := 28
+# Output ports keep half the period here, and a register pulled to its port
+# lost more on its input side than the port path gained.
+export PULL_PORT_REGISTERS := 0
+DPL_SETTINGS = $(PERIOD) $(JUDGE_PERIOD) $(SETUP_MARGIN) $(SLVT_LIMIT) $(PULL_PORT_REGISTERS)
+
+# SPINE TRANSIT
+$(LEVEL_DIR)/reports/spine_6_dpl.txt: $(LEVEL_DIR)/6_dpl.odb flow/ilmenite_occ/spine.tcl flow/report.tcl
+	$(call run,spine,$(call openroad_run,flow/ilmenite_occ/spine.tcl))
+
+.PHONY: spine
+spine: $(LEVEL_DIR)/reports/spine_6_dpl.txt

@@ -1,10 +1,14 @@
 # SYNTHESIS
-BANK_RTL ?= $(sort $(wildcard rtl/occ_bank*.sv))
+BANK_RTL := $(sort $(wildcard rtl/occ_bank*.sv))
 RTL_FILES := rtl/occ_pkg.sv rtl/occ_sram.sv rtl/occ_clock_gate.sv rtl/occ_sync_bit.sv rtl/occ_reset_sync.sv $(BANK_RTL)
 MACRO_CELLS := fakeram_256x128
 MACRO_LIBS := $(NLDM)/fakeram_256x128.lib
+# The SRAM has a typical view only, which every corner reads.
+SLOW_MACRO_LIBS := $(MACRO_LIBS)
+FAST_MACRO_LIBS := $(MACRO_LIBS)
+TYPICAL_MACRO_LIBS := $(MACRO_LIBS)
 MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x128.lef
-SYNTH_PERIOD ?= 850
+SYNTH_PERIOD := 850
 
 # CONSTRAINTS
 export SDC_FILES := constraints/occ_bank.func.sdc
@@ -13,35 +17,36 @@ export SHIFT_SDC := constraints/occ_bank.shift.sdc
 # FLOORPLAN
 # Utilisation counts standard cells, taps and SRAMs over the core. The SRAM
 # pin channel is sized from the wires that cross it.
-export CORE_UTILISATION ?= 52
-export CHANNEL_WIRES ?= 460
-export CHANNEL_TRACK_USE ?= 0.70
-export MACRO_HALO ?= 2.0
-export CORE_MARGIN ?= 2.16
-export PIN_LAYER ?= M5
-export MAX_ROUTING_LAYER ?= M5
-export TAP_DISTANCE ?= 25
+export CORE_UTILISATION := 52
+export CHANNEL_WIRES := 460
+export CHANNEL_TRACK_USE := 0.70
+export MACRO_HALO := 2.0
+export CORE_MARGIN := 2.16
+export PIN_LAYER := M5
+export MAX_ROUTING_LAYER := M5
+export TAP_DISTANCE := 25
 FLOORPLAN_SETTINGS = $(CORE_UTILISATION) $(CHANNEL_WIRES) $(CHANNEL_TRACK_USE) $(MACRO_HALO) $(CORE_MARGIN) $(PIN_LAYER) $(MAX_ROUTING_LAYER) $(TAP_DISTANCE) $(VT_LIST)
 
 # SCAN
-export SCAN_CHAINS ?= 4
-export SCAN_EXCLUDE ?= *sync_stage*
+export SCAN_CHAINS := 4
+export SCAN_EXCLUDE := *sync_stage*
 SCAN_SETTINGS = $(SCAN_CHAINS) $(SCAN_EXCLUDE)
 
 # POWER GRID
-export STRAP_PITCH ?= 5.4
-export STRAP_WIDTH ?= 0.12
+export STRAP_PITCH := 5.4
+export STRAP_WIDTH := 0.12
 PDN_SETTINGS = $(STRAP_PITCH) $(STRAP_WIDTH)
 
 # GLOBAL PLACEMENT
-export PLACE_DENSITY ?= 0.62
-export REWEIGHT_OVERFLOW ?= 79 64 49 29 21
-export NET_WEIGHT_MAX ?= 5
-export CRITICAL_NETS_PERCENT ?= 10
-export REPEATER_SPACING ?= 80
+export PLACE_DENSITY := 0.62
+export REWEIGHT_OVERFLOW := 79 64 49 29 21
+export NET_WEIGHT_MAX := 5
+export CRITICAL_NETS_PERCENT := 10
+export REPEATER_SPACING := 80
 GPL_SETTINGS = $(PLACE_DENSITY) $(REWEIGHT_OVERFLOW) $(NET_WEIGHT_MAX) $(CRITICAL_NETS_PERCENT) $(REPEATER_SPACING) $(PERIOD) $(JUDGE_PERIOD) $(VT_LIST)
 
 # DETAILED PLACEMENT AND SETUP REPAIR
-export SETUP_MARGIN ?= 0
-export SLVT_LIMIT ?= 28
-DPL_SETTINGS = $(PERIOD) $(JUDGE_PERIOD) $(SETUP_MARGIN) $(SLVT_LIMIT)
+export SETUP_MARGIN := 0
+export SLVT_LIMIT := 28
+export PULL_PORT_REGISTERS := 1
+DPL_SETTINGS = $(PERIOD) $(JUDGE_PERIOD) $(SETUP_MARGIN) $(SLVT_LIMIT) $(PULL_PORT_REGISTERS)

@@ -20,6 +20,67 @@ proc excluded {name} {
   return 0
 }
 
+# The flop whose D a given flop drives, through buffers and inverters, and
+# the flop that drives a given flop's D.
+proc flop_loads {inst} {
+  set loads {}
+  set nets [list [[$inst findITerm QN] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set load [$iterm getInst]
+      set master [[$load getMaster] getName]
+      if {[regexp {^(BUF|INV|HB)} $master]} {
+        lappend nets [[$load findITerm Y] getNet]
+      } elseif {[[$load getMaster] isSequential] && [[$iterm getMTerm] getName] eq "D"} {
+        lappend loads $load
+      }
+    }
+  }
+  return $loads
+}
+
+proc flop_driver {inst} {
+  set net [[$inst findITerm D] getNet]
+  for {set level 0} {$level < 8 && $net ne "NULL"} {incr level} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} break
+    if {[[$driver getMaster] isSequential]} {
+      return $driver
+    }
+    if {![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} break
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+# SYNCHRONIZER STAGES
+# Synthesis can name a synchronizer's second stage after the signal that
+# it drives. A flop fed by a first stage, which no other stage feeds, is
+# taken as its second stage and left out as well.
+set stages {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isSequential] && [excluded [$inst getName]]} {
+    lappend stages $inst
+  }
+}
+set second_stages {}
+foreach inst $stages {
+  if {[flop_driver $inst] in $stages} continue
+  foreach load [flop_loads $inst] {
+    if {$load ni $stages && $load ni $second_stages} {
+      lappend second_stages $load
+    }
+  }
+}
+
 set swapped 0
 set kept {}
 set other {}
@@ -32,7 +93,7 @@ foreach inst [$block getInsts] {
     }
     continue
   }
-  if {[excluded $name]} {
+  if {[excluded $name] || $inst in $second_stages} {
     lappend kept $name
     continue
   }
@@ -55,7 +116,7 @@ connect_supplies
 
 set file [open $reports/scan_swap.txt w]
 puts $file "scan flops: $swapped"
-puts $file "left out by name: [llength $kept]"
+puts $file "synchronizer stages left out: [llength $kept]"
 foreach name $kept {
   puts $file "  $name"
 }

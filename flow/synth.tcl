@@ -19,6 +19,26 @@ foreach cell $::env(MACRO_CELLS) {
 }
 read_slang {*}$slang_args {*}$::env(RTL_FILES)
 setattr -unset init
+
+# MACRO PARAMETERS
+# A blackboxed macro keeps the parameters of its RTL instance, which its
+# Liberty view has not and the timer rejects. They are dropped by name.
+foreach cell $::env(MACRO_CELLS) {
+  set dump $::env(LEVEL_DIR)/$cell.dump.il
+  tee -q -o $dump dump t:$cell
+  set file [open $dump]
+  set text [read $file]
+  close $file
+  file delete $dump
+  set names {}
+  foreach {match name} [regexp -all -inline -line {^\s*parameter \\(\S+) } $text] {
+    lappend names $name
+  }
+  foreach name [lsort -unique $names] {
+    setparam -unset $name t:$cell
+  }
+}
+
 hierarchy -check -top $design
 
 # GENERIC SYNTHESIS

@@ -99,10 +99,10 @@ foreach net {VDD VSS} {
     error "analyze_power_grid wrote no voltages for $net"
   }
 
-  # Drops are read per instance, banks and the top's own cells apart. A
-  # bank's node is reported at its centre, and its drop follows the distance
-  # from there to the nearest M8 strap of its net, so it reads as the whole
-  # bank current taken in at one point.
+  # Drops are read per instance, banks and the top's own cells apart. The
+  # solver ties a bank's load node, reported at its centre, to every node on
+  # its M5 supply pins, so the bank's figure is the drop at its pins taken
+  # together. The spread along the straps inside a bank is the bank's share.
   set file [open $voltages]
   gets $file
   set drop {bank -1 cell -1}

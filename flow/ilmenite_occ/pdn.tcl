@@ -7,12 +7,6 @@ set die_height [expr {double([$die yMax]) / $dbu}]
 set core_left [expr {double([$core xMin]) / $dbu}]
 set core_bottom [expr {double([$core yMin]) / $dbu}]
 
-# SUPPLIES
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-global_connect
-set_voltage_domain -name CORE -power VDD -ground VSS
-
 # BUMP STRAPS
 # The flip-chip bumps stand on a 35 um grid centred on the die, VDD and VSS
 # in a checkerboard. Under each 16 um pad run four M9 straps (VDD, VSS, VDD,
@@ -66,5 +60,3 @@ foreach inst [$block getInsts] {
 }
 define_pdn_grid -name banks -voltage_domains CORE -macro -instances $banks -grid_over_boundary
 add_pdn_connect -grid banks -layers {M5 M8} -cut_pitch 0.078
-
-pdngen

@@ -51,12 +51,174 @@ foreach inst $cam_cells {
 puts [format "camera band %.1f to %.1f um high, %.1f to %.1f um wide, %d cells" \
   [expr {$spine_middle - $half_band}] [expr {$spine_middle + $half_band}] $cam_left $cam_right [llength $cam_cells]]
 
-# ROUTING LAYERS
-# Signals stop at M7, and M8 and M9 carry power only. OpenROAD has no layer
-# range for a single signal net, so the spine buses are steered to M6 by
-# estimating every placed wire at M4 and M6 and by keeping the camera
-# tracks out of M7 capacity.
-set_routing_layers -signal M2-M7 -clock M2-M7
-set_wire_rc -signal -layers {M4 M5 M6}
-set camera_share [expr {($cam_right - $cam_left) / $die_width / $::env(CAM_PIN_TRACKS)}]
-set_global_routing_layer_adjustment M7 [format %.2f [expr {0.1 + $camera_share}]]
+# SLICE REGISTERS
+# The output registers of each crossbar slice sit beside the queue pins of
+# their bank, so the spine cycle ends there and the bank's input path stays
+# short. The register behind each qin pin is found through the inverter or
+# buffer that drives the pin, and its clock gate through its clock pin. The
+# registers are held in three staggered rows at their pin's x for global
+# placement and legalised later with the rest. The slice's select logic,
+# every cell whose loads all lie in the slice, is placed in a region with
+# them, so the lane bus repeaters that all slices share stay outside.
+proc pin_register {iterm} {
+  set net [$iterm getNet]
+  set path {}
+  for {set level 0} {$level < 4 && $net ne "NULL"} {incr level} {
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq ""} break
+    set master [[$driver getMaster] getName]
+    if {[regexp {^(SDFH|DFFHQN)} $master]} {
+      return [list $driver $path]
+    }
+    if {![regexp {^(BUF|INV|HB)} $master]} break
+    lappend path $driver
+    set net [[$driver findITerm A] getNet]
+  }
+  return {}
+}
+
+proc clock_gate {register} {
+  foreach other [[[$register findITerm CLK] getNet] getITerms] {
+    if {[$other isOutputSignal] && [string match ICG* [[[$other getInst] getMaster] getName]]} {
+      return [$other getInst]
+    }
+  }
+  return ""
+}
+
+proc input_drivers {inst} {
+  set drivers {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        lappend drivers [$other getInst]
+      }
+    }
+  }
+  return $drivers
+}
+
+proc loads_inside {inst members} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set net [$iterm getNet]
+    if {[llength [$net getBTerms]]} {
+      return 0
+    }
+    foreach other [$net getITerms] {
+      if {[$other isInputSignal] && ![dict exists $members [$other getInst]]} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+proc select_logic {registers} {
+  set members {}
+  foreach inst $registers {
+    dict set members $inst 1
+  }
+  set candidates {}
+  foreach register $registers {
+    lappend candidates {*}[input_drivers $register]
+  }
+  set logic {}
+  set changed 1
+  while {$changed} {
+    set changed 0
+    set waiting {}
+    foreach inst [lsort -unique $candidates] {
+      if {[dict exists $members $inst]} continue
+      set master [$inst getMaster]
+      if {[$master isBlock] || [$master isSequential] || [string match ICG* [$master getName]]} continue
+      if {[loads_inside $inst $members]} {
+        dict set members $inst 1
+        lappend logic $inst
+        lappend waiting {*}[input_drivers $inst]
+        set changed 1
+      } else {
+        lappend waiting $inst
+      }
+    }
+    set candidates $waiting
+  }
+  return $logic
+}
+
+set held_cells {}
+set row_height 0.270
+set halo $::env(MACRO_HALO)
+set depth [expr {round($::env(SLICE_DEPTH) * $dbu)}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "occ_bank"} continue
+  set bank [$inst getName]
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "MX"} {
+    set first_row [expr {double([$box yMax]) / $dbu + $halo + $row_height}]
+    set row_step $row_height
+    set bottom [expr {[$box yMax] + round($halo * $dbu)}]
+    set top [expr {$bottom + $depth}]
+  } else {
+    set first_row [expr {double([$box yMin]) / $dbu - $halo - 2 * $row_height}]
+    set row_step [expr {-$row_height}]
+    set top [expr {[$box yMin] - round($halo * $dbu)}]
+    set bottom [expr {$top - $depth}]
+  }
+
+  set registers {}
+  set pin_cells {}
+  set gates {}
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {![string match qin_* $pin]} continue
+    set found [pin_register $iterm]
+    if {![llength $found]} {
+      error "no register drives $bank/$pin"
+    }
+    lassign $found register path
+    lappend pin_cells {*}$path
+    lassign [$iterm getAvgXY] ok pin_x pin_y
+    lappend registers [list $register $pin_x]
+    set gate [clock_gate $register]
+    if {$gate ne "" && $gate ni $gates} {
+      lappend gates $gate
+    }
+  }
+
+  set registers [lsort -integer -index 1 $registers]
+  set index 0
+  foreach entry $registers {
+    lassign $entry register pin_x
+    set y [expr {round(($first_row + ($index % 3) * $row_step) * $dbu)}]
+    $register setLocation $pin_x $y
+    $register setPlacementStatus FIRM
+    lappend held_cells $register
+    incr index
+  }
+  set left [lindex $registers 0 1]
+  set right [lindex $registers end 1]
+  set middle_x [lindex $registers [expr {$index / 2}] 1]
+  foreach gate $gates {
+    $gate setLocation $middle_x [expr {round(($first_row + 3 * $row_step) * $dbu)}]
+    $gate setPlacementStatus FIRM
+    lappend held_cells $gate
+  }
+
+  set logic [select_logic [lmap entry $registers {lindex $entry 0}]]
+  set region [odb::dbRegion_create $block ${bank}_slice]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [expr {$left - $depth}] $bottom [expr {$right + $depth}] $top
+  set group [odb::dbGroup_create $region ${bank}_slice]
+  foreach cell [concat [lmap entry $registers {lindex $entry 0}] $gates $pin_cells $logic] {
+    $group addInst $cell
+  }
+  puts [format "%s: %d slice registers held beside the queue pins, x %.1f to %.1f um, with %d select cells in their region" \
+    $bank $index [expr {double($left) / $dbu}] [expr {double($right) / $dbu}] [llength $logic]]
+}

@@ -1,0 +1,22 @@
+# ROUTING LAYERS
+# Signals stop at M7, and M8 and M9 carry power only. OpenROAD has no layer
+# range for a single signal net, so the spine buses are steered to M6 by
+# estimating every placed wire at M4 to M6 and by keeping the camera tracks
+# out of M7 capacity.
+set_wire_rc -signal -layers {M4 M5 M6}
+
+set layer_block [ord::get_db_block]
+set layer_dbu [$layer_block getDbUnitsPerMicron]
+set cam_left 1e9
+set cam_right -1e9
+foreach bterm [$layer_block getBTerms] {
+  if {![string match cam_* [$bterm getName]] || ![llength [$bterm getBPins]]} continue
+  set box [$bterm getBBox]
+  set cam_left [expr {min($cam_left, double([$box xMin]) / $layer_dbu)}]
+  set cam_right [expr {max($cam_right, double([$box xMax]) / $layer_dbu)}]
+}
+if {$cam_right > $cam_left} {
+  set die_span [expr {double([[$layer_block getDieArea] dx]) / $layer_dbu}]
+  set camera_share [expr {($cam_right - $cam_left) / $die_span / $::env(CAM_PIN_TRACKS)}]
+  set_global_routing_layer_adjustment M7 [format %.2f [expr {0.1 + $camera_share}]]
+}

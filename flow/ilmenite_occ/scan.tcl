@@ -1,0 +1,123 @@
+# SCAN STITCHING
+# Chains 0 to 3 shift on core_clk. Each runs through a quarter of the top's
+# core flops, cut in strips from west to east as in a bank, and then into
+# the bank chain of the same index, which the RTL already runs from
+# u_bank_0 to u_bank_7 and out to scan_out. Chain 4 holds the cam_clk
+# flops and chain 5 the reg_clk flops. Synchronizer stages are plain flops
+# and stay out of every chain.
+proc flop_clock {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set level 0} {$level < 16 && $net ne "NULL"} {incr level} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} break
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$driver findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  return ""
+}
+
+# The chain starts on the net that the scan_in port's buffer drives.
+proc chain_start {block chain} {
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      return [[$inst findITerm Y] getNet]
+    }
+  }
+  return $net
+}
+
+# The chain ends on the input of the scan_out port's buffer.
+proc chain_end {block chain} {
+  set bterm [$block findBTerm "scan_out\[$chain\]"]
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      return [$inst findITerm A]
+    }
+  }
+  return $bterm
+}
+
+proc stitch_order {block flops previous sink} {
+  foreach inst $flops {
+    set si [$inst findITerm SI]
+    $si disconnect
+    $si connect $previous
+    set previous [[$inst findITerm QN] getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "[$inst getName]_scan_qn"]
+      [$inst findITerm QN] connect $previous
+    }
+  }
+  $sink disconnect
+  $sink connect $previous
+}
+
+proc stitch_chains {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set band [expr {round(4 * 0.270 * $dbu)}]
+
+  set domains {core_clk {} cam_clk {} reg_clk {}}
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set clock [flop_clock $inst]
+    if {![dict exists $domains $clock]} {
+      error "scan flop [$inst getName] is clocked from '$clock', which has no chain"
+    }
+    set box [$inst getBBox]
+    dict lappend domains $clock [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] \
+      [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+
+  # core chains
+  set first_bank [$block findInst u_bank_0]
+  set flops [lsort -integer -index 1 [dict get $domains core_clk]]
+  set count [llength $flops]
+  set lengths {}
+  for {set chain 0} {$chain < 4} {incr chain} {
+    set strip [lrange $flops [expr {$chain * $count / 4}] [expr {($chain + 1) * $count / 4 - 1}]]
+    set half [expr {[llength $strip] / 2}]
+    set order [concat \
+      [band_order [lrange $strip 0 [expr {$half - 1}]] $band increasing] \
+      [band_order [lrange $strip $half end] $band decreasing]]
+    stitch_order $block $order [chain_start $block $chain] [$first_bank findITerm "scan_in\[$chain\]"]
+    lappend lengths [llength $order]
+  }
+
+  # cam and reg chains
+  foreach {chain clock} {4 cam_clk 5 reg_clk} {
+    set order [band_order [dict get $domains $clock] $band increasing]
+    if {![llength $order]} {
+      error "no scan flops on $clock for chain $chain"
+    }
+    stitch_order $block $order [chain_start $block $chain] [chain_end $block $chain]
+    lappend lengths [llength $order]
+  }
+
+  set file [open $::reports/scan_chains.txt w]
+  puts $file "chain clock    top flops  then"
+  foreach chain {0 1 2 3 4 5} clock {core_clk core_clk core_clk core_clk cam_clk reg_clk} length $lengths {
+    puts $file [format "%-5d %-9s %9d  %s" $chain $clock $length \
+      [expr {$chain < 4 ? "u_bank_0 to u_bank_7 chain $chain" : "scan_out\[$chain\]"}]]
+  }
+  close $file
+  puts "scan chains stitched: $lengths top flops"
+  return $lengths
+}
