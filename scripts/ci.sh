@@ -48,6 +48,14 @@ flow() {
 }
 start flow flow
 
+# DOCUMENTS
+docs() {
+  for document in doc/*.rst runs/*.rst; do
+    python3 -m docutils --halt=warning "$document" /dev/null || return 1
+  done
+}
+start docs docs
+
 # OWN CHECKS ON THE RTL
 start fourstate scripts/fourstate_sim.sh
 finish

@@ -1,0 +1,86 @@
+# CLOCK TREE
+# The tree is built of one strong buffer, routed on M5 (see set_flow_options).
+export CTS_BUFFER ?= BUFx12_ASAP7_75t_R
+export CLOCK_WIRE_LENGTH ?= 60
+export HOLD_MARGIN ?= 6
+CTS_SETTINGS = $(CTS_BUFFER) $(CLOCK_WIRE_LENGTH) $(HOLD_MARGIN) $(PERIOD) $(JUDGE_PERIOD) $(SETUP_MARGIN) $(SLVT_LIMIT)
+CTS_SCRIPTS := flow/common.tcl flow/cts.tcl flow/repair.tcl flow/report.tcl $(LAYER_SCRIPTS)
+
+$(LEVEL_DIR)/7_cts.hash: $(LEVEL_DIR)/6_dpl.odb $(CTS_SCRIPTS) $(SDC_FILES) FORCE
+	$(call hash,$(CTS_SETTINGS) $(DONT_USE_CELLS))
+
+$(LEVEL_DIR)/7_cts.odb: $(LEVEL_DIR)/7_cts.hash
+	$(call run,7_cts,$(call openroad_run,flow/cts.tcl))
+
+# GLOBAL ROUTING
+# Pairs of layer and capacity reduction, chosen from the congestion map. A
+# level's own layer script may set the layers above.
+export LAYER_ADJUSTMENTS ?= M2 0.1 M3 0.1 M4 0.1 M5 0.1 M6 0.1
+GRT_SETTINGS = $(LAYER_ADJUSTMENTS) $(MAX_ROUTING_LAYER) $(HOLD_MARGIN) $(SETUP_MARGIN)
+GRT_SCRIPTS := flow/common.tcl flow/global_route.tcl flow/repair.tcl $(LAYER_SCRIPTS)
+
+$(LEVEL_DIR)/8_grt.hash: $(LEVEL_DIR)/7_cts.odb $(GRT_SCRIPTS) $(SDC_FILES) FORCE
+	$(call hash,$(GRT_SETTINGS) $(DONT_USE_CELLS))
+
+$(LEVEL_DIR)/8_grt.odb: $(LEVEL_DIR)/8_grt.hash
+	$(call run,8_grt,$(call openroad_run,flow/global_route.tcl))
+
+# DETAILED ROUTING
+export ROUTE_ITERATIONS ?= 64
+DRT_SCRIPTS := flow/common.tcl flow/detail_route.tcl $(LAYER_SCRIPTS)
+
+$(LEVEL_DIR)/9_drt.hash: $(LEVEL_DIR)/8_grt.odb $(DRT_SCRIPTS) FORCE
+	$(call hash,$(ROUTE_ITERATIONS) $(MAX_ROUTING_LAYER))
+
+$(LEVEL_DIR)/9_drt.odb: $(LEVEL_DIR)/9_drt.hash
+	$(call run,9_drt,$(call openroad_run,flow/detail_route.tcl))
+
+# FILL AND FINAL REPORTS
+# Plain fillers only: decap cells carry M1 shapes that can break spacing to
+# wires routed before them.
+export FILL_CELLS ?= FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+export RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
+FINAL_SCRIPTS := flow/common.tcl flow/final.tcl $(LAYER_SCRIPTS)
+
+$(LEVEL_DIR)/final.hash: $(LEVEL_DIR)/9_drt.odb $(FINAL_SCRIPTS) $(SDC_FILES) $(SHIFT_SDC) FORCE
+	$(call hash,$(FILL_CELLS) $(PERIOD))
+
+$(LEVEL_DIR)/final.odb: $(LEVEL_DIR)/final.hash
+	$(call run,final,$(call openroad_run,flow/final.tcl))
+
+$(LEVEL_DIR)/final.def $(LEVEL_DIR)/final.v: $(LEVEL_DIR)/final.odb
+
+# GDS
+# Cells stay instances of the platform's layouts. The SRAMs have no layout
+# in the platform and are left as empty cells, which sign-off reads as
+# black boxes by their LEF pins. At the top, the bank's own GDS is merged.
+export LAYER_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+export GDS_FILES := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+  $(if $(filter occ_bank,$(MACRO_CELLS)),build/occ_bank/final.gds)
+export GDS_ALLOW_EMPTY ?= fakeram_.*
+
+$(LEVEL_DIR)/final.gds: $(LEVEL_DIR)/final.def flow/gds.py $(GDS_FILES)
+	$(call run,gds,$(PYTHON_EXE) flow/gds.py)
+
+# ROUTED VIEWS
+# One session a corner, each from the extracted parasitics.
+$(LEVEL_DIR)/views/$(LEVEL).lef: $(LEVEL_DIR)/final.odb flow/views.tcl $(SDC_FILES)
+	$(call run,views_slow,VIEW_CORNER=slow $(call openroad_run,flow/views.tcl))
+	$(call run,views_fast,VIEW_CORNER=fast $(call openroad_run,flow/views.tcl))
+	$(call run,views_typical,VIEW_CORNER=typical $(call openroad_run,flow/views.tcl))
+
+# LEVEL TARGETS
+BACKEND_STAGES := cts grt drt final gds views
+.PHONY: $(BACKEND_STAGES) $(addprefix bank-,$(BACKEND_STAGES)) $(addprefix top-,$(BACKEND_STAGES))
+cts: $(LEVEL_DIR)/7_cts.odb
+grt: $(LEVEL_DIR)/8_grt.odb
+drt: $(LEVEL_DIR)/9_drt.odb
+final: $(LEVEL_DIR)/final.odb
+gds: $(LEVEL_DIR)/final.gds
+views: $(LEVEL_DIR)/views/$(LEVEL).lef
+
+$(addprefix bank-,$(BACKEND_STAGES)): bank-%:
+	$(MAKE) LEVEL=occ_bank $*
+
+$(addprefix top-,$(BACKEND_STAGES)): top-%:
+	$(MAKE) LEVEL=ilmenite_occ $*

@@ -1,0 +1,58 @@
+source flow/common.tcl
+load_stage $level_dir/9_drt.odb
+
+# FILL
+# Every row is filled, so that each n-well reaches a tap.
+filler_placement $::env(FILL_CELLS)
+check_placement -verbose
+connect_supplies
+
+# FINAL DATABASE
+# Written before extraction, which drops the router's patches.
+save_stage final
+write_def $level_dir/final.def
+write_verilog $level_dir/final.v
+
+# EXTRACTION
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $level_dir/final.spef
+
+# Each corner reads the file itself; with one read for both, the fast corner
+# keeps stale parasitics.
+foreach corner {slow fast} {
+  read_spef -corner $corner $level_dir/final.spef
+}
+
+# CHECKS
+check_antennas -report_file $reports/final_antennas.txt
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# TIMING BY MODE AND CORNER
+set ::clock_tree_built 1
+set file [open $reports/final.txt w]
+foreach mode {func shift} {
+  if {$mode eq "shift"} {
+    set ::env(SDC_FILES) $::env(SHIFT_SDC)
+  }
+  read_constraints
+  foreach corner {slow fast} {
+    puts $file [format "%s %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" \
+      $mode $corner \
+      [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+      [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+  }
+  report_checks -path_delay max -group_path_count 5 -fields {fanout capacitance slew} -digits 1 \
+    > $reports/final_${mode}_paths.txt
+  report_checks -path_delay min -group_path_count 5 -digits 1 >> $reports/final_${mode}_paths.txt
+}
+close $file
+report_clock_skew -setup > $reports/final_clock.txt
+report_clock_skew -hold >> $reports/final_clock.txt
+report_clock_latency >> $reports/final_clock.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_electrical.txt
+report_design_area
+
+set file [open $reports/final.txt r]
+puts [read $file]
+close $file

@@ -1,0 +1,53 @@
+import os
+import re
+import sys
+
+import klayout.db as db
+
+design = os.environ["DESIGN"]
+level_dir = os.environ["LEVEL_DIR"]
+
+# LAYER MAP AND LEF FILES
+# The technology's LEF paths count from the DEF's folder, so they are given
+# here in full. Without them the signal vias are lost with only a warning.
+technology = db.Technology()
+technology.load(os.environ["LAYER_TECH"])
+options = technology.load_layout_options
+options.lefdef_config.lef_files = [os.environ["TECH_LEF"]] + \
+    os.environ["CELL_LEFS"].split() + os.environ["MACRO_LEFS"].split()
+
+layout = db.Layout()
+layout.read(os.path.join(level_dir, "final.def"), options)
+top = layout.cell(design)
+
+# CELL LAYOUTS
+# The cells read from the LEF are emptied and take the library's layout.
+for cell in layout.each_cell():
+    if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA_"):
+        cell.clear()
+for gds in os.environ["GDS_FILES"].split():
+    layout.read(gds)
+
+# TOP CELL ONLY
+stream = db.Layout()
+stream.dbu = layout.dbu
+stream.create_cell(design).copy_tree(top)
+
+allow_empty = re.compile(os.environ["GDS_ALLOW_EMPTY"])
+errors = 0
+for cell in stream.each_cell():
+    if cell.name == design:
+        continue
+    if cell.is_empty() and not allow_empty.match(cell.name):
+        print(f"cell {cell.name} has no layout")
+        errors += 1
+    if cell.parent_cells() == 0:
+        print(f"cell {cell.name} is not placed")
+        errors += 1
+empty = sorted(cell.name for cell in stream.each_cell() if cell.is_empty())
+print(f"cells without layout, allowed: {' '.join(empty) or 'none'}")
+if errors:
+    sys.exit(f"{errors} cells are missing or unplaced")
+
+stream.write(os.path.join(level_dir, "final.gds"))
+print(f"{len(list(stream.each_cell()))} cells written to {level_dir}/final.gds")

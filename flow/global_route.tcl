@@ -1,0 +1,53 @@
+source flow/common.tcl
+source flow/repair.tcl
+load_stage $level_dir/7_cts.odb
+set ::clock_tree_built 1
+read_constraints
+
+# LAYER CAPACITY
+set top_level [[[[ord::get_db] getTech] findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
+foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
+  if {[[[[ord::get_db] getTech] findLayer $layer] getRoutingLevel] <= $top_level} {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}
+
+# GLOBAL ROUTE
+# Any overflow stops the stage, and the congestion report shows where.
+global_route -congestion_iterations 30 -verbose \
+  -congestion_report_file $reports/8_grt_congestion.rpt
+
+# TIMING REPAIR
+# Wire parasitics come from the routes now. Setup is repaired with scan held
+# off, hold with it free, as after the tree.
+estimate_parasitics -global_routing
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -max_passes 10
+unset_case_analysis [get_ports {scan_en test_mode}]
+read_constraints 1
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -repair_tns 100
+read_constraints
+
+# INCREMENTAL ROUTE
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/8_grt_congestion_repaired.rpt
+check_placement -verbose
+connect_supplies
+
+# REPORTS
+estimate_parasitics -global_routing
+check_constraints
+set file [open $reports/8_grt.txt w]
+foreach corner {slow fast} {
+  puts $file [format "%s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" $corner \
+    [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+    [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+}
+close $file
+report_checks -path_delay max -group_path_count 5 -fields {fanout capacitance slew} -digits 1 \
+  > $reports/8_grt_paths.txt
+report_checks -path_delay min -group_path_count 5 -digits 1 >> $reports/8_grt_paths.txt
+report_design_area
+
+save_stage 8_grt
