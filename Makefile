@@ -147,7 +147,7 @@ $(LEVEL_DIR)/reports/placed.png: $(LEVEL_DIR)/6_dpl.odb flow/picture.py
 # The top reads the bank's LEF and one Liberty view a corner.
 ABSTRACT_STAGE ?= 6_dpl
 export ABSTRACT_STAGE
-$(LEVEL_DIR)/abstract/$(LEVEL).lef: $(LEVEL_DIR)/$(ABSTRACT_STAGE).odb flow/abstract.tcl $(SDC_FILES)
+$(LEVEL_DIR)/abstract/$(LEVEL).lef: $(LEVEL_DIR)/$(ABSTRACT_STAGE).odb flow/abstract.tcl $(SDC_FILES) $(filter $(LIB_DIR)/%,$(TYPICAL_LIBS))
 	$(call run,abstract_slow,ABSTRACT_CORNER=slow $(call openroad_run,flow/abstract.tcl))
 	$(call run,abstract_fast,ABSTRACT_CORNER=fast $(call openroad_run,flow/abstract.tcl))
 	$(call run,abstract_typical,ABSTRACT_CORNER=typical $(call openroad_run,flow/abstract.tcl))
