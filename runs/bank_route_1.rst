@@ -2,7 +2,7 @@ Bank clock tree and global route, first attempt
 ===============================================
 
 Run ``bank-route-1``: ``make bank-cts bank-grt`` with the back-end scripts of
-commit 3d2c8a8 on the placed bank of run ``bank-place-2``, and a side run
+commit 3024f0e on the placed bank of run ``bank-place-2``, and a side run
 ``bank-route-1-blk`` on a copy of that placement with hard blockages over
 the four SRAM pin channels. Slow corner for setup, the worse of both corners
 for hold.

@@ -1,0 +1,96 @@
+# Ilmenite-OCC
+
+Ilmenite-OCC is the rolling semantic occupancy volume engine of an automotive
+perception SoC. It keeps a world-aligned volume of 128 x 128 x 4 voxels, each
+with eight signed 4-bit class log-odds, fuses a stream of up to four voxel
+updates a cycle into it with saturating addition, recycles the slabs that
+leave the window as the vehicle moves, and returns pairs of columns on a
+readout stream at a fixed latency. It is built in ASAP7 as a top level
+(`ilmenite_occ`) with eight instances of one hardened bank partition
+(`occ_bank`), each holding eight 256 x 128 SRAMs. A 512-bit camera feature
+bus passes through the block on its own clock.
+
+![placed top level](runs/ilmenite_occ_placed.png)
+
+The placed top (run `top-place-1`): eight banks in two rows of four, the top
+row upright and the bottom row mirrored, with the spine between them. The
+camera register stages sit in the band along the middle of the spine, the
+update path at the west end and the readout path at the east end. The placed
+bank is in [runs/occ_bank_placed.png](runs/occ_bank_placed.png).
+
+## Status
+
+The design is **not signed off**. Both levels are synthesized and placed at
+full size on the designed floorplan. RTL freeze has not been declared. The
+figures below name the run that made them; the runs are recorded in
+[runs/](runs/index.rst).
+
+| item | state |
+|---|---|
+| RTL, both levels, full size | written; bench passes all twelve runs; mutants pass (one survivor, a redundant term) |
+| Ordering models | two Murphi models pass (`make model`); the pipeline model is bounded to eight edges |
+| Bank `occ_bank` | placed at full size on the designed floor plan; clock tree built, global route overflowed (51,579) because logic fills the SRAM pin channels (run `bank-route-1`); not routed |
+| Top `ilmenite_occ` | placed at full size on the bank's abstract; clock tree and routing not run |
+| Sign-off (`signoff run`, every check) | not yet run to a verdict at either level |
+| Coverage, gate-level simulation, equivalence, crossings | not run |
+| RTL freeze, revision `eco1120` | not started |
+
+## Targets against measured results
+
+Figures come from the runs named, each recorded with its commit in runs/. Placement timing is at SS with ideal
+clocks, 5% derates, 10% on the SRAM and 27.8 ps of setup uncertainty.
+
+| target | specification | measured | run |
+|---|---|---|---|
+| sustained update rate | at least 3.5 a cycle | 3.79 | `bench-2`, `+test=workload` |
+| readout latency | at most 9 cycles | 8, asserted on every read | `bench-2` |
+| bank cells | about 22,000 (estimate) | 11,398 placed, queue depth 24 | `bank-place-2` |
+| top cells | about 16,000 (estimate) | 22,331 synthesized, 27,337 placed with repeaters | `top-place-1` |
+| bank utilization | 52% | 52.2% | `bank-place-2` |
+| channels between banks | at most 12 um | 10.8 um | `top-place-1` |
+| outline | about 2:1 | 822.3 x 367.7 um (2.24:1) | `top-place-1` |
+| placed setup slack, 925.9 ps | no worse than -46 ps | bank +0.4 ps, top +6.7 ps | `bank-place-2`, `top-place-1` |
+| placed setup slack, 892.9 ps | reported | bank -23.9 ps, top -26.3 ps | `bank-place-2`, `top-place-1` |
+| spine transit, 892.9 ps | met on the routed base | +4.5 ps worst (placed) | `top-place-1` |
+| SLVT share | at most 28% per level | bank 1.9%, top 10 cells (placed) | `bank-place-2`, `top-place-1` |
+| static IR drop, top share | 2.5% | 1.52% on the floor plan's grid, estimated loads | `top-place-1` |
+| static IR drop, bank share | 0.5% | not run | |
+| bank after the clock tree | met, hold at FF too | setup -40.1 ps, hold -111.1 ps (global-route overflow 51,579) | `bank-route-1` |
+| routed timing at both corners, 1.12 GHz by ECO | signed off | not run | |
+
+The top is timed on the bank's Liberty view, so its slack leaves out paths
+inside a bank. Flat timing across the hierarchy has not been run.
+
+## Building and testing
+
+The project needs these tools on the path: `signoff` (the project's sign-off
+command; only its SIGNOFF PASS counts as signed off), OpenROAD with OpenSTA,
+Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout's Python module
+(`$PYTHON_EXE`), and rumur for the protocol models. The ASAP7 platform is read
+where it lies in `$FLOW_HOME/platforms/asap7`.
+
+| command | what it does |
+|---|---|
+| `make ci` | the test command: sign-off checks lock, design, bench and mutants at both levels, the bank through detailed placement and its abstract, the top's synthesis and floor plan, `signoff run --early` on both, the floor-plan and scan settings check, the four-state reset simulation, the bank's scan shift simulation, and each own check on a bad input |
+| `make bank-place`, `make top-place` | a level through detailed placement (`synth`, `floorplan`, `scan`, `pdn`, `gpl`, `place` as separate stages) |
+| `make bank-cts bank-grt bank-drt bank-final bank-gds` | the bank's clock tree, routing, final database and GDS |
+| `make model` | the two Murphi models of the ordering protocol (outside CI, about two minutes) |
+
+Stages keep a database each in `build/<level>/` and rerun when the content
+of their inputs changes. `build/` is a link to a folder outside the checkout
+on development machines and an empty folder in CI.
+
+## Repository
+
+| folder | content |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file; SRAM, clock gate and synchronizers behind wrappers |
+| `tb/` | self-checking top-level testbench and the reference model of the volume |
+| `model/` | Murphi models of the message protocol and the bank pipeline |
+| `constraints/` | SDC by level and mode |
+| `flow/` | Yosys and OpenROAD scripts, one per stage, settings per level |
+| `signoff/` | sign-off configurations, the specification's locked limits, and open items |
+| `scripts/` | the project's own checks and CI driver |
+| `doc/` | specification, interface, design review, ordering models |
+| `runs/` | run table, run records and layout pictures |
+| `tests/cases/` | inputs of the own checks, bad inputs among them |
