@@ -565,7 +565,18 @@ Model checking
 Status
 ------
 
-Nothing has been measured yet. The synthesis cell counts, the die outline
-from the first synthesis and placed timing will be recorded in the run
-records as they are made, and the first estimates above will then be
-replaced. RTL freeze has not been declared.
+The first measured figures are in the run records. They replace some of the
+first estimates above:
+
+- The bank synthesizes to about 11,300 cells at a queue depth of 24, half of
+  the planned 22,000, so ``QUEUE_DEPTH`` is 24, the nearest of the accepted
+  range. Its placed outline is 192.3 x 138.5 um at 52.2% utilization.
+- The top synthesizes to about 22,300 cells, and the placed die is
+  822.3 x 367.7 um with channels of 10.8 um.
+- Placed worst setup slack at 925.9 ps is +0.4 ps in the bank and +6.7 ps at
+  the top. Every spine group meets 892.9 ps after placement, once each
+  slice's output is registered beside its bank.
+- The top's static drop on the floor plan's grid is 1.52% of the supply with
+  estimated loads.
+
+RTL freeze has not been declared.

@@ -73,7 +73,7 @@ where it lies in `$FLOW_HOME/platforms/asap7`.
 |---|---|
 | `make ci` | the test command: sign-off checks lock, design, bench and mutants at both levels, the bank through detailed placement and its abstract, the top's synthesis and floor plan, `signoff run --early` on both, the floor-plan and scan settings check, the four-state reset simulation, the bank's scan shift simulation, and each own check on a bad input |
 | `make bank-place`, `make top-place` | a level through detailed placement (`synth`, `floorplan`, `scan`, `pdn`, `gpl`, `place` as separate stages) |
-| `make bank-cts bank-grt bank-drt bank-final bank-gds` | the bank's clock tree, routing, final database and GDS |
+| `make bank-cts bank-grt bank-drt bank-final bank-gds` | the bank's clock tree, routing, final database and GDS (the detailed-routing, final and GDS stages have not run yet) |
 | `make model` | the two Murphi models of the ordering protocol (outside CI, about two minutes) |
 
 Stages keep a database each in `build/<level>/` and rerun when the content
