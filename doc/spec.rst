@@ -114,7 +114,8 @@ The top logic sits in a spine between the two bank rows. Its units are:
   earlier one to the same bank. A beat that needs three or more slots in one
   bank takes a second cycle. Granted lanes leave the west end on a registered
   lane bus, and a slice of two 4:1 multiplexers beside each bank picks its two
-  entries. The slice also XORs the bank number into the low index bits of a
+  entries into a register beside the bank, which then feeds the bank's own
+  input register. The slice also XORs the bank number into the low index bits of a
   clear command, because the bank master does not know its own number.
 - **Readout** (east end). A request is registered, mapped and sent to the two
   banks that hold its pair. The window and pending check runs beside it and
@@ -435,6 +436,12 @@ one cycle. At 892.9 ps, after the uncertainty and the bank's 15%, 731 ps
 remain for the launch register, the crossbar slice, the skew between the top
 tree and the bank's insertion delay, and the wire. The plan keeps 387 ps of
 that for the repeated wire.
+
+The first placement showed that the slice's select does not fit beside the
+wire in that budget (finding R16), so the lane bus now ends in a register
+beside each bank, after the select. The lane-bus cycle then holds the wire
+and the select without the bank's 15%, and updates reach the bank queue one
+cycle later. Read requests, responses and credits keep the single cycle.
 
 - Repeated M6 over 650 um is about 360 ps at SS with derate, repeated M4
   about 480 ps. Full-length spine nets are therefore routed on M6, and M4
