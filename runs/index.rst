@@ -13,6 +13,8 @@ bank-place-1      occ_bank      detailed placement  -42.0        -42.0        -9
 bank-place-2      occ_bank      detailed placement  +0.4         0.0          -9.5      n/a       n/a    192.3 x 138.5 um, 52.2%      bank_placement_1.rst
 top-place-0       ilmenite_occ  global placement    -145.7 (1)   n/a          n/a       n/a       n/a    813.0 x 391.0 um (2)         top_floorplan_1.rst
 top-place-1       ilmenite_occ  detailed placement  +6.7         0.0          -5.9      n/a       n/a    822.3 x 367.7 um, 72.7% (3)  top_placement_1.rst
+top-place-2       ilmenite_occ  detailed placement  -83.5        -83.5        -6.0      n/a       n/a    822.3 x 367.7 um, 72.7% (3)  top_placement_2.rst
+bank-route-1      occ_bank      global route        -40.1 (4)    -199.6       -111.1    51,579    n/a    192.3 x 138.5 um, 53.4%      bank_route_1.rst
 bench-1           ilmenite_occ  RTL bench           n/a          n/a          n/a       n/a       n/a    n/a                          bench_1.rst
 bench-2           ilmenite_occ  RTL bench           n/a          n/a          n/a       n/a       n/a    n/a                          bench_1.rst
 mutants-2         ilmenite_occ  RTL mutants         n/a          n/a          n/a       n/a       n/a    n/a                          mutants.rst
@@ -21,5 +23,6 @@ mutants-2         ilmenite_occ  RTL mutants         n/a          n/a          n/
 (1) Worst spine path at 892.9 ps on a stand-in bank view.
 (2) Floor plan on the stand-in bank view of 190 x 150 um.
 (3) Utilization of the top counts the banks as macros.
+(4) After the clock tree, with propagated clocks.
 
 The queue depth study is in ``queue_depth.rst``.

@@ -30,7 +30,7 @@ figures below name the run that made them; the runs are recorded in
 | RTL, both levels, full size | written; bench passes all twelve runs; mutants pass (one survivor, a redundant term) |
 | Ordering models | two Murphi models pass (`make model`); the pipeline model is bounded to eight edges |
 | Bank `occ_bank` | placed at full size on the designed floor plan; clock tree built, global route overflowed (51,579) because logic fills the SRAM pin channels (run `bank-route-1`); not routed |
-| Top `ilmenite_occ` | placed at full size on the bank's abstract; clock tree and routing not run |
+| Top `ilmenite_occ` | placed at full size on the bank's abstract (`top-place-1`); on the final RTL one input wire misses by 83.5 ps (`top-place-2`), and the fix, an east-end region, is written but its run has not finished; clock tree and routing not run |
 | Sign-off (`signoff run`, every check) | not yet run to a verdict at either level |
 | Coverage, gate-level simulation, equivalence, crossings | not run |
 | RTL freeze, revision `eco1120` | not started |
@@ -49,7 +49,7 @@ clocks, 5% derates, 10% on the SRAM and 27.8 ps of setup uncertainty.
 | bank utilization | 52% | 52.2% | `bank-place-2` |
 | channels between banks | at most 12 um | 10.8 um | `top-place-1` |
 | outline | about 2:1 | 822.3 x 367.7 um (2.24:1) | `top-place-1` |
-| placed setup slack, 925.9 ps | no worse than -46 ps | bank +0.4 ps, top +6.7 ps | `bank-place-2`, `top-place-1` |
+| placed setup slack, 925.9 ps | no worse than -46 ps | bank +0.4 ps; top +6.7 ps, and -83.5 ps on the final RTL (one input wire) | `bank-place-2`, `top-place-1`, `top-place-2` |
 | placed setup slack, 892.9 ps | reported | bank -23.9 ps, top -26.3 ps | `bank-place-2`, `top-place-1` |
 | spine transit, 892.9 ps | met on the routed base | +4.5 ps worst (placed) | `top-place-1` |
 | SLVT share | at most 28% per level | bank 1.9%, top 10 cells (placed) | `bank-place-2`, `top-place-1` |
