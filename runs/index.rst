@@ -14,6 +14,7 @@ bank-place-2      occ_bank      detailed placement  +0.4         0.0          -9
 top-place-0       ilmenite_occ  global placement    -145.7 (1)   n/a          n/a       n/a       n/a    813.0 x 391.0 um (2)         top_floorplan_1.rst
 top-place-1       ilmenite_occ  detailed placement  +6.7         0.0          -5.9      n/a       n/a    822.3 x 367.7 um, 72.7% (3)  top_placement_1.rst
 top-place-2       ilmenite_occ  detailed placement  -83.5        -83.5        -6.0      n/a       n/a    822.3 x 367.7 um, 72.7% (3)  top_placement_2.rst
+top-place-3       ilmenite_occ  global placement    -85.1        -1261.3      -5.9      n/a       n/a    822.3 x 367.7 um, 72.8% (3)  top_placement_2.rst
 bank-route-1      occ_bank      global route        -40.1 (4)    -199.6       -111.1    51,579    n/a    192.3 x 138.5 um, 53.4%      bank_route_1.rst
 bench-1           ilmenite_occ  RTL bench           n/a          n/a          n/a       n/a       n/a    n/a                          bench_1.rst
 bench-2           ilmenite_occ  RTL bench           n/a          n/a          n/a       n/a       n/a    n/a                          bench_1.rst

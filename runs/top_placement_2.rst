@@ -31,8 +31,12 @@ second-worst at 925.9    +9.3 ps          +5.0 ps
 logic cells              27,337           27,400
 =======================  ===============  ===============
 
-The fix is a region for the request register, the read check and the output
-buffer at the east end of the spine (``EAST_END_WIDTH`` in the top's
-settings, 3,044 cells from x = 622.3 um). Run ``top-place-3`` with that
-region passed the region step and was still in timing-driven global
-placement when this record was written, so its result is not known yet.
+We tried a region for the request register, the read check and the output
+buffer at the east end of the spine (3,044 cells from x = 622.3 um) in run
+``top-place-3``. Global placement gave -85.1 ps at 925.9 ps on
+``origin[16]`` to ``applied_count[1]`` (20 cells), and detailed placement
+stopped with ``DPL-0017 cannot place instance u_cam_stage.first_data[0]``,
+because the region overlapped the camera band between x = 622 and 670 um.
+The region was taken out of the flow again. A region that ends where the
+camera band begins, or a placement of the partner-column register by its
+input pin, is the next step.

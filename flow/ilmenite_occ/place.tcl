@@ -51,32 +51,6 @@ foreach inst $cam_cells {
 puts [format "camera band %.1f to %.1f um high, %.1f to %.1f um wide, %d cells" \
   [expr {$spine_middle - $half_band}] [expr {$spine_middle + $half_band}] $cam_left $cam_right [llength $cam_cells]]
 
-# EAST END
-# The readout request register, the read check and the output buffer stay at
-# the east end of the spine beside their pins. Without the region the
-# request's partner column register was pulled 460 um west, and its input
-# wire missed the period by 84 ps.
-set east_cells {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[string match {u_read_check.*} $name] || [string match {u_read_gather.*} $name] || [string match {rdo_*} $name]} {
-    lappend east_cells $inst
-  }
-}
-if {![llength $east_cells]} {
-  error "no readout cells (u_read_check.*, u_read_gather.*, rdo_*) found"
-}
-set east_left [expr {$die_width - $::env(EAST_END_WIDTH)}]
-set east [odb::dbRegion_create $block east_end]
-$east setRegionType INCLUSIVE
-odb::dbBox_create $east [expr {round($east_left * $dbu)}] [expr {round($spine_bottom * $dbu)}] \
-  [expr {round($die_width * $dbu)}] [expr {round($spine_top * $dbu)}]
-set group [odb::dbGroup_create $east readout_registers]
-foreach inst $east_cells {
-  $group addInst $inst
-}
-puts [format "east end from %.1f um, %d cells" $east_left [llength $east_cells]]
-
 # SLICE REGISTERS
 # The output registers of each crossbar slice sit beside the queue pins of
 # their bank, so the spine cycle ends there and the bank's input path stays

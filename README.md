@@ -30,7 +30,7 @@ figures below name the run that made them; the runs are recorded in
 | RTL, both levels, full size | written; bench passes all twelve runs; mutants pass (one survivor, a redundant term) |
 | Ordering models | two Murphi models pass (`make model`); the pipeline model is bounded to eight edges |
 | Bank `occ_bank` | placed at full size on the designed floor plan; clock tree built, global route overflowed (51,579) because logic fills the SRAM pin channels (run `bank-route-1`); not routed |
-| Top `ilmenite_occ` | placed at full size on the bank's abstract (`top-place-1`); on the final RTL one input wire misses by 83.5 ps (`top-place-2`), and the fix, an east-end region, is written but its run has not finished; clock tree and routing not run |
+| Top `ilmenite_occ` | placed at full size on the bank's abstract (`top-place-1`); on the final RTL one input wire misses by 83.5 ps (`top-place-2`), and a first fix by an east-end region failed in detailed placement (`top-place-3`); clock tree and routing not run |
 | Sign-off (`signoff run`, every check) | not yet run to a verdict at either level |
 | Coverage, gate-level simulation, equivalence, crossings | not run |
 | RTL freeze, revision `eco1120` | not started |
