@@ -27,15 +27,21 @@ set_load 10 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 set top_share [expr {0.85 * $period}]
+# The slice registers stand beside the queue pins, so the queue write needs
+# little of the period outside. Its wider share inside leaves room for hold
+# buffers behind the pins. A read request crosses the spine in one cycle and
+# gives up a little less.
+set queue_share [expr {0.70 * $period}]
+set request_share [expr {0.80 * $period}]
 
 # queue write and credit return
-set_input_delay {*}$outside -max $top_share [get_ports {qin_valid[*] qin_data[*]}]
+set_input_delay {*}$outside -max $queue_share [get_ports {qin_valid[*] qin_data[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {qin_valid[*] qin_data[*]}]
 set_output_delay {*}$outside -max $top_share [get_ports qcr_valid]
 set_output_delay {*}$outside -min 0 [get_ports qcr_valid]
 
 # read request and response
-set_input_delay {*}$outside -max $top_share [get_ports {rdq_valid rdq_addr[*] rdq_lane rdq_marker rdq_epoch}]
+set_input_delay {*}$outside -max $request_share [get_ports {rdq_valid rdq_addr[*] rdq_lane rdq_marker rdq_epoch}]
 set_input_delay {*}$outside -min 0 [get_ports {rdq_valid rdq_addr[*] rdq_lane rdq_marker rdq_epoch}]
 set_output_delay {*}$outside -max $top_share [get_ports {rsp_valid rsp_lane rsp_data[*] rsp_starved}]
 set_output_delay {*}$outside -min 0 [get_ports {rsp_valid rsp_lane rsp_data[*] rsp_starved}]

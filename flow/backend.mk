@@ -1,10 +1,16 @@
 # CLOCK TREE
 # The tree is built of one strong buffer, routed on M5 (see set_flow_options).
 export CTS_BUFFER ?= BUFx12_ASAP7_75t_R
+export CTS_BUFFERS ?= $(CTS_BUFFER)
+export CTS_OPTIONS ?=
 export CLOCK_WIRE_LENGTH ?= 60
 export HOLD_MARGIN ?= 6
-CTS_SETTINGS = $(CTS_BUFFER) $(CLOCK_WIRE_LENGTH) $(HOLD_MARGIN) $(PERIOD) $(JUDGE_PERIOD) $(SETUP_MARGIN) $(SLVT_LIMIT)
-CTS_SCRIPTS := flow/common.tcl flow/cts.tcl flow/repair.tcl flow/report.tcl $(LAYER_SCRIPTS)
+# Estimates for hanging the SRAM clock pins on the register tree: a
+# repeated M5 clock wire and one tree buffer, both at the slow corner.
+export CLOCK_WIRE_DELAY ?= 0.7
+export CLOCK_BUFFER_DELAY ?= 35
+CTS_SETTINGS = $(CTS_BUFFER) $(CTS_BUFFERS) $(CTS_OPTIONS) $(CLOCK_WIRE_LENGTH) $(CLOCK_WIRE_DELAY) $(CLOCK_BUFFER_DELAY) $(HOLD_MARGIN) $(PERIOD) $(JUDGE_PERIOD) $(SETUP_MARGIN) $(SLVT_LIMIT)
+CTS_SCRIPTS := flow/common.tcl flow/cts.tcl flow/repair.tcl flow/report.tcl $(LAYER_SCRIPTS) $(wildcard flow/$(LEVEL)/clock.tcl)
 
 $(LEVEL_DIR)/7_cts.hash: $(LEVEL_DIR)/6_dpl.odb $(CTS_SCRIPTS) $(SDC_FILES) FORCE
 	$(call hash,$(CTS_SETTINGS) $(DONT_USE_CELLS))

@@ -98,6 +98,17 @@ proc connect_supplies {} {
   }
 }
 
+# LEGALISATION
+# Repeaters that repair puts under a placement blockage can lie far from any
+# free row, so a level may widen the legaliser's reach (sites, rows).
+proc legalise {} {
+  if {[info exists ::env(LEGALISE_REACH)] && $::env(LEGALISE_REACH) ne ""} {
+    detailed_placement -max_displacement $::env(LEGALISE_REACH)
+  } else {
+    detailed_placement
+  }
+}
+
 # PLACEMENT CHECKS
 proc check_macros {} {
   set block [ord::get_db_block]

@@ -22,16 +22,27 @@ foreach inst [$block getInsts] {
 }
 puts "SRAM clock pins taken off the port: [llength $srams]"
 
+# LEVEL HOOKS
+# A level may take further clock pins off the tree here (level_before_tree)
+# and hang them on it once it is built (level_after_tree).
+if {[file exists flow/$design/clock.tcl]} {
+  source flow/$design/clock.tcl
+}
+if {[info procs level_before_tree] ne ""} {
+  level_before_tree
+}
+
 # CLOCK TREE
 set buffer $::env(CTS_BUFFER)
-clock_tree_synthesis -root_buf $buffer -buf_list $buffer -sink_clustering_enable
+clock_tree_synthesis -root_buf $buffer -buf_list $::env(CTS_BUFFERS) -sink_clustering_enable \
+  {*}$::env(CTS_OPTIONS)
 
 # LATENCY BALANCING
 # The builder delays the ungated registers by a chain of buffers to match
-# its own estimate of the gated branches, which overshoots. The port
-# registers are ungated and their budgets count from the mean arrival, so
-# buffers are taken from that chain until the ungated registers meet the
-# mean at the slow corner.
+# its own estimate of the gated branches, which overshoots. Port budgets
+# count from the mean arrival, so buffers are taken from that chain until
+# the registers on port paths below it meet the mean of all registers at
+# the slow corner. Only the registers below the chain move.
 proc ungated_registers {net} {
   set found {}
   foreach iterm [$net getITerms] {
@@ -39,9 +50,43 @@ proc ungated_registers {net} {
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
     if {[regexp {^(SDF|DFF)} $master]} {
-      lappend found "[$inst getName]/[[$iterm getMTerm] getName]"
+      lappend found [string map {\\ {}} "[$inst getName]/[[$iterm getMTerm] getName]"]
     } elseif {[regexp {^BUF} $master]} {
       lappend found {*}[ungated_registers [[$inst findITerm Y] getNet]]
+    }
+  }
+  return $found
+}
+
+# Registers reached from an input port, or reaching an output port, through
+# at most three levels of logic.
+proc port_registers {} {
+  set found {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getNet] eq "NULL" || [$bterm getSigType] eq "CLOCK" ||
+        [string match scan_* $name] || $name in {test_mode core_clk}} continue
+    set output [expr {[$bterm getIoType] eq "OUTPUT"}]
+    set nets [list [$bterm getNet]]
+    for {set level 0} {$level < 4} {incr level} {
+      set next {}
+      foreach net $nets {
+        foreach iterm [$net getITerms] {
+          if {$output ? ![$iterm isOutputSignal] : ![$iterm isInputSignal]} continue
+          set inst [$iterm getInst]
+          if {[[$inst getMaster] isBlock]} continue
+          if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+            dict set found [string map {\\ {}} [$inst getName]] 1
+          } elseif {$level < 3} {
+            foreach term [$inst getITerms] {
+              if {($output ? [$term isInputSignal] : [$term isOutputSignal]) && [$term getNet] ne "NULL"} {
+                lappend next [$term getNet]
+              }
+            }
+          }
+        }
+      }
+      set nets $next
     }
   }
   return $found
@@ -61,34 +106,47 @@ while {1} {
   set net [[$next findITerm Y] getNet]
 }
 
-set ungated [ungated_registers [$clock_port getNet]]
-if {[llength $chain] > 0 && [llength $ungated] > 0} {
+if {[llength $chain] > 0} {
+  set below [ungated_registers $net]
   set ::clock_tree_built 1
   read_constraints
   estimate_parasitics -placement
-  set ungated [lmap name $ungated {string map {\\ {}} $name}]
-  set all 0.0
-  set all_count 0
-  set own 0.0
-  set own_count 0
+  set ports [port_registers]
+  foreach group {all all_below port port_below} {
+    set sum($group) 0.0
+    set count($group) 0
+  }
   dict for {pin corners} [dict get [::clock_arrival::latencies] core_clk] {
-    set latency [dict get $corners slow]
-    set all [expr {$all + $latency}]
-    incr all_count
-    if {[get_full_name $pin] in $ungated} {
-      set own [expr {$own + $latency}]
-      incr own_count
+    set latency [expr {[dict get $corners slow] * 1e12}]
+    set name [string map {\\ {}} [get_full_name $pin]]
+    set groups all
+    if {$name in $below} {
+      lappend groups all_below
+    }
+    if {[dict exists $ports [string map {\\ {}} [file dirname $name]]]} {
+      lappend groups port
+      if {$name in $below} {
+        lappend groups port_below
+      }
+    }
+    foreach group $groups {
+      set sum($group) [expr {$sum($group) + $latency}]
+      incr count($group)
     }
   }
-  set offset [expr {($own / $own_count - $all / $all_count) * 1e12}]
+  set offset [expr {$sum(port_below) / max(1, $count(port_below)) - $sum(all) / max(1, $count(all))}]
+  set moved [expr {$count(port_below) > 0 ? 1.0 - double($count(all_below)) / max(1, $count(all)) : 0.0}]
   set first [get_property [get_pins [lindex $chain 0]/A] arrival_max_rise]
   set last [get_property [get_pins [lindex $chain end]/Y] arrival_max_rise]
   set step [expr {($last - $first) / [llength $chain]}]
-  set count [expr {min([llength $chain], max(0, round($offset / $step)))}]
-  puts [format "ungated registers %.1f ps after the mean, chain of %d at %.1f ps a buffer: %d removed" \
-    $offset [llength $chain] $step $count]
-  if {$count > 0} {
-    remove_buffers {*}[lrange $chain 0 [expr {$count - 1}]]
+  set removed 0
+  if {$moved > 0.05} {
+    set removed [expr {min([llength $chain], max(0, round($offset / ($step * $moved))))}]
+  }
+  puts [format "port registers below the chain %.1f ps after the mean (%d of %d), chain of %d at %.1f ps a buffer: %d removed" \
+    $offset $count(port_below) $count(port) [llength $chain] $step $removed]
+  if {$removed > 0} {
+    remove_buffers {*}[lrange $chain 0 [expr {$removed - 1}]]
   }
 }
 
@@ -104,34 +162,19 @@ insert_buffer -buffer_cell $buffer -net core_clk \
   -buffer_name clkbuf_root_core_clk -net_name clknet_root_core_clk
 
 # SRAMS ON THE REGISTER TREE
-# The ungated registers do not reach the far SRAMs, so each face-to-face
-# pair gets a buffer beside it, driven from the nearest net two levels above
-# the leaves, and its long wire is repeated. The SRAMs are then clocked at
-# about the depth of the registers.
-proc tree_heights {net heights_name} {
-  upvar $heights_name heights
-  set height -1
+# Each face-to-face pair gets a buffer beside its clock pins. It is driven
+# from the ungated net whose arrival, plus the repeated wire to the pair,
+# comes nearest the mean register arrival at the slow corner.
+proc tree_nets {net} {
+  set found [list $net]
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[regexp {^(SDF|DFF)} $master]} {
-      set height [expr {max($height, 0)}]
-    } elseif {[regexp {^BUF} $master]} {
-      foreach term [$inst getITerms] {
-        if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
-          set below [tree_heights [$term getNet] heights]
-          if {$below >= 0} {
-            set height [expr {max($height, $below + 1)}]
-          }
-        }
-      }
+    if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+      lappend found {*}[tree_nets [[$inst findITerm Y] getNet]]
     }
   }
-  if {$height >= 0} {
-    lappend heights($height) $net
-  }
-  return $height
+  return $found
 }
 
 proc pin_location {iterm} {
@@ -139,21 +182,25 @@ proc pin_location {iterm} {
   return [list $x $y]
 }
 
-proc driver_location {net} {
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+set target [mean_clock_arrival core_clk slow]
+set candidates {}
+set root_net ""
+foreach iterm [[$clock_port getNet] getITerms] {
+  if {[$iterm isInputSignal]} {
+    set root_net [[[$iterm getInst] findITerm Y] getNet]
+  }
+}
+foreach net [tree_nets $root_net] {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
-      return [pin_location $iterm]
+      set driver [$iterm getInst]
+      lassign [pin_location $iterm] x y
+      set arrival [get_property [get_pins [$driver getName]/Y] arrival_max_rise]
+      lappend candidates [list $net $x $y $arrival]
     }
-  }
-  return ""
-}
-
-array set heights {}
-set top_height [tree_heights [$clock_port getNet] heights]
-set branch_nets {}
-foreach net $heights([expr {min(2, $top_height)}]) {
-  if {[driver_location $net] ne ""} {
-    lappend branch_nets $net
   }
 }
 
@@ -170,7 +217,9 @@ foreach sram [lsort -command {apply {{a b} {
   }
 }
 
+set wire_delay $::env(CLOCK_WIRE_DELAY)
 set index 0
+set hookups {}
 foreach pair $pairs {
   set pins {}
   set pair_x 0
@@ -182,27 +231,40 @@ foreach pair $pairs {
     lappend pins [get_pins [$sram getName]/clk]
   }
   set parent ""
-  foreach net $branch_nets {
-    lassign [driver_location $net] x y
-    set distance [expr {abs($x - $pair_x) + abs($y - $pair_y)}]
-    if {$parent eq "" || $distance < $parent_distance} {
+  foreach candidate $candidates {
+    lassign $candidate net x y arrival
+    set distance [expr {double(abs($x - $pair_x) + abs($y - $pair_y)) / $dbu}]
+    set estimate [expr {$arrival + $distance * $wire_delay + $::env(CLOCK_BUFFER_DELAY)}]
+    if {$parent eq "" || abs($estimate - $target) < abs($parent_estimate - $target)} {
       set parent $net
+      set parent_estimate $estimate
       set parent_distance $distance
     }
   }
   foreach sram $pair {
     [$sram findITerm clk] connect $parent
   }
+  lappend hookups [list $index $pins $pair_x $pair_y]
+  puts [format "  %s from %s, %.1f um away, about %.0f ps against a mean of %.0f ps" \
+    [lmap sram $pair {$sram getName}] [$parent getName] $parent_distance $parent_estimate $target]
+  incr index
+}
+
+# The estimated parasitics must see the new connections before the buffers
+# go in.
+estimate_parasitics -placement
+foreach hookup $hookups {
+  lassign $hookup index pins pair_x pair_y
   insert_buffer -buffer_cell $buffer -load_pins $pins \
     -location [list [expr {double($pair_x) / $dbu}] [expr {double($pair_y) / $dbu}]] \
     -buffer_name sram_clkbuf_$index -net_name sram_clknet_$index
-  puts [format "  %s from %s, %.1f um away" [lmap sram $pair {$sram getName}] \
-    [$parent getName] [expr {double($parent_distance) / $dbu}]]
-  incr index
+}
+if {[info procs level_after_tree] ne ""} {
+  level_after_tree
 }
 repair_clock_nets -max_wire_length $::env(CLOCK_WIRE_LENGTH)
 
-detailed_placement
+legalise
 connect_supplies
 
 # CLOCK FIGURES
@@ -218,6 +280,10 @@ set file [open $clock_report a]
 foreach corner {slow fast} {
   puts $file [format "mean register clock arrival at %s: %.1f ps" $corner [mean_clock_arrival core_clk $corner]]
 }
+foreach sram $srams {
+  puts $file [format "%s clock arrival at slow: %.1f ps" [$sram getName] \
+    [get_property [get_pins [$sram getName]/clk] arrival_max_rise]]
+}
 close $file
 
 # SCAN ENABLE TREE
@@ -228,12 +294,10 @@ read_constraints 1
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
 read_constraints
-detailed_placement
-
+legalise
 # SETUP REPAIR
 repair_setup
-detailed_placement
-
+legalise
 # HOLD REPAIR
 # Scan enable and test mode are left free, so that shift paths are repaired
 # too. The margin is kept for the top, where flat timing reads hold inside
@@ -242,7 +306,7 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 read_constraints 1
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -repair_tns 100
-detailed_placement
+legalise
 optimize_mirroring
 
 # CHECKS

@@ -10,16 +10,15 @@ estimate_parasitics -placement
 if {$::env(PULL_PORT_REGISTERS)} {
   pull_port_registers
 }
-detailed_placement
+legalise
 
 # Legalisation moves cells off the wires that global placement buffered, so
 # slew and long wires are repaired again before setup.
 repair_electrical
-detailed_placement
-
+legalise
 # SETUP REPAIR
 repair_setup
-detailed_placement
+legalise
 optimize_mirroring
 
 # CHECKS

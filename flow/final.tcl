@@ -2,7 +2,11 @@ source flow/common.tcl
 load_stage $level_dir/9_drt.odb
 
 # FILL
-# Every row is filled, so that each n-well reaches a tap.
+# Placement blockages are removed first, so that every row is filled and
+# each n-well reaches a tap.
+foreach blockage [[ord::get_db_block] getBlockages] {
+  odb::dbBlockage_destroy $blockage
+}
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose
 connect_supplies

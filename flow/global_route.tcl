@@ -30,7 +30,7 @@ read_constraints
 
 # INCREMENTAL ROUTE
 global_route -start_incremental
-detailed_placement
+legalise
 global_route -end_incremental -congestion_report_file $reports/8_grt_congestion_repaired.rpt
 check_placement -verbose
 connect_supplies

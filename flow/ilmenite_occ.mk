@@ -85,6 +85,7 @@ export SLVT_LIMIT := 28
 # Output ports keep half the period here, and a register pulled to its port
 # lost more on its input side than the port path gained.
 export PULL_PORT_REGISTERS := 0
+export LEGALISE_REACH :=
 DPL_SETTINGS = $(PERIOD) $(JUDGE_PERIOD) $(SETUP_MARGIN) $(SLVT_LIMIT) $(PULL_PORT_REGISTERS)
 
 # SPINE TRANSIT

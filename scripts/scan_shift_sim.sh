@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # Usage: scripts/scan_shift_sim.sh [occ_bank|ilmenite_occ]
-# SCAN_ODB and BANK_ODB name the databases, SCAN_NETLIST replaces the
-# netlists written from them, SCAN_OUT the output folder.
+# The bank's netlist is written from SCAN_ODB or BANK_ODB. The top reads
+# TOP_NETLIST and BANK_NETLIST, the placed netlists by default. SCAN_NETLIST
+# replaces all of them, SCAN_OUT names the output folder.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -13,7 +14,8 @@ case "$level" in
     chains=4
     ;;
   ilmenite_occ)
-    odb=${SCAN_ODB:-build/ilmenite_occ/6_dpl.odb}
+    top_netlist=${TOP_NETLIST:-build/ilmenite_occ/6_dpl.v}
+    bank_netlist=${BANK_NETLIST:-build/occ_bank/6_dpl.v}
     chains=6
     ;;
   *)
@@ -47,19 +49,19 @@ write_netlist() {
   fi
 }
 
+# The top's chains 0 to 3 run on through the banks' own chains, so the
+# bank's netlist comes with the top's.
 if [ -n "${SCAN_NETLIST:-}" ]; then
   read -r -a netlists <<< "$SCAN_NETLIST"
-  for netlist in "${netlists[@]}"; do
-    [ -s "$netlist" ] || { echo "FAIL scan: $netlist does not exist"; exit 1; }
-  done
+elif [ "$level" = ilmenite_occ ]; then
+  netlists=("$top_netlist" "$bank_netlist")
 else
   netlists=("$out/$level.v")
   write_netlist "$odb" "$out/$level.v"
-  if [ "$level" = ilmenite_occ ]; then
-    netlists+=("$out/occ_bank.v")
-    write_netlist "$bank_odb" "$out/occ_bank.v"
-  fi
 fi
+for netlist in "${netlists[@]}"; do
+  [ -s "$netlist" ] || { echo "FAIL scan: $netlist does not exist"; exit 1; }
+done
 
 # CELL MODELS
 # The SRAM and clock gate models come from the four-state simulation.
@@ -99,16 +101,22 @@ define=()
 if [ "$level" = ilmenite_occ ]; then
   define=(-DSCAN_TOP)
 fi
-if ! iverilog -g2012 "${define[@]}" -o "$out/scan.vvp" -s scan_shift_tb \
-    -P scan_shift_tb.CHAINS=$chains -P scan_shift_tb.FLOPS=$flops \
-    "${netlists[@]}" "$out/cells.v" "${models[@]}" tests/cases/scan_shift_tb.sv > "$out/compile.log" 2>&1; then
+if ! iverilog -g2012 "${define[@]}" -o "$out/scan.vvp" -s scan_flush_tb \
+    -P scan_flush_tb.CHAINS=$chains -P scan_flush_tb.FLOPS=$flops \
+    "${netlists[@]}" "$out/cells.v" "${models[@]}" tests/cases/scan_flush_tb.sv > "$out/compile.log" 2>&1; then
   echo "FAIL scan: Icarus could not compile the netlist, see $out/compile.log"
   grep -E 'error' "$out/compile.log" | sort -u | head -10
   exit 1
 fi
 
 # SIMULATION
-timeout 1200 vvp -n "$out/scan.vvp" > "$out/sim.log" 2>&1
+# The top shifts about 5,900 cycles through 120,000 cells, which took
+# Icarus 18 minutes.
+time_limit=1200
+if [ "$level" = ilmenite_occ ]; then
+  time_limit=3600
+fi
+timeout "$time_limit" vvp -n "$out/scan.vvp" > "$out/sim.log" 2>&1
 status=$?
 grep '^scan:' "$out/sim.log"
 if [ $status -ne 0 ] || ! grep -q '^scan: pass,' "$out/sim.log"; then

@@ -1,10 +1,10 @@
 #!/usr/bin/env bash
-# Runs every check of the project's own on a bad input and passes only when
-# each one fails for the expected reason.
+# Runs the project's own checks on bad inputs, which must fail for the
+# expected reason, and on small good inputs, which must pass.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-out=build/checks/selftest
+out=${SELFTEST_OUT:-build/checks/selftest}
 rm -rf "$out"
 mkdir -p "$out"
 export TMPDIR=/tmp
@@ -28,6 +28,22 @@ expect_failure() {
     echo "pass  $name: exit $status, $(echo "$line" | cut -c1-160)"
   else
     echo "FAIL  $name: exit $status, no line matching '$pattern', see $out/$name.log"
+    failures=$((failures + 1))
+  fi
+}
+
+# Runs one good case and expects a zero exit and a line that matches.
+expect_pass() {
+  local name=$1 pattern=$2
+  shift 2
+  "$@" > "$out/$name.log" 2>&1
+  local status=$?
+  local line
+  line=$(grep -E -m1 "$pattern" "$out/$name.log")
+  if [ $status -eq 0 ] && [ -n "$line" ]; then
+    echo "pass  $name (good input): $(echo "$line" | cut -c1-160)"
+  else
+    echo "FAIL  $name (good input): exit $status, no line matching '$pattern', see $out/$name.log"
     failures=$((failures + 1))
   fi
 }
@@ -116,8 +132,59 @@ expect_failure fourstate_broken_gate '^fourstate: after .*(x|z)' \
 # One flop's scan input is tied low, so its chain loses the pattern.
 expect_failure scan_si_broken '^scan: FAIL chain' tests/cases/scan_si_broken.sh "$bank_odb" "$out/scan_si_broken"
 
+# SCAN SHIFT THROUGH BOTH LEVELS
+# A small top whose core chains run through two banks. In the broken bank
+# one flop of chain 2 has its scan input tied low.
+scan_small_top() {
+  TOP_NETLIST=$1 BANK_NETLIST=$2 SCAN_OUT=$3 scripts/scan_shift_sim.sh ilmenite_occ
+}
+expect_pass scan_top_small '^pass scan shift \(ilmenite_occ' \
+  scan_small_top tests/cases/scan_top_small.v tests/cases/scan_bank_small.v "$out/scan_top_small"
+expect_failure scan_top_bank_broken '^scan: FAIL chain 2,' \
+  scan_small_top tests/cases/scan_top_small.v tests/cases/scan_bank_small_broken.v "$out/scan_top_bank_broken"
+expect_failure scan_top_missing '^FAIL scan: .*missing.v does not exist' \
+  scan_small_top "$out/missing.v" tests/cases/scan_bank_small.v "$out/scan_top_missing"
+
+# FLAT TIMING
+# Two banks in series between two top registers, with hand-written
+# parasitics. The long wire between the banks misses setup, and the late
+# clock inside the banks misses hold and the skew limit.
+flat_small() {
+  TOP_NETLIST=tests/cases/flat_top.v BANK_NETLIST=tests/cases/flat_bank.v FLAT_SDC=tests/cases/flat.sdc \
+    TOP_SPEF=$1 BANK_SPEF=$2 FLAT_OUT_ROOT=$3 FLAT_THREADS=1 scripts/flat_timing.sh
+}
+expect_pass flat_good '^flat timing: pass' \
+  flat_small tests/cases/flat_top.spef tests/cases/flat_bank.spef "$out/flat_good"
+expect_failure flat_long_wire '^FAIL +slow setup across banks +worst -' \
+  flat_small tests/cases/flat_top_long_wire.spef tests/cases/flat_bank.spef "$out/flat_long_wire"
+expect_failure flat_late_clock_hold '^FAIL +slow hold across banks +worst -' \
+  flat_small tests/cases/flat_top.spef tests/cases/flat_bank_late_clock.spef "$out/flat_late_clock"
+expect_failure flat_late_clock_skew '^FAIL +slow clock skew u_bank_0' \
+  flat_small tests/cases/flat_top.spef tests/cases/flat_bank_late_clock.spef "$out/flat_late_clock"
+expect_failure flat_missing_spef '^FAIL +slow inputs .*BANK_SPEF' \
+  flat_small tests/cases/flat_top.spef "$out/missing.spef" "$out/flat_missing"
+
+# SLVT SHARE
+# The heavy netlist has 3 SLVT cells of 8, and would pass at 3 of 15 if
+# its fillers, decap and taps were counted.
+slvt_database() {
+  local name=$1
+  NETLIST=tests/cases/slvt_$name.v OUTPUT_ODB="$out/slvt_$name.odb" \
+    openroad_run tests/cases/slvt_database.tcl > "$out/slvt_${name}_database.log" 2>&1 \
+    || echo "FAIL  slvt_$name: the database could not be made, see $out/slvt_${name}_database.log" >&2
+  echo "$out/slvt_$name.odb"
+}
+check_slvt() {
+  BANK_ODB=$1 TOP_ODB=$2 openroad_run scripts/check_slvt.tcl
+}
+light_odb=$(slvt_database light)
+heavy_odb=$(slvt_database heavy)
+expect_pass slvt_light '^pass +occ_bank SLVT' check_slvt "$light_odb" "$light_odb"
+expect_failure slvt_heavy '^FAIL +occ_bank SLVT +3 of 8 cells' check_slvt "$heavy_odb" "$light_odb"
+expect_failure slvt_missing '^FAIL +ilmenite_occ SLVT .*cannot be read' check_slvt "$light_odb" "$out/missing.odb"
+
 if [ $failures -ne 0 ]; then
-  echo "selftest: FAIL, $failures cases did not fail as expected"
+  echo "selftest: FAIL, $failures cases did not end as expected"
   exit 1
 fi
-echo "selftest: pass, every case failed as expected"
+echo "selftest: pass, every bad input failed as expected and every good one passed"

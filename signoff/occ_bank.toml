@@ -10,9 +10,25 @@ gds = "build/occ_bank/final.gds"
 name = "fakeram_256x128"
 
 # PORT BUDGETS
-# Every bank input and output is registered inside the bank within 15% of the
-# period, so 85% lies outside. Scan ports hop straight between neighbouring
-# banks and take half the period each side.
+# Bank inputs and outputs are registered inside the bank within 15% of the
+# period, so 85% lies outside. The queue write comes from slice registers
+# beside the bank's pins and leaves 30% inside, the read request 20%. Scan
+# ports hop straight between neighbouring banks and take half the period each
+# side.
+[[timing.port]]
+name = ["qin_*"]
+modes = ["func", "shift"]
+input_pct = [0, 70]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = ["rdq_*"]
+modes = ["func", "shift"]
+input_pct = [0, 80]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
 [[timing.port]]
 name = ["scan_in*", "scan_out*", "scan_en", "test_mode"]
 modes = ["func"]
