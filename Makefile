@@ -181,6 +181,13 @@ top-ir top-spine: top-%:
 # CLOCK TREE, ROUTING AND VIEWS
 include flow/backend.mk
 
+# SIGN-OFF
+# Both levels to GDS from what is checked out, then the sign-off command and
+# the project's own checks on the layout.
+.PHONY: signoff
+signoff:
+	THREADS=$(THREADS) scripts/signoff_all.sh
+
 # CONTINUOUS INTEGRATION
 .PHONY: ci
 ci:

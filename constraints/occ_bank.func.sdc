@@ -62,7 +62,9 @@ set_output_delay {*}$outside -max $top_share [get_ports {rcy_done rcy_busy}]
 set_output_delay {*}$outside -min 0 [get_ports {rcy_done rcy_busy}]
 
 # reset
-set_input_delay {*}$outside -max $top_share [get_ports core_rst_n]
+# The reset leaves a register of the top's reset stage and is timed like the
+# queue write.
+set_input_delay {*}$outside -max $queue_share [get_ports core_rst_n]
 set_input_delay {*}$outside -min 0 [get_ports core_rst_n]
 
 # scan

@@ -6,7 +6,8 @@ export CTS_OPTIONS ?=
 export CLOCK_WIRE_LENGTH ?= 60
 export HOLD_MARGIN ?= 6
 # Estimates for hanging the SRAM clock pins on the register tree: a
-# repeated M5 clock wire and one tree buffer, both at the slow corner.
+# repeated M5 clock wire, and one tree buffer with its run to the pins, both
+# at the slow corner.
 export CLOCK_WIRE_DELAY ?= 0.7
 export CLOCK_BUFFER_DELAY ?= 35
 CTS_SETTINGS = $(CTS_BUFFER) $(CTS_BUFFERS) $(CTS_OPTIONS) $(CLOCK_WIRE_LENGTH) $(CLOCK_WIRE_DELAY) $(CLOCK_BUFFER_DELAY) $(HOLD_MARGIN) $(PERIOD) $(JUDGE_PERIOD) $(SETUP_MARGIN) $(SLVT_LIMIT)

@@ -99,14 +99,29 @@ proc connect_supplies {} {
 }
 
 # LEGALISATION
-# Repeaters that repair puts under a placement blockage can lie far from any
-# free row, so a level may widen the legaliser's reach (sites, rows).
+# Repair buffers the long nets to the SRAM pins inside the pin channels,
+# which soft blockages keep for routing. Before each legalisation a level
+# that asks for it (CLEAR_BLOCKAGES) has such cells moved to just below the
+# blockage, where the legaliser finds rows nearby.
 proc legalise {} {
-  if {[info exists ::env(LEGALISE_REACH)] && $::env(LEGALISE_REACH) ne ""} {
-    detailed_placement -max_displacement $::env(LEGALISE_REACH)
-  } else {
-    detailed_placement
+  if {[info exists ::env(CLEAR_BLOCKAGES)] && $::env(CLEAR_BLOCKAGES)} {
+    set block [ord::get_db_block]
+    set moved 0
+    foreach blockage [$block getBlockages] {
+      if {![$blockage isSoft]} continue
+      set box [$blockage getBBox]
+      foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] isBlock]} continue
+        lassign [$inst getLocation] x y
+        if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+          $inst setLocation $x [expr {[$box yMin] - [[$inst getMaster] getHeight]}]
+          incr moved
+        }
+      }
+    }
+    puts "cells moved out of soft blockages: $moved"
   }
+  detailed_placement
 }
 
 # PLACEMENT CHECKS

@@ -50,6 +50,15 @@ GPL_SETTINGS = $(PLACE_DENSITY) $(REWEIGHT_OVERFLOW) $(NET_WEIGHT_MAX) $(CRITICA
 export SETUP_MARGIN := 0
 export SLVT_LIMIT := 28
 export PULL_PORT_REGISTERS := 1
-# Repeaters in the SRAM pin channels are up to 84 um from the nearest free row.
-export LEGALISE_REACH := 1000 400
-DPL_SETTINGS = $(PERIOD) $(JUDGE_PERIOD) $(SETUP_MARGIN) $(SLVT_LIMIT) $(PULL_PORT_REGISTERS) $(LEGALISE_REACH)
+export CLEAR_BLOCKAGES := 1
+
+# CLOCK TREE
+# An SRAM pair's clock buffer ends below its channel, and its pins lie 84 um
+# up, so the buffer and that run come to about 160 ps (bank-route-2).
+export CLOCK_BUFFER_DELAY := 160
+
+# GLOBAL ROUTING
+# The channel mouths stay the tightest spot; 8% reserve passed where 10%
+# left one overflow after repair (bank-route-2).
+export LAYER_ADJUSTMENTS := M2 0.08 M3 0.08 M4 0.08 M5 0.08
+DPL_SETTINGS = $(PERIOD) $(JUDGE_PERIOD) $(SETUP_MARGIN) $(SLVT_LIMIT) $(PULL_PORT_REGISTERS) $(CLEAR_BLOCKAGES)

@@ -12,11 +12,12 @@ name = "fakeram_256x128"
 # PORT BUDGETS
 # Bank inputs and outputs are registered inside the bank within 15% of the
 # period, so 85% lies outside. The queue write comes from slice registers
-# beside the bank's pins and leaves 30% inside, the read request 20%. Scan
+# beside the bank's pins and leaves 30% inside, as does the reset, and the
+# read request 20%. Scan
 # ports hop straight between neighbouring banks and take half the period each
 # side.
 [[timing.port]]
-name = ["qin_*"]
+name = ["qin_*", "core_rst_n"]
 modes = ["func", "shift"]
 input_pct = [0, 70]
 driver = "BUFx2_ASAP7_75t_R"

@@ -5,8 +5,9 @@ set core [$block getCoreArea]
 # SRAM PIN CHANNELS
 # The placer would fill the channels between facing SRAMs with logic and
 # repeaters, and the read buses must then cross the SRAMs, which leave no
-# horizontal track. Blockages keep cells out of the channels and a few rows
-# below their mouths until the fill, which removes them.
+# horizontal track. Soft blockages keep the placer out of the channels and a
+# few rows below their mouths, and each legalisation moves repair buffers
+# out of them (CLEAR_BLOCKAGES). The fill removes them.
 set srams {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -22,6 +23,7 @@ for {set index 0} {$index + 1 < [llength $srams]} {incr index} {
   if {[$right xMin] - [$left xMax] < $dbu} continue
   set blockage [odb::dbBlockage_create $block [$left xMax] [expr {[$left yMin] - $mouth}] \
     [$right xMin] [$core yMax]]
+  $blockage setSoft
   incr channels
 }
 if {$channels != 4} {
