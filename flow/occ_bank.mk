@@ -56,6 +56,10 @@ export CLEAR_BLOCKAGES := 1
 # An SRAM pair's clock buffer ends below its channel, and its pins lie 84 um
 # up, so the buffer and that run come to about 160 ps (bank-route-2).
 export CLOCK_BUFFER_DELAY := 160
+# Clock gates with up to 64 registers get a one-level branch, and the delay
+# taken out goes ahead of the gate in BUFx12 steps of about 35 ps.
+export FLAT_GATE_SINKS := 64
+export CLOCK_BUFFER_STEP := 35
 
 # GLOBAL ROUTING
 # The channel mouths stay the tightest spot; 8% reserve passed where 10%
