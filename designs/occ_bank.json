@@ -52,7 +52,18 @@
     ],
     "instance": "dut.u_bank_0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload +seed=1",
+      "+test=same_word +seed=2",
+      "+test=recycle +seed=3",
+      "+test=readout +seed=4",
+      "+test=registers +seed=5",
+      "+test=malformed +seed=6",
+      "+test=random +seed=7",
+      "+test=reset_alone +seed=8",
+      "+test=reset_together +seed=9",
+      "+test=reset_register +seed=10",
+      "+test=clears +seed=11",
+      "+test=pauses +seed=12"
     ],
     "seconds": 10
   },

@@ -5,6 +5,8 @@ The plan was reviewed by reading only, against the requirements and the plan
 itself, with concrete cases worked through it step by step. Every row below is
 a fault shown by its failing case, and the specification now carries the fix.
 R11 and R12 were found the same way while the main sizes were derived.
+R17 to R19 were found by reading the specification against the
+requirements, and each was then run as a directed test on the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -129,7 +131,9 @@ R11 and R12 were found the same way while the main sizes were derived.
        two cycles free edges f, f + 1, f + 3 and f + 4, so the update reads at
        f and writes back at f + 3.
      - Bank pipeline model with an update waiting under a readout at every
-       edge. ``+test=readout`` with an update to the SRAM being read.
+       edge. ``+test=pauses`` reads one column pair in every cycle, and also
+       random words of one SRAM, while updates go to other words of that
+       SRAM, and bounds the ``upd_tready`` stall at 160 cycles.
    * - R12
      - The bank outline of 180 x 149 um is narrower than its own SRAM row.
        Eight SRAMs of 16.72 um and four pin channels of 12 to 14 um need
@@ -167,8 +171,9 @@ R11 and R12 were found the same way while the main sizes were derived.
      - While a clear is writing, updates to any SRAM that still has an
        unwritten word of that clear wait.
      - Bank pipeline model (fixed pattern, not part of ``make model``).
-       ``+test=recycle`` and ``+test=same_word`` exercise it without a
-       dedicated assertion.
+       ``+test=clears`` in every bank, with the run starting behind the
+       header and with the run already going when the header comes. STATUS
+       must show the one-slab recycle done 160 cycles after the header.
    * - R15
      - Readouts to one column pair every cycle with update bursts on the same
        SRAMs. Both banks of the pair report starvation, and their pauses join,
@@ -189,3 +194,46 @@ R11 and R12 were found the same way while the main sizes were derived.
        next cycle.
        Updates reach the bank one cycle later, which the queue credits absorb.
      - Placed timing of the top at 892.9 ps (run records).
+   * - R17
+     - A ``reg_clk`` edge registers a PRIOR write, and both resets fall
+       0.5 ns later at their minimum lengths. The register side drops the
+       request only at its second edge in reset, 10 to 20 ns later, but the
+       core left its 8-cycle reset after about 10 ns, saw the request still
+       high and made the write. PRIOR read the written value after both
+       resets.
+     - serious
+     - The core minimum is 24 cycles (at least 20 ns at either clock), so
+       the core sees the request low while it is still in reset. No RTL
+       change. The host lowers ``reg_req`` by the first edge of its reset.
+     - ``+test=reset_together`` asserts both resets at minimum length at 20
+       offsets after a PRIOR write is registered, with the host dropping the
+       request one edge into the reset, and reads PRIOR as 0 each time.
+       It failed at 0.3 ns on the 8-cycle minimum.
+   * - R18
+     - Release is staged like assertion, so the acknowledge logic leaves
+       reset one edge before PRIOR. A write that waited through the reset
+       could be acknowledged at the edge where PRIOR is still being
+       cleared, and be lost.
+     - serious
+     - The specification now states the release order. The access is made
+       only when both stages are released, which the RTL already did, so
+       the write lands after PRIOR has left reset.
+     - ``+test=reset_register`` requests a PRIOR write during a core reset
+       and moves the release across the request's arrival in half-cycle
+       steps. PRIOR must hold the written value. Passed before any change.
+   * - R19
+     - PRIOR is A and a long recycle is pending. A header is transferred
+       and waits in the input buffer. PRIOR is then written to B and
+       acknowledged. The scheduler took the header later and latched B, so
+       the new slab read B. The interface allowed either value, but a
+       scoreboard counting from the handshake expects A, and which prior a
+       substituted word carries was not stated.
+     - minor
+     - The input stage stores PRIOR in the unused delta bits of the header
+       beat at its transfer, and the scheduler takes the prior from there.
+       Substituted words, outside the window or pending, carry the prior of
+       the last recycling header. The reference model flags any header
+       transferred during a PRIOR write.
+     - ``+test=recycle`` writes PRIOR while a header waits behind a
+       128-slab recycle and reads the new slab. It failed on the old RTL
+       (B read, A expected).

@@ -112,10 +112,13 @@ header the block computes dx = (new ox - old ox) and dy likewise, as signed
 physical x, a y-slab every column with that physical y. A recycled voxel
 takes the prior value of the recycle in all eight classes.
 
-- The prior of a recycle is PRIOR as the block holds it when the header is
-  taken. A PRIOR write acknowledged before the header's transfer on
-  ``upd_`` is always used. One acknowledged after it may or may not be
-  used (the order is free).
+- The prior of a recycle is the value that PRIOR holds in the cycle in
+  which the header is transferred on ``upd_``. A write made in the core at
+  that same edge is not included. So a PRIOR write acknowledged before the
+  transfer is always used, and one requested after it is never used, even
+  while the header still waits in the input stage. For a write whose
+  request and acknowledge lie on either side of the transfer the order is
+  free.
 - Updates ahead of the header in the stream are applied before the slabs
   are recycled, and are lost where they fall in a recycled slab. Updates
   behind the header are checked against the new origin and applied after
@@ -135,8 +138,12 @@ A request on ``rdq_`` names column (x, y). The response beat holds word
 (x, y) in ``rdo_tdata[127:0]`` and word (x ^ 1, y) in ``rdo_tdata[255:128]``.
 
 - ``rdo_tuser[0]`` is 1 when word (x, y) is outside the window, or lies in
-  a slab whose recycle is still pending. That word then carries the prior
-  of the most recent recycle (0 after reset) in every voxel and class.
+  a slab whose recycle is still pending. That word then carries, in every
+  voxel and class, the prior of the most recent header that recycled at
+  least one slab, up to the origin that the readout was checked against
+  (0 after reset). This is the value taken at that header's transfer, for
+  words outside the window and pending words alike. A PRIOR write made
+  since then is not seen until a later header recycles with it.
   ``rdo_tuser[1]`` is the same for word (x ^ 1, y).
 - Responses come in request order.
 - Latency is fixed: for a request transferred at edge t, ``rdo_tvalid``
@@ -220,7 +227,7 @@ synchronously inside the block by a two-stage synchronizer.
 =============  ===================  ==================================================
 reset          minimum low time     what it clears
 =============  ===================  ==================================================
-core_rst_n     8 core_clk cycles    the volume (to 0 by the initial clear), PRIOR,
+core_rst_n     24 core_clk cycles   the volume (to 0 by the initial clear), PRIOR,
                                     origin, counters, queues, pipelines, output buffer,
                                     the core side of the register port
 cam_rst_n      4 cam_clk cycles     both camera-bus stages (valid to 0)
@@ -229,6 +236,24 @@ reg_rst_n      4 reg_clk cycles     the reg_clk side of the register port
 
 Each minimum covers the synchronizer, the staged reset pipeline, and one
 edge of every clock gate, which opens while its domain's reset is asserted.
+
+The core minimum is longer than its own pipeline needs because of the
+register port. When ``reg_rst_n`` falls together with ``core_rst_n``, the
+register side drops a request that it has already registered only at its
+second ``reg_clk`` edge in reset, up to 20 ns later. The core must still be
+in reset when it sees the request low, or it would make that access after
+release. The request synchronizer takes at most two ``core_clk`` edges to
+show the request low, and the staged release takes at least two edges
+after ``core_rst_n`` rises, so 20 ns of low time are enough. 24 cycles are
+22.2 ns at 1.08 GHz and 21.4 ns at 1.12 GHz. If ``reg_rst_n`` falls later than
+``core_rst_n`` while both are low, ``core_rst_n`` must stay low for its
+minimum after ``reg_rst_n`` fell.
+
+Release keeps the order of assertion. The ready and acknowledge registers
+leave reset one edge before the logic behind them, but no transfer is
+accepted, no register access is made and no acknowledge is raised until the
+last stage has left reset. A write that waited through
+the reset therefore lands in a register that is already out of reset.
 
 Core reset alone:
 
@@ -242,7 +267,8 @@ Core reset alone:
 - A register access acknowledged before the core reset completes with its
   data from before the reset. An access requested during the core reset is
   made after the core leaves reset, and no ``reg_ack`` rises while the core
-  is in reset.
+  is in reset. A PRIOR write requested during the reset therefore holds its
+  value after it.
 - The camera bus and the reg_clk side are not affected.
 
 Camera reset alone: ``cam_out_valid`` is 0 from the second ``cam_clk``
@@ -252,9 +278,16 @@ release. Nothing else changes.
 Register-port reset alone: ``reg_ack`` and ``reg_rdata`` are 0 from the
 second ``reg_clk`` edge of the reset. The core side finishes an access that
 it had started: it lowers its acknowledge when it sees the request low. The
-host must hold ``reg_req`` low during the reset and start a new access only
-when ``reg_ack`` reads 0 after release. The first access after release is
+host must lower ``reg_req`` at the latest at the first ``reg_clk`` edge of
+the reset, hold it low until release, and start a new access only when
+``reg_ack`` reads 0 after release. The first access after release is
 served normally.
+
+Core and register-port reset together: every register reads its reset
+value after release, PRIOR included. An access in progress when both
+resets fell is never made after them, provided that ``core_rst_n`` keeps
+its minimum as given above. The host starts again as after a
+register-port reset alone.
 
 Where requests meet
 -------------------
@@ -274,8 +307,9 @@ readout of a leaving column around a header    old origin: old data with tuser 0
 readout of an entering column around a header  old origin: prior with tuser 1 (outside);
                                                new origin: prior with tuser 1 until its
                                                recycle is done, then its data
-PRIOR written during a recycle                 the recycle keeps the prior latched at its
-                                               header; later headers use the new value
+PRIOR written while a header waits or          the header keeps PRIOR from the cycle of its
+its recycle runs                               transfer, and so do its clears and substituted
+                                               words; later headers use the new value
 header while a recycle is pending              waits in the input stage, upd_tready falls
 header with zero step                          nothing recycled, origin unchanged
 steps of 127, 128 and more                     127 or 128 slabs on that axis

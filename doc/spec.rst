@@ -99,12 +99,16 @@ The top logic sits in a spine between the two bank rows. Its units are:
 
 - **Input stage and address unit** (west end). A two-entry skid buffer
   registers ``upd_tready``. Each lane is checked against the window, mapped to
-  bank, SRAM, word and z, and counted. Headers go to the scheduler.
+  bank, SRAM, word and z, and counted. Headers go to the scheduler. A header
+  beat stores PRIOR, as it stands in the cycle of the transfer, in lane 0's
+  delta bits, which a header does not use.
 - **Slab-recycle scheduler** (west end). For a header it takes dx and dy as
   signed 15-bit differences and recycles ``min(|d|, 128)`` slabs per axis. The
   start index is the old origin for a positive step and the new origin for a
   negative one. Each slab becomes one clear command, carrying the axis, the
-  slab index, the header's epoch and the PRIOR value latched at the header.
+  slab index, the header's epoch and the PRIOR value stored with the header
+  beat. A PRIOR write while the header waits in the input stage therefore
+  does not reach its recycle.
   Commands go to all eight queues in stream order, and updates are held while
   they are issued. A new header waits while any bank still has a recycle
   pending.
@@ -413,6 +417,8 @@ input path inside                 527.8      507.9         60% less uncertainty
 output delay outside (50%)        463.0      446.4
 output path inside                435.2      418.6         50% less uncertainty
 bank boundary path (15%)          138.9      133.9         pin to first register
+bank queue write inside (30%)     277.8      267.9         slice register beside the pins
+bank read request inside (20%)    185.2      178.6         request crosses the spine
 spine transit, whole path         759.2      731.1         period less uncertainty and
                                                            the bank's 15%
 spine transit, wire share         \-         387           kept for the repeated wire
@@ -420,6 +426,14 @@ SRAM clock to ``rd_out``          239.8      239.8         218 ps with the 10% d
 SRAM read to capture register     658.3      625.3         period less uncertainty and
                                                            ``rd_out``
 ================================  =========  ============  ================================
+
+The bank's inputs need room for hold buffers as well as setup. With the
+5% derates, a bank tree of about 320 ps takes about 32 ps from each side of
+an input's window, and the hold time, setup time and uncertainty take about
+70 ps more, so a 15% share leaves almost nothing for the buffers that hold
+needs behind the pin. The queue write therefore keeps 30% inside the bank,
+since its slice registers stand beside the pins, and the read request 20%.
+Outputs keep 15%.
 
 The camera bus has 45% of its 1,000 ps outside each way. Inside, 550 ps less
 30 ps of uncertainty leaves 520 ps for the wire from a pin to its register
@@ -509,7 +523,15 @@ with a load enable, behind a wrapper. The gate's test enable is ``scan_en``,
 and the wrapper also opens the gate while its domain's reset is asserted, so
 that gated registers take their reset value. Each reset's minimum length
 counts that gate cycle and the reset pipeline (interface specification,
-section Resets).
+section Resets). The core reset also covers the two ``reg_clk`` edges at
+which a register-port reset drops a registered request, so that a write
+caught by both resets is never made after them.
+
+Resets are staged. The ready and acknowledge registers enter reset one edge
+ahead of the logic behind them and leave it one edge earlier too. Acceptance
+on ``upd_`` and ``rdq_`` waits for the initial clear, and a register access
+needs both stages released, so nothing is taken into logic that is still in
+reset.
 
 Scan and test
 -------------

@@ -7,10 +7,10 @@ module occ_recycle_sched (
   input  logic        head_valid,
   input  logic        head_header,
   input  logic [29:0] head_origin,       // lane 0 of the header, {y, x}
+  input  logic [31:0] head_prior,        // PRIOR at the header's transfer
   output logic        header_take,
   output logic        stream_open,
 
-  input  logic [31:0] prior,
   input  logic        done_epoch,        // epoch of the last header finished at the east end
   output logic [29:0] origin,
   output logic        recycle_pending,
@@ -95,7 +95,7 @@ module occ_recycle_sched (
     step_y            <= head_origin[29:15] - origin[29:15];
     old_x             <= origin[6:0];
     old_y             <= origin[21:15];
-    header_prior_next <= prior;
+    header_prior_next <= head_prior;
   end
 
   // SLAB RANGES

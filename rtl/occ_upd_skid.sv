@@ -5,6 +5,7 @@ module occ_upd_skid (
   input  logic         rst_late_n,
   input  logic         scan_en,
   input  logic         accept_enable,    // banks ready after their initial clear
+  input  logic [31:0]  prior,
 
   input  logic         upd_tvalid,
   output logic         upd_tready,
@@ -23,6 +24,7 @@ module occ_upd_skid (
   localparam int ENTRY_BITS = 265;
 
   logic [ENTRY_BITS-1:0] in_entry;
+  logic [255:0]          in_data;
   logic [ENTRY_BITS-1:0] head_entry;
   logic [ENTRY_BITS-1:0] tail_entry;
   logic [3:0]            in_present;
@@ -46,7 +48,10 @@ module occ_upd_skid (
     end
   end
 
-  assign in_entry = {upd_tuser, in_malformed, in_present, upd_tdata};
+  // A header takes PRIOR at its transfer, in lane bits that a header
+  // leaves unused, so a PRIOR write while it waits cannot reach its recycle.
+  assign in_data = {upd_tdata[255:64], upd_tuser ? prior : upd_tdata[63:32], upd_tdata[31:0]};
+  assign in_entry = {upd_tuser, in_malformed, in_present, in_data};
 
   // OCCUPANCY
   assign push = upd_tvalid & upd_tready;

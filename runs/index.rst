@@ -19,6 +19,7 @@ bank-route-1      occ_bank      global route        -40.1 (4)    -199.6       -1
 bench-1           ilmenite_occ  RTL bench           n/a          n/a          n/a       n/a       n/a    n/a                          bench_1.rst
 bench-2           ilmenite_occ  RTL bench           n/a          n/a          n/a       n/a       n/a    n/a                          bench_1.rst
 mutants-2         ilmenite_occ  RTL mutants         n/a          n/a          n/a       n/a       n/a    n/a                          mutants.rst
+bench-3           ilmenite_occ  RTL bench           n/a          n/a          n/a       n/a       n/a    n/a                          bench_2.rst
 ================  ============  ==================  ===========  ===========  ========  ========  =====  ===========================  ==========================
 
 (1) Worst spine path at 892.9 ps on a stand-in bank view.

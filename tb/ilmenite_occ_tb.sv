@@ -90,7 +90,7 @@ module ilmenite_occ_tb;
   localparam logic [5:0] ADDR_READS     = 6'd8;
 
   // Minimum reset lengths of the interface, in cycles of each clock.
-  localparam int CORE_RESET_CYCLES = 8;
+  localparam int CORE_RESET_CYCLES = 24;
   localparam int CAM_RESET_CYCLES  = 4;
   localparam int REG_RESET_CYCLES  = 4;
   localparam int INIT_CYCLES       = 256;
@@ -304,7 +304,7 @@ module ilmenite_occ_tb;
     if ($isunknown({upd_tready, rdq_tready, rdo_tvalid}))
       fail($sformatf("unknown ready or valid: upd_tready %b rdq_tready %b rdo_tvalid %b", upd_tready, rdq_tready, rdo_tvalid));
     if (core_cycle - core_release_cycle < INIT_CYCLES && (upd_tready || rdq_tready))
-      fail($sformatf("ready %0d cycles after core reset release, old_value the initial clear", core_cycle - core_release_cycle));
+      fail($sformatf("ready %0d cycles after core reset release, before the initial clear", core_cycle - core_release_cycle));
     if (upd_tready && !core_ready_seen) begin
       core_ready_seen = 1'b1;
       core_ready_cycle = core_cycle;
@@ -329,7 +329,7 @@ module ilmenite_occ_tb;
       end
     end else begin
       if (rdo_hold)
-        fail("rdo_tvalid fell old_value its beat was transferred");
+        fail("rdo_tvalid fell before its beat was transferred");
       if (outstanding.size() > 0 && core_cycle >= outstanding[0].cycle + READ_LATENCY)
         fail($sformatf("readout (%0d,%0d) taken at cycle %0d has no beat after %0d cycles", outstanding[0].x, outstanding[0].y,
                        outstanding[0].cycle, core_cycle - outstanding[0].cycle));
@@ -362,6 +362,8 @@ module ilmenite_occ_tb;
     if (upd_tvalid && upd_tready) begin
       upd_fired = 1'b1;
       model.apply_beat(upd_tuser, upd_tdata, upd_tkeep, core_cycle);
+      if (model.prior_open)
+        fail("a header was transferred while a PRIOR write was in progress, so its prior is open");
       beats_taken++;
       last_upd_cycle = core_cycle;
       if (upd_tuser) begin
@@ -513,6 +515,7 @@ module ilmenite_occ_tb;
     reg_addr = addr;
     reg_wdata = wdata;
     reg_req = 1'b1;
+    model.prior_writing = we && addr == ADDR_PRIOR;
     result.request_cycle = core_cycle;
     waited = 0;
     do begin
@@ -521,6 +524,7 @@ module ilmenite_occ_tb;
       if (waited > 2000)
         fail($sformatf("no reg_ack for the access to address %0d", addr));
     end while (reg_ack !== 1'b1);
+    model.prior_writing = 1'b0;
     result.ack_cycle = core_cycle;
     result.data = reg_rdata;
     @(negedge reg_clk);
@@ -789,7 +793,7 @@ module ilmenite_occ_tb;
   endfunction
 
   // STARTUP
-  // Inputs toggle at random old_value the first reset, so the block starts
+  // Inputs toggle at random before the first reset, so the block starts
   // from whatever state they leave. All three resets then come together
   // at their minimum lengths, and a transfer waits on every port for the
   // first cycle after release.
@@ -1030,6 +1034,25 @@ module ilmenite_occ_tb;
     read_edges(16);
     wait_quiet();
     read_edges(32);
+
+    // PRIOR written while a header waits in the input stage behind a long
+    // recycle. The header was transferred first, so it keeps the old value.
+    set_prior(32'h4B1E_B4E1);
+    send_step(0, 128);
+    send_step(1, 0);
+    taken = headers_fired + 2;
+    while (headers_fired < taken)
+      @(posedge core_clk);
+    reg_write(ADDR_PRIOR, 32'h2DD2_C33C);
+    reg_access(1'b0, ADDR_ORIGIN, '0, result);
+    if (result.data[29:0] == {model.last_header().oy, model.last_header().ox})
+      fail("the header was taken before the PRIOR write was acknowledged, so the write was not tested against it");
+    wait_quiet();
+    for (int row = 0; row < 24; row++)
+      read_window(WINDOW - 1, pick(WINDOW));
+    read_edges(24);
+    wait_stream_empty();
+
     recycle_step(3, 0, 1);
     check_all_registers();
     check_counters_settled();
@@ -1474,7 +1497,54 @@ module ilmenite_occ_tb;
     after_core_reset();
   endtask
 
+  // Both resets fall a given time after the register side has registered a
+  // PRIOR write. The host lowers reg_req one reg_clk edge into the reset,
+  // as a synchronous host does, so the request is dropped at the second
+  // edge. Whatever the timing, PRIOR reads 0 after both resets.
+  task automatic joint_reset_in_write(real offset);
+    access_t     result;
+    logic [31:0] written;
+    written = 32'h6C39_93C6 ^ 32'($rtoi(offset * 100.0));
+    reg_wait_ack_low();
+    @(negedge reg_clk);
+    reg_we = 1'b1;
+    reg_addr = ADDR_PRIOR;
+    reg_wdata = written;
+    reg_req = 1'b1;
+    @(posedge reg_clk);
+    #(offset);
+    core_rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    core_reset_time = $realtime;
+    fork
+      begin
+        #(CORE_RESET_CYCLES * core_period);
+        core_rst_n = 1'b1;
+      end
+      begin
+        #(REG_RESET_CYCLES * reg_period);
+        reg_rst_n = 1'b1;
+      end
+      begin
+        @(posedge reg_clk);
+        #(0.1 * reg_period);
+        reg_req = 1'b0;
+      end
+    join
+    stream_restart();
+    wait_ready();
+    reg_access(1'b0, ADDR_PRIOR, '0, result);
+    if (result.data != '0)
+      fail($sformatf("PRIOR %08h after both resets at their minimum lengths, %0.2f ns after a PRIOR write was registered, expected 0",
+                     result.data, offset));
+  endtask
+
   task automatic test_reset_together();
+    for (real offset = 0.3; offset < 14.0; offset += 0.71)
+      joint_reset_in_write(offset);
+    wait_quiet();
+    check_all_registers();
+
     for (int round = 0; round < 3; round++) begin
       set_prior(random32());
       fill_one_bank(round, 30);
@@ -1534,9 +1604,9 @@ module ilmenite_occ_tb;
     join
     reg_wait_ack_low();
     if (!write) begin
-      // acknowledged old_value the reset: the old value; requested during it: the reset value
+      // acknowledged before the reset: the old value; requested during it: the reset value
       if (ack_time < reset_time && result.data != old_value)
-        fail($sformatf("PRIOR read acknowledged old_value a core reset gives %08h, expected %08h", result.data, old_value));
+        fail($sformatf("PRIOR read acknowledged before a core reset gives %08h, expected %08h", result.data, old_value));
       if (request_time > reset_time && result.data != '0)
         fail($sformatf("PRIOR read requested after a core reset began gives %08h, expected 0", result.data));
       if (result.data != old_value && result.data != '0)
@@ -1545,7 +1615,7 @@ module ilmenite_occ_tb;
     end else begin
       reg_access(1'b0, ADDR_PRIOR, '0, result);
       if (ack_time < reset_time && result.data != '0)
-        fail($sformatf("PRIOR %08h after a write acknowledged old_value a core reset, expected 0", result.data));
+        fail($sformatf("PRIOR %08h after a write acknowledged before a core reset, expected 0", result.data));
       if (request_time > reset_time && result.data != written)
         fail($sformatf("PRIOR %08h after a write requested after a core reset began, expected %08h", result.data, written));
       if (result.data != '0 && result.data != written)
@@ -1554,9 +1624,56 @@ module ilmenite_occ_tb;
     end
   endtask
 
+  // A PRIOR write requested during a core reset waits with its request high.
+  // The release moves across the arrival of the request in half-cycle
+  // steps, so the access meets each stage of the staged release.
+  task automatic write_across_release(int step);
+    access_t     result;
+    logic [31:0] written;
+    realtime     release_time;
+    realtime     ack_time;
+    written = 32'h1E2D_3C4B + 32'h0101_0101 * 32'(step);
+    reg_wait_ack_low();
+    @(negedge reg_clk);
+    core_rst_n = 1'b0;
+    core_reset_time = $realtime;
+    repeat (3)
+      @(negedge reg_clk);
+    reg_we = 1'b1;
+    reg_addr = ADDR_PRIOR;
+    reg_wdata = written;
+    reg_req = 1'b1;
+    fork
+      begin
+        #((0.5 * step - 2.0) * core_period + 0.5 * reg_period);
+        release_time = $realtime;
+        core_rst_n = 1'b1;
+      end
+      begin
+        do
+          @(posedge reg_clk);
+        while (reg_ack !== 1'b1);
+        ack_time = $realtime;
+      end
+    join
+    @(negedge reg_clk);
+    reg_req = 1'b0;
+    reg_wait_ack_low();
+    if (ack_time < release_time)
+      fail("reg_ack rose for a write requested during a core reset before the core left reset");
+    model.prior = written;
+    reg_access(1'b0, ADDR_PRIOR, '0, result);
+    if (result.data != written)
+      fail($sformatf("PRIOR %08h after a write requested during a core reset, released %0.1f core cycles after the request was registered, expected %08h",
+                     result.data, 0.5 * step - 2.0, written));
+  endtask
+
   task automatic test_reset_register();
     access_t result;
     int      steps;
+    for (int step = 0; step < 18; step++)
+      write_across_release(step);
+
     steps = int'(5.0 * reg_period / core_period);
     for (int offset = -2; offset < steps; offset++)
       reset_during_access(offset % 2 != 0, offset);
@@ -1698,6 +1815,108 @@ module ilmenite_occ_tb;
     wait_stream_empty();
   endtask
 
+  // A backlog on other SRAMs of the bank ends on one update to a word of the
+  // leaving slab in a given SRAM, right ahead of the clear command in the
+  // queue. The command is taken while that update is still in the pipeline,
+  // with free edges before its write-back, and the clear must wait for it,
+  // so the word reads the prior afterwards. The word is in the half that the
+  // clear writes first. The previous recycle must be done, so that the
+  // command follows the update at once.
+  task automatic clear_behind_update(int bank, int sram);
+    logic [29:0] word_column;
+    int          k;
+    k = 0;
+    do begin
+      word_column = slab_column(bank, 1'b0, 0, k);
+      k++;
+    end while (word_column[21] || 3'(word_column[5:3] ^ word_column[20:18]) != 3'(sram));
+    k--;
+    for (int b = 0; b < 5; b++) begin
+      logic [63:0] lanes [4];
+      for (int lane = 0; lane < 4; lane++) begin
+        logic [29:0] column;
+        do
+          column = column_at(bank, pick(8), pick(256), stream_ox, stream_oy);
+        while (column[14:0] == stream_ox || 3'(column[5:3] ^ column[20:18]) == 3'(sram));
+        lanes[lane] = lane_of(column[14:0], column[29:15], 2'(pick(4)), random_delta() | 32'h1111_1111);
+      end
+      send_updates(lanes[0], lanes[1], lanes[2], lanes[3]);
+    end
+    upd_queue.push_back(update_beat(lane_of(word_column[14:0], word_column[29:15], 2'(pick(4)), 32'h1111_1111), '0, '0, '0,
+                                    32'h0000_00FF));
+    send_step(1, 0);
+    touched.push_back(slab_column(bank, 1'b0, WINDOW - 1, k));
+    wait_stream_empty();
+    wait_cycles(150);
+  endtask
+
+  // The run of updates to one word is already going when the header comes,
+  // so the bank queue is full of it on both sides of the clear command.
+  task automatic clear_in_run(int bank);
+    access_t     result;
+    logic [29:0] column;
+    logic [1:0]  z;
+    int          taken;
+    int          run_sram;
+    run_sram = pick(8);
+    wait_quiet();
+    do
+      column = column_at(bank, run_sram, pick(256), stream_ox, stream_oy);
+    while (column[14:0] == stream_ox);
+    z = 2'(pick(4));
+    for (int b = 0; b < 140; b++) begin
+      if (b == 40) begin
+        taken = headers_fired + 1;
+        send_step(1, 0);
+      end
+      send_updates(lane_of(column[14:0], column[29:15], z, random_delta()), lane_of(column[14:0], column[29:15], z, random_delta()),
+                   lane_of(column[14:0], column[29:15], z, random_delta()), lane_of(column[14:0], column[29:15], z, random_delta()));
+    end
+    while (headers_fired < taken)
+      @(posedge core_clk);
+    while (core_cycle < header_cycle + CLEAR_BOUND)
+      @(posedge core_clk);
+    reg_access(1'b0, ADDR_STATUS, '0, result);
+    if (upd_queue.size() == 0)
+      fail("the update run ended before STATUS was read, so the clear was not tested inside it");
+    if (result.data[1])
+      fail($sformatf("STATUS %08h: the recycle of one slab in bank %0d is still pending %0d cycles after its header, inside a run of updates to one word",
+                     result.data, bank, result.request_cycle - header_cycle));
+    touched.push_back(column);
+    for (int k = 0; k < 16; k++)
+      touched.push_back(slab_column(bank, 1'b0, WINDOW - 1, k));
+    wait_stream_empty();
+  endtask
+
+  // Readouts of one column pair in every cycle hold off the clear on their
+  // SRAM in both banks of the pair until each bank reports starvation. The
+  // recycle must end while the readouts go on.
+  task automatic clear_under_readouts(int bank, int sram);
+    access_t     result;
+    logic [29:0] pair;
+    int          taken;
+    wait_quiet();
+    do
+      pair = column_at(bank, sram, pick(256), stream_ox, stream_oy);
+    while (pair[14:0] - stream_ox < 15'd2 || pair[14:0] - stream_ox > 15'(WINDOW - 3));
+    for (int i = 0; i < 600; i++)
+      read_column(pair[14:0], pair[29:15]);
+    wait_cycles(40);
+    taken = headers_fired + 1;
+    send_step(1, 0);
+    while (headers_fired < taken)
+      @(posedge core_clk);
+    while (core_cycle < header_cycle + CLEAR_BOUND)
+      @(posedge core_clk);
+    reg_access(1'b0, ADDR_STATUS, '0, result);
+    if (rdq_queue.size() == 0)
+      fail("the readouts ended before STATUS was read, so the clear was not tested under them");
+    if (result.data[1])
+      fail($sformatf("STATUS %08h: the recycle of one slab is still pending %0d cycles after its header, under readouts of one column pair in SRAM %0d of bank %0d",
+                     result.data, result.request_cycle - header_cycle, sram, bank));
+    wait_stream_empty();
+  endtask
+
   // Longest run of cycles in which a waiting beat was refused.
   bit          stall_watch   = 1'b0;
   int          stall_run     = 0;
@@ -1771,10 +1990,20 @@ module ilmenite_occ_tb;
 
     $display("longest upd_tready stall beside a held-off clear: %0d cycles", worst_stall);
 
+    // clear under readouts of one column pair, every bank
+    for (int bank = 0; bank < 8; bank++)
+      clear_under_readouts(bank, pick(8));
+
     // clear under a run of forwarded updates, every bank
     set_prior(32'h0123_4567);
     for (int bank = 0; bank < 8; bank++)
       clear_under_run(bank);
+    for (int bank = 0; bank < 8; bank++)
+      clear_in_run(bank);
+    wait_quiet();
+    for (int bank = 0; bank < 8; bank++)
+      for (int sram = 0; sram < 8; sram++)
+        clear_behind_update(bank, sram);
     wait_quiet();
     read_touched();
     read_edges(48);
@@ -1811,11 +2040,28 @@ module ilmenite_occ_tb;
   // beat of four lanes to that SRAM waits well under STARVED_BOUND cycles.
   localparam int STARVED_BOUND = 160;
 
-  task automatic updates_under_readouts(int bank, int sram);
+  task automatic updates_under_readouts(int bank, int sram, bit one_pair);
+    logic [29:0] pair;
     wait_quiet();
-    one_sram_readouts(bank, sram, 1200);
+    pair = column_at(bank, sram, pick(256), stream_ox, stream_oy);
+    if (one_pair) begin
+      for (int i = 0; i < 1200; i++)
+        read_column(pair[14:0], pair[29:15]);
+    end else begin
+      one_sram_readouts(bank, sram, 1200);
+    end
     wait_cycles(40);
-    one_sram_updates(bank, sram, 10);
+    for (int b = 0; b < 10; b++) begin
+      logic [63:0] lanes [4];
+      for (int lane = 0; lane < 4; lane++) begin
+        logic [29:0] column;
+        do
+          column = column_at(bank, sram, pick(256), stream_ox, stream_oy);
+        while (one_pair && column == pair);
+        lanes[lane] = lane_of(column[14:0], column[29:15], 2'(pick(4)), random_delta());
+      end
+      send_updates(lanes[0], lanes[1], lanes[2], lanes[3]);
+    end
     longest_stall = 0;
     stall_watch = 1'b1;
     while (upd_queue.size() > 0 || upd_tvalid)
@@ -1826,7 +2072,10 @@ module ilmenite_occ_tb;
     if (longest_stall > STARVED_BOUND)
       fail($sformatf("upd_tready low for %0d cycles with a beat waiting, updates under readouts to SRAM %0d of bank %0d",
                      longest_stall, sram, bank));
-    $display("longest upd_tready stall under readouts to the same SRAM: %0d cycles", longest_stall);
+    if (one_pair)
+      $display("longest upd_tready stall under readouts of one column pair, updates to its SRAM: %0d cycles", longest_stall);
+    else
+      $display("longest upd_tready stall under readouts to the same SRAM: %0d cycles", longest_stall);
     wait_stream_empty();
   endtask
 
@@ -1834,8 +2083,12 @@ module ilmenite_occ_tb;
     set_prior(32'h5E5E_A1A1);
     for (int bank = 0; bank < 8; bank++)
       bank_without_pause(bank);
-    updates_under_readouts(2, 6);
-    updates_under_readouts(5, 1);
+    updates_under_readouts(2, 6, 1'b0);
+    updates_under_readouts(5, 1, 1'b0);
+
+    // one column pair read in every cycle, updates to other words of its SRAM
+    updates_under_readouts(3, 4, 1'b1);
+    updates_under_readouts(6, 0, 1'b1);
     wait_quiet();
     read_back_sample(64);
     check_counters_settled();

@@ -32,7 +32,7 @@ package occ_ref_model;
     longint      cycle;
     logic [14:0] x;
     logic [14:0] y;
-    int unsigned seq_limit;                       // last event transferred earlier_version the request
+    int unsigned seq_limit;                       // last event transferred before the request
     int          header_limit;
     int unsigned quiet_seq;                       // last event applied when the block was last quiet
     int          quiet_header;
@@ -112,6 +112,8 @@ package occ_ref_model;
     header_t     headers [$];
     int unsigned seq;
     logic [31:0] prior;                           // PRIOR as the host last wrote it
+    bit          prior_writing;                   // a PRIOR write is between request and acknowledge
+    bit          prior_open;                      // a header was transferred during such a write
     counts_t     counts;
 
     // quiet tracking
@@ -137,6 +139,8 @@ package occ_ref_model;
       headers.push_back('{seq: 0, ox: '0, oy: '0, prior: '0, x_start: '0, x_count: 0, y_start: '0, y_count: 0});
       seq = 0;
       prior = '0;
+      prior_writing = 1'b0;
+      prior_open = 1'b0;
       counts = '{default: '0};
       update_deadline = 0;
       header_deadline = 0;
@@ -202,10 +206,15 @@ package occ_ref_model;
       history[p].push_back('{seq: seq, value: value});
     endfunction
 
+    // A header takes PRIOR as it stands in the cycle of its transfer. A write
+    // in progress at that edge may land on either side, which the model
+    // cannot follow, so it only flags the case for the bench.
     function void apply_header(logic [14:0] new_ox, logic [14:0] new_oy);
       header_t old;
       header_t next;
       old = last_header();
+      if (prior_writing)
+        prior_open = 1'b1;
       next.ox = new_ox;
       next.oy = new_oy;
       next.prior = prior;

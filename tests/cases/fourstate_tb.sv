@@ -8,7 +8,7 @@ module fourstate_tb;
   localparam int REG_PERIOD  = 10000;
 
   // MINIMUM RESET LENGTHS
-  localparam int CORE_RESET_CYCLES = 8;
+  localparam int CORE_RESET_CYCLES = 24;
   localparam int CAM_RESET_CYCLES  = 4;
   localparam int REG_RESET_CYCLES  = 4;
 
