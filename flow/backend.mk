@@ -10,6 +10,7 @@ export HOLD_MARGIN ?= 6
 # at the slow corner.
 export CLOCK_WIRE_DELAY ?= 0.7
 export CLOCK_BUFFER_DELAY ?= 35
+export CLOCK_BUFFER_STEP ?= 35
 CTS_SETTINGS = $(CTS_BUFFER) $(CTS_BUFFERS) $(CTS_OPTIONS) $(FLAT_GATE_SINKS) $(CLOCK_BUFFER_STEP) $(CLOCK_WIRE_LENGTH) $(CLOCK_WIRE_DELAY) $(CLOCK_BUFFER_DELAY) $(HOLD_MARGIN) $(PERIOD) $(JUDGE_PERIOD) $(SETUP_MARGIN) $(SLVT_LIMIT)
 CTS_SCRIPTS := flow/common.tcl flow/cts.tcl flow/repair.tcl flow/report.tcl $(LAYER_SCRIPTS) $(wildcard flow/$(LEVEL)/clock.tcl)
 

@@ -244,7 +244,7 @@ foreach pair $pairs {
   foreach sram $pair {
     [$sram findITerm clk] connect $parent
   }
-  lappend hookups [list $index $pins $pair_x $pair_y]
+  lappend hookups [list $index $pins $pair_x $pair_y $pair]
   puts [format "  %s from %s, %.1f um away, about %.0f ps against a mean of %.0f ps" \
     [lmap sram $pair {$sram getName}] [$parent getName] $parent_distance $parent_estimate $target]
   incr index
@@ -266,6 +266,48 @@ repair_clock_nets -max_wire_length $::env(CLOCK_WIRE_LENGTH)
 
 legalise
 connect_supplies
+
+# SRAM CLOCK TRIM
+# The estimate above leans early, so each pair that arrives ahead of the
+# registers' mean at the slow corner gets buffers ahead of its own buffer.
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+set latency_sum 0.0
+set latency_count 0
+foreach pin [all_registers -clock_pins] {
+  if {[string match *u_ram* [get_full_name $pin]]} continue
+  set latency_sum [expr {$latency_sum + [get_property $pin arrival_max_rise]}]
+  incr latency_count
+}
+set register_mean [expr {$latency_sum / max(1, $latency_count)}]
+set trims {}
+foreach hookup $hookups {
+  set index [lindex $hookup 0]
+  set pins [lindex $hookup 1]
+  set arrival [get_property [lindex $pins 0] arrival_max_rise]
+  set steps [expr {max(0, round(($register_mean - $arrival) / $::env(CLOCK_BUFFER_STEP)))}]
+  set net [[[lindex $hookup 4 0] findITerm clk] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend trims [list [$iterm getInst] $steps]
+    }
+  }
+  puts [format "SRAM pair %d at %.1f ps against a register mean of %.1f ps: %d buffers" \
+    $index $arrival $register_mean $steps]
+}
+set index 0
+foreach trim $trims {
+  lassign $trim driver steps
+  lassign [[$driver findITerm A] getAvgXY] found x y
+  for {set step 0} {$step < $steps} {incr step} {
+    insert_buffer -buffer_cell $buffer -load_pins [get_pins [string map {\\ {}} [$driver getName]]/A] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name sram_clkdelay_${index}_$step -net_name sram_clkdelaynet_${index}_$step
+  }
+  incr index
+}
+legalise
 
 # CLOCK FIGURES
 # Port budgets follow the tree from here on.

@@ -7,8 +7,8 @@ if {![grt::have_routes]} {
 
 # DETAILED ROUTE
 set_thread_count $::env(THREADS)
-detailed_route -bottom_routing_layer M2 -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-  -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1 \
+# The routing layers come from set_routing_layers in the session setup.
+detailed_route -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1 \
   -output_drc $reports/9_drt_violations.rpt \
   -drc_report_iter_step 10
 
