@@ -35,10 +35,11 @@ $(LEVEL_DIR)/8_grt.odb: $(LEVEL_DIR)/8_grt.hash
 
 # DETAILED ROUTING
 export ROUTE_ITERATIONS ?= 64
+export ROUTE_VIOLATIONS_ALLOWED ?= 0
 DRT_SCRIPTS := flow/common.tcl flow/detail_route.tcl $(LAYER_SCRIPTS)
 
 $(LEVEL_DIR)/9_drt.hash: $(LEVEL_DIR)/8_grt.odb $(DRT_SCRIPTS) FORCE
-	$(call hash,$(ROUTE_ITERATIONS) $(MAX_ROUTING_LAYER))
+	$(call hash,$(ROUTE_ITERATIONS) $(ROUTE_VIOLATIONS_ALLOWED) $(MAX_ROUTING_LAYER))
 
 $(LEVEL_DIR)/9_drt.odb: $(LEVEL_DIR)/9_drt.hash
 	$(call run,9_drt,$(call openroad_run,flow/detail_route.tcl))

@@ -23,7 +23,9 @@ if {[file exists $reports/9_drt_violations.rpt]} {
   close $file
 }
 puts "router violations: $violations"
-if {$violations > 0} {
+# A first pass may be cut short (ROUTE_ITERATIONS) and keep its
+# violations for sign-off to list (ROUTE_VIOLATIONS_ALLOWED).
+if {$violations > $::env(ROUTE_VIOLATIONS_ALLOWED)} {
   error "$violations routing violations remain, see $reports/9_drt_violations.rpt"
 }
 
