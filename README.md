@@ -21,18 +21,20 @@ bank is in [runs/occ_bank_placed.png](runs/occ_bank_placed.png).
 ## Status
 
 The design is **not signed off**. Both levels are synthesized and placed at
-full size on the designed floorplan. RTL freeze has not been declared. The
-figures below name the run that made them; the runs are recorded in
+full size on the designed floorplan, and the bank is being taken through
+its first detailed route. RTL freeze has not been declared. The figures
+below name the run that made them; the runs are recorded in
 [runs/](runs/index.rst).
 
 | item | state |
 |---|---|
-| RTL, both levels, full size | written; bench passes all twelve runs; mutants pass (one survivor, a redundant term) |
+| RTL, both levels, full size | written; bench passes all twelve runs; mutants pass at both levels; five cases of a second plan review tested, two fixed (R17 to R19, `bench-3`) |
+| Coverage | 100% of lines and 99.6% of branches (`signoff run --only coverage`, commit a2aa016) |
 | Ordering models | two Murphi models pass (`make model`); the pipeline model is bounded to eight edges |
-| Bank `occ_bank` | placed at full size on the designed floor plan; clock tree built, global route overflowed (51,579) because logic fills the SRAM pin channels (run `bank-route-1`); not routed |
-| Top `ilmenite_occ` | placed at full size on the bank's abstract (`top-place-1`); on the final RTL one input wire misses by 83.5 ps (`top-place-2`), and a first fix by an east-end region failed in detailed placement (`top-place-3`); clock tree and routing not run |
-| Sign-off (`signoff run`, every check) | not yet run to a verdict at either level |
-| Coverage, gate-level simulation, equivalence, crossings | not run |
+| Bank `occ_bank` | placed, clock tree with flattened gate branches and trimmed SRAM clocks, global route with zero overflow (`bank-route-3`); setup misses by 178 ps on nets into the SRAM pins after global route; first detailed route cut short at two iterations |
+| Top `ilmenite_occ` | placed at full size on the bank's abstract with the final RTL, +4.8 ps at 925.9 ps (`top-place-4`); clock tree and routing not run on it |
+| Sign-off (`signoff run`, every check) | not yet run to a verdict at either level; crossings pass on the placed top |
+| Own checks | four-state reset simulation passes; scan flush passes through every chain of both levels on the placed netlists; flat timing and the SLVT check are written and seen to fail on bad inputs, not yet run on a routed hierarchy |
 | RTL freeze, revision `eco1120` | not started |
 
 ## Targets against measured results
@@ -42,24 +44,26 @@ clocks, 5% derates, 10% on the SRAM and 27.8 ps of setup uncertainty.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sustained update rate | at least 3.5 a cycle | 3.79 | `bench-2`, `+test=workload` |
-| readout latency | at most 9 cycles | 8, asserted on every read | `bench-2` |
+| sustained update rate | at least 3.5 a cycle | 3.78 | `bench-3`, `+test=workload` |
+| readout latency | at most 9 cycles | 8, asserted on every read | `bench-3` |
 | bank cells | about 22,000 (estimate) | 11,398 placed, queue depth 24 | `bank-place-2` |
-| top cells | about 16,000 (estimate) | 22,331 synthesized, 27,337 placed with repeaters | `top-place-1` |
-| bank utilization | 52% | 52.2% | `bank-place-2` |
+| top cells | about 16,000 (estimate) | 27,549 placed with repeaters | `top-place-4` |
+| bank utilization | 52% | 52.2% placed, 54.6% after the clock tree | `bank-place-2`, `bank-route-3` |
 | channels between banks | at most 12 um | 10.8 um | `top-place-1` |
 | outline | about 2:1 | 822.3 x 367.7 um (2.24:1) | `top-place-1` |
-| placed setup slack, 925.9 ps | no worse than -46 ps | bank +0.4 ps; top +6.7 ps, and -83.5 ps on the final RTL (one input wire) | `bank-place-2`, `top-place-1`, `top-place-2` |
-| placed setup slack, 892.9 ps | reported | bank -23.9 ps, top -26.3 ps | `bank-place-2`, `top-place-1` |
+| placed setup slack, 925.9 ps | no worse than -46 ps | bank +0.4 ps, top +4.8 ps | `bank-place-2`, `top-place-4` |
+| placed setup slack, 892.9 ps | reported | bank -23.9 ps, top -28.2 ps | `bank-place-2`, `top-place-4` |
 | spine transit, 892.9 ps | met on the routed base | +4.5 ps worst (placed) | `top-place-1` |
-| SLVT share | at most 28% per level | bank 1.9%, top 10 cells (placed) | `bank-place-2`, `top-place-1` |
+| SLVT share | at most 28% per level | bank 2.9% after the tree, top 0.2% (placed) | `bank-route-3`, `top-place-4` |
 | static IR drop, top share | 2.5% | 1.52% on the floor plan's grid, estimated loads | `top-place-1` |
 | static IR drop, bank share | 0.5% | not run | |
-| bank after the clock tree | met, hold at FF too | setup -40.1 ps, hold -111.1 ps (global-route overflow 51,579) | `bank-route-1` |
+| bank after the clock tree | met, hold at FF too | setup -13.6 ps, hold -18.8 ps | `bank-clock-i` |
+| bank after global route | met | setup -178.2 ps, hold -36.1 ps at FF, zero overflow | `bank-route-3` |
 | routed timing at both corners, 1.12 GHz by ECO | signed off | not run | |
 
 The top is timed on the bank's Liberty view, so its slack leaves out paths
-inside a bank. Flat timing across the hierarchy has not been run.
+inside a bank. Flat timing across the hierarchy has not been run on a
+routed design.
 
 ## Building and testing
 
@@ -73,7 +77,8 @@ where it lies in `$FLOW_HOME/platforms/asap7`.
 |---|---|
 | `make ci` | the test command: sign-off checks lock, design, bench and mutants at both levels, the bank through detailed placement and its abstract, the top's synthesis and floor plan, `signoff run --early` on both, the floor-plan and scan settings check, the four-state reset simulation, the bank's scan shift simulation, and each own check on a bad input |
 | `make bank-place`, `make top-place` | a level through detailed placement (`synth`, `floorplan`, `scan`, `pdn`, `gpl`, `place` as separate stages) |
-| `make bank-cts bank-grt bank-drt bank-final bank-gds` | the bank's clock tree, routing, final database and GDS (the detailed-routing, final and GDS stages have not run yet) |
+| `make bank-cts bank-grt bank-drt bank-final bank-gds bank-views` | the bank's clock tree, routing, final database, GDS and its LEF and Liberty views, one corner a session |
+| `make signoff` | both levels to GDS, `signoff run` on each, then flat timing, the SLVT check, the floor-plan check, the scan flush of both levels and the four-state simulation on what was built |
 | `make model` | the two Murphi models of the ordering protocol (outside CI, about two minutes) |
 
 Stages keep a database each in `build/<level>/` and rerun when the content
