@@ -607,5 +607,13 @@ first estimates above:
   slice's output is registered beside its bank.
 - The top's static drop on the floor plan's grid is 1.52% of the supply with
   estimated loads.
+- The bank's clock tree has a mean register arrival of about 350 ps at the
+  slow corner. With 5% derates a 15% input share then leaves no room for
+  hold buffers, so the queue write and the reset keep 30% inside the bank
+  and the read request 20% (Timing budgets).
+- After global route the bank misses setup by up to 178 ps on nets into the
+  SRAM pins, which run the whole 84 um height of a pin channel unrepeated
+  once repeaters are kept out of the channels. The floorplan's channel
+  rule is still to be settled against that.
 
 RTL freeze has not been declared.
