@@ -54,8 +54,17 @@ from below the mouth, and global routing lengthened some of them further.
 Hold repair also put two or three buffers on ``write_back``, whose other
 loads need them, ahead of this setup path.
 
-Next: keep repeaters in the channels at a set density (a partial blockage)
-rather than none, and leave setup-critical SRAM nets out of hold repair.
+The SRAM's LEF puts its pins in this order up the edge: ``rd_out`` from 0
+to 37 um, ``wd_in`` from 39 to 76 um, then ``addr_in``, ``we_in``, ``ce_in``
+and ``clk`` from 78 to 84 um. With the SRAMs upright, the address, enables
+and clock, whose paths are the short register-to-pin ones, are the farthest
+from the logic below, and the read data, which has most of a cycle to reach
+its capture registers, is the nearest.
+
+Next: flip the SRAM row about its horizontal axis (MX and R180), so that
+the controls and the clock stand at the channel mouths and the read data at
+the far end, keep some repeaters in the channels (a partial blockage) rather
+than none, and leave setup-critical SRAM nets out of hold repair.
 
 Detailed route
 --------------
