@@ -72,11 +72,11 @@ set_output_delay {*}$cam_outside -min 0 [get_ports {cam_out_valid cam_out_data[*
 # reg_clk. Their ports keep half a period outside in this mode too.
 foreach {clock chains chain_period} [list core_clk {0 1 2 3} $period cam_clk 4 $cam_period reg_clk 5 $reg_period] {
   set outside [at_mean_arrival $clock]
-  foreach chain $chains {
-    set_input_delay {*}$outside -max [expr {0.50 * $chain_period}] [get_ports "scan_in\[$chain\]"]
-    set_input_delay {*}$outside -min 0 [get_ports "scan_in\[$chain\]"]
-    set_output_delay {*}$outside -max [expr {0.50 * $chain_period}] [get_ports "scan_out\[$chain\]"]
-    set_output_delay {*}$outside -min 0 [get_ports "scan_out\[$chain\]"]
+  foreach scan_chain $chains {
+    set_input_delay {*}$outside -max [expr {0.50 * $chain_period}] [get_ports "scan_in\[$scan_chain\]"]
+    set_input_delay {*}$outside -min 0 [get_ports "scan_in\[$scan_chain\]"]
+    set_output_delay {*}$outside -max [expr {0.50 * $chain_period}] [get_ports "scan_out\[$scan_chain\]"]
+    set_output_delay {*}$outside -min 0 [get_ports "scan_out\[$scan_chain\]"]
   }
 }
 

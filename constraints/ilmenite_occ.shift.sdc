@@ -52,11 +52,11 @@ set_output_delay {*}$cam_outside -min 0 [get_ports {cam_out_valid cam_out_data[*
 # reg_clk.
 foreach {clock chains} {core_clk {0 1 2 3} cam_clk 4 reg_clk 5} {
   set outside [at_mean_arrival $clock]
-  foreach chain $chains {
-    set_input_delay {*}$outside -max [expr {0.50 * $period}] [get_ports "scan_in\[$chain\]"]
-    set_input_delay {*}$outside -min 0 [get_ports "scan_in\[$chain\]"]
-    set_output_delay {*}$outside -max [expr {0.50 * $period}] [get_ports "scan_out\[$chain\]"]
-    set_output_delay {*}$outside -min 0 [get_ports "scan_out\[$chain\]"]
+  foreach scan_chain $chains {
+    set_input_delay {*}$outside -max [expr {0.50 * $period}] [get_ports "scan_in\[$scan_chain\]"]
+    set_input_delay {*}$outside -min 0 [get_ports "scan_in\[$scan_chain\]"]
+    set_output_delay {*}$outside -max [expr {0.50 * $period}] [get_ports "scan_out\[$scan_chain\]"]
+    set_output_delay {*}$outside -min 0 [get_ports "scan_out\[$scan_chain\]"]
   }
 }
 

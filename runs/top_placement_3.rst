@@ -1,9 +1,10 @@
 Top placement on the RTL of the second review
 =============================================
 
-Run ``top-place-4``: ``make top-place`` at commit a2aa016 (RTL with PRIOR
-stored in the header beat), on the abstract of the bank placed in
-``bank-route-3``. Slow corner, ideal clocks.
+Run ``top-place-4``: ``make top-place`` on the RTL of commit a2aa016 (PRIOR
+stored in the header beat) and the placement scripts of the commit that adds
+this record, on the abstract of the bank placed in ``bank-route-3``. Slow
+corner, ideal clocks.
 
 ::
 
@@ -13,10 +14,12 @@ stored in the header beat), on the abstract of the bank placed in
     period 892.9 ps: WNS -28.2 ps, TNS -176.9 ps, hold WNS -5.9 ps
 
 The input wire from ``rdq_tdata[1]`` that missed by 83.5 ps in
-``top-place-2`` no longer appears among the worst paths. The placement
-scripts are those of ``top-place-2``, so the change comes from the new
-netlist and the new bank abstract, not from a fix, and the cause in
-``top_placement_2.rst`` may return.
+``top-place-2`` no longer appears among the worst paths. The registers that
+take ``rdq_tdata`` straight from its port buffers are now held beside their
+pins at the east edge during global placement and legalised with the rest,
+so the placer can no longer pull one of them 460 um west towards its loads.
+A region for the whole read check, as tried in ``top-place-3``, would have
+overlapped the camera band.
 
 ================  ============  ============
 figure            top-place-2   top-place-4

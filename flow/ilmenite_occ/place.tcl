@@ -222,3 +222,51 @@ foreach inst [$block getInsts] {
   puts [format "%s: %d slice registers held beside the queue pins, x %.1f to %.1f um, with %d select cells in their region" \
     $bank $index [expr {double($left) / $dbu}] [expr {double($right) / $dbu}] [llength $logic]]
 }
+
+# READ REQUEST REGISTERS
+# The registers that take rdq_tdata straight from its port buffer are held
+# beside their pins at the east edge for global placement and legalised
+# later with the rest. Left free, the placer pulled one of them 460 um west
+# towards its loads, and its input wire missed the port budget. A region
+# for the whole read check would overlap the camera band.
+proc input_registers {bterm} {
+  set found {}
+  set nets [list [$bterm getNet]]
+  for {set level 0} {$level < 4 && [llength $nets]} {incr level} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(SDFH|DFFHQN)} $master] && [[$iterm getMTerm] getName] eq "D"} {
+          lappend found $inst
+        } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+          lappend next [[$inst findITerm Y] getNet]
+        }
+      }
+    }
+    set nets $next
+  }
+  return $found
+}
+
+set request_x [expr {[$die xMax] - round(($::env(CORE_MARGIN) + 4.0) * $dbu)}]
+set request_registers 0
+foreach bterm [$block getBTerms] {
+  if {![string match {rdq_tdata*} [$bterm getName]]} continue
+  set box [$bterm getBBox]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set row_y [expr {round(floor(double($pin_y) / $dbu / $row_height) * $row_height * $dbu)}]
+  foreach register [input_registers $bterm] {
+    if {[$register getPlacementStatus] eq "FIRM"} continue
+    $register setLocation $request_x $row_y
+    $register setPlacementStatus FIRM
+    lappend held_cells $register
+    incr request_registers
+  }
+}
+if {!$request_registers} {
+  error "no register takes rdq_tdata from its port"
+}
+puts "read request registers held beside their pins: $request_registers"
