@@ -71,5 +71,14 @@ Detailed route
 
 The full detailed route of the earlier global route was stopped after 33
 minutes at 60% of the first iteration (26,678 violations) to leave time for
-the rest of the flow. ``bank-route-3`` routes two iterations and keeps its
-violations for sign-off to list.
+the rest of the flow. ``bank-route-3`` was started with
+``ROUTE_ITERATIONS=2``, on eight threads::
+
+    iteration 0:  49,694 violations, 65 minutes (Short 14,297, eolKeepOut 16,616, Metal Spacing 11,830)
+    iteration 1:  36,285 violations, 40 minutes
+
+The router's ``-droute_end_iter 2`` then began a third iteration, which
+would not have ended in the time left, so the run was stopped there and no
+routed database was written. At this rate the router does not converge on
+this placement; the SRAM pin channels have to change first (above). Not run:
+fill, extraction, GDS, the routed views and ``signoff run`` on the bank.

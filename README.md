@@ -21,8 +21,10 @@ bank is in [runs/occ_bank_placed.png](runs/occ_bank_placed.png).
 ## Status
 
 The design is **not signed off**. Both levels are synthesized and placed at
-full size on the designed floorplan, and the bank is being taken through
-its first detailed route. RTL freeze has not been declared. The figures
+full size on the designed floorplan. The bank's first detailed route did
+not converge (36,285 violations after two iterations, run `bank-route-3`)
+and was stopped, so neither level has a routed database yet. RTL freeze has
+not been declared. The figures
 below name the run that made them; the runs are recorded in
 [runs/](runs/index.rst).
 
@@ -31,7 +33,7 @@ below name the run that made them; the runs are recorded in
 | RTL, both levels, full size | written; bench passes all twelve runs; mutants pass at both levels; five cases of a second plan review tested, two fixed (R17 to R19, `bench-3`) |
 | Coverage | 100% of lines and 99.6% of branches (`signoff run --only coverage`, commit a2aa016) |
 | Ordering models | two Murphi models pass (`make model`); the pipeline model is bounded to eight edges |
-| Bank `occ_bank` | placed, clock tree with flattened gate branches and trimmed SRAM clocks, global route with zero overflow (`bank-route-3`); setup misses by 178 ps on nets into the SRAM pins after global route; first detailed route cut short at two iterations |
+| Bank `occ_bank` | placed, clock tree with flattened gate branches and trimmed SRAM clocks, global route with zero overflow (`bank-route-3`); setup misses by 178 ps on nets into the SRAM pins after global route; detailed route stopped at 36,285 violations after two iterations, because the SRAM pin channels are too crowded for the router; next step is to flip the SRAM row so that its controls face the channel mouths |
 | Top `ilmenite_occ` | placed at full size on the bank's abstract with the final RTL, +4.8 ps at 925.9 ps (`top-place-4`); clock tree and routing not run on it |
 | Sign-off (`signoff run`, every check) | not yet run to a verdict at either level; crossings pass on the placed top |
 | Own checks | four-state reset simulation passes; scan flush passes through every chain of both levels on the placed netlists; flat timing and the SLVT check are written and seen to fail on bad inputs, not yet run on a routed hierarchy |
