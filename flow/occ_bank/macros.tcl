@@ -23,12 +23,14 @@ set index 0
 foreach name $srams {
   set pair [expr {$index / 2}]
   set pair_left [expr {$core_left + $pair * $pair_width}]
+  # With SRAM_ROW_FLIP the row is also mirrored about its horizontal axis,
+  # so the address, enables and clock face the channel mouths.
   if {$index % 2 == 0} {
     set x $pair_left
-    set orientation MY
+    set orientation [expr {$::env(SRAM_ROW_FLIP) ? "R180" : "MY"}]
   } else {
     set x [expr {$pair_left + $sram_width + $channel}]
-    set orientation R0
+    set orientation [expr {$::env(SRAM_ROW_FLIP) ? "MX" : "R0"}]
   }
   place_macro -macro_name $name -location [list $x $sram_y] -orientation $orientation
   [$block findInst $name] setPlacementStatus FIRM
