@@ -45,6 +45,10 @@ clock_tree_synthesis -root_buf $buffer -buf_list $::env(CTS_BUFFERS) -sink_clust
 # the slow corner. Only the registers below the chain move.
 proc ungated_registers {net} {
   set found {}
+  # Dummy loads of the tree builder are buffers with no output net.
+  if {$net eq "NULL"} {
+    return $found
+  }
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
@@ -166,6 +170,9 @@ insert_buffer -buffer_cell $buffer -net core_clk \
 # from the ungated net whose arrival, plus the repeated wire to the pair,
 # comes nearest the mean register arrival at the slow corner.
 proc tree_nets {net} {
+  if {$net eq "NULL"} {
+    return {}
+  }
   set found [list $net]
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue

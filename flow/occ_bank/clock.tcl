@@ -7,6 +7,9 @@
 # enable then gains the delay of the levels taken out.
 proc gated_sinks {net sinks_name buffers_name} {
   upvar $sinks_name sinks $buffers_name buffers
+  if {$net eq "NULL"} {
+    return
+  }
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
