@@ -21,7 +21,10 @@ export CORE_UTILISATION := 52
 export CHANNEL_WIRES := 460
 export CHANNEL_TRACK_USE := 0.70
 export MACRO_HALO := 2.0
-export SRAM_ROW_FLIP ?= 0
+# The SRAM row is mirrored about its horizontal axis, so that address,
+# enables and clock, at the top of the SRAM's pin edge, face the channel
+# mouths (bank-route-4).
+export SRAM_ROW_FLIP ?= 1
 export CORE_MARGIN := 2.16
 export PIN_LAYER := M5
 export MAX_ROUTING_LAYER := M5

@@ -82,3 +82,29 @@ would not have ended in the time left, so the run was stopped there and no
 routed database was written. At this rate the router does not converge on
 this placement; the SRAM pin channels have to change first (above). Not run:
 fill, extraction, GDS, the routed views and ``signoff run`` on the bank.
+
+Flipped SRAM row
+----------------
+
+Run ``bank-route-4``: ``make bank-grt RUN=flip SRAM_ROW_FLIP=1`` with the
+scripts of commit 8859f33, from the synthesized netlist of the
+same netlist. The SRAM row is mirrored about its horizontal axis (R180 and
+MX), so address, enables and clock stand at the channel mouths and the read
+data at the far end.
+
+==============================  ==============  ==============
+figure                          bank-route-3    bank-route-4
+==============================  ==============  ==============
+placed setup WNS                -7.7 ps         +0.4 ps
+setup WNS after the tree        -13.6 ps        -2.7 ps
+setup WNS after the tree,       -28.0 ps        -15.4 ps
+892.9 ps
+overflow, first pass            0               0
+global-route wire length        409,398 um      382,871 um
+setup WNS after global route    -178.2 ps       -1.8 ps
+hold WNS after global route     -18.1 / -36.1   -12.6 / -28.5
+(slow / fast)
+==============================  ==============  ==============
+
+The flipped row is now the default. Not run on it: detailed route and the
+rest of the flow.

@@ -301,11 +301,14 @@ if {$bank_block ne ""} {
       [format "8 SRAMs in one row, under %.3f um" $row_height]
   }
 
+  # With the row flipped, each pair is also mirrored about its horizontal axis.
   check "bank SRAM orientation" {
     set orientations [lmap inst $srams {$inst getOrient}]
+    set flipped [expr {[catch {setting $bank_settings SRAM_ROW_FLIP} value] ? 0 : $value}]
+    set pair [expr {$flipped ? {R180 MX} : {MY R0}}]
     set expected {}
     foreach inst $srams {
-      lappend expected [expr {[llength $expected] % 2 == 0 ? "MY" : "R0"}]
+      lappend expected [lindex $pair [expr {[llength $expected] % 2}]]
     }
     list [expr {$orientations eq $expected}] "west to east: $orientations" $expected
   }
