@@ -85,8 +85,47 @@ export SLVT_LIMIT := 28
 # Output ports keep half the period here, and a register pulled to its port
 # lost more on its input side than the port path gained.
 export PULL_PORT_REGISTERS := 0
-export LEGALISE_REACH :=
+export CLEAR_BLOCKAGES := 0
 DPL_SETTINGS = $(PERIOD) $(JUDGE_PERIOD) $(SETUP_MARGIN) $(SLVT_LIMIT) $(PULL_PORT_REGISTERS)
+
+# CLOCK TREE
+# The bank clock pins are driven early by the bank's mean register arrival,
+# which its own tree report gives at each corner. The trunk to them is
+# repeated at up to 0.9 of the clock wire length, and BUFx12 stages 100 um
+# apart cost about 0.8 ps/um at the slow corner against 1.0 ps/um at 50 um.
+BANK_CLOCK_REPORT ?= build/occ_bank/reports/7_cts_clock.txt
+export BANK_CLOCK_REPORT
+export CLOCK_WIRE_LENGTH := 120
+$(LEVEL_DIR)/7_cts.hash: $(BANK_CLOCK_REPORT)
+
+# Settings that the flow defaults are set here as well, because a top target
+# run from the root inherits the bank's values through the environment. The
+# top has no SRAM of its own, and a BUFx12 in a delay chain adds about 30 ps.
+export CLOCK_BUFFER_DELAY := 35
+export CLOCK_BUFFER_STEP := 30
+# The tree stage walks the ungated branch through its buffers, and a dummy
+# load (a buffer with no output net) below it stopped the stage.
+export CTS_OPTIONS := -dont_use_dummy_load
+
+# From the tree on, the bank is timed by views written from its own clock
+# tree, whose arcs include its insertion delay. The placed bank's views
+# have an ideal clock, so with the bank pins clocked early every path
+# across the bank edge reads about 320 ps off, and hold repair ran out of
+# buffers on them.
+BANK_TREE_VIEWS ?= build/occ_bank/views
+BACKEND_TARGETS := $(LEVEL_DIR)/7_cts.odb $(LEVEL_DIR)/8_grt.odb $(LEVEL_DIR)/final.odb
+$(LEVEL_DIR)/7_cts.hash $(LEVEL_DIR)/8_grt.hash $(LEVEL_DIR)/final.hash: \
+  $(foreach corner,slow fast typical,$(BANK_TREE_VIEWS)/occ_bank_$(corner).lib)
+$(BACKEND_TARGETS): private export SLOW_MACRO_LIBS := $(BANK_TREE_VIEWS)/occ_bank_slow.lib
+$(BACKEND_TARGETS): private export FAST_MACRO_LIBS := $(BANK_TREE_VIEWS)/occ_bank_fast.lib
+$(BACKEND_TARGETS): private export TYPICAL_MACRO_LIBS := $(BANK_TREE_VIEWS)/occ_bank_typical.lib
+
+# GLOBAL ROUTING
+# M7 is reduced by the camera tracks in the layer script. The low layers keep
+# less room, so the long spine nets climb. With 10% on every layer most of
+# them stayed on M2 to M4, and setup TNS at the first global route was twice
+# that with these reductions.
+export LAYER_ADJUSTMENTS := M2 0.6 M3 0.5 M4 0.3 M5 0.1 M6 0.1
 
 # SPINE TRANSIT
 $(LEVEL_DIR)/reports/spine_6_dpl.txt: $(LEVEL_DIR)/6_dpl.odb flow/ilmenite_occ/spine.tcl flow/report.tcl

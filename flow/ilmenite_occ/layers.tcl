@@ -5,6 +5,11 @@
 # out of M7 capacity.
 set_wire_rc -signal -layers {M4 M5 M6}
 
+# Clock wires are estimated on M5 while the tree is built. Routed on M2 and
+# M3, the core_clk insertion grew by about 200 ps and the levelled banks and
+# top registers drifted apart, so clock nets are kept to M5 and above.
+set_routing_layers -signal M2-$::env(MAX_ROUTING_LAYER) -clock M5-$::env(MAX_ROUTING_LAYER)
+
 set layer_block [ord::get_db_block]
 set layer_dbu [$layer_block getDbUnitsPerMicron]
 set cam_left 1e9
