@@ -24,6 +24,7 @@ bank-clock-i      occ_bank      clock tree          -13.6 (4)    -46.1        -1
 bank-route-3      occ_bank      detailed route (6)  -178.2       -1144.1      -36.1     0         36285  192.3 x 138.5 um             bank_route_2.rst
 bank-route-4      occ_bank      global route        -1.8         -3.2         -28.5     0         n/a    192.3 x 138.5 um             bank_route_2.rst
 top-place-4       ilmenite_occ  detailed placement  +4.8         0.0          -5.9      n/a       n/a    822.3 x 367.7 um, 72.7% (3)  top_placement_3.rst
+top-clock-2       ilmenite_occ  global route        -356.3       -125796      -9.5      0         n/a    822.3 x 367.7 um             top_clock_1.rst
 bench-1           ilmenite_occ  RTL bench           n/a          n/a          n/a       n/a       n/a    n/a                          bench_1.rst
 bench-2           ilmenite_occ  RTL bench           n/a          n/a          n/a       n/a       n/a    n/a                          bench_1.rst
 mutants-2         ilmenite_occ  RTL mutants         n/a          n/a          n/a       n/a       n/a    n/a                          mutants.rst

@@ -34,7 +34,7 @@ below name the run that made them; the runs are recorded in
 | Coverage | 100% of lines and 99.6% of branches (`signoff run --only coverage`, commit a2aa016) |
 | Ordering models | two Murphi models pass (`make model`); the pipeline model is bounded to eight edges |
 | Bank `occ_bank` | placed, clock tree with flattened gate branches and trimmed SRAM clocks, global route with zero overflow (`bank-route-3`); setup misses by 178 ps on nets into the SRAM pins after global route; detailed route stopped at 36,285 violations after two iterations, because the SRAM pin channels were too crowded for the router. With the SRAM row flipped so that its controls face the channel mouths, global route meets setup within 1.8 ps (`bank-route-4`); not yet routed in detail |
-| Top `ilmenite_occ` | placed at full size on the bank's abstract with the final RTL, +4.8 ps at 925.9 ps (`top-place-4`); clock tree and routing not run on it |
+| Top `ilmenite_occ` | placed at full size with the final RTL, +4.8 ps at 925.9 ps (`top-place-4`); first clock tree and global route in a side run: zero overflow, setup -356.3 ps, because the top tree reaches about 1 ns of insertion (`top-clock-2`) |
 | Sign-off (`signoff run`, every check) | not yet run to a verdict at either level; crossings pass on the placed top |
 | Own checks | four-state reset simulation passes; scan flush passes through every chain of both levels on the placed netlists; flat timing and the SLVT check are written and seen to fail on bad inputs, not yet run on a routed hierarchy |
 | RTL freeze, revision `eco1120` | not started |
