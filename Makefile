@@ -60,9 +60,21 @@ $(LIB_DIR)/%.lib: $(NLDM)/%.lib.gz
 libs: $(filter $(LIB_DIR)/%,$(SLOW_LIBS) $(FAST_LIBS) $(TYPICAL_LIBS))
 
 # LEVEL SETTINGS
+# A bank-* or top-* goal runs a make of that level. When every goal is of
+# that kind, this make reads no level's settings, since an exported setting
+# of one level would reach the other level's make through the environment
+# and win over its defaults (?=).
+LEVEL_SETTINGS := 1
+ifneq ($(MAKECMDGOALS),)
+ifeq ($(filter-out bank-% top-%,$(MAKECMDGOALS)),)
+LEVEL_SETTINGS := 0
+endif
+endif
+ifeq ($(LEVEL_SETTINGS),1)
 include flow/$(LEVEL).mk
 export RTL_FILES MACRO_CELLS MACRO_LIBS MACRO_LEFS SYNTH_PERIOD
 export SLOW_MACRO_LIBS FAST_MACRO_LIBS TYPICAL_MACRO_LIBS
+endif
 
 # STAGE HASHES
 # A stage reruns when the content of its inputs or settings changes. Each
@@ -125,7 +137,7 @@ $(LEVEL_DIR)/4_pdn.odb: $(LEVEL_DIR)/4_pdn.hash
 GPL_SCRIPTS := flow/common.tcl flow/global_place.tcl flow/scan_stitch.tcl flow/repair.tcl flow/report.tcl $(LAYER_SCRIPTS) $(wildcard flow/$(LEVEL)/place.tcl flow/$(LEVEL)/scan.tcl)
 
 $(LEVEL_DIR)/5_gpl.hash: $(LEVEL_DIR)/4_pdn.odb $(GPL_SCRIPTS) $(SDC_FILES) FORCE
-	$(call hash,$(GPL_SETTINGS) $(DONT_USE_CELLS))
+	$(call hash,$(GPL_SETTINGS) $(DONT_USE_CELLS) $(CELL_PADDING))
 
 $(LEVEL_DIR)/5_gpl.odb: $(LEVEL_DIR)/5_gpl.hash
 	$(call run,5_gpl,$(call openroad_run,flow/global_place.tcl))
@@ -134,7 +146,7 @@ $(LEVEL_DIR)/5_gpl.odb: $(LEVEL_DIR)/5_gpl.hash
 DPL_SCRIPTS := flow/common.tcl flow/detail_place.tcl flow/repair.tcl flow/port_registers.tcl flow/report.tcl $(LAYER_SCRIPTS)
 
 $(LEVEL_DIR)/6_dpl.hash: $(LEVEL_DIR)/5_gpl.odb $(DPL_SCRIPTS) $(SDC_FILES) FORCE
-	$(call hash,$(DPL_SETTINGS) $(DONT_USE_CELLS))
+	$(call hash,$(DPL_SETTINGS) $(DONT_USE_CELLS) $(CELL_PADDING))
 
 $(LEVEL_DIR)/6_dpl.odb: $(LEVEL_DIR)/6_dpl.hash
 	$(call run,6_dpl,$(call openroad_run,flow/detail_place.tcl))

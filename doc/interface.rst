@@ -325,8 +325,8 @@ Scan
 ----
 
 Full scan with mux-D flip-flops. Chain i (0 to 3) runs from ``scan_in[i]``
-through the top's share of core registers and then chain i of
-``u_bank_0`` to ``u_bank_7``, to ``scan_out[i]``. Chain 4 holds the cam_clk
+through the top's share of core registers and then chain i of the banks
+in the order ``u_bank_0``, 2, 4, 6, 7, 5, 3, 1, to ``scan_out[i]``. Chain 4 holds the cam_clk
 registers, chain 5 the reg_clk registers. The reset synchronizers are not
 in any chain, and ``test_mode`` = 1 bypasses them. Scan flops of ASAP7 have
 only an inverting output, so a chain may invert: the shift test compares

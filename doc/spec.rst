@@ -541,8 +541,9 @@ asynchronous reset, so functional registers use a synchronous reset from the
 domain's reset synchronizer.
 
 - The top has six chains. Chains 0 to 3 are core chains, each through its
-  share of the top's core registers and then chain i of ``u_bank_0`` to
-  ``u_bank_7``. Chain 4 holds the cam_clk registers, chain 5 the reg_clk
+  share of the top's core registers and then chain i of the banks in the
+  order 0, 2, 4, 6, 7, 5, 3, 1, east along the upper row and back along the
+  lower one, so that it ends beside the west edge. Chain 4 holds the cam_clk registers, chain 5 the reg_clk
   registers.
 - Each bank has four chains.
 - Chains never mix clocks.

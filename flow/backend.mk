@@ -1,3 +1,8 @@
+# PLACEMENT PADDING
+# Sites kept free on each side of every cell in placement and each
+# legalisation after it (0 unless the level sets it).
+export CELL_PADDING ?= 0
+
 # CLOCK TREE
 # The tree is built of one strong buffer, routed on M5 (see set_flow_options).
 export CTS_BUFFER ?= BUFx12_ASAP7_75t_R
@@ -15,7 +20,7 @@ CTS_SETTINGS = $(CTS_BUFFER) $(CTS_BUFFERS) $(CTS_OPTIONS) $(FLAT_GATE_SINKS) $(
 CTS_SCRIPTS := flow/common.tcl flow/cts.tcl flow/repair.tcl flow/report.tcl $(LAYER_SCRIPTS) $(wildcard flow/$(LEVEL)/clock.tcl)
 
 $(LEVEL_DIR)/7_cts.hash: $(LEVEL_DIR)/6_dpl.odb $(CTS_SCRIPTS) $(SDC_FILES) FORCE
-	$(call hash,$(CTS_SETTINGS) $(DONT_USE_CELLS))
+	$(call hash,$(CTS_SETTINGS) $(DONT_USE_CELLS) $(CELL_PADDING))
 
 $(LEVEL_DIR)/7_cts.odb: $(LEVEL_DIR)/7_cts.hash
 	$(call run,7_cts,$(call openroad_run,flow/cts.tcl))
@@ -28,7 +33,7 @@ GRT_SETTINGS = $(LAYER_ADJUSTMENTS) $(MAX_ROUTING_LAYER) $(HOLD_MARGIN) $(SETUP_
 GRT_SCRIPTS := flow/common.tcl flow/global_route.tcl flow/repair.tcl $(LAYER_SCRIPTS)
 
 $(LEVEL_DIR)/8_grt.hash: $(LEVEL_DIR)/7_cts.odb $(GRT_SCRIPTS) $(SDC_FILES) FORCE
-	$(call hash,$(GRT_SETTINGS) $(DONT_USE_CELLS))
+	$(call hash,$(GRT_SETTINGS) $(DONT_USE_CELLS) $(CELL_PADDING))
 
 $(LEVEL_DIR)/8_grt.odb: $(LEVEL_DIR)/8_grt.hash
 	$(call run,8_grt,$(call openroad_run,flow/global_route.tcl))
@@ -44,6 +49,18 @@ $(LEVEL_DIR)/9_drt.hash: $(LEVEL_DIR)/8_grt.odb $(DRT_SCRIPTS) FORCE
 $(LEVEL_DIR)/9_drt.odb: $(LEVEL_DIR)/9_drt.hash
 	$(call run,9_drt,$(call openroad_run,flow/detail_route.tcl))
 
+# TIMING ECO
+# The last misses are repaired on the routed database, from its extracted
+# parasitics, and only the changed nets are routed again.
+ECO_SCRIPTS := flow/common.tcl flow/repair.tcl flow/extract.tcl flow/eco.tcl $(LAYER_SCRIPTS)
+
+$(LEVEL_DIR)/9_eco.hash: $(LEVEL_DIR)/9_drt.odb $(ECO_SCRIPTS) $(SDC_FILES) FORCE
+	$(call hash,$(HOLD_MARGIN) $(SETUP_MARGIN) $(ROUTE_ITERATIONS) $(ROUTE_VIOLATIONS_ALLOWED) $(MAX_ROUTING_LAYER) $(DONT_USE_CELLS) $(CELL_PADDING))
+
+$(LEVEL_DIR)/9_eco.odb: $(LEVEL_DIR)/9_eco.hash
+	$(call run,9_drt_extract,EXTRACT_ODB=$(LEVEL_DIR)/9_drt.odb EXTRACT_SPEF=$(LEVEL_DIR)/9_drt.spef $(call openroad_run,flow/extract.tcl))
+	$(call run,9_eco,$(call openroad_run,flow/eco.tcl))
+
 # FILL AND FINAL REPORTS
 # Plain fillers only: decap cells carry M1 shapes that can break spacing to
 # wires routed before them.
@@ -51,7 +68,7 @@ export FILL_CELLS ?= FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
 export RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 FINAL_SCRIPTS := flow/common.tcl flow/final.tcl $(LAYER_SCRIPTS)
 
-$(LEVEL_DIR)/final.hash: $(LEVEL_DIR)/9_drt.odb $(FINAL_SCRIPTS) $(SDC_FILES) $(SHIFT_SDC) FORCE
+$(LEVEL_DIR)/final.hash: $(LEVEL_DIR)/9_eco.odb $(FINAL_SCRIPTS) $(SDC_FILES) $(SHIFT_SDC) FORCE
 	$(call hash,$(FILL_CELLS) $(PERIOD))
 
 $(LEVEL_DIR)/final.odb: $(LEVEL_DIR)/final.hash
@@ -79,11 +96,12 @@ $(LEVEL_DIR)/views/$(LEVEL).lef: $(LEVEL_DIR)/final.odb flow/views.tcl $(SDC_FIL
 	$(call run,views_typical,VIEW_CORNER=typical $(call openroad_run,flow/views.tcl))
 
 # LEVEL TARGETS
-BACKEND_STAGES := cts grt drt final gds views
+BACKEND_STAGES := cts grt drt eco final gds views
 .PHONY: $(BACKEND_STAGES) $(addprefix bank-,$(BACKEND_STAGES)) $(addprefix top-,$(BACKEND_STAGES))
 cts: $(LEVEL_DIR)/7_cts.odb
 grt: $(LEVEL_DIR)/8_grt.odb
 drt: $(LEVEL_DIR)/9_drt.odb
+eco: $(LEVEL_DIR)/9_eco.odb
 final: $(LEVEL_DIR)/final.odb
 gds: $(LEVEL_DIR)/final.gds
 views: $(LEVEL_DIR)/views/$(LEVEL).lef

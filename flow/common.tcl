@@ -27,6 +27,11 @@ proc set_flow_options {} {
   # whose resistance is well under half of that.
   set_wire_rc -clock -layer M5
   set_dont_use $::env(DONT_USE_CELLS)
+
+  # Padding in sites on each side of every cell, kept by each legalisation,
+  # so that the router finds room for pin access where the logic is dense.
+  set padding [expr {[info exists ::env(CELL_PADDING)] ? $::env(CELL_PADDING) : 0}]
+  set_placement_padding -global -left $padding -right $padding
   if {[llength [[ord::get_db_block] getTrackGrids]] > 0} {
     set_layers
   }

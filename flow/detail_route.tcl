@@ -8,9 +8,11 @@ if {![grt::have_routes]} {
 # DETAILED ROUTE
 set_thread_count $::env(THREADS)
 # The routing layers come from set_routing_layers in the session setup.
+# The violations are written after every iteration, so that a run which
+# does not converge shows where its violations lie.
 detailed_route -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1 \
   -output_drc $reports/9_drt_violations.rpt \
-  -drc_report_iter_step 10
+  -drc_report_iter_step 1
 
 # CHECKS
 # The technology has no antenna rules, but the check runs so that a change of

@@ -1,5 +1,5 @@
 source flow/common.tcl
-load_stage $level_dir/9_drt.odb
+load_stage $level_dir/9_eco.odb
 
 # FILL
 # Placement blockages are removed first, so that every row is filled and
@@ -7,6 +7,7 @@ load_stage $level_dir/9_drt.odb
 foreach blockage [[ord::get_db_block] getBlockages] {
   odb::dbBlockage_destroy $blockage
 }
+set_placement_padding -global -left 0 -right 0
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose
 connect_supplies

@@ -33,6 +33,7 @@ if {[file exists flow/$design/place.tcl]} {
 # dance of optimisation). Its virtual repair buffers long nets before their
 # slack is read.
 global_placement -timing_driven -density $::env(PLACE_DENSITY) \
+  -pad_left $::env(CELL_PADDING) -pad_right $::env(CELL_PADDING) \
   -timing_driven_net_reweight_overflow $::env(REWEIGHT_OVERFLOW) \
   -timing_driven_net_weight_max $::env(NET_WEIGHT_MAX) \
   -timing_driven_nets_percentage $::env(CRITICAL_NETS_PERCENT)

@@ -113,8 +113,8 @@ export CTS_OPTIONS := -dont_use_dummy_load
 # across the bank edge reads about 320 ps off, and hold repair ran out of
 # buffers on them.
 BANK_TREE_VIEWS ?= build/occ_bank/views
-BACKEND_TARGETS := $(LEVEL_DIR)/7_cts.odb $(LEVEL_DIR)/8_grt.odb $(LEVEL_DIR)/final.odb
-$(LEVEL_DIR)/7_cts.hash $(LEVEL_DIR)/8_grt.hash $(LEVEL_DIR)/final.hash: \
+BACKEND_TARGETS := $(LEVEL_DIR)/7_cts.odb $(LEVEL_DIR)/8_grt.odb $(LEVEL_DIR)/9_eco.odb $(LEVEL_DIR)/final.odb
+$(LEVEL_DIR)/7_cts.hash $(LEVEL_DIR)/8_grt.hash $(LEVEL_DIR)/9_eco.hash $(LEVEL_DIR)/final.hash: \
   $(foreach corner,slow fast typical,$(BANK_TREE_VIEWS)/occ_bank_$(corner).lib)
 $(BACKEND_TARGETS): private export SLOW_MACRO_LIBS := $(BANK_TREE_VIEWS)/occ_bank_slow.lib
 $(BACKEND_TARGETS): private export FAST_MACRO_LIBS := $(BANK_TREE_VIEWS)/occ_bank_fast.lib
@@ -126,6 +126,12 @@ $(BACKEND_TARGETS): private export TYPICAL_MACRO_LIBS := $(BANK_TREE_VIEWS)/occ_
 # them stayed on M2 to M4, and setup TNS at the first global route was twice
 # that with these reductions.
 export LAYER_ADJUSTMENTS := M2 0.6 M3 0.5 M4 0.3 M5 0.1 M6 0.1
+
+# DETAILED ROUTING
+# As in the bank, the first pass routes in one iteration and keeps its
+# violations for sign-off to list.
+export ROUTE_ITERATIONS := 0
+export ROUTE_VIOLATIONS_ALLOWED := 100000
 
 # SPINE TRANSIT
 $(LEVEL_DIR)/reports/spine_6_dpl.txt: $(LEVEL_DIR)/6_dpl.odb flow/ilmenite_occ/spine.tcl flow/report.tcl

@@ -393,7 +393,11 @@ module ilmenite_occ (
   );
 
   // BANKS
-  // The bank chains are joined here in order. The top's own registers are
+  // The bank chains run east along the upper row (banks 0, 2, 4, 6) and
+  // back west along the lower row (7, 5, 3, 1), so that each chain leaves
+  // the last bank beside the west edge and its scan_out pin. Ending at bank
+  // 7 put an 800 um run to the pin into one cycle, which missed by 371 ps
+  // in the functional mode (top-clock-3). The top's own registers are
   // stitched into chains 0 to 3, and the cam and reg chains 4 and 5, after
   // synthesis, so those two pass straight through in the RTL.
   occ_bank u_bank_0 (
@@ -438,7 +442,7 @@ module ilmenite_occ (
     .rcy_busy    (rcy_busy[1]),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
-    .scan_in     (bank_scan[0]),
+    .scan_in     (bank_scan[3]),
     .scan_out    (bank_scan[1])
   );
 
@@ -461,7 +465,7 @@ module ilmenite_occ (
     .rcy_busy    (rcy_busy[2]),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
-    .scan_in     (bank_scan[1]),
+    .scan_in     (bank_scan[0]),
     .scan_out    (bank_scan[2])
   );
 
@@ -484,7 +488,7 @@ module ilmenite_occ (
     .rcy_busy    (rcy_busy[3]),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
-    .scan_in     (bank_scan[2]),
+    .scan_in     (bank_scan[5]),
     .scan_out    (bank_scan[3])
   );
 
@@ -507,7 +511,7 @@ module ilmenite_occ (
     .rcy_busy    (rcy_busy[4]),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
-    .scan_in     (bank_scan[3]),
+    .scan_in     (bank_scan[2]),
     .scan_out    (bank_scan[4])
   );
 
@@ -530,7 +534,7 @@ module ilmenite_occ (
     .rcy_busy    (rcy_busy[5]),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
-    .scan_in     (bank_scan[4]),
+    .scan_in     (bank_scan[7]),
     .scan_out    (bank_scan[5])
   );
 
@@ -553,7 +557,7 @@ module ilmenite_occ (
     .rcy_busy    (rcy_busy[6]),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
-    .scan_in     (bank_scan[5]),
+    .scan_in     (bank_scan[4]),
     .scan_out    (bank_scan[6])
   );
 
@@ -580,6 +584,6 @@ module ilmenite_occ (
     .scan_out    (bank_scan[7])
   );
 
-  assign scan_out = {scan_in[5:4], bank_scan[7]};
+  assign scan_out = {scan_in[5:4], bank_scan[1]};
 
 endmodule

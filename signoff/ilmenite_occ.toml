@@ -1,4 +1,6 @@
-include = "signoff/ilmenite_occ.limits.toml"
+# The bump feed points are generated from the top's power grid by
+# scripts/bump_sources.tcl (see its header).
+include = ["signoff/ilmenite_occ.limits.toml", "signoff/ilmenite_occ.bumps.toml"]
 design = "design.json"
 patience = 4
 

@@ -2,7 +2,7 @@
 # Chains 0 to 3 shift on core_clk. Each runs through a quarter of the top's
 # core flops, cut in strips from west to east as in a bank, and then into
 # the bank chain of the same index, which the RTL already runs from
-# u_bank_0 to u_bank_7 and out to scan_out. Chain 4 holds the cam_clk
+# u_bank_0 through the banks and out to scan_out. Chain 4 holds the cam_clk
 # flops and chain 5 the reg_clk flops. Synchronizer stages are plain flops
 # and stay out of every chain.
 proc flop_clock {inst} {
@@ -115,7 +115,7 @@ proc stitch_chains {} {
   puts $file "chain clock    top flops  then"
   foreach chain {0 1 2 3 4 5} clock {core_clk core_clk core_clk core_clk cam_clk reg_clk} length $lengths {
     puts $file [format "%-5d %-9s %9d  %s" $chain $clock $length \
-      [expr {$chain < 4 ? "u_bank_0 to u_bank_7 chain $chain" : "scan_out\[$chain\]"}]]
+      [expr {$chain < 4 ? "banks from u_bank_0, chain $chain" : "scan_out\[$chain\]"}]]
   }
   close $file
   puts "scan chains stitched: $lengths top flops"
