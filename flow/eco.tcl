@@ -27,13 +27,15 @@ foreach corner {slow fast} {
 # repair stopped on the scan enable pins of clock-gated registers, which no
 # mode times (bank-route-4, 8_grt log), and left the shift paths behind
 # them unrepaired.
+# Read from a proc, the scan-free constraints stopped the first ECO run
+# with a Tcl parse error, so they are read at the global level.
 proc read_eco_constraints {scan_free} {
   if {$scan_free} {
-    unset_case_analysis [get_ports {scan_en test_mode}]
+    uplevel #0 {unset_case_analysis [get_ports {scan_en test_mode}]}
   }
-  read_constraints $scan_free
+  uplevel #0 [list read_constraints $scan_free]
   if {$scan_free} {
-    set_false_path -from [get_ports {scan_en test_mode}]
+    uplevel #0 {set_false_path -from [get_ports {scan_en test_mode}]}
   }
 }
 
