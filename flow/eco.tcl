@@ -78,7 +78,10 @@ foreach inst [$block getInsts] {
 # REPAIR
 global_route -start_incremental
 read_eco_constraints 0
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -max_passes 10
+# Buffer removal crashed the resizer on the extracted nets (signal 11 in
+# its unbuffer move), so the round sizes, swaps and buffers only.
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -max_passes 10 \
+  -skip_buffer_removal -skip_gate_cloning
 read_eco_constraints 1
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -repair_tns 100
 
