@@ -6,7 +6,8 @@ itself, with concrete cases worked through it step by step. Every row below is
 a fault shown by its failing case, and the specification now carries the fix.
 R11 and R12 were found the same way while the main sizes were derived.
 R17 to R19 were found by reading the specification against the
-requirements, and each was then run as a directed test on the RTL.
+requirements, and each was then run as a directed test on the RTL. R20 came
+from the timing of the first clock tree of the top.
 
 .. list-table::
    :header-rows: 1
@@ -237,3 +238,23 @@ requirements, and each was then run as a directed test on the RTL.
      - ``+test=recycle`` writes PRIOR while a header waits behind a
        128-slab recycle and reads the new slab. It failed on the old RTL
        (B read, A expected).
+   * - R20
+     - First clock tree of the top at 925.9 ps. ``rdo_tready`` reached the
+       enables of the output, next and slot gates of the readout FIFO
+       through one or two gates and missed by up to 358 ps, because a gate
+       is clocked about 240 ps ahead of its registers and the port leaves
+       60% of the cycle. ``rdq_tvalid`` and ``cam_in_valid`` did the same at
+       the request register and the first camera stage, and the late core
+       reset reached every gate through the wrapper (-100 ps at the slice
+       gates).
+     - serious
+     - Gate enables come from registered state only. A late port input
+       drives a hold select in front of its register, or the register loads
+       whenever a transfer is possible. Gates of registers without a reset
+       take no reset. The first camera stage is ungated. Behaviour at the
+       ports is unchanged.
+     - All bench runs, with ``rdo_tready`` random against a full FIFO.
+       A query of the synthesized netlist finds no input port in the
+       enable cone of a core_clk or cam_clk gate, and only
+       three gates (PRIOR, register read data, east window state) with the
+       late reset in an enable cone. Timing after the next clock tree.

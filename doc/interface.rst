@@ -215,7 +215,7 @@ Camera feature bus
 ``cam_out_valid`` repeats ``cam_in_valid`` exactly two ``cam_clk`` edges
 later. ``cam_out_data`` repeats ``cam_in_data`` two edges later for every
 beat with ``cam_in_valid`` at 1, and holds the last valid beat otherwise,
-because each data stage is clock-gated by the valid of its input. The bus
+because the output stage loads only behind a valid first stage. The bus
 touches no other part of the block.
 
 Resets
@@ -235,7 +235,8 @@ reg_rst_n      4 reg_clk cycles     the reg_clk side of the register port
 =============  ===================  ==================================================
 
 Each minimum covers the synchronizer, the staged reset pipeline, and one
-edge of every clock gate, which opens while its domain's reset is asserted.
+edge of every clock gate in front of a register with a reset value, since
+such a gate opens while its domain's reset is asserted.
 
 The core minimum is longer than its own pipeline needs because of the
 register port. When ``reg_rst_n`` falls together with ``core_rst_n``, the

@@ -527,6 +527,26 @@ section Resets). The core reset also covers the two ``reg_clk`` edges at
 which a register-port reset drops a registered request, so that a write
 caught by both resets is never made after them.
 
+A gate is clocked ahead of its registers by its own subtree, so its enable
+gets less of the cycle than a data input does. We therefore keep every
+top-level gate enable on registered state:
+
+- No enable on ``core_clk`` or ``cam_clk`` depends on an input port. Where a port input such as
+  ``rdo_tready`` decides whether a register loads, the gate opens for every
+  outcome that could load it, and the port input only drives a hold select
+  in front of the register. A register whose content is not used while it
+  is empty (the input buffer entries, the readout request) simply loads
+  while a transfer is possible. On ``reg_clk`` the request capture still
+  takes ``reg_req``, which has 6 ns inside the block.
+- Gates in front of registers without a reset take no reset, because the
+  late core reset is one wide net from the west end. In the core domain
+  only PRIOR, the register-port read data and the window state at the east
+  end keep a gate that opens in reset. The readout FIFO's slot pointers and
+  ``rdo_tuser`` are ungated for the same reason.
+- The first camera-bus stage is not gated, because ``cam_in_valid`` arrives
+  with only 55% of the cycle. The second stage is gated by the registered
+  valid, so ``cam_out_data`` still holds the last valid beat.
+
 Resets are staged. The ready and acknowledge registers enter reset one edge
 ahead of the logic behind them and leave it one edge earlier too. Acceptance
 on ``upd_`` and ``rdq_`` waits for the initial clear, and a register access

@@ -264,13 +264,14 @@ module ilmenite_occ (
 
     // The lane bus spends its cycle on the spine and in the slice's select,
     // so each slice output is registered beside its bank before the bank's
-    // own input register.
+    // own input register. The data register has no reset, so its gate takes
+    // none, which keeps the late reset off the gates along the spine.
     logic slice_clk;
 
     occ_clock_gate u_slice_gate (
       .clk       (core_clk),
       .enable    (slice_valid[bank][0]),
-      .rst_n     (core_rst_late_n),
+      .rst_n     (1'b1),
       .scan_en   (scan_en),
       .gated_clk (slice_clk)
     );

@@ -85,7 +85,7 @@ module occ_addr_unit (
   occ_clock_gate u_lane_gate (
     .clk       (clk),
     .enable    (beat_take),
-    .rst_n     (rst_n),
+    .rst_n     (1'b1),
     .scan_en   (scan_en),
     .gated_clk (lane_clk)
   );

@@ -137,7 +137,7 @@ module occ_alloc (
   occ_clock_gate u_bus_gate (
     .clk       (clk),
     .enable    (bus_load),
-    .rst_n     (rst_n),
+    .rst_n     (1'b1),
     .scan_en   (scan_en),
     .gated_clk (bus_clk)
   );

@@ -11,7 +11,6 @@ module occ_cam_stage (
 
   logic         first_valid;
   logic [511:0] first_data;
-  logic         first_clk;
   logic         second_clk;
 
   // VALID STAGES
@@ -26,14 +25,9 @@ module occ_cam_stage (
   end
 
   // DATA STAGES
-  occ_clock_gate u_first_gate (
-    .clk       (cam_clk),
-    .enable    (in_valid),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .gated_clk (first_clk)
-  );
-
+  // The first stage loads at every edge, because cam_in_valid arrives too
+  // late for a clock-gate enable. Only the second stage is gated, so the
+  // output still holds the last valid beat.
   occ_clock_gate u_second_gate (
     .clk       (cam_clk),
     .enable    (first_valid),
@@ -42,7 +36,7 @@ module occ_cam_stage (
     .gated_clk (second_clk)
   );
 
-  always_ff @(posedge first_clk) begin
+  always_ff @(posedge cam_clk) begin
     first_data <= in_data;
   end
 

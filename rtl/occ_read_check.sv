@@ -94,10 +94,14 @@ module occ_read_check (
     end
   end
 
+  // rdq_tvalid arrives late, so the request register loads whenever ready
+  // is high. A cycle without a transfer leaves request_valid at 0, and
+  // nothing reads the coordinates then. Gates of registers without a reset
+  // take none, which keeps the late reset off their enables.
   occ_clock_gate u_request_gate (
     .clk       (clk),
-    .enable    (accept),
-    .rst_n     (rst_late_n),
+    .enable    (rdq_tready),
+    .rst_n     (1'b1),
     .scan_en   (scan_en),
     .gated_clk (request_clk)
   );
@@ -298,7 +302,7 @@ module occ_read_check (
   occ_clock_gate u_check_gate (
     .clk       (clk),
     .enable    (request_valid),
-    .rst_n     (rst_late_n),
+    .rst_n     (1'b1),
     .scan_en   (scan_en),
     .gated_clk (check_clk)
   );

@@ -39,7 +39,6 @@ module occ_read_gather (
   logic                          stored_any;                  // stored is not zero
   logic                          stored_many;
   logic                          load_output;
-  logic                          load_next;
   logic                          next_valid_free;
   logic                          next_valid_held;
   logic                          store_push;
@@ -47,12 +46,9 @@ module occ_read_gather (
   logic                          store_push_held;
   logic                          store_pop;
   logic                          store_pop_free;
-  logic [SLOTS-1:0]              slot_write_free;
-  logic [SLOTS-1:0]              slot_write_held;
+  logic [SLOTS-1:0]              slot_write;
   logic [SLOTS-1:0]              write_slot;
   logic [SLOTS-1:0]              read_slot;
-  logic                          write_slot_clk;
-  logic                          read_slot_clk;
   logic [COUNT_BITS-1:0]         stored;
   logic [COUNT_BITS-1:0]         stored_up;
   logic [COUNT_BITS-1:0]         stored_down;
@@ -65,9 +61,12 @@ module occ_read_gather (
   logic [257:0]                  stored_beat;
   logic [257:0]                  incoming_beat;
   logic [257:0]                  next_beat;
+  logic                          next_enable;
+  logic                          next_hold;
   logic                          next_clk;
   logic [255:0]                  output_data;
   logic [1:0]                    output_user;
+  logic                          output_enable;
   logic                          output_clk;
 
   // CHECK RESULTS ALIGNED WITH THE BANK RESPONSES
@@ -83,11 +82,13 @@ module occ_read_gather (
   assign delay_prior_used_in = {delay_prior_used[DELAY-2:0], check_prior_used};
   assign delay_prior_in      = {delay_prior[DELAY-2:0], check_prior};
 
+  // Gates in front of registers without a reset take no reset, which keeps
+  // the late reset, a wide net from the west end, off their enables.
   for (genvar stage = 0; stage < DELAY; stage++) begin : g_delay
     occ_clock_gate u_delay_gate (
       .clk       (clk),
       .enable    (delay_enable[stage]),
-      .rst_n     (rst_n),
+      .rst_n     (1'b1),
       .scan_en   (scan_en),
       .gated_clk (delay_clk[stage])
     );
@@ -128,11 +129,12 @@ module occ_read_gather (
 
   // OUTPUT BUFFER
   // Beats fill the output register, the next register and then the slots,
-  // in that order. Every source select comes from registered state, and
-  // rdo_tready only chooses between the outcomes for a free output register
-  // (taken or empty) and a held one. A beat enters the output register
-  // directly when nothing is queued ahead of it, which keeps the
-  // empty-buffer latency at one edge.
+  // in that order. A beat enters the output register directly when nothing
+  // is queued ahead of it, which keeps the empty-buffer latency at one edge.
+  // rdo_tready arrives late, so it reaches only data selects and ungated
+  // registers. Every clock-gate enable comes from registered state and opens
+  // for each outcome of the cycle, and the register keeps its value through
+  // a hold select when the outcome does not load it.
   assign beat_taken  = rdo_tvalid & rdo_tready;
   assign output_free = ~rdo_tvalid | rdo_tready;
   assign stored_many = stored > COUNT_BITS'(1);
@@ -153,7 +155,6 @@ module occ_read_gather (
   assign stored_any_held = stored_any | store_push_held;
 
   assign load_output = output_free & (next_valid | push);
-  assign load_next   = output_free ? next_valid_free : (push & ~next_valid);
   assign store_push  = output_free ? store_push_free : store_push_held;
   assign store_pop   = output_free & store_pop_free;
 
@@ -180,48 +181,35 @@ module occ_read_gather (
   end
 
   // SLOT POINTERS
-  occ_clock_gate u_write_slot_gate (
-    .clk       (clk),
-    .enable    (store_push),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .gated_clk (write_slot_clk)
-  );
-
-  occ_clock_gate u_read_slot_gate (
-    .clk       (clk),
-    .enable    (store_pop),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .gated_clk (read_slot_clk)
-  );
-
-  always_ff @(posedge write_slot_clk) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_slot <= SLOTS'(1);
-    end else begin
+    end else if (store_push) begin
       write_slot <= {write_slot[SLOTS-2:0], write_slot[SLOTS-1]};
     end
   end
 
-  always_ff @(posedge read_slot_clk) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_slot <= SLOTS'(1);
-    end else begin
+    end else if (store_pop) begin
       read_slot <= {read_slot[SLOTS-2:0], read_slot[SLOTS-1]};
     end
   end
 
   // SLOTS
-  assign incoming_beat   = {delay_prior_used[DELAY-1], merged_word[1], merged_word[0]};
-  assign slot_write_free = store_push_free ? write_slot : '0;
-  assign slot_write_held = store_push_held ? write_slot : '0;
+  // A beat that arrives behind a full next register is written to the slot
+  // at the write pointer whether or not the output is taken. If the output
+  // is taken while no slot is in use, the beat moves into the next register
+  // instead and the pointer stays, so the written slot remains free.
+  assign incoming_beat = {delay_prior_used[DELAY-1], merged_word[1], merged_word[0]};
+  assign slot_write    = store_push_held ? write_slot : '0;
 
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
     occ_clock_gate u_slot_gate (
       .clk       (clk),
-      .enable    (output_free ? slot_write_free[slot] : slot_write_held[slot]),
-      .rst_n     (rst_n),
+      .enable    (slot_write[slot]),
+      .rst_n     (1'b1),
       .scan_en   (scan_en),
       .gated_clk (slot_clk[slot])
     );
@@ -245,16 +233,22 @@ module occ_read_gather (
   // NEXT REGISTER
   // It holds the beat that follows the output register, so a taken beat is
   // replaced without going through the slot select in the same cycle.
+  // Slots are in use only behind a full next register.
+  assign next_enable = push | stored_any;
+  assign next_hold   = next_valid & ~output_free;
+
   occ_clock_gate u_next_gate (
     .clk       (clk),
-    .enable    (load_next),
-    .rst_n     (rst_n),
+    .enable    (next_enable),
+    .rst_n     (1'b1),
     .scan_en   (scan_en),
     .gated_clk (next_clk)
   );
 
   always_ff @(posedge next_clk) begin
-    if (stored_any) begin
+    if (next_hold) begin
+      next_beat <= next_beat;
+    end else if (stored_any) begin
       next_beat <= stored_beat;
     end else begin
       next_beat <= incoming_beat;
@@ -262,16 +256,20 @@ module occ_read_gather (
   end
 
   // OUTPUT REGISTER
+  assign output_enable = next_valid | push;
+
   occ_clock_gate u_output_gate (
     .clk       (clk),
-    .enable    (load_output),
-    .rst_n     (rst_n),
+    .enable    (output_enable),
+    .rst_n     (1'b1),
     .scan_en   (scan_en),
     .gated_clk (output_clk)
   );
 
   always_ff @(posedge output_clk) begin
-    if (next_valid) begin
+    if (!output_free) begin
+      output_data <= output_data;
+    end else if (next_valid) begin
       output_data <= next_beat[255:0];
     end else begin
       output_data <= incoming_beat[255:0];
@@ -279,13 +277,14 @@ module occ_read_gather (
   end
 
   // The prior flags come from a delay line without reset, so they are reset
-  // here to keep rdo_tuser known from the end of reset.
-  always_ff @(posedge output_clk) begin
+  // here to keep rdo_tuser known from the end of reset. They are not gated,
+  // which keeps the reset off the output gate.
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       output_user <= 2'b00;
-    end else if (next_valid) begin
+    end else if (load_output && next_valid) begin
       output_user <= next_beat[257:256];
-    end else begin
+    end else if (load_output) begin
       output_user <= incoming_beat[257:256];
     end
   end

@@ -85,7 +85,7 @@ module occ_recycle_sched (
   occ_clock_gate u_take_gate (
     .clk       (clk),
     .enable    (header_take),
-    .rst_n     (rst_n),
+    .rst_n     (1'b1),
     .scan_en   (scan_en),
     .gated_clk (take_clk)
   );
@@ -189,7 +189,7 @@ module occ_recycle_sched (
   occ_clock_gate u_header_gate (
     .clk       (clk),
     .enable    (state == MEASURE),
-    .rst_n     (rst_n),
+    .rst_n     (1'b1),
     .scan_en   (scan_en),
     .gated_clk (header_clk)
   );

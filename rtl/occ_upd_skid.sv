@@ -64,8 +64,11 @@ module occ_upd_skid (
   assign head_valid_next = kept_one | (tail_valid & ~pop) | push;
   assign tail_valid_next = (tail_valid & ~pop) | (kept_one & push);
 
-  assign head_load = (pop & (tail_valid | push)) | (~head_valid & push);
-  assign tail_load = kept_one & push;
+  // upd_tvalid arrives late, so the entry registers load whenever a beat
+  // could arrive or leave, and a load that no transfer follows leaves an
+  // entry that is not valid.
+  assign head_load = pop | (~head_valid & upd_tready);
+  assign tail_load = kept_one & upd_tready;
 
   always_ff @(posedge clk) begin
     if (!rst_late_n) begin
@@ -86,10 +89,12 @@ module occ_upd_skid (
   end
 
   // ENTRY STORAGE
+  // The entries have no reset, so their gates take none, which keeps the
+  // late reset off the gate enables.
   occ_clock_gate u_head_gate (
     .clk       (clk),
     .enable    (head_load),
-    .rst_n     (rst_late_n),
+    .rst_n     (1'b1),
     .scan_en   (scan_en),
     .gated_clk (head_clk)
   );
@@ -97,7 +102,7 @@ module occ_upd_skid (
   occ_clock_gate u_tail_gate (
     .clk       (clk),
     .enable    (tail_load),
-    .rst_n     (rst_late_n),
+    .rst_n     (1'b1),
     .scan_en   (scan_en),
     .gated_clk (tail_clk)
   );
