@@ -52,13 +52,17 @@ $(LEVEL_DIR)/9_drt.odb: $(LEVEL_DIR)/9_drt.hash
 # TIMING ECO
 # The last misses are repaired on the routed database, from its extracted
 # parasitics, and only the changed nets are routed again.
+# The first pass leaves the round out: on the bank's routed database the
+# resizer crashed in buffer removal and then stopped on a net whose global
+# route missed a pin (RSZ-0074), bank-route-7.
+export ECO_REPAIR ?= 0
 ECO_SCRIPTS := flow/common.tcl flow/repair.tcl flow/extract.tcl flow/eco.tcl $(LAYER_SCRIPTS)
 
 $(LEVEL_DIR)/9_eco.hash: $(LEVEL_DIR)/9_drt.odb $(ECO_SCRIPTS) $(SDC_FILES) FORCE
-	$(call hash,$(HOLD_MARGIN) $(SETUP_MARGIN) $(ROUTE_ITERATIONS) $(ROUTE_VIOLATIONS_ALLOWED) $(MAX_ROUTING_LAYER) $(DONT_USE_CELLS) $(CELL_PADDING))
+	$(call hash,$(ECO_REPAIR) $(HOLD_MARGIN) $(SETUP_MARGIN) $(ROUTE_ITERATIONS) $(ROUTE_VIOLATIONS_ALLOWED) $(MAX_ROUTING_LAYER) $(DONT_USE_CELLS) $(CELL_PADDING))
 
 $(LEVEL_DIR)/9_eco.odb: $(LEVEL_DIR)/9_eco.hash
-	$(call run,9_drt_extract,EXTRACT_ODB=$(LEVEL_DIR)/9_drt.odb EXTRACT_SPEF=$(LEVEL_DIR)/9_drt.spef $(call openroad_run,flow/extract.tcl))
+	$(if $(filter 1,$(ECO_REPAIR)),$(call run,9_drt_extract,EXTRACT_ODB=$(LEVEL_DIR)/9_drt.odb EXTRACT_SPEF=$(LEVEL_DIR)/9_drt.spef $(call openroad_run,flow/extract.tcl)))
 	$(call run,9_eco,$(call openroad_run,flow/eco.tcl))
 
 # FILL AND FINAL REPORTS

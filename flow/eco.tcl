@@ -10,6 +10,14 @@ load_stage $level_dir/9_drt.odb
 set ::clock_tree_built 1
 set block [ord::get_db_block]
 
+# A level may leave the round out (ECO_REPAIR 0). The routed database then
+# passes through unchanged.
+if {!$::env(ECO_REPAIR)} {
+  puts "timing ECO left out (ECO_REPAIR 0)"
+  save_stage 9_eco
+  exit
+}
+
 # PARASITICS
 # The routed wires were extracted in a session of their own (extract.tcl),
 # since extraction drops the router's patches from the database in memory.
