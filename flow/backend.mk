@@ -68,7 +68,9 @@ $(LEVEL_DIR)/9_eco.odb: $(LEVEL_DIR)/9_eco.hash
 # FILL AND FINAL REPORTS
 # Plain fillers only: decap cells carry M1 shapes that can break spacing to
 # wires routed before them.
-export FILL_CELLS ?= FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+# The filler of each threshold flavour keeps the implant of a row
+# continuous beside cells of that flavour.
+export FILL_CELLS ?= $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 export RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 FINAL_SCRIPTS := flow/common.tcl flow/final.tcl $(LAYER_SCRIPTS)
 
