@@ -58,6 +58,10 @@ start docs docs
 
 # OWN CHECKS ON THE RTL
 start fourstate scripts/fourstate_sim.sh
+
+# COVERAGE
+# Part of CI from RTL freeze on.
+start coverage signoff run signoff/ilmenite_occ.toml --only coverage -j 2 --out build/signoff/ci_coverage
 finish
 
 # CONSTRAINTS AND FLOOR PLAN ON WHAT WAS BUILT
