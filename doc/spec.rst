@@ -634,7 +634,41 @@ first estimates above:
   and the read request 20% (Timing budgets).
 - After global route the bank misses setup by up to 178 ps on nets into the
   SRAM pins, which run the whole 84 um height of a pin channel unrepeated
-  once repeaters are kept out of the channels. The floorplan's channel
-  rule is still to be settled against that.
+  once repeaters are kept out of the channels. With the SRAM row flipped,
+  so that address, enables and clock face the channel mouths, global route
+  meets setup within 1.8 ps.
+- The detailed router does not converge on the bank: about 31,000
+  violations after one iteration, mostly in the band under the SRAM row.
+  Both levels are routed in one iteration for the first pass, with their
+  violations kept.
 
-RTL freeze has not been declared.
+Die outline at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bank's outline follows from its SRAM row and the 52% utilization:
+
+- Width: four pairs of SRAMs, each pair 2 x 16.72 um with a 13.55 um pin
+  channel (460 wires at 70% of 48.6 vertical tracks a micron), is
+  188.03 um of core.
+- Height: 1,650 um2 of cells (with the scan flops), 11,236 um2 of SRAMs
+  and about 211 um2 of taps make 13,097 um2. At 52% that is 25,187 um2,
+  or 133.95 um over the core width, 134.19 um on the row grid.
+- With a 2.16 um margin the bank is 192.35 x 138.51 um.
+
+The top places four bank columns with 10.8 um channels and a 10.26 um
+ring, and two rows around a 70.2 um spine:
+
+- Width: 4 x 192.35 + 3 x 10.8 + 2 x 10.26 = 822.3 um.
+- Height: 2 x 138.51 + 70.2 + 2 x 10.26 = 367.7 um.
+
+The die is 822.3 x 367.7 um (0.302 mm2, 2.24:1), against the 800 x 378 um
+estimated from 186 x 144 um banks.
+
+RTL freeze
+~~~~~~~~~~
+
+RTL freeze is declared at commit 72827b0. Its last two changes came from
+the first clock tree of the top: clock-gate enables from registered state
+only (R20), and the bank scan chains ending beside the west scan pins.
+From here an RTL change needs a reason from a report, a review or a failing
+test, and coverage is part of CI.

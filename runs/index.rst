@@ -25,6 +25,9 @@ bank-route-3      occ_bank      detailed route (6)  -178.2       -1144.1      -3
 bank-route-4      occ_bank      global route        -1.8         -3.2         -28.5     0         n/a    192.3 x 138.5 um             bank_route_2.rst
 top-place-4       ilmenite_occ  detailed placement  +4.8         0.0          -5.9      n/a       n/a    822.3 x 367.7 um, 72.7% (3)  top_placement_3.rst
 top-clock-2       ilmenite_occ  global route        -356.3       -125796      -9.5      0         n/a    822.3 x 367.7 um             top_clock_1.rst
+bank-route-5      occ_bank      detailed route (7)  -1.8         -3.2         -28.5     0         28516  192.3 x 138.5 um             bank_route_3.rst
+bank-route-6      occ_bank      detailed route (8)  -33.1        -575.7       -27.7     0         31079  192.3 x 138.5 um             bank_route_3.rst
+top-clock-3       ilmenite_occ  clock tree          -370.7 (4)   -5111.7      +3.9      n/a       n/a    822.3 x 367.7 um             top_clock_2.rst
 bench-1           ilmenite_occ  RTL bench           n/a          n/a          n/a       n/a       n/a    n/a                          bench_1.rst
 bench-2           ilmenite_occ  RTL bench           n/a          n/a          n/a       n/a       n/a    n/a                          bench_1.rst
 mutants-2         ilmenite_occ  RTL mutants         n/a          n/a          n/a       n/a       n/a    n/a                          mutants.rst
@@ -37,5 +40,7 @@ bench-3           ilmenite_occ  RTL bench           n/a          n/a          n/
 (4) After the clock tree, with propagated clocks.
 (5) After repair; the first pass had none.
 (6) Stopped in the third iteration; timing is from global route, DRC is the router's count after the second iteration.
+(7) Stopped after the second iteration; timing is from global route.
+(8) One iteration by setting, violations kept; timing from the extraction of the routed database, before fill.
 
 The queue depth study is in ``queue_depth.rst``.

@@ -20,24 +20,24 @@ bank is in [runs/occ_bank_placed.png](runs/occ_bank_placed.png).
 
 ## Status
 
-The design is **not signed off**. Both levels are synthesized and placed at
-full size on the designed floorplan. The bank's first detailed route did
-not converge (36,285 violations after two iterations, run `bank-route-3`)
-and was stopped, so neither level has a routed database yet. RTL freeze has
-not been declared. The figures
-below name the run that made them; the runs are recorded in
-[runs/](runs/index.rst).
+The design is **not signed off**. RTL freeze is declared at commit
+72827b0. Neither level has a final database, a GDS or a sign-off verdict
+yet: the bank's detailed router does not converge (31,079 violations kept
+after one iteration, run `bank-route-6`), and the top was not routed after
+its clock tree. The figures below name the run that made them; the runs are
+recorded in [runs/](runs/index.rst). CI last passed at commit d225e5d; the
+commits after it, up to this one, have not been through CI.
 
 | item | state |
 |---|---|
-| RTL, both levels, full size | written; bench passes all twelve runs; mutants pass at both levels; five cases of a second plan review tested, two fixed (R17 to R19, `bench-3`) |
-| Coverage | 100% of lines and 99.6% of branches (`signoff run --only coverage`, commit a2aa016) |
+| RTL, both levels, full size | frozen at 72827b0; bench passes all runs (17 of 17, sustained 3.78); mutants 30/30 and 19/20 at the top (run on the frozen RTL less the scan-order change, which touches no functional path), 28/30 and 17/20 in the bank |
+| Coverage | 100% of lines and 99.6% of branches on the frozen RTL (`signoff run --only coverage`); part of CI from the freeze |
 | Ordering models | two Murphi models pass (`make model`); the pipeline model is bounded to eight edges |
-| Bank `occ_bank` | placed, clock tree with flattened gate branches and trimmed SRAM clocks, global route with zero overflow (`bank-route-3`); setup misses by 178 ps on nets into the SRAM pins after global route; detailed route stopped at 36,285 violations after two iterations, because the SRAM pin channels were too crowded for the router. With the SRAM row flipped so that its controls face the channel mouths, global route meets setup within 1.8 ps (`bank-route-4`); not yet routed in detail |
-| Top `ilmenite_occ` | placed at full size with the final RTL, +4.8 ps at 925.9 ps (`top-place-4`); first clock tree and global route in a side run: zero overflow, setup -356.3 ps, because the top tree reaches about 1 ns of insertion (`top-clock-2`) |
-| Sign-off (`signoff run`, every check) | not yet run to a verdict at either level; crossings pass on the placed top |
-| Own checks | four-state reset simulation passes; scan flush passes through every chain of both levels on the placed netlists; flat timing and the SLVT check are written and seen to fail on bad inputs, not yet run on a routed hierarchy |
-| RTL freeze, revision `eco1120` | not started |
+| Bank `occ_bank` | placed +0.4 ps, clock tree -19.6 ps, global route -31.8 ps setup and zero overflow with cell padding; detailed route in one iteration with 31,079 violations kept (`bank-route-6`), concentrated under the SRAM row. The timing ECO stage stopped in the resizer and is left out of this pass |
+| Top `ilmenite_occ` | placed and clock tree on the RTL before the freeze (`top-clock-3`): -370.7 ps, from the bank scan chains ending at the east column and from handshake inputs in clock-gate enables, both changed in the frozen RTL; not routed this session |
+| Sign-off (`signoff run`, every check) | not yet run to a verdict at either level |
+| Own checks | four-state reset simulation passes; scan flush passes through every chain of both levels on placed netlists; flat timing and the SLVT check are written and seen to fail on bad inputs, not yet run on a routed hierarchy |
+| Revision `eco1120` | not started |
 
 ## Targets against measured results
 
@@ -61,6 +61,7 @@ clocks, 5% derates, 10% on the SRAM and 27.8 ps of setup uncertainty.
 | static IR drop, bank share | 0.5% | not run | |
 | bank after the clock tree | met, hold at FF too | setup -13.6 ps, hold -18.8 ps | `bank-clock-i` |
 | bank after global route | met | setup -1.8 ps, hold -28.5 ps at FF, zero overflow, with the SRAM row flipped (-178.2 ps before) | `bank-route-4`, `bank-route-3` |
+| bank after detailed route (one iteration) | met, clean | setup -33.1 ps, hold -25.8 ps slow and -27.7 ps fast, 31,079 router violations | `bank-route-6` |
 | routed timing at both corners, 1.12 GHz by ECO | signed off | not run | |
 
 The top is timed on the bank's Liberty view, so its slack leaves out paths
@@ -77,9 +78,9 @@ where it lies in `$FLOW_HOME/platforms/asap7`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off checks lock, design, bench and mutants at both levels, the bank through detailed placement and its abstract, the top's synthesis and floor plan, `signoff run --early` on both, the floor-plan and scan settings check, the four-state reset simulation, the bank's scan shift simulation, and each own check on a bad input |
+| `make ci` | the test command: sign-off checks lock, design, bench and mutants at both levels, coverage of the RTL, the bank through detailed placement and its abstract, the top's synthesis and floor plan, `signoff run --early` on both, the floor-plan and scan settings check, the four-state reset simulation, the bank's scan shift simulation, and each own check on a bad input |
 | `make bank-place`, `make top-place` | a level through detailed placement (`synth`, `floorplan`, `scan`, `pdn`, `gpl`, `place` as separate stages) |
-| `make bank-cts bank-grt bank-drt bank-final bank-gds bank-views` | the bank's clock tree, routing, final database, GDS and its LEF and Liberty views, one corner a session |
+| `make bank-cts bank-grt bank-drt bank-eco bank-final bank-gds bank-views` | the bank's clock tree, routing, timing ECO (left out in the first pass), final database, GDS and its LEF and Liberty views, one corner a session |
 | `make signoff` | both levels to GDS, `signoff run` on each, then flat timing, the SLVT check, the floor-plan check, the scan flush of both levels and the four-state simulation on what was built |
 | `make model` | the two Murphi models of the ordering protocol (outside CI, about two minutes) |
 
