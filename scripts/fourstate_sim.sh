@@ -46,7 +46,7 @@ fi
 
 # COMPILE
 if ! iverilog -g2012 -o "$out/fourstate.vvp" -s fourstate_tb \
-    "${design[@]}" "${models[@]}" tests/cases/fourstate_tb.sv > "$out/compile.log" 2>&1; then
+    "${design[@]}" "${models[@]}" "${FOURSTATE_TB:-tests/cases/fourstate_tb.sv}" > "$out/compile.log" 2>&1; then
   echo "FAIL fourstate: Icarus could not compile the design, see $out/compile.log"
   grep -E 'error|sorry' "$out/compile.log" | grep -v 'sorry: constant selects' | sort -u | head -10
   exit 1

@@ -124,9 +124,18 @@ expect_failure top_required '^FAIL +top database required' \
 # unknown at the end of the idle run.
 # Icarus cannot read the RTL itself yet, so the case runs on the design as
 # Yosys elaborates it.
-expect_failure fourstate_broken_gate '^fourstate: after .*(x|z)' \
+# No control output's register sits behind a clock gate since R20, so a
+# gate that never opens now leaves every control output known. The case
+# is kept to show that, and the bad input of the check is the next one.
+expect_pass fourstate_broken_gate '^fourstate: pass' \
   env FOURSTATE_OUT="$out/fourstate" scripts/fourstate_sim.sh --yosys \
   tests/cases/fakeram_256x128_model.sv tests/cases/ICGx1_ASAP7_75t_R_broken.sv
+
+# The core reset is never asserted, so the core's registers keep their
+# unknown start value.
+sed 's/logic         core_rst_n = 1.b0;/logic         core_rst_n = 1'"'"'b1;/' tests/cases/fourstate_tb.sv > "$out/fourstate_tb_no_reset.sv"
+expect_failure fourstate_no_reset '^fourstate: after .*(x|z)' \
+  env FOURSTATE_OUT="$out/fourstate_no_reset" FOURSTATE_TB="$out/fourstate_tb_no_reset.sv" scripts/fourstate_sim.sh
 
 # SCAN SHIFT SIMULATION
 # One flop's scan input is tied low, so its chain loses the pattern.
