@@ -65,6 +65,41 @@ extraction, before any ECO::
     routed, slow: setup WNS -33.1 ps, TNS -575.7 ps, hold WNS -25.8 ps
     routed, fast: setup WNS +37.5 ps,                 hold WNS -27.7 ps
 
-Not done in these runs: the bank's final database, GDS and views were
-started at the end of the session and are not recorded here, and no
-sign-off run was made on the bank.
+Final database and sign-off
+---------------------------
+
+The routed database of ``bank-route-6``, with fillers of every threshold
+flavour, went on to the final database, GDS and the three views (one corner
+a session) with the flow of commit 0ccade2, and
+``signoff run signoff/occ_bank.toml -j 4`` (signoff 1.6d, configuration of
+commit e24fb24, about 45 minutes) gave a verdict on it:
+``SIGNOFF FAIL ... 20 passed; failed: structure, routing, drc, lvs, slack,
+clocks, electrical, record``. Each miss is a row of signoff/pending:
+
+===========  ==============================================================
+check        miss
+===========  ==============================================================
+structure    ``test_mode`` is a bank port that the bank does not read
+routing      the router's kept violations
+drc          2,575 markers in 12 rules on 56 of 280 windows, at the kept
+             violations (M4 bends and spacing, V4 spacing, among others)
+lvs          386 shorts, from the kept violations
+slack        setup -33.1 ps (SS, into an SRAM address pin), port output
+             -18.0 ps, hold -30.5 ps SS and -29.9 ps FF
+             (``rdq_valid`` to ``request_valid``)
+clocks       clock slew 179 ps at TT against 60 ps on 753 of 2,241 pins
+electrical   one pin 0.3227 ns against 0.32 ns, ``scan_out[3]`` without a
+             port buffer
+record       no row for the bank in runs/signoff.csv yet
+===========  ==============================================================
+
+Passed: lock, size, design, bench, coverage, mutants, gatesim, equiv, rtl,
+crossings, constrained, exceptions, sdc, corners, parasitics, placement,
+macros, grid, power and ir (static, with the bank fed over its M5 supply
+pins). The run's power figure is 53.9 mW.
+
+Many of the kept violations name VDD or VSS beside a signal (cut spacing
+on V3, end-of-line keep-out on M3 and M4), so the M2-to-M5 via stacks of
+the 5.4 um strap pitch are a second suspect beside the global-route
+reserve. The clock slew comes from the flattened gate branches, where one
+BUFx12 drives up to 64 registers (``FLAT_GATE_SINKS``).

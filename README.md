@@ -21,21 +21,24 @@ bank is in [runs/occ_bank_placed.png](runs/occ_bank_placed.png).
 ## Status
 
 The design is **not signed off**. RTL freeze is declared at commit
-72827b0. Neither level has a final database, a GDS or a sign-off verdict
-yet: the bank's detailed router does not converge (31,079 violations kept
-after one iteration, run `bank-route-6`), and the top was not routed after
-its clock tree. The figures below name the run that made them; the runs are
-recorded in [runs/](runs/index.rst). CI last passed at commit d225e5d; the
-commits after it, up to this one, have not been through CI.
+72827b0. The bank has a first routed database, GDS and views and a sign-off
+verdict, SIGNOFF FAIL, whose misses stand in signoff/pending: its detailed
+router does not converge (31,079 violations kept after one iteration, run
+`bank-route-6`, runs/bank_route_3.rst). The top was not routed after its
+clock tree and has no verdict. The figures below name the run that made them; the runs are
+recorded in [runs/](runs/index.rst). CI ran in a fresh clone at commit 5439814 and failed one step, the
+self-test of the four-state check, whose bad input no longer failed after
+R20; the new bad input passes the self-test here (commit 822798d), and CI
+has not been rerun since.
 
 | item | state |
 |---|---|
 | RTL, both levels, full size | frozen at 72827b0; bench passes all runs (17 of 17, sustained 3.78); mutants 30/30 and 19/20 at the top (run on the frozen RTL less the scan-order change, which touches no functional path), 28/30 and 17/20 in the bank |
 | Coverage | 100% of lines and 99.6% of branches on the frozen RTL (`signoff run --only coverage`); part of CI from the freeze |
 | Ordering models | two Murphi models pass (`make model`); the pipeline model is bounded to eight edges |
-| Bank `occ_bank` | placed +0.4 ps, clock tree -19.6 ps, global route -31.8 ps setup and zero overflow with cell padding; detailed route in one iteration with 31,079 violations kept (`bank-route-6`), concentrated under the SRAM row. The timing ECO stage stopped in the resizer and is left out of this pass |
+| Bank `occ_bank` | placed +0.4 ps, clock tree -19.6 ps, global route -31.8 ps setup and zero overflow with cell padding; detailed route in one iteration with 31,079 violations kept (`bank-route-6`), concentrated under the SRAM row; final database, GDS and views written from it. The timing ECO stage stopped in the resizer and is left out of this pass. Clock slew at the flattened gate branches is 179 ps at TT against 60 ps |
 | Top `ilmenite_occ` | placed and clock tree on the RTL before the freeze (`top-clock-3`): -370.7 ps, from the bank scan chains ending at the east column and from handshake inputs in clock-gate enables, both changed in the frozen RTL; not routed this session |
-| Sign-off (`signoff run`, every check) | not yet run to a verdict at either level |
+| Sign-off (`signoff run`, every check) | bank: SIGNOFF FAIL, 20 checks pass (bench, coverage, mutants, gate-level simulation, equivalence, crossings, constraints, placement, grid, power, IR among them); structure, routing, DRC, LVS, slack, clocks and electrical fail and are listed in signoff/pending, and record awaits its first `--record` row (flow of 0ccade2, configuration of e24fb24). Top: not run |
 | Own checks | four-state reset simulation passes; scan flush passes through every chain of both levels on placed netlists; flat timing and the SLVT check are written and seen to fail on bad inputs, not yet run on a routed hierarchy |
 | Revision `eco1120` | not started |
 
