@@ -39,7 +39,7 @@ has not been rerun since.
 | Bank `occ_bank` | placed +0.4 ps, clock tree -19.6 ps, global route -31.8 ps setup and zero overflow with cell padding; detailed route in one iteration with 31,079 violations kept (`bank-route-6`), concentrated under the SRAM row; final database, GDS and views written from it. The timing ECO stage stopped in the resizer and is left out of this pass. Clock slew at the flattened gate branches is 179 ps at TT against 60 ps |
 | Top `ilmenite_occ` | placed and clock tree on the RTL before the freeze (`top-clock-3`): -370.7 ps, from the bank scan chains ending at the east column and from handshake inputs in clock-gate enables, both changed in the frozen RTL; not routed this session |
 | Sign-off (`signoff run`, every check) | bank: SIGNOFF FAIL, 20 checks pass (bench, coverage, mutants, gate-level simulation, equivalence, crossings, constraints, placement, grid, power, IR among them); structure, routing, DRC, LVS, slack, clocks and electrical fail and are listed in signoff/pending, and record awaits its first `--record` row (flow of 0ccade2, configuration of e24fb24). Top: not run |
-| Own checks | four-state reset simulation passes; scan flush passes through every chain of both levels on placed netlists; flat timing and the SLVT check are written and seen to fail on bad inputs, not yet run on a routed hierarchy |
+| Own checks | four-state reset simulation passes; scan flush passes through every chain of both levels on placed netlists, and through the four chains of the routed bank (2,241 flops, `bank-route-6`); flat timing and the SLVT check are written and seen to fail on bad inputs, not yet run on a routed hierarchy |
 | Revision `eco1120` | not started |
 
 ## Targets against measured results
