@@ -26,10 +26,7 @@ verdict, SIGNOFF FAIL, whose misses stand in signoff/pending: its detailed
 router does not converge (31,079 violations kept after one iteration, run
 `bank-route-6`, runs/bank_route_3.rst). The top was not routed after its
 clock tree and has no verdict. The figures below name the run that made them; the runs are
-recorded in [runs/](runs/index.rst). CI ran in a fresh clone at commit 5439814 and failed one step, the
-self-test of the four-state check, whose bad input no longer failed after
-R20; the new bad input passes the self-test here (commit 822798d), and CI
-has not been rerun since.
+recorded in [runs/](runs/index.rst). CI passed in a fresh clone at commit 6a9aab8 (11 of 11 steps).
 
 | item | state |
 |---|---|
