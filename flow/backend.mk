@@ -16,8 +16,8 @@ export HOLD_MARGIN ?= 6
 export CLOCK_WIRE_DELAY ?= 0.7
 export CLOCK_BUFFER_DELAY ?= 35
 export CLOCK_BUFFER_STEP ?= 35
-CTS_SETTINGS = $(CTS_BUFFER) $(CTS_BUFFERS) $(CTS_OPTIONS) $(FLAT_GATE_SINKS) $(CLOCK_BUFFER_STEP) $(CLOCK_WIRE_LENGTH) $(CLOCK_WIRE_DELAY) $(CLOCK_BUFFER_DELAY) $(HOLD_MARGIN) $(PERIOD) $(JUDGE_PERIOD) $(SETUP_MARGIN) $(SLVT_LIMIT)
-CTS_SCRIPTS := flow/common.tcl flow/cts.tcl flow/repair.tcl flow/report.tcl $(LAYER_SCRIPTS) $(wildcard flow/$(LEVEL)/clock.tcl)
+CTS_SETTINGS = $(CTS_BUFFER) $(CTS_BUFFERS) $(CTS_OPTIONS) $(FLAT_GATE_SINKS) $(FLAT_BUFFER_SINKS) $(CLOCK_BUFFER_STEP) $(CLOCK_WIRE_LENGTH) $(CLOCK_WIRE_DELAY) $(CLOCK_BUFFER_DELAY) $(HOLD_MARGIN) $(PERIOD) $(JUDGE_PERIOD) $(SETUP_MARGIN) $(SLVT_LIMIT)
+CTS_SCRIPTS := flow/common.tcl flow/cts.tcl flow/clock_trim.tcl flow/repair.tcl flow/hold.tcl flow/report.tcl $(LAYER_SCRIPTS) $(wildcard flow/$(LEVEL)/clock.tcl)
 
 $(LEVEL_DIR)/7_cts.hash: $(LEVEL_DIR)/6_dpl.odb $(CTS_SCRIPTS) $(SDC_FILES) FORCE
 	$(call hash,$(CTS_SETTINGS) $(DONT_USE_CELLS) $(CELL_PADDING))
@@ -30,7 +30,7 @@ $(LEVEL_DIR)/7_cts.odb: $(LEVEL_DIR)/7_cts.hash
 # level's own layer script may set the layers above.
 export LAYER_ADJUSTMENTS ?= M2 0.1 M3 0.1 M4 0.1 M5 0.1 M6 0.1
 GRT_SETTINGS = $(LAYER_ADJUSTMENTS) $(MAX_ROUTING_LAYER) $(HOLD_MARGIN) $(SETUP_MARGIN)
-GRT_SCRIPTS := flow/common.tcl flow/global_route.tcl flow/repair.tcl $(LAYER_SCRIPTS)
+GRT_SCRIPTS := flow/common.tcl flow/global_route.tcl flow/repair.tcl flow/hold.tcl $(LAYER_SCRIPTS)
 
 $(LEVEL_DIR)/8_grt.hash: $(LEVEL_DIR)/7_cts.odb $(GRT_SCRIPTS) $(SDC_FILES) FORCE
 	$(call hash,$(GRT_SETTINGS) $(DONT_USE_CELLS) $(CELL_PADDING))
@@ -56,7 +56,7 @@ $(LEVEL_DIR)/9_drt.odb: $(LEVEL_DIR)/9_drt.hash
 # resizer crashed in buffer removal and then stopped on a net whose global
 # route missed a pin (RSZ-0074), bank-route-7.
 export ECO_REPAIR ?= 0
-ECO_SCRIPTS := flow/common.tcl flow/repair.tcl flow/extract.tcl flow/eco.tcl $(LAYER_SCRIPTS)
+ECO_SCRIPTS := flow/common.tcl flow/repair.tcl flow/hold.tcl flow/extract.tcl flow/eco.tcl $(LAYER_SCRIPTS)
 
 $(LEVEL_DIR)/9_eco.hash: $(LEVEL_DIR)/9_drt.odb $(ECO_SCRIPTS) $(SDC_FILES) FORCE
 	$(call hash,$(ECO_REPAIR) $(HOLD_MARGIN) $(SETUP_MARGIN) $(ROUTE_ITERATIONS) $(ROUTE_VIOLATIONS_ALLOWED) $(MAX_ROUTING_LAYER) $(DONT_USE_CELLS) $(CELL_PADDING))

@@ -1,6 +1,8 @@
 source flow/common.tcl
 source flow/repair.tcl
+source flow/hold.tcl
 source flow/report.tcl
+source flow/clock_trim.tcl
 load_stage $level_dir/6_dpl.odb
 read_constraints
 
@@ -43,24 +45,6 @@ clock_tree_synthesis -root_buf $buffer -buf_list $::env(CTS_BUFFERS) -sink_clust
 # count from the mean arrival, so buffers are taken from that chain until
 # the registers on port paths below it meet the mean of all registers at
 # the slow corner. Only the registers below the chain move.
-proc ungated_registers {net} {
-  set found {}
-  # Dummy loads of the tree builder are buffers with no output net.
-  if {$net eq "NULL"} {
-    return $found
-  }
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[regexp {^(SDF|DFF)} $master]} {
-      lappend found [string map {\\ {}} "[$inst getName]/[[$iterm getMTerm] getName]"]
-    } elseif {[regexp {^BUF} $master]} {
-      lappend found {*}[ungated_registers [[$inst findITerm Y] getNet]]
-    }
-  }
-  return $found
-}
 
 # Registers reached from an input port, or reaching an output port, through
 # at most three levels of logic.
@@ -96,22 +80,12 @@ proc port_registers {} {
   return $found
 }
 
-set chain {}
-set net [$clock_port getNet]
-while {1} {
-  set next ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [string match delaybuf_* [[$iterm getInst] getName]]} {
-      set next [$iterm getInst]
-    }
-  }
-  if {$next eq ""} break
-  lappend chain [$next getName]
-  set net [[$next findITerm Y] getNet]
-}
-
+set chain [delay_chain [$clock_port getNet]]
 if {[llength $chain] > 0} {
-  set below [ungated_registers $net]
+  set gates [dict create]
+  set ungated {}
+  walk_clock_sinks [[[[ord::get_db_block] findInst [lindex $chain end]] findITerm Y] getNet] "" gates ungated
+  set below [lmap iterm $ungated {string map {\\ {}} [iterm_name $iterm]}]
   set ::clock_tree_built 1
   read_constraints
   estimate_parasitics -placement
@@ -169,91 +143,50 @@ insert_buffer -buffer_cell $buffer -net core_clk \
 # Each face-to-face pair gets a buffer beside its clock pins. It is driven
 # from the ungated net whose arrival, plus the repeated wire to the pair,
 # comes nearest the mean register arrival at the slow corner.
-proc tree_nets {net} {
-  if {$net eq "NULL"} {
-    return {}
-  }
-  set found [list $net]
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    if {[regexp {^BUF} [[$inst getMaster] getName]]} {
-      lappend found {*}[tree_nets [[$inst findITerm Y] getNet]]
-    }
-  }
-  return $found
-}
-
-proc pin_location {iterm} {
-  lassign [$iterm getAvgXY] found x y
-  return [list $x $y]
-}
-
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 set target [mean_clock_arrival core_clk slow]
-set candidates {}
 set root_net ""
 foreach iterm [[$clock_port getNet] getITerms] {
   if {[$iterm isInputSignal]} {
     set root_net [[[$iterm getInst] findITerm Y] getNet]
   }
 }
-foreach net [tree_nets $root_net] {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-      lassign [pin_location $iterm] x y
-      set arrival [get_property [get_pins [$driver getName]/Y] arrival_max_rise]
-      lappend candidates [list $net $x $y $arrival]
-    }
-  }
-}
+set taps [tree_taps $root_net]
 
 set pairs {}
 foreach sram [lsort -command {apply {{a b} {
-  expr {[lindex [pin_location [$a findITerm clk]] 0] - [lindex [pin_location [$b findITerm clk]] 0]}
+  expr {[lindex [iterm_location [$a findITerm clk]] 0] < [lindex [iterm_location [$b findITerm clk]] 0] ? -1 : 1}
 }}} $srams] {
-  set pin_x [lindex [pin_location [$sram findITerm clk]] 0]
+  set pin_x [lindex [iterm_location [$sram findITerm clk]] 0]
   if {[llength $pairs] > 0 && [llength [lindex $pairs end]] == 1 &&
-      abs($pin_x - [lindex [pin_location [[lindex $pairs end 0] findITerm clk]] 0]) < 20 * $dbu} {
+      abs($pin_x - [lindex [iterm_location [[lindex $pairs end 0] findITerm clk]] 0]) < 20} {
     lset pairs end [concat [lindex $pairs end] [list $sram]]
   } else {
     lappend pairs [list $sram]
   }
 }
 
-set wire_delay $::env(CLOCK_WIRE_DELAY)
 set index 0
 set hookups {}
 foreach pair $pairs {
   set pins {}
-  set pair_x 0
-  set pair_y 0
+  set pair_x 0.0
+  set pair_y 0.0
   foreach sram $pair {
-    lassign [pin_location [$sram findITerm clk]] x y
+    lassign [iterm_location [$sram findITerm clk]] x y
     set pair_x [expr {$pair_x + $x / [llength $pair]}]
     set pair_y [expr {$pair_y + $y / [llength $pair]}]
     lappend pins [get_pins [$sram getName]/clk]
   }
-  set parent ""
-  foreach candidate $candidates {
-    lassign $candidate net x y arrival
-    set distance [expr {double(abs($x - $pair_x) + abs($y - $pair_y)) / $dbu}]
-    set estimate [expr {$arrival + $distance * $wire_delay + $::env(CLOCK_BUFFER_DELAY)}]
-    if {$parent eq "" || abs($estimate - $target) < abs($parent_estimate - $target)} {
-      set parent $net
-      set parent_estimate $estimate
-      set parent_distance $distance
-    }
-  }
+  lassign [nearest_tap $taps $pair_x $pair_y $target $::env(CLOCK_BUFFER_DELAY)] parent estimate distance
   foreach sram $pair {
     [$sram findITerm clk] connect $parent
   }
   lappend hookups [list $index $pins $pair_x $pair_y $pair]
   puts [format "  %s from %s, %.1f um away, about %.0f ps against a mean of %.0f ps" \
-    [lmap sram $pair {$sram getName}] [$parent getName] $parent_distance $parent_estimate $target]
+    [lmap sram $pair {$sram getName}] [$parent getName] $distance $estimate $target]
   incr index
 }
 
@@ -262,8 +195,7 @@ foreach pair $pairs {
 estimate_parasitics -placement
 foreach hookup $hookups {
   lassign $hookup index pins pair_x pair_y
-  insert_buffer -buffer_cell $buffer -load_pins $pins \
-    -location [list [expr {double($pair_x) / $dbu}] [expr {double($pair_y) / $dbu}]] \
+  insert_buffer -buffer_cell $buffer -load_pins $pins -location [list $pair_x $pair_y] \
     -buffer_name sram_clkbuf_$index -net_name sram_clknet_$index
 }
 if {[info procs level_after_tree] ne ""} {
@@ -349,10 +281,9 @@ repair_setup
 legalise
 # HOLD REPAIR
 # Scan enable and test mode are left free, so that shift paths are repaired
-# too. The margin is kept for the top, where flat timing reads hold inside
-# the block a few picoseconds worse.
-unset_case_analysis [get_ports {scan_en test_mode}]
-read_constraints 1
+# too (read_hold_constraints). The margin is kept for the top, where flat
+# timing reads hold inside the block a few picoseconds worse.
+read_hold_constraints
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -repair_tns 100
 legalise

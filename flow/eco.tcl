@@ -6,6 +6,7 @@
 # help closing" (ECOs).
 source flow/common.tcl
 source flow/repair.tcl
+source flow/hold.tcl
 load_stage $level_dir/9_drt.odb
 set ::clock_tree_built 1
 set block [ord::get_db_block]
@@ -27,23 +28,13 @@ foreach corner {slow fast} {
 }
 
 # CONSTRAINTS
-# Hold is judged with scan_en and test_mode free, so that shift paths are
-# timed as well as functional ones. The two are static controls: sign-off
-# holds them by case analysis in every mode (constraints, TEST CONTROLS),
-# and neither changes while the clock runs, so their own paths to the scan
-# enables and clock gates are no timing paths. Without this exception hold
-# repair stopped on the scan enable pins of clock-gated registers, which no
-# mode times (bank-route-4, 8_grt log), and left the shift paths behind
-# them unrepaired.
-# Read from a proc, the scan-free constraints stopped the first ECO run
-# with a Tcl parse error, so they are read at the global level.
+# Setup is judged in the functional mode, hold with scan_en and test_mode
+# free (read_hold_constraints in flow/repair.tcl).
 proc read_eco_constraints {scan_free} {
   if {$scan_free} {
-    uplevel #0 {unset_case_analysis [get_ports {scan_en test_mode}]}
-  }
-  uplevel #0 [list read_constraints $scan_free]
-  if {$scan_free} {
-    uplevel #0 {set_false_path -from [get_ports {scan_en test_mode}]}
+    read_hold_constraints
+  } else {
+    uplevel #0 {read_constraints}
   }
 }
 
@@ -87,9 +78,11 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 read_eco_constraints 0
 # Buffer removal crashed the resizer on the extracted nets (signal 11 in
-# its unbuffer move), so the round sizes, swaps and buffers only.
+# its unbuffer move), and rebuffering stopped it on a net whose global
+# route it could not rebuild (RSZ-0074), so setup is repaired by sizing,
+# threshold swaps and pin swaps only.
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -max_passes 10 \
-  -skip_buffer_removal -skip_gate_cloning
+  -skip_buffer_removal -skip_gate_cloning -skip_buffering
 read_eco_constraints 1
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -repair_tns 100
 

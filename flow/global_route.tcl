@@ -1,5 +1,6 @@
 source flow/common.tcl
 source flow/repair.tcl
+source flow/hold.tcl
 load_stage $level_dir/7_cts.odb
 set ::clock_tree_built 1
 read_constraints
@@ -23,8 +24,7 @@ global_route -congestion_iterations 30 -verbose \
 estimate_parasitics -global_routing
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -max_passes 10
-unset_case_analysis [get_ports {scan_en test_mode}]
-read_constraints 1
+read_hold_constraints
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -repair_tns 100
 read_constraints
 

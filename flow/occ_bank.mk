@@ -42,7 +42,11 @@ export STRAP_WIDTH := 0.12
 PDN_SETTINGS = $(STRAP_PITCH) $(STRAP_WIDTH)
 
 # GLOBAL PLACEMENT
-export PLACE_DENSITY := 0.62
+# The logic band below the SRAM row holds about three times the cell area,
+# and at 0.62 the placer packed the logic into a blob whose middle the
+# detailed router could not clear (31,079 violations kept, 25k of them
+# there, bank-route-6). At 0.40 it spreads over more of the band.
+export PLACE_DENSITY := 0.40
 export REWEIGHT_OVERFLOW := 79 64 49 29 21
 export NET_WEIGHT_MAX := 5
 export CRITICAL_NETS_PERCENT := 10
@@ -66,9 +70,10 @@ export CLEAR_BLOCKAGES := 1
 # An SRAM pair's clock buffer ends below its channel, and its pins lie 84 um
 # up, so the buffer and that run come to about 160 ps (bank-route-2).
 export CLOCK_BUFFER_DELAY := 160
-# Clock gates with up to 64 registers get a one-level branch, and the delay
-# taken out goes ahead of the gate in BUFx12 steps of about 35 ps.
+# Clock gates with up to 64 registers get a one-level branch, a BUFx12 for
+# each 16 of them, and gates are trimmed in BUFx12 steps of about 35 ps.
 export FLAT_GATE_SINKS := 64
+export FLAT_BUFFER_SINKS := 16
 export CLOCK_BUFFER_STEP := 35
 
 # DETAILED ROUTING

@@ -47,6 +47,20 @@ proc stitch_chains {} {
     set scan_out [$block findBTerm "scan_out\[$chain\]"]
     set old [$scan_out getNet]
     $scan_out disconnect
+    # A last flop whose output also feeds logic drives the port through a
+    # buffer of its own, as every other output port does (scan_out[3] of
+    # the bank met logic directly in its first sign-off).
+    if {[llength [$previous getITerms]] > 1} {
+      set last [lindex $order end]
+      set port_buffer [odb::dbInst_create $block \
+        [[ord::get_db] findMaster [lindex $::env(BUFFER_CELL) 0]] scan_out_buffer_$chain]
+      set box [$last getBBox]
+      $port_buffer setLocation [$box xMin] [$box yMin]
+      $port_buffer setPlacementStatus PLACED
+      [$port_buffer findITerm [lindex $::env(BUFFER_CELL) 1]] connect $previous
+      set previous [odb::dbNet_create $block scan_out_net_$chain]
+      [$port_buffer findITerm [lindex $::env(BUFFER_CELL) 2]] connect $previous
+    }
     $scan_out connect $previous
     remove_dead_tie $old
     lappend lengths [llength $order]

@@ -61,3 +61,9 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched by location after global placement; the RTL declares the scan ports and ties scan_out low"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the plan gives every bank partition a test_mode port; the bank's reset arrives synchronized and is synchronous inside, so the bank has no synchronizer for test_mode to bypass"

@@ -2,9 +2,10 @@
 # The tree builder gives every clock gate a subtree of two or three levels
 # and balances it against the ungated registers, so each gate is clocked
 # about 140 ps ahead of its registers and its enable loses that time. A gate
-# with few registers is given a single buffer for them instead, and buffers
-# ahead of its clock pin put the registers back at their old arrival. The
-# enable then gains the delay of the levels taken out.
+# with few registers is given a single level of buffers instead, one for
+# each group of at most FLAT_BUFFER_SINKS registers that lie together. One
+# buffer for up to 64 registers gave a clock slew of 179 ps at the typical
+# corner against the 60 ps limit (bank sign-off of bank-route-6).
 proc gated_sinks {net sinks_name buffers_name} {
   upvar $sinks_name sinks $buffers_name buffers
   if {$net eq "NULL"} {
@@ -22,54 +23,92 @@ proc gated_sinks {net sinks_name buffers_name} {
   }
 }
 
-proc mean_arrival {pins} {
-  set sum 0.0
-  foreach pin $pins {
-    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+# Groups of at most size items {iterm x y}, halved across their wider
+# spread until each fits.
+proc split_sinks {items size} {
+  if {[llength $items] <= $size} {
+    return [list $items]
   }
-  return [expr {$sum / [llength $pins]}]
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  set spread_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set spread_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -real -index [expr {$spread_x >= $spread_y ? 1 : 2}] $items]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $size] \
+    [split_sinks [lrange $sorted $half end] $size]]
 }
 
 proc sink_pins {iterms} {
-  return [lmap iterm $iterms {get_pins [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]}]
+  return [lmap iterm $iterms {get_pins [string map {\\ {}} [iterm_name $iterm]]}]
 }
 
+# LATE GATES
+# The tree builder balances a gate's clock pin with the registers, so the
+# registers of a flattened branch arrive later by the gate and its buffer:
+# queue entries at 520 to 560 ps against 382 ps for the ungated registers
+# at the slow corner (first tree of this flow). Each gate whose registers
+# arrive late by more than half a step is hung, through a buffer beside it,
+# from the tree net whose arrival and wire bring its clock pin that much
+# earlier.
+proc rehang_late_gates {root_net} {
+  set gates [dict create]
+  set ungated {}
+  walk_clock_sinks $root_net "" gates ungated
+  set target [mean_pin_arrival $ungated]
+  set taps [tree_taps $root_net]
+  set step $::env(CLOCK_BUFFER_STEP)
+  set moved 0
+  dict for {gate pins} $gates {
+    if {[llength $pins] == 0} continue
+    set late [expr {[mean_pin_arrival $pins] - $target}]
+    if {$late < $step / 2.0} continue
+    set clk [$gate findITerm CLK]
+    set wanted [expr {[get_property [get_pins [iterm_name $clk]] arrival_max_rise] - $late}]
+    lassign [iterm_location $clk] x y
+    lassign [nearest_tap $taps $x $y $wanted $step] net estimate distance
+    $clk disconnect
+    $clk connect $net
+    estimate_parasitics -placement
+    clock_buffer [list $clk] $x $y gate_clkhang_$moved
+    puts [format "  gate %-44s %4d registers %.1f ps late: from %s, %.1f um away, clock pin about %.0f ps for %.0f ps" \
+      [$gate getName] [llength $pins] $late [$net getName] $distance $estimate $wanted]
+    incr moved
+  }
+  puts [format "late gates hung earlier on the tree: %d against the ungated mean of %.1f ps" $moved $target]
+}
+
+# The flattened gates, and every other gate, are then brought to the
+# ungated registers' mean arrival: late ones hung earlier on the tree, and
+# early ones, these among them, trimmed by buffers ahead of their clock pins
+# (flow/clock_trim.tcl).
 proc level_after_tree {} {
   set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
   set buffer $::env(CTS_BUFFER)
-  set ::clock_tree_built 1
-  read_constraints
-  estimate_parasitics -placement
 
-  # Branches to flatten, with their registers' arrival before
-  set branches {}
+  set gates {}
   foreach inst [$block getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend gates $inst
+    }
+  }
+  set flattened 0
+  set added 0
+  foreach inst $gates {
     set gclk [[$inst findITerm GCLK] getNet]
     set sinks {}
     set buffers {}
     gated_sinks $gclk sinks buffers
     if {[llength $buffers] == 0 || [llength $sinks] > $::env(FLAT_GATE_SINKS)} continue
-    lappend branches [list $inst $gclk $sinks $buffers [mean_arrival [sink_pins $sinks]]]
-  }
-
-  # One buffer for each branch
-  set index 0
-  set placed {}
-  foreach branch $branches {
-    lassign $branch gate gclk sinks buffers before
-    set x 0
-    set y 0
+    set items {}
     foreach iterm $sinks {
-      lassign [$iterm getAvgXY] found sink_x sink_y
-      set x [expr {$x + double($sink_x) / [llength $sinks]}]
-      set y [expr {$y + double($sink_y) / [llength $sinks]}]
+      lassign [iterm_location $iterm] x y
+      lappend items [list $iterm $x $y]
       $iterm disconnect
     }
-    foreach inst $buffers {
-      set net [[$inst findITerm Y] getNet]
-      odb::dbInst_destroy $inst
+    foreach buffer_inst $buffers {
+      set net [[$buffer_inst findITerm Y] getNet]
+      odb::dbInst_destroy $buffer_inst
       if {$net ne "NULL"} {
         odb::dbNet_destroy $net
       }
@@ -77,31 +116,37 @@ proc level_after_tree {} {
     foreach iterm $sinks {
       $iterm connect $gclk
     }
-    lappend placed [list $gate $sinks $before $x $y $index]
-    incr index
-  }
-  estimate_parasitics -placement
-  foreach item $placed {
-    lassign $item gate sinks before x y index
-    insert_buffer -buffer_cell $buffer -load_pins [sink_pins $sinks] \
-      -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
-      -buffer_name gate_clkbuf_$index -net_name gate_clknet_$index
-  }
-
-  # Buffers ahead of each gate's clock pin
-  estimate_parasitics -placement
-  set added 0
-  foreach item $placed {
-    lassign $item gate sinks before x y index
-    set after [mean_arrival [sink_pins $sinks]]
-    set count [expr {max(0, round(($before - $after) / $::env(CLOCK_BUFFER_STEP)))}]
-    lassign [[$gate findITerm CLK] getAvgXY] found gate_x gate_y
-    for {set step 0} {$step < $count} {incr step} {
-      insert_buffer -buffer_cell $buffer -load_pins [get_pins [string map {\\ {}} [$gate getName]]/CLK] \
-        -location [list [expr {double($gate_x) / $dbu}] [expr {double($gate_y) / $dbu}]] \
-        -buffer_name gate_delay_${index}_$step -net_name gate_delaynet_${index}_$step
+    estimate_parasitics -placement
+    foreach group [split_sinks $items $::env(FLAT_BUFFER_SINKS)] {
+      set x 0.0
+      set y 0.0
+      foreach item $group {
+        set x [expr {$x + [lindex $item 1] / [llength $group]}]
+        set y [expr {$y + [lindex $item 2] / [llength $group]}]
+      }
+      clock_buffer [lmap item $group {lindex $item 0}] $x $y gate_clkbuf_$added
+      incr added
     }
-    incr added $count
+    incr flattened
   }
-  puts [format "gated branches flattened: %d, buffers ahead of their gates: %d" [llength $placed] $added]
+  puts [format "gated branches flattened: %d, with %d buffers" $flattened $added]
+
+  foreach iterm [[[$block findBTerm core_clk] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set root_net [[[$iterm getInst] findITerm Y] getNet]
+    }
+  }
+  # Long gate and buffer wires are repeated before any arrival is read: the
+  # first tree of this flow read the flattened registers 235 ps later than
+  # they came out once the repair had repeated them.
+  # The chain below the root is shortened first (flow/clock_trim.tcl),
+  # since that moves the ungated mean.
+  repair_clock_nets -max_wire_length $::env(CLOCK_WIRE_LENGTH)
+  update_clock_timing
+  trim_clock_gates $root_net
+  update_clock_timing
+  rehang_late_gates $root_net
+  repair_clock_nets -max_wire_length $::env(CLOCK_WIRE_LENGTH)
+  update_clock_timing
+  trim_clock_gates $root_net
 }
