@@ -13,8 +13,12 @@ level_dir = os.environ["LEVEL_DIR"]
 technology = db.Technology()
 technology.load(os.environ["LAYER_TECH"])
 options = technology.load_layout_options
-options.lefdef_config.lef_files = [os.environ["TECH_LEF"]] + \
-    os.environ["CELL_LEFS"].split() + os.environ["MACRO_LEFS"].split()
+# The reader also takes a relative LEF path from the DEF's folder: the
+# bank's LEF (build/occ_bank/...) was not found from the top's folder, the
+# reader made a dummy macro of no size, and the four mirrored banks (FS) lay
+# below the die (top-route-1). Every path is therefore made absolute.
+options.lefdef_config.lef_files = [os.path.abspath(path) for path in [os.environ["TECH_LEF"]] +
+    os.environ["CELL_LEFS"].split() + os.environ["MACRO_LEFS"].split()]
 
 layout = db.Layout()
 layout.read(os.path.join(level_dir, "final.def"), options)
@@ -27,6 +31,18 @@ for cell in layout.each_cell():
         cell.clear()
 for gds in os.environ["GDS_FILES"].split():
     layout.read(gds)
+
+# INSTANCES INSIDE THE DIE
+with open(os.path.join(level_dir, "final.def")) as file:
+    definition = file.read()
+units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", definition).group(1))
+die = [float(value) / units for value in
+       re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", definition).groups()]
+die_box = db.DBox(*die)
+outside = [f"{instance.cell.name} at {instance.dbbox()}" for instance in top.each_inst()
+           if not die_box.contains(instance.dbbox().p1) or not die_box.contains(instance.dbbox().p2)]
+if outside:
+    sys.exit(f"{len(outside)} instances lie outside the die, first: {outside[0]}")
 
 # TOP CELL ONLY
 stream = db.Layout()

@@ -149,9 +149,24 @@ if {$estimate} {
   set file [open $out/annotation.txt w]
   puts $file $annotation
   close $file
+  # A driver whose pin has no net has no wire to annotate: the tree
+  # builder's dummy loads (clkload*) leave their outputs open. Those are
+  # counted apart; every other listed driver fails the item.
+  set open_outputs 0
+  if {$unannotated > 0} {
+    foreach line [split [regsub {Found \d+ partially.*$} $annotation ""] "\n"] {
+      set name [string trim $line]
+      if {$name eq "" || [string match "Found *" $name]} continue
+      set pins [get_pins -quiet $name]
+      if {[llength $pins] == 1 && [llength [get_nets -quiet -of_objects $pins]] == 0} {
+        incr open_outputs
+      }
+    }
+    set unannotated [expr {$unannotated - $open_outputs}]
+  }
   report [expr {$unannotated == 0 && $partial == 0 ? "pass" : "FAIL"}] "parasitics" \
-    "$unannotated unannotated and $partial partly annotated drivers, see $out/annotation.txt" \
-    "every driver annotated"
+    "$unannotated unannotated and $partial partly annotated drivers, $open_outputs open outputs without a net, see $out/annotation.txt" \
+    "every driver with a net annotated"
 }
 
 # CONSTRAINTS
