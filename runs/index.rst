@@ -35,7 +35,8 @@ bench-3           ilmenite_occ  RTL bench           n/a          n/a          n/
 bank-clock-1      occ_bank      clock tree          -22.2 (4)    -468.5       -24.2     n/a       n/a    192.3 x 138.5 um, 54.7%      bank_clock_2.rst
 bank-clock-2      occ_bank      clock tree          -95.6 (4)    -10165.9     -83.4     n/a       n/a    192.3 x 138.5 um, 55.0%      bank_clock_2.rst
 bank-clock-3      occ_bank      clock tree          -8.8 (4)     -9.9         -20.2     n/a       n/a    192.3 x 138.5 um, 54.6%      bank_clock_2.rst
-bank-route-8      occ_bank      detailed route (8)  -49.9        -1044.1      -29.8     0         29602  192.3 x 138.5 um             bank_clock_2.rst
+bank-route-8      occ_bank      detailed route (9)  -49.9        -1044.1      -29.8     0         29602  192.3 x 138.5 um             bank_clock_2.rst
+top-route-1       ilmenite_occ  detailed route (9)  -56.4        -1187.9      -43.8     0         8993   822.3 x 367.7 um             top_route_1.rst
 ================  ============  ==================  ===========  ===========  ========  ========  =====  ===========================  ==========================
 
 (1) Worst spine path at 892.9 ps on a stand-in bank view.
@@ -46,5 +47,6 @@ bank-route-8      occ_bank      detailed route (8)  -49.9        -1044.1      -2
 (6) Stopped in the third iteration; timing is from global route, DRC is the router's count after the second iteration.
 (7) Stopped after the second iteration; timing is from global route.
 (8) One iteration by setting, violations kept; timing from the extraction of the routed database, before fill.
+(9) One iteration by setting, violations kept; timing from the final database with fill, functional mode; hold is the worse corner.
 
 The queue depth study is in ``queue_depth.rst``.

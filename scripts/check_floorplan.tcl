@@ -272,7 +272,10 @@ if {$bank_block ne ""} {
   check "bank utilization" {
     set cell_area 0.0
     set macro_area 0.0
+    # Fillers (CORE_SPACER) of a final database are no cells of the
+    # design: counted, they read 93.2% on the routed bank.
     foreach inst [$bank_block getInsts] {
+      if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
       if {[[$inst getMaster] isBlock]} {
         set macro_area [expr {$macro_area + [master_area $inst]}]
       } else {

@@ -158,7 +158,8 @@ if {$estimate} {
       set name [string trim $line]
       if {$name eq "" || [string match "Found *" $name]} continue
       set pins [get_pins -quiet $name]
-      if {[llength $pins] == 1 && [llength [get_nets -quiet -of_objects $pins]] == 0} {
+      # An open pin gives an empty list or a null net.
+      if {[llength $pins] == 1 && [lindex [get_nets -quiet -of_objects $pins] 0] in {"" NULL}} {
         incr open_outputs
       }
     }

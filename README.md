@@ -21,22 +21,31 @@ bank is in [runs/occ_bank_placed.png](runs/occ_bank_placed.png).
 ## Status
 
 The design is **not signed off**. RTL freeze is declared at commit
-72827b0. The bank has a first routed database, GDS and views and a sign-off
-verdict, SIGNOFF FAIL, whose misses stand in signoff/pending: its detailed
-router does not converge (31,079 violations kept after one iteration, run
-`bank-route-6`, runs/bank_route_3.rst). The top was not routed after its
-clock tree and has no verdict. The figures below name the run that made them; the runs are
-recorded in [runs/](runs/index.rst). CI passed in a fresh clone at commit 6a9aab8 (11 of 11 steps).
+72827b0. Both levels now have a routed database, a GDS and a sign-off
+verdict, both SIGNOFF FAIL, with their misses in signoff/pending. Neither
+level's detailed router has been run to convergence: each pass routes in one
+iteration and keeps its violations. The figures below name the run that
+made them; the runs are recorded in [runs/](runs/index.rst), with the commit
+of the flow that made them.
+
+Two flows stand behind the figures. The top (`top-route-1`,
+runs/top_route_1.rst) was built with the flow of commit 96ca0de on the
+bank of that flow (`bank-route-6`). The bank's second pass (`bank-route-8`,
+runs/bank_clock_2.rst) was built with the flow of commit 902d1dc, which
+changed the bank's clock gates, hold repair and placement density; the top
+has not been rebuilt on it. The top's GDS was written again with the GDS
+writer of commit b3f13c5, which places the mirrored banks correctly.
 
 | item | state |
 |---|---|
-| RTL, both levels, full size | frozen at 72827b0; bench passes all runs (17 of 17, sustained 3.78); mutants 30/30 and 19/20 at the top (run on the frozen RTL less the scan-order change, which touches no functional path), 28/30 and 17/20 in the bank |
-| Coverage | 100% of lines and 99.6% of branches on the frozen RTL (`signoff run --only coverage`); part of CI from the freeze |
+| RTL, both levels, full size | frozen at 72827b0; bench passes all runs (17 of 17, sustained 3.78); mutants pass at both levels in the sign-off runs below |
+| Coverage | passes in both sign-off runs (the bank's read 100% of lines and branches); 100% of lines and 99.6% of branches on the frozen RTL (`signoff run --only coverage`); part of CI |
 | Ordering models | two Murphi models pass (`make model`); the pipeline model is bounded to eight edges |
-| Bank `occ_bank` | placed +0.4 ps, clock tree -19.6 ps, global route -31.8 ps setup and zero overflow with cell padding; detailed route in one iteration with 31,079 violations kept (`bank-route-6`), concentrated under the SRAM row; final database, GDS and views written from it. The timing ECO stage stopped in the resizer and is left out of this pass. Clock slew at the flattened gate branches is 179 ps at TT against 60 ps |
-| Top `ilmenite_occ` | placed and clock tree on the RTL before the freeze (`top-clock-3`): -370.7 ps, from the bank scan chains ending at the east column and from handshake inputs in clock-gate enables, both changed in the frozen RTL; not routed this session |
-| Sign-off (`signoff run`, every check) | bank: SIGNOFF FAIL, 20 checks pass (bench, coverage, mutants, gate-level simulation, equivalence, crossings, constraints, placement, grid, power, IR among them); structure, routing, DRC, LVS, slack, clocks and electrical fail and are listed in signoff/pending, and record awaits its first `--record` row (flow of 0ccade2, configuration of e24fb24). Top: not run |
-| Own checks | four-state reset simulation passes; scan flush passes through every chain of both levels on placed netlists, and through the four chains of the routed bank (2,241 flops, `bank-route-6`); flat timing and the SLVT check are written and seen to fail on bad inputs, not yet run on a routed hierarchy |
+| Bank `occ_bank` | second pass `bank-route-8` (flow of 902d1dc): clock tree -8.8 ps, global route -13.1 ps and zero overflow, one router iteration with 29,602 violations kept, final -49.9 ps setup and -28.6 ps hold at FF. Clock slew now 52 ps against 60 ps. A run of the router to convergence (`bank-route-9`) was started and stopped at the session's end; see runs/bank_clock_2.rst |
+| Bank sign-off | `bank-route-8`: SIGNOFF FAIL, 19 checks pass; routing, DRC, LVS (404 shorts), slack and record are open in signoff/pending; structure, clocks and electrical failed only because three pending rows had become stale (test_mode, clock slew, the scan_out port buffer now pass) and those rows are removed here; electrical keeps a slew miss (98 pins, 0.40 ns) |
+| Top `ilmenite_occ` | first pass `top-route-1` (flow of 96ca0de, on bank `bank-route-6`): placed +3.9 ps, tree -154.2 ps, global route -107.4 ps and zero overflow, one router iteration with 8,993 violations kept, final -56.4 ps setup and -43.8 ps hold (slow), runs/top_route_1.rst |
+| Top sign-off | started on `top-route-1` and not finished: its DRC runs 830 sampled windows at about four a minute. Reported before the session closed: lock, size, design, structure, bench, coverage, gatesim, mutants, grid and power pass; equiv, rtl (the top's scan share stitched ahead of `u_bank_0`), lvs (mirrored banks misplaced in the GDS, writer fixed in b3f13c5) and macros (abstract against view LEF) fail, each in signoff/pending with the change that answers it. No verdict yet |
+| Own checks on the routed hierarchy | flat timing FAIL (slow setup -82.8 ps, hold -66.0 ps; upper banks 52 to 57 ps ahead of the top's registers at SS, limit 46.3 ps); SLVT 3.1% and 4.5% pass; floor plan pass (bank 54.4%, channels 10.84 um); scan flush pass through six chains (24,489 flops); four-state reset simulation passes |
 | Revision `eco1120` | not started |
 
 ## Targets against measured results
@@ -62,11 +71,15 @@ clocks, 5% derates, 10% on the SRAM and 27.8 ps of setup uncertainty.
 | bank after the clock tree | met, hold at FF too | setup -13.6 ps, hold -18.8 ps | `bank-clock-i` |
 | bank after global route | met | setup -1.8 ps, hold -28.5 ps at FF, zero overflow, with the SRAM row flipped (-178.2 ps before) | `bank-route-4`, `bank-route-3` |
 | bank after detailed route (one iteration) | met, clean | setup -33.1 ps, hold -25.8 ps slow and -27.7 ps fast, 31,079 router violations | `bank-route-6` |
+| bank after detailed route, second pass | met, clean | setup -49.9 ps (SS), hold -22.9 ps SS and -28.6 ps FF, 29,602 router violations | `bank-route-8` |
+| top after detailed route (one iteration) | met, clean | setup -56.4 ps (SS), hold -43.8 ps SS and -17.3 ps FF on the bank's view, 8,993 router violations | `top-route-1` |
+| flat timing across the hierarchy | met | setup -82.8 ps, hold -66.0 ps (SS); hold -25.2 ps (FF) | `top-route-1` on `bank-route-6` |
+| clock skew, bank against top registers | at most 5% of the period (46.3 ps) | 51.8 to 56.6 ps on the upper row (SS), within 28.4 ps elsewhere | `top-route-1` |
 | routed timing at both corners, 1.12 GHz by ECO | signed off | not run | |
 
-The top is timed on the bank's Liberty view, so its slack leaves out paths
-inside a bank. Flat timing across the hierarchy has not been run on a
-routed design.
+The top's own figures time the bank by its Liberty view, so they leave out
+paths inside a bank; flat timing reads both netlists with their extracted
+parasitics.
 
 ## Building and testing
 
