@@ -107,13 +107,41 @@ shorts on M2, 4,361; spacing on M2 and M3). Local cell density is
 therefore not the cause. One iteration is also no measure of convergence:
 in ``bank-route-5`` the second iteration removed 28% of the first's
 violations. A run with the router's full 64 iterations on this global route
-(``bank-route-9``, four threads) was started to measure the trend.
+(``bank-route-9``, four threads, ``ROUTE_ITERATIONS=64`` on the command
+line) was started to measure the trend. Its first iteration took 113
+minutes beside the other runs and ended as that of ``bank-route-8`` did
+(28,157, then 29,743 after the router's post-processing); it was stopped 17
+minutes into the second iteration, before any count, to free the cores
+for CI at the session's end. The trend over iterations is still unmeasured.
 
 The hold misses left after global route are the read request's input
 registers (``rdq_addr`` to ``request_address``): at the fast corner their
 clock is 34 ps after the mean that the port budget counts from, while at
 the slow corner setup on the same paths has about 5 ps left, so no hold
 buffer fits.
+
+Final database and sign-off
+---------------------------
+
+``bank-route-8`` went on to the final database, GDS and views (one corner a
+session), and ``signoff run signoff/occ_bank.toml -j 3`` ran on it from a
+separate checkout of commit 902d1dc, where no lock folder lies beside the
+project, so the lock check read N/A there. Verdict: SIGNOFF FAIL, 19 checks
+pass (mutants 93.3% and 85.0% of control mutants among them, clock slew
+52.2 ps against 60 ps, IR drop 0.34%, power 54.4 mW). Open: routing
+(23,518 router violations by sign-off's count), DRC (1,631 markers in 10
+rules on 56 of 280 windows), LVS (404 shorts), slack (setup -49.9 ps at SS,
+hold -22.9 ps SS, -27.4 ps TT, -28.6 ps FF) and record. Structure, clocks
+and electrical failed on three pending rows that nothing failed under any
+more (``test_mode`` now listed, the clock slew, the ``scan_out[3]`` port
+buffer); the rows are removed. Electrical also has a new slew miss: 98 pins
+over 0.32 ns at SS, worst 0.4019 ns. The scan flush (scripts/scan_shift_sim.sh)
+passes through the four chains of this routed bank (2,241 flops).
+
+The final stage's own shift-mode line for this database read a setup WNS
+of -8,981 ps; a fresh session with only the shift constraints read none,
+so the stage reads one mode's constraints over the other's without a reset
+and its shift figures are not used.
 
 Timing ECO on a routed bank
 ---------------------------

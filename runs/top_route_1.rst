@@ -26,10 +26,10 @@ final, func, fast (2)        +61.0           0.0              -17.3
 
 (1) Placement parasitics, propagated clocks.
 (2) From the extraction of the routed database with fill, the bank timed by
-its Liberty view. The stage's shift-mode lines are left out: the final
-stage reads the shift constraints on top of the functional ones without a
-reset, and a fresh session on the bank gave other figures for the same
-database, so only sign-off's shift figures stand.
+    its Liberty view. The stage's shift-mode lines are left out: the final
+    stage reads the shift constraints on top of the functional ones without
+    a reset, and a fresh session on the bank gave other figures for the same
+    database, so only sign-off's shift figures stand.
 
 The tree: 28,021 placed cells grew to 36,001 with 6,234 hold buffers and
 725 scan-enable buffers; global route added 1,718 hold buffers. The top's
@@ -124,6 +124,27 @@ rtl         FAIL    the same four inputs against the RTL
 lvs         FAIL    the four mirrored banks lie below the die in the GDS
 macros      FAIL    the bank LEF in the configuration (routed views) differs
                     from the abstract that the top was placed on
+ir          pass
+parasitics  pass
+corners     pass
+crossings   pass
+electrical  FAIL    26 pins over 0.32 ns at SS (camera reset synchronizer's
+                    set pins at 0.486 ns); ``scan_out[5]`` without a port
+                    buffer
+slack       FAIL    func SS setup -45.3 ps (update skid's tail gate enable),
+                    output -54.8 ps (``scan_out[4]``), hold -43.8 ps (bank
+                    responses into the read gather); FF hold -18.6 ps; shift
+                    hold -759 ps at the register port's synchronizers, which
+                    the shift SDC times across clocks
 ==========  ======  =========================================================
 
-SIGNOFF_REST
+Placement, routing, clocks, sdc, constrained, exceptions, drc and record had
+not reported when the session closed, and the run gave no verdict.
+
+The GDS was written again with the writer of commit b3f13c5 (the banks'
+LEF read by absolute path), which puts the four mirrored banks on their
+places (``m0`` at y = 148.77 um, outline 10.26 to 148.77 um). Sign-off's
+LVS on that GDS (``--only lvs``, its own output folder) was killed by the
+kernel's out-of-memory handler at 32 GB while the full run and the flat
+timing sessions held the rest of the 48 GB, so the connections of the top's
+GDS have not been traced yet; that run wants the machine to itself.
