@@ -12,11 +12,14 @@ bus passes through the block on its own clock.
 
 ![placed top level](runs/ilmenite_occ_placed.png)
 
-The placed top (run `top-place-1`): eight banks in two rows of four, the top
-row upright and the bottom row mirrored, with the spine between them. The
-camera register stages sit in the band along the middle of the spine, the
-update path at the west end and the readout path at the east end. The placed
-bank is in [runs/occ_bank_placed.png](runs/occ_bank_placed.png).
+The placed top of run `top-route-1` (flow/picture.py on its detailed
+placement; registers red, other cells and the bank macros green): eight
+banks in two rows of four, the top row upright and the bottom row mirrored,
+with the spine between them. The camera register stages run along the
+middle of the spine, the update path sits at the west end and the read
+gather toward the east. The placed bank of run `bank-route-8`, with its
+logic spread over the band below the SRAM row, is in
+[runs/occ_bank_placed.png](runs/occ_bank_placed.png).
 
 ## Status
 
