@@ -128,6 +128,7 @@ ir          pass
 parasitics  pass
 corners     pass
 crossings   pass
+placement   pass
 electrical  FAIL    26 pins over 0.32 ns at SS (camera reset synchronizer's
                     set pins at 0.486 ns); ``scan_out[5]`` without a port
                     buffer
@@ -138,8 +139,9 @@ slack       FAIL    func SS setup -45.3 ps (update skid's tail gate enable),
                     the shift SDC times across clocks
 ==========  ======  =========================================================
 
-Placement, routing, clocks, sdc, constrained, exceptions, drc and record had
-not reported when the session closed, and the run gave no verdict.
+Routing, clocks, sdc, constrained, exceptions, drc and record had not
+reported when the session closed (drc at 307 of 830 windows), and the run
+gave no verdict.
 
 The GDS was written again with the writer of commit b3f13c5 (the banks'
 LEF read by absolute path), which puts the four mirrored banks on their

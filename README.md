@@ -29,7 +29,9 @@ verdict, both SIGNOFF FAIL, with their misses in signoff/pending. Neither
 level's detailed router has been run to convergence: each pass routes in one
 iteration and keeps its violations. The figures below name the run that
 made them; the runs are recorded in [runs/](runs/index.rst), with the commit
-of the flow that made them.
+of the flow that made them. CI passed in a fresh clone at commit f26d6e7
+(11 of 11 steps); the commits after it change only the README, records and
+pictures.
 
 Two flows stand behind the figures. The top (`top-route-1`,
 runs/top_route_1.rst) was built with the flow of commit 96ca0de on the
@@ -47,7 +49,7 @@ writer of commit b3f13c5, which places the mirrored banks correctly.
 | Bank `occ_bank` | second pass `bank-route-8` (flow of 902d1dc): clock tree -8.8 ps, global route -13.1 ps and zero overflow, one router iteration with 29,602 violations kept, final -49.9 ps setup and -28.6 ps hold at FF. Clock slew now 52 ps against 60 ps. A run of the router to convergence (`bank-route-9`) was started and stopped at the session's end; see runs/bank_clock_2.rst |
 | Bank sign-off | `bank-route-8`: SIGNOFF FAIL, 19 checks pass; routing, DRC, LVS (404 shorts), slack and record are open in signoff/pending; structure, clocks and electrical failed only because three pending rows had become stale (test_mode, clock slew, the scan_out port buffer now pass) and those rows are removed here; electrical keeps a slew miss (98 pins, 0.40 ns) |
 | Top `ilmenite_occ` | first pass `top-route-1` (flow of 96ca0de, on bank `bank-route-6`): placed +3.9 ps, tree -154.2 ps, global route -107.4 ps and zero overflow, one router iteration with 8,993 violations kept, final -56.4 ps setup and -43.8 ps hold (slow), runs/top_route_1.rst |
-| Top sign-off | started on `top-route-1` and not finished when the session closed: its DRC runs 830 sampled windows at about four a minute. Reported: lock, size, design, structure, bench, coverage, gatesim, mutants, grid, power, IR, parasitics, corners and crossings pass; equiv and rtl (the top's scan share stitched ahead of `u_bank_0`), lvs (mirrored banks misplaced in the GDS; writer fixed in b3f13c5, its LVS rerun ran out of memory beside the other runs), macros (abstract against view LEF), electrical and slack fail, each in signoff/pending with its cause. No verdict yet |
+| Top sign-off | started on `top-route-1` and not finished when the session closed: its DRC runs 830 sampled windows at about four a minute. Reported: lock, size, design, structure, bench, coverage, gatesim, mutants, grid, power, IR, parasitics, corners, crossings and placement pass; equiv and rtl (the top's scan share stitched ahead of `u_bank_0`), lvs (mirrored banks misplaced in the GDS; writer fixed in b3f13c5, its LVS rerun ran out of memory beside the other runs), macros (abstract against view LEF), electrical and slack fail, each in signoff/pending with its cause. No verdict yet |
 | Own checks on the routed hierarchy | flat timing FAIL (slow setup -82.8 ps, hold -66.0 ps; upper banks 52 to 57 ps ahead of the top's registers at SS, limit 46.3 ps); SLVT 3.1% and 4.5% pass; floor plan pass (bank 54.4%, channels 10.84 um); scan flush pass through six chains (24,489 flops); four-state reset simulation passes |
 | Revision `eco1120` | not started |
 
