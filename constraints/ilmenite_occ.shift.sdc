@@ -69,3 +69,18 @@ foreach {port clock} {core_rst_n core_clk cam_rst_n cam_clk reg_rst_n reg_clk} {
   set_max_delay -ignore_clock_latency $period -from [get_ports $port]
   set_false_path -hold -from [get_ports $port]
 }
+
+# REGISTER PORT CROSSING
+# The same exceptions as in the functional mode, for the same reason: the
+# request and acknowledge cross through two-stage synchronizers and the
+# address, data and read data buses are held while they are sampled. In
+# this mode no chain crosses between clocks, since each chain is stitched
+# within one clock domain, and the synchronizer stages are in no chain, so
+# nothing captured across the crossing while shifting is shifted out.
+# Without these lines the mode timed the crossing as a synchronous path and
+# read a hold miss of 759 ps at the synchronizers' first stages
+# (top-route-1).
+set_max_delay -ignore_clock_latency $period -from [get_clocks reg_clk] -to [get_clocks core_clk]
+set_max_delay -ignore_clock_latency $period -from [get_clocks core_clk] -to [get_clocks reg_clk]
+set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]

@@ -74,7 +74,7 @@ export FILL_CELLS ?= $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_
 export RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 FINAL_SCRIPTS := flow/common.tcl flow/final.tcl $(LAYER_SCRIPTS)
 
-$(LEVEL_DIR)/final.hash: $(LEVEL_DIR)/9_eco.odb $(FINAL_SCRIPTS) $(SDC_FILES) $(SHIFT_SDC) FORCE
+$(LEVEL_DIR)/final.hash: $(LEVEL_DIR)/9_eco.odb $(FINAL_SCRIPTS) $(SDC_FILES) FORCE
 	$(call hash,$(FILL_CELLS) $(PERIOD))
 
 $(LEVEL_DIR)/final.odb: $(LEVEL_DIR)/final.hash
@@ -101,8 +101,18 @@ $(LEVEL_DIR)/views/$(LEVEL).lef: $(LEVEL_DIR)/final.odb flow/views.tcl $(SDC_FIL
 	$(call run,views_fast,VIEW_CORNER=fast $(call openroad_run,flow/views.tcl))
 	$(call run,views_typical,VIEW_CORNER=typical $(call openroad_run,flow/views.tcl))
 
+# EARLY VIEWS
+# Timing views of the global route, parasitics estimated from placement,
+# one corner a session. The top's tree, global route and repair read them,
+# so that the top need not wait for the bank's detailed route; the top's
+# final timing and sign-off read the routed views.
+$(LEVEL_DIR)/views_8_grt/$(LEVEL)_slow.lib: $(LEVEL_DIR)/8_grt.odb flow/views.tcl $(SDC_FILES)
+	$(call run,views_grt_slow,VIEW_STAGE=8_grt VIEW_CORNER=slow $(call openroad_run,flow/views.tcl))
+	$(call run,views_grt_fast,VIEW_STAGE=8_grt VIEW_CORNER=fast $(call openroad_run,flow/views.tcl))
+	$(call run,views_grt_typical,VIEW_STAGE=8_grt VIEW_CORNER=typical $(call openroad_run,flow/views.tcl))
+
 # LEVEL TARGETS
-BACKEND_STAGES := cts grt drt eco final gds views
+BACKEND_STAGES := cts grt drt eco final gds views early-views
 .PHONY: $(BACKEND_STAGES) $(addprefix bank-,$(BACKEND_STAGES)) $(addprefix top-,$(BACKEND_STAGES))
 cts: $(LEVEL_DIR)/7_cts.odb
 grt: $(LEVEL_DIR)/8_grt.odb
@@ -111,6 +121,7 @@ eco: $(LEVEL_DIR)/9_eco.odb
 final: $(LEVEL_DIR)/final.odb
 gds: $(LEVEL_DIR)/final.gds
 views: $(LEVEL_DIR)/views/$(LEVEL).lef
+early-views: $(LEVEL_DIR)/views_8_grt/$(LEVEL)_slow.lib
 
 $(addprefix bank-,$(BACKEND_STAGES)): bank-%:
 	$(MAKE) LEVEL=occ_bank $*

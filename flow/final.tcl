@@ -33,24 +33,23 @@ check_antennas -report_file $reports/final_antennas.txt
 check_power_grid -net VDD
 check_power_grid -net VSS
 
-# TIMING BY MODE AND CORNER
+# TIMING BY CORNER, FUNCTIONAL MODE
+# The shift mode is timed by sign-off only. OpenSTA has no command that
+# clears a read SDC, and reading the shift SDC over the functional one in
+# this session mixed the two (a shift setup WNS of -8,981 ps in
+# bank-route-8, where a session with only the shift SDC read none).
 set ::clock_tree_built 1
 set file [open $reports/final.txt w]
-foreach mode {func shift} {
-  if {$mode eq "shift"} {
-    set ::env(SDC_FILES) $::env(SHIFT_SDC)
-  }
-  read_constraints
-  foreach corner {slow fast} {
-    puts $file [format "%s %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" \
-      $mode $corner \
-      [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
-      [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
-  }
-  report_checks -path_delay max -group_path_count 5 -fields {fanout capacitance slew} -digits 1 \
-    > $reports/final_${mode}_paths.txt
-  report_checks -path_delay min -group_path_count 5 -digits 1 >> $reports/final_${mode}_paths.txt
+read_constraints
+foreach corner {slow fast} {
+  puts $file [format "func %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" \
+    $corner \
+    [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+    [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
 }
+report_checks -path_delay max -group_path_count 5 -fields {fanout capacitance slew} -digits 1 \
+  > $reports/final_func_paths.txt
+report_checks -path_delay min -group_path_count 5 -digits 1 >> $reports/final_func_paths.txt
 close $file
 report_clock_skew -setup > $reports/final_clock.txt
 report_clock_skew -hold >> $reports/final_clock.txt

@@ -107,18 +107,26 @@ export CLOCK_BUFFER_STEP := 30
 # load (a buffer with no output net) below it stopped the stage.
 export CTS_OPTIONS := -dont_use_dummy_load
 
-# From the tree on, the bank is timed by views written from its own clock
+# From the tree on, the bank is timed by views written after its own clock
 # tree, whose arcs include its insertion delay. The placed bank's views
 # have an ideal clock, so with the bank pins clocked early every path
 # across the bank edge reads about 320 ps off, and hold repair ran out of
-# buffers on them.
-BANK_TREE_VIEWS ?= build/occ_bank/views
-BACKEND_TARGETS := $(LEVEL_DIR)/7_cts.odb $(LEVEL_DIR)/8_grt.odb $(LEVEL_DIR)/9_eco.odb $(LEVEL_DIR)/final.odb
-$(LEVEL_DIR)/7_cts.hash $(LEVEL_DIR)/8_grt.hash $(LEVEL_DIR)/9_eco.hash $(LEVEL_DIR)/final.hash: \
+# buffers on them. The tree, global route and ECO read the bank's early
+# views (its global route, parasitics estimated), so that the top need not
+# wait for the bank's detailed route; the final stage reads the routed
+# views, as sign-off does.
+BANK_TREE_VIEWS ?= build/occ_bank/views_8_grt
+BANK_ROUTED_VIEWS ?= build/occ_bank/views
+BACKEND_TARGETS := $(LEVEL_DIR)/7_cts.odb $(LEVEL_DIR)/8_grt.odb $(LEVEL_DIR)/9_eco.odb
+$(LEVEL_DIR)/7_cts.hash $(LEVEL_DIR)/8_grt.hash $(LEVEL_DIR)/9_eco.hash: \
   $(foreach corner,slow fast typical,$(BANK_TREE_VIEWS)/occ_bank_$(corner).lib)
 $(BACKEND_TARGETS): private export SLOW_MACRO_LIBS := $(BANK_TREE_VIEWS)/occ_bank_slow.lib
 $(BACKEND_TARGETS): private export FAST_MACRO_LIBS := $(BANK_TREE_VIEWS)/occ_bank_fast.lib
 $(BACKEND_TARGETS): private export TYPICAL_MACRO_LIBS := $(BANK_TREE_VIEWS)/occ_bank_typical.lib
+$(LEVEL_DIR)/final.hash: $(foreach corner,slow fast typical,$(BANK_ROUTED_VIEWS)/occ_bank_$(corner).lib)
+$(LEVEL_DIR)/final.odb: private export SLOW_MACRO_LIBS := $(BANK_ROUTED_VIEWS)/occ_bank_slow.lib
+$(LEVEL_DIR)/final.odb: private export FAST_MACRO_LIBS := $(BANK_ROUTED_VIEWS)/occ_bank_fast.lib
+$(LEVEL_DIR)/final.odb: private export TYPICAL_MACRO_LIBS := $(BANK_ROUTED_VIEWS)/occ_bank_typical.lib
 
 # GLOBAL ROUTING
 # M7 is reduced by the camera tracks in the layer script. The low layers keep

@@ -1,8 +1,11 @@
 # SCAN STITCHING
-# Chains 0 to 3 shift on core_clk. Each runs through a quarter of the top's
-# core flops, cut in strips from west to east as in a bank, and then into
-# the bank chain of the same index, which the RTL already runs from
-# u_bank_0 through the banks and out to scan_out. Chain 4 holds the cam_clk
+# Chains 0 to 3 shift on core_clk. The RTL runs each from scan_in through
+# the banks, u_bank_0 first and u_bank_1 last, to scan_out. The top's core
+# flops, cut in strips from west to east as in a bank, join each chain
+# after u_bank_1, between its scan_out pin and the scan_out port, so every
+# bank pin keeps the connection that the RTL gives it (in top-route-1 the
+# top's share stood ahead of u_bank_0, and sign-off's equivalence and RTL
+# checks read u_bank_0's scan inputs as changed). Chain 4 holds the cam_clk
 # flops and chain 5 the reg_clk flops. Synchronizer stages are plain flops
 # and stay out of every chain.
 proc flop_clock {inst} {
@@ -42,6 +45,15 @@ proc chain_start {block chain} {
   return $net
 }
 
+# A core chain's top share starts on the net of u_bank_1's scan_out pin.
+proc last_bank_out {block chain} {
+  set net [[[$block findInst u_bank_1] findITerm "scan_out\[$chain\]"] getNet]
+  if {$net eq "NULL"} {
+    error "u_bank_1/scan_out\[$chain\] has no net"
+  }
+  return $net
+}
+
 # The chain ends on the input of the scan_out port's buffer.
 proc chain_end {block chain} {
   set bterm [$block findBTerm "scan_out\[$chain\]"]
@@ -66,6 +78,20 @@ proc stitch_order {block flops previous sink} {
     }
   }
   $sink disconnect
+  # A port without a buffer, whose last flop also feeds logic, gets a
+  # buffer of its own, as every other output port has (scan_out[5] met the
+  # reg_clk chain's last flop and its logic directly in top-route-1).
+  if {[string match *dbBTerm* $sink] && [llength [$previous getITerms]] > 1} {
+    set last [lindex $flops end]
+    set port_buffer [odb::dbInst_create $block \
+      [[ord::get_db] findMaster [lindex $::env(BUFFER_CELL) 0]] "[$sink getName]_buffer"]
+    set box [$last getBBox]
+    $port_buffer setLocation [$box xMin] [$box yMin]
+    $port_buffer setPlacementStatus PLACED
+    [$port_buffer findITerm [lindex $::env(BUFFER_CELL) 1]] connect $previous
+    set previous [odb::dbNet_create $block "[$sink getName]_net"]
+    [$port_buffer findITerm [lindex $::env(BUFFER_CELL) 2]] connect $previous
+  }
   $sink connect $previous
 }
 
@@ -87,7 +113,6 @@ proc stitch_chains {} {
   }
 
   # core chains
-  set first_bank [$block findInst u_bank_0]
   set flops [lsort -integer -index 1 [dict get $domains core_clk]]
   set count [llength $flops]
   set lengths {}
@@ -97,7 +122,7 @@ proc stitch_chains {} {
     set order [concat \
       [band_order [lrange $strip 0 [expr {$half - 1}]] $band increasing] \
       [band_order [lrange $strip $half end] $band decreasing]]
-    stitch_order $block $order [chain_start $block $chain] [$first_bank findITerm "scan_in\[$chain\]"]
+    stitch_order $block $order [last_bank_out $block $chain] [chain_end $block $chain]
     lappend lengths [llength $order]
   }
 
@@ -112,10 +137,10 @@ proc stitch_chains {} {
   }
 
   set file [open $::reports/scan_chains.txt w]
-  puts $file "chain clock    top flops  then"
+  puts $file "chain clock    top flops  place in the chain"
   foreach chain {0 1 2 3 4 5} clock {core_clk core_clk core_clk core_clk cam_clk reg_clk} length $lengths {
     puts $file [format "%-5d %-9s %9d  %s" $chain $clock $length \
-      [expr {$chain < 4 ? "banks from u_bank_0, chain $chain" : "scan_out\[$chain\]"}]]
+      [expr {$chain < 4 ? "after the banks (u_bank_0 first, u_bank_1 last), then scan_out\[$chain\]" : "scan_out\[$chain\]"}]]
   }
   close $file
   puts "scan chains stitched: $lengths top flops"
