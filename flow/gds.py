@@ -39,8 +39,19 @@ units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", definition).group(1))
 die = [float(value) / units for value in
        re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", definition).groups()]
 die_box = db.DBox(*die)
-outside = [f"{instance.cell.name} at {instance.dbbox()}" for instance in top.each_inst()
-           if not die_box.contains(instance.dbbox().p1) or not die_box.contains(instance.dbbox().p2)]
+
+
+# A cell without layout (the SRAMs) has no box, so its origin is checked.
+def outside_die(instance):
+    if instance.cell.is_empty():
+        displacement = instance.dcplx_trans.disp
+        return not die_box.contains(db.DPoint(displacement.x, displacement.y))
+    box = instance.dbbox()
+    return not die_box.contains(box.p1) or not die_box.contains(box.p2)
+
+
+outside = [f"{instance.cell.name} at {instance.dcplx_trans}" for instance in top.each_inst()
+           if outside_die(instance)]
 if outside:
     sys.exit(f"{len(outside)} instances lie outside the die, first: {outside[0]}")
 

@@ -10,7 +10,12 @@ MACRO_LIBS := $(BANK_ABSTRACT)/occ_bank_slow.lib $(NLDM)/fakeram_256x128.lib
 SLOW_MACRO_LIBS := $(BANK_ABSTRACT)/occ_bank_slow.lib
 FAST_MACRO_LIBS := $(BANK_ABSTRACT)/occ_bank_fast.lib
 TYPICAL_MACRO_LIBS := $(BANK_ABSTRACT)/occ_bank_typical.lib
-MACRO_LEFS := $(BANK_ABSTRACT)/occ_bank.lef
+# The floor plan on reads the routed bank's LEF, whose obstructions reach
+# 1.6 um further toward the bank's edge than the placed bank's (its wires
+# from the pins), so that the top keeps its own wires off them. CI places
+# the top on the placed bank's LEF (BANK_LEF on make's command line).
+BANK_LEF ?= build/occ_bank/views/occ_bank.lef
+MACRO_LEFS := $(BANK_LEF)
 SYNTH_PERIOD := 850
 
 # CONSTRAINTS

@@ -44,7 +44,7 @@ start bank_function signoff run signoff/occ_bank.toml --only lock,design,bench -
 # that matches nothing, an illegal macro or an unconnected supply pin.
 flow() {
   make bank-place bank-abstract THREADS=4 &&
-  make top-synth top-floorplan THREADS=4
+  make top-synth top-floorplan THREADS=4 BANK_LEF=build/occ_bank/abstract/occ_bank.lef
 }
 start flow flow
 

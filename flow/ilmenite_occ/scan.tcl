@@ -1,13 +1,19 @@
 # SCAN STITCHING
 # Chains 0 to 3 shift on core_clk. The RTL runs each from scan_in through
 # the banks, u_bank_0 first and u_bank_1 last, to scan_out. The top's core
-# flops, cut in strips from west to east as in a bank, join each chain
-# after u_bank_1, between its scan_out pin and the scan_out port, so every
-# bank pin keeps the connection that the RTL gives it (in top-route-1 the
-# top's share stood ahead of u_bank_0, and sign-off's equivalence and RTL
-# checks read u_bank_0's scan inputs as changed). Chain 4 holds the cam_clk
-# flops and chain 5 the reg_clk flops. Synchronizer stages are plain flops
-# and stay out of every chain.
+# flops join each chain after u_bank_1, between its scan_out pin and the
+# scan_out port, so every bank pin keeps the connection that the RTL gives
+# it (in top-route-1 the top's share stood ahead of u_bank_0, and
+# sign-off's equivalence and RTL checks read u_bank_0's scan inputs as
+# changed). Chain 4 holds the cam_clk flops and chain 5 the reg_clk flops.
+# Synchronizer stages are plain flops and stay out of every chain.
+#
+# Scan ports and u_bank_1 lie at the west end, so each chain runs east
+# through the south half of its flops and back west through the north
+# half. The core flops are cut into four bands from south to north, one a
+# chain. Strips from west to east left the easternmost chain ending 800 um
+# from its scan_out port, which missed the port's functional budget by
+# 26.8 ps at placement.
 proc flop_clock {inst} {
   set net [[$inst findITerm CLK] getNet]
   for {set level 0} {$level < 16 && $net ne "NULL"} {incr level} {
@@ -95,10 +101,26 @@ proc stitch_order {block flops previous sink} {
   $sink connect $previous
 }
 
+# Flops of one chain: east through the south half in columns, then west
+# through the north half, each column walked alternately up and down.
+proc loop_order {flops column} {
+  set flops [lsort -integer -index 2 $flops]
+  set half [expr {[llength $flops] / 2}]
+  return [concat \
+    [column_order [lrange $flops 0 [expr {$half - 1}]] $column increasing] \
+    [column_order [lrange $flops $half end] $column decreasing]]
+}
+
+# Columns are bands across x, so band_order serves with the axes swapped.
+proc column_order {flops column direction} {
+  set transposed [lmap flop $flops {list [lindex $flop 0] [lindex $flop 2] [lindex $flop 1]}]
+  return [band_order $transposed $column $direction]
+}
+
 proc stitch_chains {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set band [expr {round(4 * 0.270 * $dbu)}]
+  set column [expr {round(5.4 * $dbu)}]
 
   set domains {core_clk {} cam_clk {} reg_clk {}}
   foreach inst [$block getInsts] {
@@ -113,25 +135,22 @@ proc stitch_chains {} {
   }
 
   # core chains
-  set flops [lsort -integer -index 1 [dict get $domains core_clk]]
+  set flops [lsort -integer -index 2 [dict get $domains core_clk]]
   set count [llength $flops]
   set lengths {}
   for {set chain 0} {$chain < 4} {incr chain} {
-    set strip [lrange $flops [expr {$chain * $count / 4}] [expr {($chain + 1) * $count / 4 - 1}]]
-    set half [expr {[llength $strip] / 2}]
-    set order [concat \
-      [band_order [lrange $strip 0 [expr {$half - 1}]] $band increasing] \
-      [band_order [lrange $strip $half end] $band decreasing]]
+    set band [lrange $flops [expr {$chain * $count / 4}] [expr {($chain + 1) * $count / 4 - 1}]]
+    set order [loop_order $band $column]
     stitch_order $block $order [last_bank_out $block $chain] [chain_end $block $chain]
     lappend lengths [llength $order]
   }
 
   # cam and reg chains
   foreach {chain clock} {4 cam_clk 5 reg_clk} {
-    set order [band_order [dict get $domains $clock] $band increasing]
-    if {![llength $order]} {
+    if {![llength [dict get $domains $clock]]} {
       error "no scan flops on $clock for chain $chain"
     }
+    set order [loop_order [dict get $domains $clock] $column]
     stitch_order $block $order [chain_start $block $chain] [chain_end $block $chain]
     lappend lengths [llength $order]
   }
