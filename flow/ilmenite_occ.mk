@@ -141,9 +141,10 @@ $(LEVEL_DIR)/final.odb: private export TYPICAL_MACRO_LIBS := $(BANK_ROUTED_VIEWS
 export LAYER_ADJUSTMENTS := M2 0.6 M3 0.5 M4 0.3 M5 0.1 M6 0.1
 
 # DETAILED ROUTING
-# As in the bank, the first pass routes in one iteration and keeps its
-# violations for sign-off to list.
-export ROUTE_ITERATIONS := 0
+# Sixteen iterations, with violations kept for sign-off to list. After the
+# single iteration of top-route-1, 2,874 of the 8,993 violations were areas
+# that the router had not yet finished.
+export ROUTE_ITERATIONS := 15
 export ROUTE_VIOLATIONS_ALLOWED := 100000
 
 # SPINE TRANSIT
