@@ -146,7 +146,7 @@ $(LEVEL_DIR)/5_gpl.odb: $(LEVEL_DIR)/5_gpl.hash
 DPL_SCRIPTS := flow/common.tcl flow/detail_place.tcl flow/repair.tcl flow/port_registers.tcl flow/report.tcl $(LAYER_SCRIPTS)
 
 $(LEVEL_DIR)/6_dpl.hash: $(LEVEL_DIR)/5_gpl.odb $(DPL_SCRIPTS) $(SDC_FILES) FORCE
-	$(call hash,$(DPL_SETTINGS) $(DONT_USE_CELLS) $(CELL_PADDING))
+	$(call hash,$(DPL_SETTINGS) $(DONT_USE_CELLS) $(CELL_PADDING) $(CHANNEL_CELL_PADDING))
 
 $(LEVEL_DIR)/6_dpl.odb: $(LEVEL_DIR)/6_dpl.hash
 	$(call run,6_dpl,$(call openroad_run,flow/detail_place.tcl))

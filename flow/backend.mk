@@ -20,7 +20,7 @@ CTS_SETTINGS = $(CTS_BUFFER) $(CTS_BUFFERS) $(CTS_OPTIONS) $(FLAT_GATE_SINKS) $(
 CTS_SCRIPTS := flow/common.tcl flow/cts.tcl flow/clock_trim.tcl flow/repair.tcl flow/hold.tcl flow/report.tcl $(LAYER_SCRIPTS) $(wildcard flow/$(LEVEL)/clock.tcl)
 
 $(LEVEL_DIR)/7_cts.hash: $(LEVEL_DIR)/6_dpl.odb $(CTS_SCRIPTS) $(SDC_FILES) FORCE
-	$(call hash,$(CTS_SETTINGS) $(DONT_USE_CELLS) $(CELL_PADDING))
+	$(call hash,$(CTS_SETTINGS) $(DONT_USE_CELLS) $(CELL_PADDING) $(CHANNEL_CELL_PADDING))
 
 $(LEVEL_DIR)/7_cts.odb: $(LEVEL_DIR)/7_cts.hash
 	$(call run,7_cts,$(call openroad_run,flow/cts.tcl))
@@ -29,11 +29,14 @@ $(LEVEL_DIR)/7_cts.odb: $(LEVEL_DIR)/7_cts.hash
 # Pairs of layer and capacity reduction, chosen from the congestion map. A
 # level's own layer script may set the layers above.
 export LAYER_ADJUSTMENTS ?= M2 0.1 M3 0.1 M4 0.1 M5 0.1 M6 0.1
-GRT_SETTINGS = $(LAYER_ADJUSTMENTS) $(MAX_ROUTING_LAYER) $(HOLD_MARGIN) $(SETUP_MARGIN)
+# With CLOCK_SPACING_RULE 0 the clock nets lose the tree builder's
+# double-spacing rule before they are routed.
+export CLOCK_SPACING_RULE ?= 1
+GRT_SETTINGS = $(LAYER_ADJUSTMENTS) $(MAX_ROUTING_LAYER) $(HOLD_MARGIN) $(SETUP_MARGIN) $(CLOCK_SPACING_RULE)
 GRT_SCRIPTS := flow/common.tcl flow/global_route.tcl flow/repair.tcl flow/hold.tcl $(LAYER_SCRIPTS)
 
 $(LEVEL_DIR)/8_grt.hash: $(LEVEL_DIR)/7_cts.odb $(GRT_SCRIPTS) $(SDC_FILES) FORCE
-	$(call hash,$(GRT_SETTINGS) $(DONT_USE_CELLS) $(CELL_PADDING))
+	$(call hash,$(GRT_SETTINGS) $(DONT_USE_CELLS) $(CELL_PADDING) $(CHANNEL_CELL_PADDING))
 
 $(LEVEL_DIR)/8_grt.odb: $(LEVEL_DIR)/8_grt.hash
 	$(call run,8_grt,$(call openroad_run,flow/global_route.tcl))
@@ -59,7 +62,7 @@ export ECO_REPAIR ?= 0
 ECO_SCRIPTS := flow/common.tcl flow/repair.tcl flow/hold.tcl flow/extract.tcl flow/eco.tcl $(LAYER_SCRIPTS)
 
 $(LEVEL_DIR)/9_eco.hash: $(LEVEL_DIR)/9_drt.odb $(ECO_SCRIPTS) $(SDC_FILES) FORCE
-	$(call hash,$(ECO_REPAIR) $(HOLD_MARGIN) $(SETUP_MARGIN) $(ROUTE_ITERATIONS) $(ROUTE_VIOLATIONS_ALLOWED) $(MAX_ROUTING_LAYER) $(DONT_USE_CELLS) $(CELL_PADDING))
+	$(call hash,$(ECO_REPAIR) $(HOLD_MARGIN) $(SETUP_MARGIN) $(ROUTE_ITERATIONS) $(ROUTE_VIOLATIONS_ALLOWED) $(MAX_ROUTING_LAYER) $(DONT_USE_CELLS) $(CELL_PADDING) $(CHANNEL_CELL_PADDING))
 
 $(LEVEL_DIR)/9_eco.odb: $(LEVEL_DIR)/9_eco.hash
 	$(if $(filter 1,$(ECO_REPAIR)),$(call run,9_drt_extract,EXTRACT_ODB=$(LEVEL_DIR)/9_drt.odb EXTRACT_SPEF=$(LEVEL_DIR)/9_drt.spef $(call openroad_run,flow/extract.tcl)))

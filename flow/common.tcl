@@ -111,7 +111,7 @@ proc connect_supplies {} {
 proc legalise {} {
   if {[info exists ::env(CLEAR_BLOCKAGES)] && $::env(CLEAR_BLOCKAGES)} {
     set block [ord::get_db_block]
-    set moved 0
+    set moved {}
     foreach blockage [$block getBlockages] {
       if {![$blockage isSoft]} continue
       set box [$blockage getBBox]
@@ -120,11 +120,20 @@ proc legalise {} {
         lassign [$inst getLocation] x y
         if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
           $inst setLocation $x [expr {[$box yMin] - [[$inst getMaster] getHeight]}]
-          incr moved
+          lappend moved $inst
         }
       }
     }
-    puts "cells moved out of soft blockages: $moved"
+    puts "cells moved out of soft blockages: [llength $moved]"
+
+    # The moved cells all land on the row below a channel mouth, where the
+    # channel's wires turn to spread along the band. They keep wider padding
+    # (CHANNEL_CELL_PADDING sites each side), so that the pile spreads.
+    if {[info exists ::env(CHANNEL_CELL_PADDING)]} {
+      foreach inst $moved {
+        dpl::set_padding_inst $inst $::env(CHANNEL_CELL_PADDING) $::env(CHANNEL_CELL_PADDING)
+      }
+    }
   }
   detailed_placement
 }

@@ -5,6 +5,18 @@ load_stage $level_dir/7_cts.odb
 set ::clock_tree_built 1
 read_constraints
 
+# CLOCK SPACING RULE
+if {!$::env(CLOCK_SPACING_RULE)} {
+  set cleared 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+      incr cleared
+    }
+  }
+  puts "nets without the clock spacing rule: $cleared"
+}
+
 # LAYER CAPACITY
 set top_level [[[[ord::get_db] getTech] findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
 foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {

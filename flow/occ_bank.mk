@@ -59,6 +59,12 @@ GPL_SETTINGS = $(PLACE_DENSITY) $(REWEIGHT_OVERFLOW) $(NET_WEIGHT_MAX) $(CRITICA
 # detailed routing kept 28,516 violations after two iterations
 # (bank-route-5).
 export CELL_PADDING := 2
+# Cells that legalisation moves out of the pin channels gather on the row
+# below each channel mouth, where the channel's wires turn into the band.
+# That pile held up to 81% cell area in 5 um bins and the router's densest
+# violations (bank-study-1). Six sites each side leave at most 58%
+# (bank-study-7).
+export CHANNEL_CELL_PADDING := 6
 
 # DETAILED PLACEMENT AND SETUP REPAIR
 export SETUP_MARGIN := 0
@@ -77,16 +83,23 @@ export FLAT_BUFFER_SINKS := 16
 export CLOCK_BUFFER_STEP := 35
 
 # DETAILED ROUTING
-# The router does not converge on the bank yet: 32,849 violations after the
-# first iteration with padded cells, and 28,516 after the second without
-# (bank-route-5, bank-route-6), at about 35 minutes an iteration. Until the
-# cause is found, the bank is routed in one iteration and its violations
-# are kept for sign-off to list.
-export ROUTE_ITERATIONS := 0
+# With the clock spacing rule off, the M2 reserve and the padding below the
+# channel mouths, the first iteration left 11,709 violations and the ninth
+# 1,363, still falling (bank-study-7). Twenty iterations, and what remains
+# is kept for sign-off to list.
+export ROUTE_ITERATIONS := 19
 export ROUTE_VIOLATIONS_ALLOWED := 100000
 
 # GLOBAL ROUTING
-# The channel mouths stay the tightest spot; 8% reserve passed where 10%
-# left one overflow after repair (bank-route-2).
-export LAYER_ADJUSTMENTS := M2 0.08 M3 0.08 M4 0.08 M5 0.08
+# M2 is the pin-access layer of every cell and loses one track in seven to
+# the rails. At 8% reserve global routing gave it more wire than M4 and the
+# router left half its violations there (bank-study-1). At 30% the long
+# horizontal runs move to M4. M3 stays at 8%, since the channel mouths
+# overflowed with 25% on M3 (bank-study-5).
+export LAYER_ADJUSTMENTS := M2 0.3 M3 0.08 M4 0.08 M5 0.08
+# The tree builder's double-spacing rule sat on 272 clock nets, the leaf
+# nets of the flattened gate branches among them, and those nets took part
+# in a quarter of the router's violations (bank-study-1). Clock nets are
+# routed with the default rule.
+export CLOCK_SPACING_RULE := 0
 DPL_SETTINGS = $(PERIOD) $(JUDGE_PERIOD) $(SETUP_MARGIN) $(SLVT_LIMIT) $(PULL_PORT_REGISTERS) $(CLEAR_BLOCKAGES)

@@ -6,38 +6,43 @@ uncertainty, at 925.9 ps unless marked. Placement figures use ideal clocks.
 Hold before the clock tree is with ideal clocks and no repair. Overflow and
 DRC counts come only from routed runs.
 
-================  ============  ==================  ===========  ===========  ========  ========  =====  ===========================  ==========================
-run               level         stage reached       WNS (ps)     TNS (ps)     hold      overflow  DRC    area                         record
-================  ============  ==================  ===========  ===========  ========  ========  =====  ===========================  ==========================
-bank-place-1      occ_bank      detailed placement  -42.0        -42.0        -9.4      n/a       n/a    192.3 x 138.5 um, 52.2%      bank_placement_1.rst
-bank-place-2      occ_bank      detailed placement  +0.4         0.0          -9.5      n/a       n/a    192.3 x 138.5 um, 52.2%      bank_placement_1.rst
-top-place-0       ilmenite_occ  global placement    -145.7 (1)   n/a          n/a       n/a       n/a    813.0 x 391.0 um (2)         top_floorplan_1.rst
-top-place-1       ilmenite_occ  detailed placement  +6.7         0.0          -5.9      n/a       n/a    822.3 x 367.7 um, 72.7% (3)  top_placement_1.rst
-top-place-2       ilmenite_occ  detailed placement  -83.5        -83.5        -6.0      n/a       n/a    822.3 x 367.7 um, 72.7% (3)  top_placement_2.rst
-top-place-3       ilmenite_occ  global placement    -85.1        -1261.3      -5.9      n/a       n/a    822.3 x 367.7 um, 72.8% (3)  top_placement_2.rst
-bank-route-1      occ_bank      global route        -40.1 (4)    -199.6       -111.1    51,579    n/a    192.3 x 138.5 um, 53.4%      bank_route_1.rst
-bank-clock-b      occ_bank      clock tree          -23.7 (4)    -38.6        -93.0     n/a       n/a    192.3 x 138.5 um             bank_clock_1.rst
-bank-clock-e      occ_bank      clock tree          -9.0 (4)     -36.1        -98.2     n/a       n/a    192.3 x 138.5 um             bank_clock_1.rst
-bank-route-2      occ_bank      global route        -100.3 (4)   -223.9       -53.2     1 (5)     n/a    192.3 x 138.5 um, 54.6%      bank_route_2.rst
-bank-clock-h      occ_bank      clock tree          -6.6 (4)     -37.1        -20.0     n/a       n/a    192.3 x 138.5 um             bank_clock_1.rst
-bank-clock-i      occ_bank      clock tree          -13.6 (4)    -46.1        -18.8     n/a       n/a    192.3 x 138.5 um, 54.6%      bank_clock_1.rst
-bank-route-3      occ_bank      detailed route (6)  -178.2       -1144.1      -36.1     0         36285  192.3 x 138.5 um             bank_route_2.rst
-bank-route-4      occ_bank      global route        -1.8         -3.2         -28.5     0         n/a    192.3 x 138.5 um             bank_route_2.rst
-top-place-4       ilmenite_occ  detailed placement  +4.8         0.0          -5.9      n/a       n/a    822.3 x 367.7 um, 72.7% (3)  top_placement_3.rst
-top-clock-2       ilmenite_occ  global route        -356.3       -125796      -9.5      0         n/a    822.3 x 367.7 um             top_clock_1.rst
-bank-route-5      occ_bank      detailed route (7)  -1.8         -3.2         -28.5     0         28516  192.3 x 138.5 um             bank_route_3.rst
-bank-route-6      occ_bank      detailed route (8)  -33.1        -575.7       -27.7     0         31079  192.3 x 138.5 um             bank_route_3.rst
-top-clock-3       ilmenite_occ  clock tree          -370.7 (4)   -5111.7      +3.9      n/a       n/a    822.3 x 367.7 um             top_clock_2.rst
-bench-1           ilmenite_occ  RTL bench           n/a          n/a          n/a       n/a       n/a    n/a                          bench_1.rst
-bench-2           ilmenite_occ  RTL bench           n/a          n/a          n/a       n/a       n/a    n/a                          bench_1.rst
-mutants-2         ilmenite_occ  RTL mutants         n/a          n/a          n/a       n/a       n/a    n/a                          mutants.rst
-bench-3           ilmenite_occ  RTL bench           n/a          n/a          n/a       n/a       n/a    n/a                          bench_2.rst
-bank-clock-1      occ_bank      clock tree          -22.2 (4)    -468.5       -24.2     n/a       n/a    192.3 x 138.5 um, 54.7%      bank_clock_2.rst
-bank-clock-2      occ_bank      clock tree          -95.6 (4)    -10165.9     -83.4     n/a       n/a    192.3 x 138.5 um, 55.0%      bank_clock_2.rst
-bank-clock-3      occ_bank      clock tree          -8.8 (4)     -9.9         -20.2     n/a       n/a    192.3 x 138.5 um, 54.6%      bank_clock_2.rst
-bank-route-8      occ_bank      detailed route (9)  -49.9        -1044.1      -29.8     0         29602  192.3 x 138.5 um             bank_clock_2.rst
-top-route-1       ilmenite_occ  detailed route (9)  -56.4        -1187.9      -43.8     0         8993   822.3 x 367.7 um             top_route_1.rst
-================  ============  ==================  ===========  ===========  ========  ========  =====  ===========================  ==========================
+================  ============  ===================  ===========  ===========  ========  ========  =====  ===========================  ==========================
+run               level         stage reached        WNS (ps)     TNS (ps)     hold      overflow  DRC    area                         record
+================  ============  ===================  ===========  ===========  ========  ========  =====  ===========================  ==========================
+bank-place-1      occ_bank      detailed placement   -42.0        -42.0        -9.4      n/a       n/a    192.3 x 138.5 um, 52.2%      bank_placement_1.rst
+bank-place-2      occ_bank      detailed placement   +0.4         0.0          -9.5      n/a       n/a    192.3 x 138.5 um, 52.2%      bank_placement_1.rst
+top-place-0       ilmenite_occ  global placement     -145.7 (1)   n/a          n/a       n/a       n/a    813.0 x 391.0 um (2)         top_floorplan_1.rst
+top-place-1       ilmenite_occ  detailed placement   +6.7         0.0          -5.9      n/a       n/a    822.3 x 367.7 um, 72.7% (3)  top_placement_1.rst
+top-place-2       ilmenite_occ  detailed placement   -83.5        -83.5        -6.0      n/a       n/a    822.3 x 367.7 um, 72.7% (3)  top_placement_2.rst
+top-place-3       ilmenite_occ  global placement     -85.1        -1261.3      -5.9      n/a       n/a    822.3 x 367.7 um, 72.8% (3)  top_placement_2.rst
+bank-route-1      occ_bank      global route         -40.1 (4)    -199.6       -111.1    51,579    n/a    192.3 x 138.5 um, 53.4%      bank_route_1.rst
+bank-clock-b      occ_bank      clock tree           -23.7 (4)    -38.6        -93.0     n/a       n/a    192.3 x 138.5 um             bank_clock_1.rst
+bank-clock-e      occ_bank      clock tree           -9.0 (4)     -36.1        -98.2     n/a       n/a    192.3 x 138.5 um             bank_clock_1.rst
+bank-route-2      occ_bank      global route         -100.3 (4)   -223.9       -53.2     1 (5)     n/a    192.3 x 138.5 um, 54.6%      bank_route_2.rst
+bank-clock-h      occ_bank      clock tree           -6.6 (4)     -37.1        -20.0     n/a       n/a    192.3 x 138.5 um             bank_clock_1.rst
+bank-clock-i      occ_bank      clock tree           -13.6 (4)    -46.1        -18.8     n/a       n/a    192.3 x 138.5 um, 54.6%      bank_clock_1.rst
+bank-route-3      occ_bank      detailed route (6)   -178.2       -1144.1      -36.1     0         36285  192.3 x 138.5 um             bank_route_2.rst
+bank-route-4      occ_bank      global route         -1.8         -3.2         -28.5     0         n/a    192.3 x 138.5 um             bank_route_2.rst
+top-place-4       ilmenite_occ  detailed placement   +4.8         0.0          -5.9      n/a       n/a    822.3 x 367.7 um, 72.7% (3)  top_placement_3.rst
+top-clock-2       ilmenite_occ  global route         -356.3       -125796      -9.5      0         n/a    822.3 x 367.7 um             top_clock_1.rst
+bank-route-5      occ_bank      detailed route (7)   -1.8         -3.2         -28.5     0         28516  192.3 x 138.5 um             bank_route_3.rst
+bank-route-6      occ_bank      detailed route (8)   -33.1        -575.7       -27.7     0         31079  192.3 x 138.5 um             bank_route_3.rst
+top-clock-3       ilmenite_occ  clock tree           -370.7 (4)   -5111.7      +3.9      n/a       n/a    822.3 x 367.7 um             top_clock_2.rst
+bench-1           ilmenite_occ  RTL bench            n/a          n/a          n/a       n/a       n/a    n/a                          bench_1.rst
+bench-2           ilmenite_occ  RTL bench            n/a          n/a          n/a       n/a       n/a    n/a                          bench_1.rst
+mutants-2         ilmenite_occ  RTL mutants          n/a          n/a          n/a       n/a       n/a    n/a                          mutants.rst
+bench-3           ilmenite_occ  RTL bench            n/a          n/a          n/a       n/a       n/a    n/a                          bench_2.rst
+bank-clock-1      occ_bank      clock tree           -22.2 (4)    -468.5       -24.2     n/a       n/a    192.3 x 138.5 um, 54.7%      bank_clock_2.rst
+bank-clock-2      occ_bank      clock tree           -95.6 (4)    -10165.9     -83.4     n/a       n/a    192.3 x 138.5 um, 55.0%      bank_clock_2.rst
+bank-clock-3      occ_bank      clock tree           -8.8 (4)     -9.9         -20.2     n/a       n/a    192.3 x 138.5 um, 54.6%      bank_clock_2.rst
+bank-route-8      occ_bank      detailed route (9)   -49.9        -1044.1      -29.8     0         29602  192.3 x 138.5 um             bank_clock_2.rst
+top-route-1       ilmenite_occ  detailed route (9)   -56.4        -1187.9      -43.8     0         8993   822.3 x 367.7 um             top_route_1.rst
+bank-study-1      occ_bank      detailed route (10)  -6.9         -30.7        -27.4     0         29712  192.3 x 138.5 um             bank_route_study.rst
+bank-study-3      occ_bank      global route         -92.4        -275.8       -29.2     0         n/a    192.3 x 138.5 um             bank_route_study.rst
+bank-study-4      occ_bank      detailed route (10)  -17.3        -44.7        -24.5     0         17413  192.3 x 138.5 um             bank_route_study.rst
+bank-study-6      occ_bank      detailed route (10)  -50.3        -290.6       -17.9     0         12438  192.3 x 138.5 um             bank_route_study.rst
+bank-study-7      occ_bank      detailed route (11)  -81.3        -193.5       -22.3     0         1363   192.3 x 138.5 um             bank_route_study.rst
+================  ============  ===================  ===========  ===========  ========  ========  =====  ===========================  ==========================
 
 (1) Worst spine path at 892.9 ps on a stand-in bank view.
 (2) Floor plan on the stand-in bank view of 190 x 150 um.
@@ -48,5 +53,7 @@ top-route-1       ilmenite_occ  detailed route (9)  -56.4        -1187.9      -4
 (7) Stopped after the second iteration; timing is from global route.
 (8) One iteration by setting, violations kept; timing from the extraction of the routed database, before fill.
 (9) One iteration by setting, violations kept; timing from the final database with fill, functional mode; hold is the worse corner.
+(10) One iteration, violations kept; timing from global route.
+(11) Stopped after nine iterations; timing from global route, DRC is the router's count after the last.
 
 The queue depth study is in ``queue_depth.rst``.
