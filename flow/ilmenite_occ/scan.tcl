@@ -87,15 +87,18 @@ proc stitch_order {block flops previous sink} {
   # A port without a buffer, whose last flop also feeds logic, gets a
   # buffer of its own, as every other output port has (scan_out[5] met the
   # reg_clk chain's last flop and its logic directly in top-route-1).
+  # The names carry no brackets, since sign-off's power run found no
+  # instance scan_out[4]_buffer for the SPEF's name (top-route-2).
   if {[string match *dbBTerm* $sink] && [llength [$previous getITerms]] > 1} {
     set last [lindex $flops end]
+    regsub -all {[][]} [$sink getName] {} port
     set port_buffer [odb::dbInst_create $block \
-      [[ord::get_db] findMaster [lindex $::env(BUFFER_CELL) 0]] "[$sink getName]_buffer"]
+      [[ord::get_db] findMaster [lindex $::env(BUFFER_CELL) 0]] ${port}_buffer]
     set box [$last getBBox]
     $port_buffer setLocation [$box xMin] [$box yMin]
     $port_buffer setPlacementStatus PLACED
     [$port_buffer findITerm [lindex $::env(BUFFER_CELL) 1]] connect $previous
-    set previous [odb::dbNet_create $block "[$sink getName]_net"]
+    set previous [odb::dbNet_create $block ${port}_net]
     [$port_buffer findITerm [lindex $::env(BUFFER_CELL) 2]] connect $previous
   }
   $sink connect $previous
