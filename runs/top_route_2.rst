@@ -89,3 +89,77 @@ pass; open as before are routing (24,048 by sign-off's count), DRC (1,689
 markers), LVS (404 shorts), slack and electrical (60 pins over 0.32 ns at
 SS); clocks failed on a clock slew of 65.4 ps at TT on two register clock
 pins, now a pending row.
+
+Own checks on the routed hierarchy
+----------------------------------
+
+Run on the final databases and netlists of ``top-route-2`` and
+``bank-route-10``:
+
+- Flat timing (scripts/flat_timing.sh slow fast): FAIL. Slow: setup WNS
+  -70.9 ps (TNS -13,556.0 ps), hold WNS -52.5 ps; across the bank edge
+  setup -12.7 ps and hold -45.6 ps (``u_bank_0/rcy_busy`` into
+  ``u_init_wait.busy_seen[0]``). Fast: setup +137.3 ps, hold -36.1 ps,
+  -8.0 ps across the bank edge. The top's registers arrive at a mean of
+  935.9 ps (slow), and the banks' registers 45.4 to 99.4 ps before them:
+  ``u_bank_0`` to ``u_bank_3`` about 98 ps, ``u_bank_6`` and ``u_bank_7``
+  72 ps, ``u_bank_4`` 47.9 ps and ``u_bank_5`` 45.4 ps, against 46.3 ps.
+  The tree stage had put them 12.9 ps from its estimate of the top's
+  registers (1,013.2 ps from placement parasitics, 77 ps later than the
+  extracted figure). The parasitics item fails on 51 drivers without
+  parasitics: six clock tree buffers in each bank copy
+  (``clkbuf_leaf_1_core_clk`` to ``_3``, two ``delaybuf`` and one
+  ``clock_delay``) and three top repair buffers whose outputs drive
+  nothing. These were not analysed further.
+- SLVT share (scripts/check_slvt.tcl): pass, bank 2.9% (483 of 16,560
+  cells), top 5.4% (2,060 of 38,277).
+- Floor plan (scripts/check_floorplan.tcl): 19 of 19 items pass, bank
+  utilization 54.7%, channels 10.836 um at most.
+- Scan flush (scripts/scan_shift_sim.sh): pass through the bank's four
+  chains (2,241 flops) and the top's six (24,489 flops, the core chains
+  5,845 to 5,854 flops each with the top's share after ``u_bank_1``).
+- Four-state reset simulation (scripts/fourstate_sim.sh): pass.
+
+Top sign-off
+------------
+
+``signoff run signoff/ilmenite_occ.toml -j 14`` on ``top-route-2``, 78
+minutes, beside the own checks below, a CI run and the bank run of
+commit d6ed50f at four threads. Verdict: SIGNOFF FAIL, 20 checks pass,
+among them equivalence and RTL (the bank scan pins now keep their RTL
+connections), macros (the top now carries the routed bank's LEF),
+routing (the top's own wires are clean), placement, grid, crossings,
+corners, constraints, exceptions, SDC, bench, coverage, gate-level
+simulation and mutants. The DRC ran on 615 of the die's 3,071 windows.
+
+==========  ===============================================================
+check       result
+==========  ===============================================================
+power, ir   error: the SPEF's ``scan_out[4]_buffer`` matches no instance in
+            the layout. The scan stitching named the two port buffers it
+            added after the port, brackets and all; commit 7f43b33 names
+            them without brackets, and the top must be rebuilt from global
+            placement to show it.
+parasitics  fail: four nets of the same two buffers have no full
+            parasitics.
+clocks      fail: port skew 76.4 ps on core_clk (limit 46.3 ps) and 70.8 ps
+            on cam_clk (limit 50 ps) at SS, clock slew 130.6 ps at TT on
+            185 cam_clk register pins.
+levels      fail: the bank's own sign-off says FAIL.
+record      error: no row in runs/signoff.csv yet.
+lvs         open: one short, VDD to VSS to ``qin_data[105]`` and
+            ``qin_data[111]``; the bank's inside is traced to its pins only.
+drc         open: 13 rules, the largest M6 over its maximum width (1,004,
+            the top's grid), M4 bends (774) and M4 spacing (684, 814).
+slack       open: setup -67.3 ps at SS, hold -52.5 ps SS and -36.1 ps FF,
+            in both modes. The shift mode's hold miss of -759 ps at the
+            register port's synchronizers is gone.
+electrical  open: 28 pins over 0.32 ns of slew at SS, worst 0.5948 ns.
+==========  ===============================================================
+
+Every miss has a row in signoff/pending. The first attempt at this run was
+killed by the out-of-memory handler after 25 minutes: the sign-off
+process itself reached 46 GB of the machine's 48 GB, and a swap file of 48
+GB was then added on the development machine (not part of the
+repository). The second run peaked at about 30 GB of memory and 11 GB of
+swap.
