@@ -148,7 +148,11 @@ clocks      fail: port skew 76.4 ps on core_clk (limit 46.3 ps) and 70.8 ps
 levels      fail: the bank's own sign-off says FAIL.
 record      error: no row in runs/signoff.csv yet.
 lvs         open: one short, VDD to VSS to ``qin_data[105]`` and
-            ``qin_data[111]``; the bank's inside is traced to its pins only.
+            ``qin_data[111]``, with no place in the report. The bank's
+            inside is traced to its pins only, but the bank's own routing
+            has M5 shorts between its supply straps and ``qin_data`` pins
+            at its south edge, which would reach the top through those
+            pins. This was not confirmed.
 drc         open: 13 rules, the largest M6 over its maximum width (1,004,
             the top's grid), M4 bends (774) and M4 spacing (684, 814).
 slack       open: setup -67.3 ps at SS, hold -52.5 ps SS and -36.1 ps FF,
