@@ -139,6 +139,13 @@ the rest of the bank. The count still fell by about 8% an iteration there,
 so the run was not followed to the end, and the trend does not show that
 the router reaches zero. Channel 3's mouth is the next thing to look at.
 
+The same settings, committed in d6ed50f with twenty router iterations,
+were run as ``bank-route-11`` (four threads, from the placement and global
+route of ``bank-study-7``). Its first nine iterations repeated the counts
+above, and the tenth left 1,183, about five minutes an
+iteration; the run was stopped in its eleventh iteration at the end of the
+session, so it has no routed database.
+
 Utilization (54.6% after the tree, from the 52% floorplan), the grid and
 its drop, the pin side, the SRAM row and the layers that the top sees are
 unchanged.

@@ -43,9 +43,12 @@ drop the tree builder's double-spacing rule, M2 keeps 30% of its capacity
 in reserve, and cells moved out of the pin channels keep six free sites a
 side. Its first router iteration left 11,709 violations instead of 30,058,
 and nine iterations left 1,363, still falling. A full bank run with these
-settings and twenty router iterations was started and stopped (its memory
-was needed by the top's sign-off), so neither the routed bank nor the top
-has been rebuilt on this flow.
+settings and twenty router iterations (`bank-route-11`, four threads) was
+stopped once by a memory guard that kept the top's sign-off alive, run
+again, and stopped at the end of the session in its eleventh iteration,
+after ten had left 11,709, 5,934, 6,001, 2,690, 2,135, 1,739, 1,585,
+1,481, 1,363 and 1,183 violations. Neither the routed bank nor the top
+has been rebuilt on this flow yet.
 
 | item | state |
 |---|---|
