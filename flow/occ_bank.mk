@@ -84,10 +84,11 @@ export CLOCK_BUFFER_STEP := 35
 
 # DETAILED ROUTING
 # With the clock spacing rule off, the M2 reserve and the padding below the
-# channel mouths, the first iteration left 11,709 violations and the ninth
-# 1,363, still falling (bank-study-7). Twenty iterations, and what remains
-# is kept for sign-off to list.
-export ROUTE_ITERATIONS := 19
+# channel mouths, the first iteration left 11,709 violations and the tenth
+# 1,183, all but 63 of them in one 20 um square below the third channel
+# mouth, still falling about 10% an iteration (bank-route-11). The router
+# runs to its own stop, and what remains is kept for sign-off to list.
+export ROUTE_ITERATIONS := 64
 export ROUTE_VIOLATIONS_ALLOWED := 100000
 
 # GLOBAL ROUTING

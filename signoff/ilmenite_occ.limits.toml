@@ -96,3 +96,10 @@ load_ff = 10
 [[goal]]
 figure = "bench_sustained_rate"
 min = 3.5
+
+# OUTLINE
+# Four bank columns with 10.8 um channels, two rows around the spine:
+# 822.3 x 367.7 um.
+[[goal]]
+figure = "die_area_um2"
+max = 302400

@@ -25,3 +25,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.300]
+
+# OUTLINE
+# The bank outline at 52% utilization: 192.35 x 138.51 um.
+[[goal]]
+figure = "die_area_um2"
+max = 26650

@@ -43,8 +43,10 @@ foreach shift [list [expr {-1.5 * $strap_step}] [expr {0.5 * $strap_step}]] {
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 # pdngen's default via arrays break the deck's V6 and V8 spacing, so both
-# connections get a wider cut pitch.
-add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078
+# connections get a wider cut pitch. A stack from M5 to an M8 strap is cut
+# to eight rows, since the full strap width left 1.536 um of M6 in each
+# stack against its 0.64 um maximum (M6.W.2, 1,004 markers in top-route-2).
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078 -max_rows 8
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # BANKS
@@ -59,4 +61,4 @@ foreach inst [$block getInsts] {
   }
 }
 define_pdn_grid -name banks -voltage_domains CORE -macro -instances $banks -grid_over_boundary
-add_pdn_connect -grid banks -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid banks -layers {M5 M8} -cut_pitch 0.078 -max_rows 8
