@@ -32,7 +32,11 @@ if {[file exists flow/$design/place.tcl]} {
 # insertion", The art of trade-off: weighted wirelength, and The iterative
 # dance of optimisation). Its virtual repair buffers long nets before their
 # slack is read.
-global_placement -timing_driven -density $::env(PLACE_DENSITY) \
+set routability {}
+if {[info exists ::env(ROUTABILITY_DRIVEN)] && $::env(ROUTABILITY_DRIVEN)} {
+  set routability -routability_driven
+}
+global_placement -timing_driven {*}$routability -density $::env(PLACE_DENSITY) \
   -pad_left $::env(CELL_PADDING) -pad_right $::env(CELL_PADDING) \
   -timing_driven_net_reweight_overflow $::env(REWEIGHT_OVERFLOW) \
   -timing_driven_net_weight_max $::env(NET_WEIGHT_MAX) \

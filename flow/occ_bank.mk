@@ -52,7 +52,13 @@ export NET_WEIGHT_MAX := 5
 export CRITICAL_NETS_PERCENT := 10
 export REPEATER_SPACING := 80
 export CHANNEL_MOUTH := 4.32
-GPL_SETTINGS = $(PLACE_DENSITY) $(REWEIGHT_OVERFLOW) $(NET_WEIGHT_MAX) $(CRITICAL_NETS_PERCENT) $(REPEATER_SPACING) $(CHANNEL_MOUTH) $(PERIOD) $(JUDGE_PERIOD) $(VT_LIST)
+# The read multiplexers of all eight SRAMs meet below the third channel
+# mouth, and the router kept 1,450 of its 1,585 violations in that 20 x 10
+# um after seven iterations (bank-route-12). Routability-driven placement
+# spreads them: global route setup went from -81.3 to -23.5 ps and the
+# router's second iteration from 5,855 to 3,349 violations (bank-rd-1).
+export ROUTABILITY_DRIVEN := 1
+GPL_SETTINGS = $(ROUTABILITY_DRIVEN) $(PLACE_DENSITY) $(REWEIGHT_OVERFLOW) $(NET_WEIGHT_MAX) $(CRITICAL_NETS_PERCENT) $(REPEATER_SPACING) $(CHANNEL_MOUTH) $(PERIOD) $(JUDGE_PERIOD) $(VT_LIST)
 
 # Two sites each side of every cell. Without padding the logic under the
 # channel mouths reached 99% in 5 um bins, where the SRAM wires leave, and
