@@ -510,11 +510,14 @@ Clocks
 
 - **core_clk.** The pin is on the west edge at the spine. A trunk runs along
   the spine to the eight bank clock pins and to the top registers. The top
-  tree is balanced against each bank's insertion delay as its timing view
-  gives it. Inside a bank, the SRAM clock pins hang on the register tree, not
-  on a tree of their own.
+  tree is balanced against the mean register arrival of the routed bank,
+  taken from the bank's extracted parasitics at each corner. Inside a bank,
+  the SRAM clock pins hang on the register tree, not on a tree of their own.
 - **cam_clk.** It enters north and runs down the middle channel to the
-  register band at the centre of the spine.
+  register band at the centre of the spine. The band is 14 um tall and
+  holds 1,026 registers, so each leaf buffer drives a short run of at most
+  eight registers along it, and the gated second stage is balanced against
+  the first.
 - **reg_clk.** It is local to the west end, where the reg_clk side of the
   register port sits.
 

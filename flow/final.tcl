@@ -54,6 +54,13 @@ close $file
 report_clock_skew -setup > $reports/final_clock.txt
 report_clock_skew -hold >> $reports/final_clock.txt
 report_clock_latency >> $reports/final_clock.txt
+
+# The top levels its bank clock pins by these figures (BANK_CLOCK_REPORT).
+set file [open $reports/final_clock.txt a]
+foreach corner {slow fast} {
+  puts $file [format "mean register clock arrival at %s: %.1f ps" $corner [mean_clock_arrival core_clk $corner]]
+}
+close $file
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_electrical.txt
 report_design_area
 

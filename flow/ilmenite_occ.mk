@@ -95,10 +95,13 @@ DPL_SETTINGS = $(PERIOD) $(JUDGE_PERIOD) $(SETUP_MARGIN) $(SLVT_LIMIT) $(PULL_PO
 
 # CLOCK TREE
 # The bank clock pins are driven early by the bank's mean register arrival,
-# which its own tree report gives at each corner. The trunk to them is
+# which the bank's final stage writes from its extracted parasitics at each
+# corner. The bank's own tree report read 340.7 ps at the slow corner where
+# the routed bank gave 321.1 ps (bank-route-10), so the top waits for the
+# bank's final stage before its tree is built. The trunk to them is
 # repeated at up to 0.9 of the clock wire length, and BUFx12 stages 100 um
 # apart cost about 0.8 ps/um at the slow corner against 1.0 ps/um at 50 um.
-BANK_CLOCK_REPORT ?= build/occ_bank/reports/7_cts_clock.txt
+BANK_CLOCK_REPORT ?= build/occ_bank/reports/final_clock.txt
 export BANK_CLOCK_REPORT
 export CLOCK_WIRE_LENGTH := 120
 $(LEVEL_DIR)/7_cts.hash: $(BANK_CLOCK_REPORT)
@@ -108,6 +111,11 @@ $(LEVEL_DIR)/7_cts.hash: $(BANK_CLOCK_REPORT)
 # top has no SRAM of its own, and a BUFx12 in a delay chain adds about 30 ps.
 export CLOCK_BUFFER_DELAY := 35
 export CLOCK_BUFFER_STEP := 30
+# Camera leaves: a BUFx12 drives at most eight registers within 20 um, about
+# 10 fF of wire and pins, which keeps their clock slew well under 60 ps.
+export CAM_LEAF_SINKS := 8
+export CAM_LEAF_SPAN := 20
+
 # The tree stage walks the ungated branch through its buffers, and a dummy
 # load (a buffer with no output net) below it stopped the stage.
 export CTS_OPTIONS := -dont_use_dummy_load

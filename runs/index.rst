@@ -44,6 +44,8 @@ bank-study-6      occ_bank      detailed route (10)  -50.3        -290.6       -
 bank-study-7      occ_bank      detailed route (11)  -81.3        -193.5       -22.3     0         1363   192.3 x 138.5 um             bank_route_study.rst
 bank-route-10     occ_bank      detailed route (9)   -61.3        -1354.5      -29.2     0         29712  192.3 x 138.5 um             top_route_2.rst
 top-route-2       ilmenite_occ  detailed route (12)  -67.3        -869.4       -52.5     0         0      822.3 x 367.7 um             top_route_2.rst
+top-clock-4       ilmenite_occ  clock tree (13)      -3.0 (4)     -5.7         +3.9      n/a       n/a    822.3 x 367.7 um             top_clock_3.rst
+top-clock-5       ilmenite_occ  clock tree           -3.0 (4)     -5.7         +3.9      n/a       n/a    822.3 x 367.7 um             top_clock_3.rst
 ================  ============  ===================  ===========  ===========  ========  ========  =====  ===========================  ==========================
 
 (1) Worst spine path at 892.9 ps on a stand-in bank view.
@@ -58,5 +60,6 @@ top-route-2       ilmenite_occ  detailed route (12)  -67.3        -869.4       -
 (10) One iteration, violations kept; timing from global route.
 (11) Stopped after nine iterations; timing from global route, DRC is the router's count after the last.
 (12) The router stopped at zero violations after five of its sixteen iterations; timing from the final database with fill, functional mode; hold is the worse corner.
+(13) Global route stopped by hand in hold repair; its setup repair had ended at -93.3 ps.
 
 The queue depth study is in ``queue_depth.rst``.

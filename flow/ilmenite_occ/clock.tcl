@@ -89,6 +89,7 @@ proc level_after_tree {} {
   set root_xy [iterm_location [$root_buffer findITerm Y]]
   update_clock_timing
   trim_clock_gates $root_net
+  split_camera_leaves
   set top_loads {}
   foreach iterm [$root_net getITerms] {
     if {[$iterm isInputSignal]} {
@@ -133,6 +134,7 @@ proc level_after_tree {} {
   # The top tree's own long wires are repeated before anything is measured.
   repeat_clock_wires
   update_clock_timing
+  trim_port_gates $root_net
 
   # LEVELLING
   # A bank's registers are estimated at its pin arrival plus the bank's
@@ -165,10 +167,221 @@ proc level_after_tree {} {
   }
   update_clock_timing
   report_bank_clocks
+  balance_clock_branches [[$block findBTerm cam_clk] getNet]
   repeat_clock_wires
   connect_supplies
-  puts "core_clk tree buffers kept from repair: [keep_clock_buffers [[$block findBTerm core_clk] getNet]]"
+  foreach clock {core_clk cam_clk} {
+    puts "$clock tree buffers kept from repair: [keep_clock_buffers [[$block findBTerm $clock] getNet]]"
+  }
   estimate_parasitics -placement
+}
+
+# CAMERA CLOCK LEAVES
+# The camera registers stand in a band 14 um tall across the spine. The
+# builder gave each leaf up to 23 of them over 100 to 240 um of wire, which
+# the router takes on M2 to M4, and top-route-2 read 131 ps of clock slew
+# at the typical corner there. Each leaf is split into runs of at most
+# CAM_LEAF_SINKS registers within CAM_LEAF_SPAN um (width plus height), in
+# order along the band, and every run gets a buffer of its own, so that
+# every camera register sits one buffer deeper.
+proc split_camera_leaves {} {
+  set block [ord::get_db_block]
+  set gates [dict create]
+  set ungated {}
+  walk_clock_sinks [[$block findBTerm cam_clk] getNet] "" gates ungated
+  set branches [dict create ungated $ungated]
+  dict for {gate pins} $gates {
+    dict set branches [$gate getName] $pins
+  }
+
+  set runs {}
+  set leaf_places [dict create]
+  set registers 0
+  dict for {branch pins} $branches {
+    set leaves [dict create]
+    foreach iterm $pins {
+      dict lappend leaves [[$iterm getNet] getName] $iterm
+      incr registers
+    }
+    dict for {name leaf_pins} $leaves {
+      foreach iterm [[$block findNet $name] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          dict set leaf_places $branch $name [iterm_location $iterm]
+        }
+      }
+      set placed [lsort -real -index 1 [lmap iterm $leaf_pins {concat [list $iterm] [iterm_location $iterm]}]]
+      set run {}
+      foreach entry $placed {
+        lassign $entry iterm x y
+        if {[llength $run] > 0} {
+          set xs [concat [lmap item $run {lindex $item 1}] $x]
+          set ys [concat [lmap item $run {lindex $item 2}] $y]
+          set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+                          [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+          if {[llength $run] >= $::env(CAM_LEAF_SINKS) || $span > $::env(CAM_LEAF_SPAN)} {
+            lappend runs [list $branch $name $run]
+            set run {}
+          }
+        }
+        lappend run $entry
+      }
+      lappend runs [list $branch $name $run]
+    }
+  }
+
+  # The builder can leave a register well away from the rest of its leaf
+  # (200 um in top-clock-4), and the wire repair then put two repeaters in
+  # front of it alone, 57 ps late. A run further than
+  # half a clock wire length from its leaf buffer is moved to the nearest
+  # leaf of the same branch, so long as its own leaf keeps another run.
+  set reach [expr {$::env(CLOCK_WIRE_LENGTH) / 2.0}]
+  set kept [dict create]
+  foreach entry $runs {
+    dict incr kept [lindex $entry 1]
+  }
+  set moved 0
+  foreach entry $runs {
+    lassign $entry branch name run
+    lassign [run_centre $run] x y
+    set best $name
+    set best_distance [place_distance [dict get $leaf_places $branch $name] $x $y]
+    if {$best_distance <= $reach || [dict get $kept $name] < 2} continue
+    dict for {other place} [dict get $leaf_places $branch] {
+      set distance [place_distance $place $x $y]
+      if {$distance < $best_distance} {
+        set best $other
+        set best_distance $distance
+      }
+    }
+    if {$best eq $name} continue
+    foreach item $run {
+      [lindex $item 0] disconnect
+      [lindex $item 0] connect [$block findNet $best]
+    }
+    dict incr kept $name -1
+    dict incr kept $best
+    incr moved
+  }
+
+  estimate_parasitics -placement
+  foreach entry $runs {
+    camera_leaf_buffer [lindex $entry 2]
+  }
+  puts "camera clock leaves: [llength $runs] runs of $registers registers, $moved moved to a nearer leaf"
+}
+
+proc run_centre {run} {
+  set x 0.0
+  set y 0.0
+  foreach item $run {
+    set x [expr {$x + [lindex $item 1] / [llength $run]}]
+    set y [expr {$y + [lindex $item 2] / [llength $run]}]
+  }
+  return [list $x $y]
+}
+
+proc place_distance {place x y} {
+  return [expr {abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y)}]
+}
+
+proc camera_leaf_buffer {run} {
+  clock_buffer [lmap item $run {lindex $item 0}] {*}[run_centre $run] camera_clock_leaf
+}
+
+# CLOCK BRANCHES
+# Gated and ungated registers of one clock are brought to the same mean
+# arrival at the slow corner. If the gated registers arrive late, every
+# subtree that holds ungated registers only is delayed at its input;
+# otherwise each gate is delayed at its clock pin. The camera clock, whose
+# registers all lie on port paths, had its two stages 57 ps apart in the
+# extraction of top-route-2.
+proc balance_clock_branches {root_net} {
+  update_clock_timing
+  set gates [dict create]
+  set ungated {}
+  walk_clock_sinks $root_net "" gates ungated
+  set gated {}
+  dict for {gate pins} $gates {
+    lappend gated {*}$pins
+  }
+  set ungated_mean [mean_pin_arrival $ungated]
+  set gated_mean [mean_pin_arrival $gated]
+  if {$ungated_mean eq "" || $gated_mean eq ""} {
+    return
+  }
+  set late [expr {$gated_mean - $ungated_mean}]
+  set step $::env(CLOCK_BUFFER_STEP)
+  set added 0
+  if {$late > $step / 2} {
+    foreach iterm [ungated_inputs $root_net] {
+      incr added [insert_clock_delay $iterm $late $step]
+    }
+  } elseif {$late < -$step / 2} {
+    dict for {gate pins} $gates {
+      incr added [insert_clock_delay [$gate findITerm CLK] [expr {-$late}] $step]
+    }
+  }
+  puts [format "[$root_net getName]: ungated registers at %.1f ps, gated at %.1f ps: %d buffers" \
+    $ungated_mean $gated_mean $added]
+  update_clock_timing
+}
+
+# Input pins of the largest subtrees below a net that reach no clock gate,
+# and the register clock pins on nets that also feed a gate.
+proc ungated_inputs {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|INV)} $master]} {
+      set gates [dict create]
+      set below {}
+      walk_clock_sinks [[$inst findITerm Y] getNet] "" gates below
+      if {[dict size $gates] == 0 && [llength $below] > 0} {
+        lappend found $iterm
+      } elseif {[dict size $gates] > 0 && [llength $below] > 0} {
+        lappend found {*}[ungated_inputs [[$inst findITerm Y] getNet]]
+      }
+    } elseif {[regexp {^(SDF|DFF)} $master]} {
+      lappend found $iterm
+    }
+  }
+  return $found
+}
+
+# PORT REGISTER GATES
+# Port budgets count from the mean of all registers, but the gates are
+# trimmed to the ungated registers, which arrive earlier. In top-route-2
+# the update skid and lane registers sat 40 ps before the mean from
+# placement parasitics and up to 76 ps before it once extracted. Each gate whose port registers
+# arrive early is delayed at its clock pin until they meet the mean.
+proc trim_port_gates {root_net} {
+  set ports [port_registers]
+  set gates [dict create]
+  set ungated {}
+  walk_clock_sinks $root_net "" gates ungated
+  set registers $ungated
+  dict for {gate pins} $gates {
+    lappend registers {*}$pins
+  }
+  set target [mean_pin_arrival $registers]
+  set step $::env(CLOCK_BUFFER_STEP)
+  set added 0
+  dict for {gate pins} $gates {
+    set port_pins [lmap iterm $pins {
+      expr {[dict exists $ports [string map {\\ {}} [[$iterm getInst] getName]]] ? $iterm : [continue]}
+    }]
+    if {[llength $port_pins] == 0} continue
+    set early [expr {$target - [mean_pin_arrival $port_pins]}]
+    if {$early > $step / 2} {
+      set count [insert_clock_delay [$gate findITerm CLK] $early $step]
+      incr added $count
+      puts [format "  gate %-44s %4d port registers %.1f ps early: %d buffers" [$gate getName] [llength $port_pins] $early $count]
+    }
+  }
+  puts [format "port register gates trimmed to the mean of %.1f ps with %d buffers" $target $added]
+  update_clock_timing
 }
 
 # One pass of the wire repair can leave a wire for the next, and a later

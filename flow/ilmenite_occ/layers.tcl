@@ -5,10 +5,22 @@
 # out of M7 capacity.
 set_wire_rc -signal -layers {M4 M5 M6}
 
-# Clock wires are estimated on M5 while the tree is built. Routed on M2 and
-# M3, the core_clk insertion grew by about 200 ps and the levelled banks and
-# top registers drifted apart, so clock nets are kept to M5 and above.
+# Routed on M2 and M3, the core_clk insertion grew by about 200 ps and the
+# levelled banks and top registers drifted apart, so clock nets are kept to
+# M5 and above. The router still takes leaf nets on the signal layers.
 set_routing_layers -signal M2-$::env(MAX_ROUTING_LAYER) -clock M5-$::env(MAX_ROUTING_LAYER)
+
+# CLOCK WIRE MODEL
+# Measured on the routed clock nets of top-route-2 against its extraction:
+# 0.144 fF per um of estimated length (M5 reads 0.172), and 10.9 ohm/um on
+# the M6 trunks. The M5 figures put the top's registers 84 ps and the bank
+# clock pins 89 to 142 ps later than extraction. With these the estimate of
+# the routed database came within 1 ps of the extracted register mean at the
+# slow corner and 9 ps at the fast one.
+# Leaf nets read about 40 ohm/um with their vias, but their wire delay
+# averaged 2 ps, so the trunk figure serves every clock net. Leaf slews read
+# low with it and want margin.
+set_wire_rc -clock -resistance 0.0109 -capacitance 0.144
 
 set layer_block [ord::get_db_block]
 set layer_dbu [$layer_block getDbUnitsPerMicron]
