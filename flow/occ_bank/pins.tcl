@@ -52,10 +52,38 @@ set group_count [dict size $group_ports]
 set pin_total [llength $placed]
 set pin_pitch [expr {($edge_length - ($group_count - 1) * $gap) / $pin_total}]
 
+# The M5 supply straps run to the die edge in VSS and VDD pairs. A pin on a
+# track beside a pair shorted to it, and the router kept those shorts
+# (16 qin_data pins, bank-route-13), so such a pin moves east to the first
+# track that leaves two free tracks between it and the pair.
+set strap_left [expr {$margin + $::env(STRAP_OFFSET) - $::env(STRAP_WIDTH) / 2.0}]
+set strap_right [expr {$strap_left + 2 * $::env(STRAP_WIDTH) + $::env(STRAP_SPACING)}]
+set clearance [expr {2 * $track_pitch + 0.012}]
+proc beside_strap {pin_x} {
+  set pitch $::env(STRAP_PITCH)
+  set pair [expr {floor(($pin_x - $::strap_left) / $pitch)}]
+  foreach index [list [expr {$pair - 1}] $pair [expr {$pair + 1}]] {
+    set left [expr {$::strap_left + $index * $pitch - $::clearance}]
+    set right [expr {$::strap_right + $index * $pitch + $::clearance}]
+    if {$pin_x > $left && $pin_x < $right} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set x $edge_start
+set last_track -1
 dict for {group members} $group_ports {
   foreach port $members {
     set track [expr {round(($x - $track_offset) / $track_pitch)}]
+    while {[beside_strap [expr {$track_offset + $track * $track_pitch}]]} {
+      incr track
+    }
+    if {$track <= $last_track} {
+      error "pin $port has no free track after the strap at $x um"
+    }
+    set last_track $track
     set pin_x [expr {$track_offset + $track * $track_pitch}]
     place_pin -pin_name $port -layer $layer -location [list $pin_x 0] \
       -pin_size {0.024 0.192} -force_to_die_boundary
