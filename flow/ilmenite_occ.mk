@@ -115,6 +115,13 @@ export CLOCK_BUFFER_STEP := 30
 # 10 fF of wire and pins, which keeps their clock slew well under 60 ps.
 export CAM_LEAF_SINKS := 8
 export CAM_LEAF_SPAN := 20
+# Core leaves over 45 ps of clock slew at the slow corner (about 39 ps at
+# typical, which placement parasitics read about a quarter low) are cut into
+# runs of at most ten registers within 40 um.
+export CORE_LEAF_SLEW := 45
+export CORE_LEAF_SINKS := 10
+export CORE_LEAF_SPAN := 40
+$(LEVEL_DIR)/7_cts.hash: CTS_SETTINGS += $(CORE_LEAF_SLEW) $(CORE_LEAF_SINKS) $(CORE_LEAF_SPAN)
 
 # The tree stage walks the ungated branch through its buffers, and a dummy
 # load (a buffer with no output net) below it stopped the stage.

@@ -1,5 +1,5 @@
 Top clock tree calibrated to the routed top
-==========================================
+===========================================
 
 Runs ``top-clock-4`` and ``top-clock-5``: the top's tree stage alone, at
 three and one threads, in side folders on the placed top of ``top-route-2``
@@ -132,3 +132,72 @@ on the new tree. Global route times the clock nets with the platform's
 layer figures (0.15 to 0.18 fF/um), so its skew between banks and top
 registers still leans late. The bank pins' spread by column comes from
 routing and is not in any estimate.
+
+Core clock leaves and port skew
+-------------------------------
+
+Runs ``top-clock-6`` and ``top-clock-7``: the tree stage alone, one thread,
+in a side folder on the same placed top and bank views as ``top-clock-5``.
+
+The core_clk pins over the slew limit sat on a few long leaves. The read
+check registers (``u_read_check.origin``, ``prior``) lie strung out along
+the spine, and the builder gave their leaves 4 to 15 registers on 74 to
+204 um of wire. Other leaves of the same kind were the bank queue valid
+registers (``qin_valid``, four registers on 204 um) and two read check
+leaves behind wire repeaters (95 and 98 um). Placement parasitics
+read these slews about a quarter low (80.5 against 109.4 ps at TT), so we
+aimed at 50 ps at the estimate.
+
+- A leaf whose registers see more than 45 ps at the slow corner (about
+  39 ps at TT) is cut into runs of at most ten registers within 40 um
+  (``CORE_LEAF_SLEW``, ``CORE_LEAF_SINKS``, ``CORE_LEAF_SPAN``). The leaf
+  buffer moves to the centre of the run nearest to it, and every other run
+  gets a copy of the leaf buffer on the same input net. No register moves
+  deeper in the tree. In ``top-clock-6`` 22 of 609 leaves were cut, with
+  25 copies.
+- A cut leaf loses most of its wire delay. In ``top-clock-6`` the read
+  handshake register ``read_taken`` came 31 ps earlier and sat 45.9 ps
+  before the mean at SS, 0.4 ps inside the limit. Every run that arrives
+  more than half a buffer earlier than before the cut is now delayed back
+  by whole buffers (``top-clock-7``, 3 buffers).
+
+Port skew was measured as sign-off counts it: the capturing register of
+every path from an input port (clocks and paths under
+``set_max_delay`` aside) and the launching register of every path to an
+output with an output delay. On the routed ``top-route-2`` (``final.odb``
+and ``final.spef``, routed bank views) this gives sign-off's figures
+exactly, 1,109 core_clk port registers, -76.4 ps at
+``u_upd_skid.tail_entry[64]`` with 310 over at SS and -54.5 ps with 97 over
+at TT. Figures of the tree stage are from placement parasitics, one corner
+a session. The limit is 46.3 ps.
+
+====================================  ===============  =============  =============  =============
+figure                                top-route-2,     top-clock-5    top-clock-6    top-clock-7
+                                      extracted
+====================================  ===============  =============  =============  =============
+core_clk clock slew, TT               109.4 (48)       80.5 (36)      34.4 (0)       34.4 (0)
+core_clk clock slew, slow             n/a              93.5           44.9           44.9
+core_clk port skew, slow              -76.4 (310)      -31.0 (0)      -45.9 (0)      -39.9 (0)
+core_clk port skew, fast              -41.4 (0) (1)    -28.1 (0)      -34.0 (0)      -27.0 (0)
+core_clk port skew, TT                -54.5 (97)       -28.0 (0)      -37.2 (0)      -30.6 (0)
+banks against the top, slow           -94.4 to -40.5   +8.1 to +9.8   +6.0 to +7.7   +6.0 to +7.7
+setup / hold WNS, end of the stage    n/a              -3.0 / +3.9    -3.0 / +3.0    -3.0 / +3.1
+run time, one thread                  n/a              17 min         16 min         17 min
+====================================  ===============  =============  =============  =============
+
+Slews in ps with the count of pins over 60 ps, port skew in ps over the
+1,109 port registers with the count over the limit. (1) From the sign-off
+report.
+
+Not run: global route and the later stages on the new tree, and sign-off.
+
+The worst core_clk port register is now ``rdq_tready``, 39.9 ps before the
+mean at SS (20.9 ps in ``top-clock-5``). It came 19 ps earlier in
+``top-clock-6``, and the delay back, which acts only on runs more than
+15 ps early, left it there. The margin to the limit fell from 15.3 to
+6.4 ps. A finer delay step than one BUFx12 (30 ps) would win it back,
+which we did not try. In ``top-route-2`` the update skid registers went
+from 40 ps before the mean at the estimate to 76 ps before it once
+extracted, so this margin is thin. The leaf cut adds 25 buffers on the
+parent nets of the cut leaves, whose own slew is not checked by sign-off
+and was not measured.

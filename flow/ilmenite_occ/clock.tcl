@@ -90,6 +90,7 @@ proc level_after_tree {} {
   update_clock_timing
   trim_clock_gates $root_net
   split_camera_leaves
+  split_core_leaves $root_net
   set top_loads {}
   foreach iterm [$root_net getITerms] {
     if {[$iterm isInputSignal]} {
@@ -286,6 +287,149 @@ proc place_distance {place x y} {
 
 proc camera_leaf_buffer {run} {
   clock_buffer [lmap item $run {lindex $item 0}] {*}[run_centre $run] camera_clock_leaf
+}
+
+# CORE CLOCK LEAVES
+# The read check registers lie strung out along the spine, and the builder
+# gave their leaves 4 to 15 registers on 74 to 204 um of wire. At the tree
+# stage they read up to 80.5 ps of clock slew at the typical corner, and
+# top-route-2 read 109.4 ps once extracted. A leaf whose registers see more
+# than CORE_LEAF_SLEW ps at the slow corner is cut into runs of at most
+# CORE_LEAF_SINKS registers within CORE_LEAF_SPAN um. The run nearest the
+# leaf buffer stays on it and the buffer moves to its centre. Every other
+# run gets a copy of that buffer at its centre, on the same input net, so
+# that no register sits deeper in the tree.
+proc split_core_leaves {root_net} {
+  set block [ord::get_db_block]
+  estimate_parasitics -placement
+  set gates [dict create]
+  set registers {}
+  walk_clock_sinks $root_net "" gates registers
+  dict for {gate pins} $gates {
+    lappend registers {*}$pins
+  }
+  set leaves [dict create]
+  foreach iterm $registers {
+    dict lappend leaves [[$iterm getNet] getName] $iterm
+  }
+
+  set cuts {}
+  set worst 0.0
+  dict for {name pins} $leaves {
+    set slews [lmap iterm $pins {get_property [get_pins [iterm_name $iterm]] slew_max}]
+    set slew [tcl::mathfunc::max {*}$slews]
+    set worst [expr {max($worst, $slew)}]
+    if {$slew <= $::env(CORE_LEAF_SLEW)} continue
+    set driver ""
+    foreach iterm [[$block findNet $name] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+      puts "core_clk leaf $name ([format %.1f $slew] ps) has no buffer to copy"
+      continue
+    }
+    set runs [leaf_runs $pins $::env(CORE_LEAF_SINKS) $::env(CORE_LEAF_SPAN)]
+    set arrivals [lmap run $runs {mean_pin_arrival [lmap item $run {lindex $item 0}]}]
+    lappend cuts [list $name $driver $runs $arrivals]
+    puts [format "  leaf %-52s %3d registers, %5.1f ps: %d runs" $name [llength $pins] $slew [llength $runs]]
+  }
+
+  set dbu [$block getDbUnitsPerMicron]
+  set copies 0
+  set runs_placed {}
+  foreach cut $cuts {
+    lassign $cut name driver runs arrivals
+    set driver_place [iterm_location [$driver findITerm Y]]
+    set nearest 0
+    set nearest_distance 1e30
+    for {set index 0} {$index < [llength $runs]} {incr index} {
+      set distance [place_distance $driver_place {*}[run_centre [lindex $runs $index]]]
+      if {$distance < $nearest_distance} {
+        set nearest $index
+        set nearest_distance $distance
+      }
+    }
+    for {set index 0} {$index < [llength $runs]} {incr index} {
+      set run [lindex $runs $index]
+      lassign [run_centre $run] x y
+      if {$index == $nearest} {
+        $driver setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+        set buffer $driver
+      } else {
+        set buffer [copy_leaf_buffer $driver [lmap item $run {lindex $item 0}] $x $y core_clock_leaf_$copies]
+        incr copies
+      }
+      lappend runs_placed [list $buffer [lmap item $run {lindex $item 0}] [lindex $arrivals $index]]
+    }
+  }
+  estimate_parasitics -placement
+  puts [format "core_clk leaves: %d of %d cut with %d buffer copies, worst slew before %.1f ps" \
+    [llength $cuts] [dict size $leaves] $copies $worst]
+
+  # A cut leaf loses most of its wire delay. In top-clock-6 the port
+  # register read_taken came 31 ps earlier and sat 45.9 ps before the mean,
+  # so every run that now arrives more than half a buffer early is delayed
+  # back towards its arrival before the cut.
+  set step $::env(CLOCK_BUFFER_STEP)
+  set added 0
+  foreach entry $runs_placed {
+    lassign $entry buffer pins before
+    set early [expr {$before - [mean_pin_arrival $pins]}]
+    if {$early > $step / 2} {
+      incr added [insert_clock_delay [$buffer findITerm A] $early $step]
+    }
+  }
+  puts "core_clk leaves delayed back to their arrival before the cut with $added buffers"
+  update_clock_timing
+}
+
+# Runs of at most the given count of pins within the given span (width
+# plus height), in order along x. Each run is a list of {iterm x y}.
+proc leaf_runs {pins sinks span} {
+  set placed [lsort -real -index 1 [lmap iterm $pins {concat [list $iterm] [iterm_location $iterm]}]]
+  set runs {}
+  set run {}
+  foreach entry $placed {
+    lassign $entry iterm x y
+    if {[llength $run] > 0} {
+      set xs [concat [lmap item $run {lindex $item 1}] $x]
+      set ys [concat [lmap item $run {lindex $item 2}] $y]
+      set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+                       [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+      if {[llength $run] >= $sinks || $width > $span} {
+        lappend runs $run
+        set run {}
+      }
+    }
+    lappend run $entry
+  }
+  lappend runs $run
+  return $runs
+}
+
+# A copy of a leaf buffer at x and y in um, on the same input net, that
+# takes over the given register clock pins. It returns the copy.
+proc copy_leaf_buffer {driver loads x y name} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set copy [odb::dbInst_create $block [$driver getMaster] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+    }
+  }
+  [$copy findITerm Y] connect $net
+  $copy setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $copy setPlacementStatus PLACED
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  return $copy
 }
 
 # CLOCK BRANCHES
