@@ -35,6 +35,9 @@ if {[file exists flow/$design/place.tcl]} {
 set routability {}
 if {[info exists ::env(ROUTABILITY_DRIVEN)] && $::env(ROUTABILITY_DRIVEN)} {
   set routability -routability_driven
+  if {[info exists ::env(ROUTABILITY_OPTIONS)]} {
+    lappend routability {*}$::env(ROUTABILITY_OPTIONS)
+  }
 }
 global_placement -timing_driven {*}$routability -density $::env(PLACE_DENSITY) \
   -pad_left $::env(CELL_PADDING) -pad_right $::env(CELL_PADDING) \

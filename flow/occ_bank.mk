@@ -59,8 +59,13 @@ export CHANNEL_MOUTH := 4.32
 # um after seven iterations (bank-route-12). Routability-driven placement
 # spreads them: global route setup went from -81.3 to -23.5 ps and the
 # router's second iteration from 5,855 to 3,349 violations (bank-rd-1).
+# At the placer's own inflation the spot came back once the pins moved
+# (bank-route-14). Twice the inflation, up to four times a cell's area,
+# cut the worst route guide overload there from 187 to 71 and global route
+# setup from -28.1 to -5.9 ps (bank-rd-2).
 export ROUTABILITY_DRIVEN := 1
-GPL_SETTINGS = $(ROUTABILITY_DRIVEN) $(PLACE_DENSITY) $(REWEIGHT_OVERFLOW) $(NET_WEIGHT_MAX) $(CRITICAL_NETS_PERCENT) $(REPEATER_SPACING) $(CHANNEL_MOUTH) $(PERIOD) $(JUDGE_PERIOD) $(VT_LIST)
+export ROUTABILITY_OPTIONS := -routability_inflation_ratio_coef 5 -routability_max_inflation_ratio 4
+GPL_SETTINGS = $(ROUTABILITY_DRIVEN) $(ROUTABILITY_OPTIONS) $(PLACE_DENSITY) $(REWEIGHT_OVERFLOW) $(NET_WEIGHT_MAX) $(CRITICAL_NETS_PERCENT) $(REPEATER_SPACING) $(CHANNEL_MOUTH) $(PERIOD) $(JUDGE_PERIOD) $(VT_LIST)
 
 # Two sites each side of every cell. Without padding the logic under the
 # channel mouths reached 99% in 5 um bins, where the SRAM wires leave, and
