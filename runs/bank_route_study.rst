@@ -167,3 +167,98 @@ Not checked
   but it needs an RTL change.
 - Clock nets on M4 and M5 only, M2 rails removed, and a power grid whose M4
   pads sit on the track grid.
+
+Read multiplexers and pins
+--------------------------
+
+``bank-route-12`` routed the global route of ``bank-route-11`` again with
+the router's own schedule at ten threads. It repeated the counts above and
+went on to 1,183, 772, 619 and 517 violations after thirteen iterations
+(55 minutes). After the seventh, 1,450 of the 1,585 violations lay in the
+20 x 10 um below the third channel mouth (x 110 to 130, y 35 to 45 um),
+and the nets named there were the SRAMs' read data (182) and write data
+(47), with repair buffers. The area held 713 cells after global route, 390
+of them buffers: 140 came with the electrical repair after placement, 200
+with the setup repair of the detailed placement stage and 50 with the
+tree. Both read multiplexers (capture and readout) are one-hot AND-OR trees
+over all eight SRAMs, so every read data bit is a three-pin net from a
+channel mouth to two multiplexer cells, and the placer put both trees
+near the third mouth. The route guides there asked for 1.29, 1.16 and 1.05
+times the M2, M3 and M4 tracks on average, against 1.12, 1.02 and 0.90
+below the second mouth, which routed.
+
+The placer ran timing-driven only. With its routability mode on as well
+(``ROUTABILITY_DRIVEN``, run ``bank-rd-1``, which stopped after the
+router's second iteration by setting), it inflated the cells where the
+estimated wire demand was highest, and the placement and global route
+came out as follows:
+
+=============================  ===============  ===============
+figure                         bank-route-12    bank-rd-1
+=============================  ===============  ===============
+cells in the hot area, 5_gpl   433              314
+cells in the hot area, 7_cts   708              601
+guide overload, worst 10 um    211              155
+global route setup, slow       -81.3 ps         -23.5 ps
+global route hold, fast        -22.3 ps         -17.7 ps
+router, iteration 0            10,385           8,475
+router, iteration 1            5,855            3,349
+=============================  ===============  ===============
+
+The same run to the router's own stop is ``bank-route-13`` (commit
+5643588, twelve threads): 8,475, 3,349, 3,023, 597, 357, 267, 204, 198,
+191, 113, 50, 37 and 37 violations, about two minutes an iteration at the
+end. It was stopped there. Of the 37, thirty were shorts, spacing and
+end-of-line faults on M5 between sixteen ``qin_data`` pins and the VSS
+straps at the south edge (``qin_data[3]``, ``[11]``, ``[19]`` and every
+eighth bit after them). The pins are spread at 0.675 um and the M5
+supply pairs stand every 5.4 um, so every eighth pin fell on the track
+beside a strap; the grid generator had cut those straps back to 0.264 um
+above the edge, and the router could not clear them. The top's LVS short
+between VDD, VSS and ``qin_data[105]`` and ``[111]`` in ``top-route-2``
+is likely the same fault seen through the bank's pins. The other seven
+lay at two SRAM pins on M4 and in the hot area.
+
+The pin placement now moves such a pin east until two free M5 tracks lie
+between it and the pair (commit 3b8f43e); the closest pin is then 0.096
+um from a strap, where it was 0.024 um inside one. The bank is rebuilt
+from its floorplan as ``bank-route-14``.
+
+``bank-route-14`` (commit 3b8f43e, twelve threads) came out worse than
+``bank-route-13``: global route setup -28.1 ps and hold -47.4 ps at the
+slow corner, and 10,046, 4,601, 4,923, 2,135, 1,647, 1,313, 1,200, 1,103,
+833, 783, 532 and 427 router violations, most of them below the third
+channel mouth again, now with the write data of ``g_sram[4]`` (226 net
+references) ahead of the read data (88). The pins had moved by at most
+0.5 um, so the spot sits close to the limit of what the placer's default
+inflation clears. It was stopped after twelve iterations.
+
+Two side runs from the same floor plan and grid, each to global route and
+then the router's first iteration (three threads):
+
+===========================  ===============  ===============  ===============
+figure                       bank-route-14    bank-rd-2        bank-rd-3
+===========================  ===============  ===============  ===============
+change                       none             inflation x2,    density 0.34
+                                              at most 4x area
+guide overload, worst 10 um  187              71               140
+global route setup, slow     -28.1 ps         -5.9 ps          0.0 ps
+global route hold, slow      -47.4 ps         -13.7 ps         -21.6 ps
+router, iteration 0          10,046           5,445            not run
+===========================  ===============  ===============  ===============
+
+The stronger inflation (``-routability_inflation_ratio_coef 5
+-routability_max_inflation_ratio 4``) is taken over in commit f640899, and
+its run to the router's stop is ``bank-route-15``.
+
+``bank-route-15`` (commit f640899, twelve threads) reached the router's
+stop: 5,445, 1,476, 1,215, 84, 29 and then single figures, 4 for thirty
+iterations, and 1 after the 64th (17 minutes, 13.9 GB peak). The one
+violation left is an M4 short between ``g_sram[1].u_port.write_data[109]``
+and the SRAM's own geometry at its west pin edge (x 32.43, y 64.51 um);
+``bank-route-13`` kept two of the same kind. In the final database, before
+the timing ECO, setup is -38.8 ps at the slow corner (TNS -435.8 ps, the
+forwarding loop from ``u_rmw.capture_source`` to ``fuse_word`` again), hold
+-10.9 ps slow and -17.5 ps fast, and the stage reports no slew or
+capacitance violator. The mean register clock arrival is 354.0 ps slow and
+194.5 ps fast.

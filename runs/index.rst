@@ -44,8 +44,17 @@ bank-study-6      occ_bank      detailed route (10)  -50.3        -290.6       -
 bank-study-7      occ_bank      detailed route (11)  -81.3        -193.5       -22.3     0         1363   192.3 x 138.5 um             bank_route_study.rst
 bank-route-10     occ_bank      detailed route (9)   -61.3        -1354.5      -29.2     0         29712  192.3 x 138.5 um             top_route_2.rst
 top-route-2       ilmenite_occ  detailed route (12)  -67.3        -869.4       -52.5     0         0      822.3 x 367.7 um             top_route_2.rst
+bank-route-12     occ_bank      detailed route (14)  -81.3        -193.5       -22.3     0         517    192.3 x 138.5 um             bank_route_study.rst
+bank-rd-1         occ_bank      detailed route (15)  -23.5        -259.0       -24.1     0         3349   192.3 x 138.5 um             bank_route_study.rst
+bank-route-13     occ_bank      detailed route (14)  -23.5        -259.0       -24.1     0         37     192.3 x 138.5 um             bank_route_study.rst
+bank-route-14     occ_bank      detailed route (14)  -28.1        -2097.6      -47.4     0         427    192.3 x 138.5 um             bank_route_study.rst
+bank-rd-2         occ_bank      detailed route (15)  -5.9         -20.5        -19.2     0         5445   192.3 x 138.5 um             bank_route_study.rst
+bank-rd-3         occ_bank      global route         -0.0         -0.0         -21.6     0         n/a    192.3 x 138.5 um             bank_route_study.rst
+bank-route-15     occ_bank      detailed route (16)  -38.8        -435.8       -17.5     0         1      192.3 x 138.5 um             bank_route_study.rst
 top-clock-4       ilmenite_occ  clock tree (13)      -3.0 (4)     -5.7         +3.9      n/a       n/a    822.3 x 367.7 um             top_clock_3.rst
 top-clock-5       ilmenite_occ  clock tree           -3.0 (4)     -5.7         +3.9      n/a       n/a    822.3 x 367.7 um             top_clock_3.rst
+top-clock-6       ilmenite_occ  clock tree           -3.0 (4)     n/a          +3.0      n/a       n/a    822.3 x 367.7 um             top_clock_3.rst
+top-clock-7       ilmenite_occ  clock tree           -3.0 (4)     n/a          +3.1      n/a       n/a    822.3 x 367.7 um             top_clock_3.rst
 ================  ============  ===================  ===========  ===========  ========  ========  =====  ===========================  ==========================
 
 (1) Worst spine path at 892.9 ps on a stand-in bank view.
@@ -61,5 +70,8 @@ top-clock-5       ilmenite_occ  clock tree           -3.0 (4)     -5.7         +
 (11) Stopped after nine iterations; timing from global route, DRC is the router's count after the last.
 (12) The router stopped at zero violations after five of its sixteen iterations; timing from the final database with fill, functional mode; hold is the worse corner.
 (13) Global route stopped by hand in hold repair; its setup repair had ended at -93.3 ps.
+(14) Stopped by hand at the router violations given; timing from global route.
+(15) Stopped after the router's second (bank-rd-1) or first (bank-rd-2) iteration; timing from global route.
+(16) The router's own stop after 64 iterations, one violation kept; timing from the final database with fill, functional mode, before the timing ECO; hold is the worse corner.
 
 The queue depth study is in ``queue_depth.rst``.
