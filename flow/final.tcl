@@ -56,7 +56,9 @@ report_clock_skew -hold >> $reports/final_clock.txt
 report_clock_latency >> $reports/final_clock.txt
 
 # The top levels its bank clock pins by these figures (BANK_CLOCK_REPORT).
-set file [open $reports/final_clock.txt a]
+# They have a file of their own, so that a change elsewhere in the clock
+# reports does not rebuild the top's tree.
+set file [open $reports/final_clock_arrival.txt w]
 foreach corner {slow fast} {
   puts $file [format "mean register clock arrival at %s: %.1f ps" $corner [mean_clock_arrival core_clk $corner]]
 }

@@ -101,7 +101,7 @@ DPL_SETTINGS = $(PERIOD) $(JUDGE_PERIOD) $(SETUP_MARGIN) $(SLVT_LIMIT) $(PULL_PO
 # bank's final stage before its tree is built. The trunk to them is
 # repeated at up to 0.9 of the clock wire length, and BUFx12 stages 100 um
 # apart cost about 0.8 ps/um at the slow corner against 1.0 ps/um at 50 um.
-BANK_CLOCK_REPORT ?= build/occ_bank/reports/final_clock.txt
+BANK_CLOCK_REPORT ?= build/occ_bank/reports/final_clock_arrival.txt
 export BANK_CLOCK_REPORT
 export CLOCK_WIRE_LENGTH := 120
 $(LEVEL_DIR)/7_cts.hash: $(BANK_CLOCK_REPORT)
