@@ -114,8 +114,12 @@ $(LEVEL_DIR)/views_8_grt/$(LEVEL)_slow.lib: $(LEVEL_DIR)/8_grt.odb flow/views.tc
 	$(call run,views_grt_fast,VIEW_STAGE=8_grt VIEW_CORNER=fast $(call openroad_run,flow/views.tcl))
 	$(call run,views_grt_typical,VIEW_STAGE=8_grt VIEW_CORNER=typical $(call openroad_run,flow/views.tcl))
 
+# ROUTED PICTURE
+$(LEVEL_DIR)/reports/routed.png: $(LEVEL_DIR)/final.gds flow/routed_picture.py
+	$(call run,routed_picture,$(PYTHON_EXE) flow/routed_picture.py)
+
 # LEVEL TARGETS
-BACKEND_STAGES := cts grt drt eco final gds views early-views
+BACKEND_STAGES := cts grt drt eco final gds views early-views routed-picture
 .PHONY: $(BACKEND_STAGES) $(addprefix bank-,$(BACKEND_STAGES)) $(addprefix top-,$(BACKEND_STAGES))
 cts: $(LEVEL_DIR)/7_cts.odb
 grt: $(LEVEL_DIR)/8_grt.odb
@@ -125,6 +129,7 @@ final: $(LEVEL_DIR)/final.odb
 gds: $(LEVEL_DIR)/final.gds
 views: $(LEVEL_DIR)/views/$(LEVEL).lef
 early-views: $(LEVEL_DIR)/views_8_grt/$(LEVEL)_slow.lib
+routed-picture: $(LEVEL_DIR)/reports/routed.png
 
 $(addprefix bank-,$(BACKEND_STAGES)): bank-%:
 	$(MAKE) LEVEL=occ_bank $*
