@@ -258,3 +258,17 @@ from the timing of the first clock tree of the top.
        enable cone of a core_clk or cam_clk gate, and only
        three gates (PRIOR, register read data, east window state) with the
        late reset in an enable cone. Timing after the next clock tree.
+   * - R21
+     - Routed bank, ``bank-route-13``. The bank's signal pins sit on the
+       south edge every 0.675 um on M5, and its M5 supply pairs run to the
+       same edge every 5.4 um, so every eighth ``qin_data`` pin fell on the
+       track beside a VSS strap. The router kept 30 shorts and spacing
+       faults there, and the top's LVS found VDD and VSS joined to
+       ``qin_data[105]`` and ``[111]`` through those pins.
+     - serious
+     - Each pin keeps two free M5 tracks between it and a strap pair, and
+       moves east to the next such track (flow/occ_bank/pins.tcl). Pin
+       order and sides are unchanged; a pin moves by at most 0.5 um.
+     - ``bank-route-15``: sign-off's LVS of the bank finds no short, and
+       the closest pin stands 0.096 um from a strap. The top's LVS on the
+       rebuilt bank is pending its sign-off run.
