@@ -55,6 +55,7 @@ top-clock-4       ilmenite_occ  clock tree (13)      -3.0 (4)     -5.7         +
 top-clock-5       ilmenite_occ  clock tree           -3.0 (4)     -5.7         +3.9      n/a       n/a    822.3 x 367.7 um             top_clock_3.rst
 top-clock-6       ilmenite_occ  clock tree           -3.0 (4)     n/a          +3.0      n/a       n/a    822.3 x 367.7 um             top_clock_3.rst
 top-clock-7       ilmenite_occ  clock tree           -3.0 (4)     n/a          +3.1      n/a       n/a    822.3 x 367.7 um             top_clock_3.rst
+top-route-3       ilmenite_occ  detailed route (12)  -45.4        -2079.6      -36.6     0         0      822.3 x 367.7 um             top_route_3.rst
 ================  ============  ===================  ===========  ===========  ========  ========  =====  ===========================  ==========================
 
 (1) Worst spine path at 892.9 ps on a stand-in bank view.

@@ -10,56 +10,47 @@ readout stream at a fixed latency. It is built in ASAP7 as a top level
 (`occ_bank`), each holding eight 256 x 128 SRAMs. A 512-bit camera feature
 bus passes through the block on its own clock.
 
-![placed top level](runs/ilmenite_occ_placed.png)
+![routed top level](runs/ilmenite_occ_routed.png)
 
-The placed top of run `top-route-2` (flow/picture.py on its detailed
-placement; registers red, other cells and the bank macros green): eight
-banks in two rows of four, the top row upright and the bottom row mirrored,
-with the spine between them. The camera register stages run along the
-middle of the spine, the update path sits at the west end and the read
-gather toward the east. The placed bank of run `bank-route-8`, with its
-logic spread over the band below the SRAM row, is in
-[runs/occ_bank_placed.png](runs/occ_bank_placed.png).
+The routed top of run `top-route-3` (flow/routed_picture.py on its GDS, M2
+to M9; the grey M8 and M9 bump straps lie over everything): eight banks in
+two rows of four with the spine between them. The routed bank of run
+`bank-route-15` is in [runs/occ_bank_routed.png](runs/occ_bank_routed.png),
+and the placed pictures of `top-route-2` and `bank-route-8` are beside it.
 
 ## Status
 
 The design is **not signed off**. RTL freeze is declared at commit
-72827b0. Both levels were rebuilt from synthesis on a new machine with the
-flow of commit e2377a0 (`bank-route-10`, `top-route-2`,
-runs/top_route_2.rst), and each has a routed database, a GDS and a sign-off
-verdict, with its misses in signoff/pending. The top's detailed router
-ends with no violation; the bank's still routes in one iteration and keeps
-29,712. The figures below name the run that made them; the runs are
-recorded in [runs/](runs/index.rst), with the commit of the flow that made
-them. CI passed in a fresh clone at commit 746ecfc (11 of 11 steps); the
-commits after it rename the top's scan port buffers (a stage that CI does
-not run) and change pending rows, records and this file.
+72827b0, and the RTL has not changed since. The figures below name the run
+that made them; the runs are recorded in [runs/](runs/index.rst), with the
+commit of the flow that made them.
 
-The bank flow at the head of the repository (commit d6ed50f) differs from
-the one that built these databases. A study of the bank's routability
-(runs `bank-study-1` to `bank-study-7`, runs/bank_route_study.rst) found
-three causes of its router violations and changed the flow: the clock nets
-drop the tree builder's double-spacing rule, M2 keeps 30% of its capacity
-in reserve, and cells moved out of the pin channels keep six free sites a
-side. Its first router iteration left 11,709 violations instead of 30,058,
-and nine iterations left 1,363, still falling. A full bank run with these
-settings and twenty router iterations (`bank-route-11`, four threads) was
-stopped once by a memory guard that kept the top's sign-off alive, run
-again, and stopped at the end of the session in its eleventh iteration,
-after ten had left 11,709, 5,934, 6,001, 2,690, 2,135, 1,739, 1,585,
-1,481, 1,363 and 1,183 violations. Neither the routed bank nor the top
-has been rebuilt on this flow yet.
+The bank now routes to one router violation (`bank-route-15`, commit
+f640899 and the pin fix of 3b8f43e): its read multiplexers had piled up
+below the third SRAM channel mouth, which routability-driven placement at
+twice the placer's inflation spreads, and every eighth queue pin sat beside
+an M5 supply strap (runs/bank_route_study.rst). Its sign-off passes 22
+checks, LVS, DRC, clocks and electrical among them; open are one M4 short
+at an SRAM pin, setup and hold slack before the timing ECO, and the record.
+The top was rebuilt on it with a clock tree calibrated to extraction
+(`top-route-3`, commit 2e4e2ac, runs/top_route_3.rst): its router ends
+clean, and flat timing now puts every bank within the 46.3 ps skew limit.
+The top's sign-off of `top-route-3` had not finished when this was
+written, so the top's rows below still carry `top-route-2`'s verdict.
+CI passed in a fresh clone at commit b213823 (11 of 11 steps); the commits
+after it change records, this file and the design review only.
 
 | item | state |
 |---|---|
-| RTL, both levels, full size | frozen at 72827b0; bench passes all runs (17 of 17, sustained 3.78); mutants pass at both levels in the sign-off runs below |
-| Coverage | passes in both sign-off runs (the bank's read 100% of lines and branches); 100% of lines and 99.6% of branches on the frozen RTL (`signoff run --only coverage`); part of CI |
+| RTL, both levels, full size | frozen at 72827b0; bench passes all runs (17 of 17, sustained 3.78); mutants pass at both levels in the sign-off runs |
+| Coverage | passes in both sign-off runs; 100% of lines and 99.6% of branches on the frozen RTL (`signoff run --only coverage`); part of CI |
 | Ordering models | two Murphi models pass (`make model`); the pipeline model is bounded to eight edges |
-| Bank `occ_bank` | `bank-route-10` (flow of e2377a0, the same bank flow as `bank-route-8`): clock tree -8.8 ps, global route -6.9 ps and zero overflow, one router iteration with 29,712 violations kept, final -61.3 ps setup, -22.6 ps hold slow and -29.2 ps fast |
-| Bank sign-off | `bank-route-10`: SIGNOFF FAIL, 21 checks pass; routing (24,048 by sign-off's count), DRC (1,689 markers), LVS (404 shorts), slack, electrical (60 pins over 0.32 ns at SS) and record are open in signoff/pending; clocks fails on a clock slew of 65.4 ps at TT on two pins, now listed too |
-| Top `ilmenite_occ` | `top-route-2` (flow of e2377a0, on `bank-route-10`): placed +2.1 ps, tree -63.8 ps, global route -164.2 ps and zero overflow, router clean after five iterations (8,651, 967, 553, 10, 0), final -67.3 ps setup and -52.5 ps hold (slow), -36.1 ps hold (fast) |
-| Top sign-off | `top-route-2`: SIGNOFF FAIL, 20 checks pass, equivalence, RTL, macros and routing among them; power, IR and parasitics stopped on the scan port buffers' bracketed names (renamed in 7f43b33, not yet rebuilt); clocks fails on port skew (76.4 ps core_clk, 70.8 ps cam_clk at SS) and cam_clk slew (130.6 ps at TT); levels fails on the bank's FAIL; DRC (13 rules on 615 sampled windows), LVS (one short at the banks' queue pins), slack and electrical are open; every miss is in signoff/pending. The run needs more than the machine's 48 GB: the first attempt was killed by the out-of-memory handler, and the second ran with a swap file added by hand (runs/top_route_2.rst) |
-| Own checks on the routed hierarchy | flat timing FAIL (slow setup -70.9 ps, hold -52.5 ps, fast hold -36.1 ps; the banks' registers 45 to 99 ps ahead of the top's at SS against 46.3 ps, only `u_bank_5` within; 51 drivers without parasitics, six clock tree buffers in each bank copy and three top repair buffers, not analysed further); SLVT 2.9% and 5.4% pass; floor plan pass (bank 54.7%, channels 10.84 um); scan flush pass through the bank's four chains (2,241 flops) and the top's six (24,489 flops); four-state reset simulation passes |
+| Bank `occ_bank` | `bank-route-15`: global route -5.9 ps, zero overflow, router 5,445 to 1 violation in 64 iterations, final -38.8 ps setup, -10.9 ps hold slow and -17.5 ps fast, no slew or capacitance violator |
+| Bank sign-off | `bank-route-15`: SIGNOFF FAIL, 22 checks pass; open in signoff/pending: routing (one M4 short at `g_sram[1]`'s `write_data[109]` pin), slack (setup -38.8 ps, hold -15.6 ps at FF) and record; drc, lvs, clocks and electrical failed only on their stale pending rows, which are removed |
+| Top `ilmenite_occ` | `top-route-3`: tree -6.2 ps, global route -132.6 ps and zero overflow, router clean after five iterations (5,931, 721, 487, 17, 0), final -45.4 ps setup, -36.6 ps hold slow and -26.2 ps fast; 151 slew violator lines in the final report (worst 505 ps at the camera reset synchronizer) |
+| Top sign-off | last verdict `top-route-2`: SIGNOFF FAIL, 20 checks pass; every miss is in signoff/pending (runs/top_route_2.rst). That run needed more than the machine's 48 GB and ran with a swap file added by hand; the run on `top-route-3` uses `-j 6` with a memory log |
+| Own checks on the routed hierarchy | `top-route-3` on `bank-route-15`: flat timing FAIL (slow setup -120.4 ps, slow hold -61.3 ps, fast hold -26.1 ps, 35 drivers without parasitics) with the clock skew items passing (banks 21.4 to 45.0 ps ahead at SS); SLVT 2.9% and 4.6% pass; floor plan 19 of 19 pass; the bank's scan flush passes (2,241 flops) |
+| Timing ECO | the stage is reworked but not in the flow (`ECO_REPAIR` 0): a trial on `bank-route-15` met setup (+6.9 ps) and made hold worse |
 | Revision `eco1120` | not started |
 
 ## Targets against measured results
@@ -79,8 +70,8 @@ clocks, 5% derates, 10% on the SRAM and 27.8 ps of setup uncertainty.
 | placed setup slack, 925.9 ps | no worse than -46 ps | bank +0.4 ps, top +4.8 ps | `bank-place-2`, `top-place-4` |
 | placed setup slack, 892.9 ps | reported | bank -23.9 ps, top -28.2 ps | `bank-place-2`, `top-place-4` |
 | spine transit, 892.9 ps | met on the routed base | +4.5 ps worst (placed) | `top-place-1` |
-| SLVT share | at most 28% per level | bank 2.9%, top 5.4% (final databases) | `bank-route-10`, `top-route-2` |
-| static IR drop, top share | 2.5% | 1.52% on the floor plan's grid, estimated loads | `top-place-1` |
+| SLVT share | at most 28% per level | bank 2.9%, top 4.6% (final databases) | `bank-route-15`, `top-route-3` |
+| static IR drop, top share | 2.5% | 1.59% on the floor plan's grid with eight-row M5-to-M8 stacks, estimated loads | `top-route-3` (make top-ir) |
 | static IR drop, bank share | 0.5% | not run | |
 | bank after the clock tree | met, hold at FF too | setup -13.6 ps, hold -18.8 ps | `bank-clock-i` |
 | bank after global route | met | setup -1.8 ps, hold -28.5 ps at FF, zero overflow, with the SRAM row flipped (-178.2 ps before) | `bank-route-4`, `bank-route-3` |
@@ -89,8 +80,10 @@ clocks, 5% derates, 10% on the SRAM and 27.8 ps of setup uncertainty.
 | top after detailed route (one iteration) | met, clean | setup -56.4 ps (SS), hold -43.8 ps SS and -17.3 ps FF on the bank's view, 8,993 router violations | `top-route-1` |
 | bank after detailed route, rebuilt | met, clean | setup -61.3 ps (SS), hold -22.6 ps SS and -29.2 ps FF, 29,712 router violations | `bank-route-10` |
 | top after detailed route, second pass | met, clean | setup -67.3 ps (SS), hold -52.5 ps SS and -36.1 ps FF, no router violation | `top-route-2` |
-| flat timing across the hierarchy | met | setup -70.9 ps, hold -52.5 ps (SS); hold -36.1 ps (FF) | `top-route-2` on `bank-route-10` |
-| clock skew, bank against top registers | at most 5% of the period (46.3 ps) | banks 45.4 to 99.4 ps ahead at SS (only `u_bank_5` within), 4.7 to 48.7 ps at FF | `top-route-2` |
+| bank after detailed route, routability-driven | met, clean | setup -38.8 ps (SS), hold -10.9 ps SS and -17.5 ps FF, 1 router violation | `bank-route-15` |
+| top after detailed route, calibrated tree | met, clean | setup -45.4 ps (SS), hold -36.6 ps SS and -26.2 ps FF, no router violation | `top-route-3` |
+| flat timing across the hierarchy | met | setup -120.4 ps, hold -61.3 ps (SS); hold -26.1 ps (FF) | `top-route-3` on `bank-route-15` |
+| clock skew, bank against top registers | at most 5% of the period (46.3 ps) | banks 21.4 to 45.0 ps ahead at SS, 17 to 21 ps at FF (45.4 to 99.4 ps at SS in `top-route-2`) | `top-route-3` |
 | routed timing at both corners, 1.12 GHz by ECO | signed off | not run | |
 
 The top's own figures time the bank by its Liberty view, so they leave out
