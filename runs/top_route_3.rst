@@ -44,9 +44,9 @@ Own checks on the routed hierarchy
   35 drivers without parasitics (not analysed further this run).
 - SLVT: pass, bank 2.9%, top 4.6%.
 - Floor plan: 19 of 19 pass.
-- Scan flush of the bank's four chains (2,241 flops): pass. The top's
-  scan flush and the four-state simulation were still running when this
-  record was written.
+- Scan flush (scripts/scan_shift_sim.sh): pass through the bank's four
+  chains (2,241 flops) and the top's six (24,489 flops).
+- Four-state reset simulation (scripts/fourstate_sim.sh): pass.
 
 Not done in this run
 --------------------

@@ -49,7 +49,7 @@ after it change records, this file and the design review only.
 | Bank sign-off | `bank-route-15`: SIGNOFF FAIL, 22 checks pass; open in signoff/pending: routing (one M4 short at `g_sram[1]`'s `write_data[109]` pin), slack (setup -38.8 ps, hold -15.6 ps at FF) and record; drc, lvs, clocks and electrical failed only on their stale pending rows, which are removed |
 | Top `ilmenite_occ` | `top-route-3`: tree -6.2 ps, global route -132.6 ps and zero overflow, router clean after five iterations (5,931, 721, 487, 17, 0), final -45.4 ps setup, -36.6 ps hold slow and -26.2 ps fast; 151 slew violator lines in the final report (worst 505 ps at the camera reset synchronizer) |
 | Top sign-off | last verdict `top-route-2`: SIGNOFF FAIL, 20 checks pass; every miss is in signoff/pending (runs/top_route_2.rst). That run needed more than the machine's 48 GB and ran with a swap file added by hand; the run on `top-route-3` uses `-j 6` with a memory log |
-| Own checks on the routed hierarchy | `top-route-3` on `bank-route-15`: flat timing FAIL (slow setup -120.4 ps, slow hold -61.3 ps, fast hold -26.1 ps, 35 drivers without parasitics) with the clock skew items passing (banks 21.4 to 45.0 ps ahead at SS); SLVT 2.9% and 4.6% pass; floor plan 19 of 19 pass; the bank's scan flush passes (2,241 flops) |
+| Own checks on the routed hierarchy | `top-route-3` on `bank-route-15`: flat timing FAIL (slow setup -120.4 ps, slow hold -61.3 ps, fast hold -26.1 ps, 35 drivers without parasitics) with the clock skew items passing (banks 21.4 to 45.0 ps ahead at SS); SLVT 2.9% and 4.6% pass; floor plan 19 of 19 pass; scan flush passes through the bank's four chains (2,241 flops) and the top's six (24,489 flops); four-state reset simulation passes |
 | Timing ECO | the stage is reworked but not in the flow (`ECO_REPAIR` 0): a trial on `bank-route-15` met setup (+6.9 ps) and made hold worse |
 | Revision `eco1120` | not started |
 
