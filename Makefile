@@ -79,10 +79,11 @@ endif
 # STAGE HASHES
 # A stage reruns when the content of its inputs or settings changes. Each
 # .hash file is rewritten only when that content differs, so make compares
-# the dates of files that change with their content alone.
+# the dates of files that change with their content alone. The thread count
+# is a setting too, and each level fixes its own (flow/LEVEL.mk).
 define hash
 @mkdir -p $(@D) $(LOG_DIR)
-@{ for file in $(filter-out FORCE,$^); do sha256sum < $$file; done; echo '$(strip $(1))'; } | sha256sum > $@.new
+@{ for file in $(filter-out FORCE,$^); do sha256sum < $$file; done; echo '$(strip $(1)) threads $(THREADS)'; } | sha256sum > $@.new
 @if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
 endef
 

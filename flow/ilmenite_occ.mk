@@ -1,3 +1,9 @@
+# THREADS
+# Every stage of the top runs on eleven threads, whatever make is given, and
+# the count is part of each stage's hash, so that a rebuild repeats the
+# layout (see flow/occ_bank.mk).
+override THREADS := 11
+
 # SYNTHESIS
 # The bank is a hardened macro here, and its RTL is read for its ports
 # only. The SRAM's Liberty lets the elaborator resolve the bank's body.

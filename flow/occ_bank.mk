@@ -1,3 +1,9 @@
+# THREADS
+# Every stage of the bank runs on six threads, whatever make is given, and
+# the count is part of each stage's hash, so that a rebuild repeats the run
+# that the records name.
+override THREADS := 6
+
 # SYNTHESIS
 BANK_RTL := $(sort $(wildcard rtl/occ_bank*.sv))
 RTL_FILES := rtl/occ_pkg.sv rtl/occ_sram.sv rtl/occ_clock_gate.sv rtl/occ_sync_bit.sv rtl/occ_reset_sync.sv $(BANK_RTL)
