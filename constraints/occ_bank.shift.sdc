@@ -33,6 +33,15 @@ set top_share [expr {0.85 * $period}]
 # gives up a little less.
 set queue_share [expr {0.70 * $period}]
 set request_share [expr {0.80 * $period}]
+# The request leaves a register of the top's read stage and crosses the
+# spine through its repeaters before it reaches any bank, so it arrives at
+# least 5% of the period after the top's clock edge. The bank counts its hold
+# from there: with 0, the input registers needed about 39 ps of delay at FF
+# where setup left room for only about 30 ps of it at SS (the clock derates
+# on the bank's insertion delay cost both checks), and hold repair stopped
+# with the misses standing. The top times the rest of the hold against the
+# bank's view, and flat timing times the path whole.
+set request_min [expr {0.05 * $period}]
 
 # queue write and credit return
 set_input_delay {*}$outside -max $queue_share [get_ports {qin_valid[*] qin_data[*]}]
@@ -42,7 +51,7 @@ set_output_delay {*}$outside -min 0 [get_ports qcr_valid]
 
 # read request and response
 set_input_delay {*}$outside -max $request_share [get_ports {rdq_valid rdq_addr[*] rdq_lane rdq_marker rdq_epoch}]
-set_input_delay {*}$outside -min 0 [get_ports {rdq_valid rdq_addr[*] rdq_lane rdq_marker rdq_epoch}]
+set_input_delay {*}$outside -min $request_min [get_ports {rdq_valid rdq_addr[*] rdq_lane rdq_marker rdq_epoch}]
 set_output_delay {*}$outside -max $top_share [get_ports {rsp_valid rsp_lane rsp_data[*] rsp_starved}]
 set_output_delay {*}$outside -min 0 [get_ports {rsp_valid rsp_lane rsp_data[*] rsp_starved}]
 

@@ -13,9 +13,10 @@ name = "fakeram_256x128"
 # Bank inputs and outputs are registered inside the bank within 15% of the
 # period, so 85% lies outside. The queue write comes from slice registers
 # beside the bank's pins and leaves 30% inside, as does the reset, and the
-# read request 20%. Scan
-# ports hop straight between neighbouring banks and take half the period each
-# side.
+# read request 20%. The read request leaves a register of the top's read
+# stage and crosses the spine before it reaches a bank, so the bank counts
+# its hold from 5% of the period. Scan ports hop straight between
+# neighbouring banks and take half the period each side.
 [[timing.port]]
 name = ["qin_*", "core_rst_n"]
 modes = ["func", "shift"]
@@ -26,7 +27,7 @@ load_ff = 10
 [[timing.port]]
 name = ["rdq_*"]
 modes = ["func", "shift"]
-input_pct = [0, 80]
+input_pct = [5, 80]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
