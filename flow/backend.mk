@@ -53,20 +53,38 @@ $(LEVEL_DIR)/9_drt.odb: $(LEVEL_DIR)/9_drt.hash
 	$(call run,9_drt,$(call openroad_run,flow/detail_route.tcl))
 
 # TIMING ECO
-# The last misses are repaired on the routed database, from its extracted
-# parasitics, and only the changed nets are routed again.
-# The first pass leaves the round out: on the bank's routed database the
-# resizer crashed in buffer removal and then stopped on a net whose global
-# route missed a pin (RSZ-0074), bank-route-7.
+# The last misses are repaired on the routed database in rounds. Each round
+# is timed from the extraction of the one before, and only the changed nets
+# are routed again. Each round's figures go to reports/9_eco.txt.
+# The stage is left out until a round routes without new violations: in
+# bank-eco-1 the round met setup and hold before its route, and the route
+# then kept 413 violations (see runs/bank_closure_1.rst).
 export ECO_REPAIR ?= 0
+export ECO_ROUNDS ?= 1
 ECO_SCRIPTS := flow/common.tcl flow/repair.tcl flow/hold.tcl flow/extract.tcl flow/eco.tcl $(LAYER_SCRIPTS)
 
 $(LEVEL_DIR)/9_eco.hash: $(LEVEL_DIR)/9_drt.odb $(ECO_SCRIPTS) $(SDC_FILES) FORCE
-	$(call hash,$(ECO_REPAIR) $(HOLD_MARGIN) $(SETUP_MARGIN) $(ROUTE_ITERATIONS) $(ROUTE_VIOLATIONS_ALLOWED) $(MAX_ROUTING_LAYER) $(DONT_USE_CELLS) $(CELL_PADDING) $(CHANNEL_CELL_PADDING))
+	$(call hash,$(ECO_REPAIR) $(ECO_ROUNDS) $(PERIOD) $(JUDGE_PERIOD) $(HOLD_MARGIN) $(ROUTE_ITERATIONS) $(MAX_ROUTING_LAYER) $(DONT_USE_CELLS) $(CELL_PADDING) $(CHANNEL_CELL_PADDING))
+
+define newline
+
+
+endef
+
+define eco_round
+$(call run,9_eco_$(1),ECO_ROUND=$(1) ECO_STEP=repair $(call openroad_run,flow/eco.tcl))
+$(call run,9_eco_$(1)_route,( for attempt in 1 2 3 4; do ECO_ROUND=$(1) ECO_STEP=route $(call openroad_run,flow/eco.tcl); status=$$?; [ $$status -eq 3 ] || break; done; exit $$status ))
+endef
+
+define eco_rounds
+$(call run,9_drt_extract,EXTRACT_ODB=$(LEVEL_DIR)/9_drt.odb EXTRACT_SPEF=$(LEVEL_DIR)/9_drt.spef $(call openroad_run,flow/extract.tcl))
+@rm -f $(LEVEL_DIR)/reports/9_eco.txt $(LEVEL_DIR)/9_eco_*.odb
+$(foreach round,$(shell seq $(ECO_ROUNDS)),$(call eco_round,$(round))$(newline))
+cp $(LEVEL_DIR)/9_eco_$(ECO_ROUNDS).odb $@
+endef
 
 $(LEVEL_DIR)/9_eco.odb: $(LEVEL_DIR)/9_eco.hash
-	$(if $(filter 1,$(ECO_REPAIR)),$(call run,9_drt_extract,EXTRACT_ODB=$(LEVEL_DIR)/9_drt.odb EXTRACT_SPEF=$(LEVEL_DIR)/9_drt.spef $(call openroad_run,flow/extract.tcl)))
-	$(call run,9_eco,$(call openroad_run,flow/eco.tcl))
+	$(if $(filter 1,$(ECO_REPAIR)),$(eco_rounds),$(call run,9_eco,$(call openroad_run,flow/eco.tcl)))
 
 # FILL AND FINAL REPORTS
 # Plain fillers only: decap cells carry M1 shapes that can break spacing to

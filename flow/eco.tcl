@@ -1,61 +1,163 @@
-# TIMING ECO ON THE ROUTED DATABASE
-# The last setup and hold misses are repaired on the routed database, timed
-# with the parasitics extracted from its wires. Only new, resized and moved
-# cells are legalised, and only the nets whose pins changed lose their
-# wires and are routed again. The round follows the ECO steps in "signoff
-# help closing" (ECOs).
 source flow/common.tcl
 source flow/repair.tcl
 source flow/hold.tcl
-load_stage $level_dir/9_drt.odb
-set ::clock_tree_built 1
-set block [ord::get_db_block]
 
-# A level may leave the round out (ECO_REPAIR 0). The routed database then
+# A level may leave the ECO out (ECO_REPAIR 0). The routed database then
 # passes through unchanged.
 if {!$::env(ECO_REPAIR)} {
+  load_stage $level_dir/9_drt.odb
   puts "timing ECO left out (ECO_REPAIR 0)"
   save_stage 9_eco
   exit
 }
 
-# PARASITICS
-# The routed wires were extracted in a session of their own (extract.tcl),
-# since extraction drops the router's patches from the database in memory.
-# Each corner reads the file itself, as in the final stage.
-foreach corner {slow fast} {
-  read_spef -corner $corner $level_dir/9_drt.spef
-}
+# ROUND
+# A round is two sessions: the repair (ECO_STEP repair), and the detailed
+# route (ECO_STEP route), which does not hold the parasitics and timing
+# graph of the repair in memory. Each round reads the database and the
+# extracted parasitics of the round before.
+set round $::env(ECO_ROUND)
+set step $::env(ECO_STEP)
+set input [expr {$round == 1 ? "9_drt" : "9_eco_[expr {$round - 1}]"}]
+set output 9_eco_$round
+set spef $level_dir/$input.spef
+set base_period $::env(PERIOD)  ;# the SDC sets a global named period
+set ::clock_tree_built 1
 
-# CONSTRAINTS
-# Setup is judged in the functional mode, hold with scan_en and test_mode
-# free (read_hold_constraints in flow/repair.tcl).
-proc read_eco_constraints {scan_free} {
-  if {$scan_free} {
-    read_hold_constraints
-  } else {
-    uplevel #0 {read_constraints}
-  }
-}
-
-proc report_slack {label} {
-  set file [open $::reports/9_eco.txt a]
+# TIMING FIGURES
+# Each corner reads the parasitics itself, as in the final stage.
+proc read_parasitics {} {
   foreach corner {slow fast} {
-    puts $file [format "%s, %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" \
-      $label $corner \
-      [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
-      [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+    read_spef -corner $corner $::spef
   }
+}
+
+proc read_period {period} {
+  set ::env(PERIOD) $period
+  read_constraints
+}
+
+# Setup at the slow corner and at both periods, hold at both corners with
+# scan_en and test_mode free.
+proc timing_figures {} {
+  read_period $::env(JUDGE_PERIOD)
+  set judge [worst_slack -max -corner slow]
+  read_period $::base_period
+  set figures [list [worst_slack -max -corner slow] [total_negative_slack -max -corner slow]]
+  read_hold_constraints
+  lappend figures [worst_slack -min -corner slow] [worst_slack -min -corner fast] $judge
+  read_constraints
+  return $figures
+}
+
+proc report_line {text} {
+  set file [open $::reports/9_eco.txt a]
+  puts $file "round $::round $text"
   close $file
 }
 
-file delete $reports/9_eco.txt
-read_eco_constraints 0
-report_slack "routed, func"
-read_eco_constraints 1
-report_slack "routed, scan free"
+proc report_figures {label figures} {
+  lassign $figures setup tns hold_slow hold_fast judge
+  report_line [format "%s: setup WNS %.1f ps, TNS %.1f ps (SS); hold WNS %.1f ps (SS), %.1f ps (FF); setup WNS at %s ps %.1f ps" \
+    $label $setup $tns $hold_slow $hold_fast $::env(JUDGE_PERIOD) $judge]
+}
+
+proc violation_count {report} {
+  if {![file exists $report]} {
+    error "router report $report is missing"
+  }
+  set file [open $report r]
+  set count [regexp -all -line {^\s*violation type} [read $file]]
+  close $file
+  return $count
+}
+
+proc strip_wire {net} {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+
+# DETAILED ROUTE
+if {$step eq "route"} {
+  if {![file exists $level_dir/${output}_repair.odb]} {
+    puts "round $round changed nothing"
+    exit
+  }
+  load_stage $level_dir/${output}_repair.odb
+  set block [ord::get_db_block]
+
+  # The router stops with DRT-1231 on a pin without an access point, which
+  # an ECO can cause on a net that it did not touch. That net loses its
+  # wires too, the database is written back, and the route starts again in
+  # a new session (exit status 3, flow/backend.mk). Run again in the same
+  # session, the router kept 413 violations through all its iterations
+  # (bank-eco-1).
+  set route_log $reports/${output}_route.log
+  if {[catch {tee -file $route_log [list detailed_route -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1 \
+      -output_drc $reports/${output}_violations.rpt]} message]} {
+    if {$message ne "DRT-1231"} {
+      error $message
+    }
+    set file [open $route_log r]
+    set line [lindex [regexp -all -inline -line {^.*DRT-1231.*$} [read $file]] end]
+    close $file
+    set stripped {}
+    foreach pin [regexp -all -inline {[^\s()']+/[^\s()',.]+} $line] {
+      regexp {^(.*)/([^/]*)$} $pin -> inst_name pin_name
+      foreach name [list $inst_name [string map {\\ {}} $inst_name]] {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} continue
+        set iterm [$inst findITerm $pin_name]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+          strip_wire [$iterm getNet]
+          lappend stripped [[$iterm getNet] getName]
+        }
+        break
+      }
+    }
+    if {[llength $stripped] == 0} {
+      error "DRT-1231 names no pin of a net: $line"
+    }
+    write_db $level_dir/${output}_repair.odb
+    puts "DRT-1231: wires removed from [join $stripped {, }], routing again in a new session"
+    exit 3
+  }
+
+  # The ECO may leave the router's count as it was, never above it. The
+  # database is written first, so that a failed round can be looked at.
+  check_antennas -report_file $reports/${output}_antennas.txt
+  save_stage $output
+  file delete $level_dir/${output}_repair.odb
+  set before [violation_count $reports/${input}_violations.rpt]
+  set after [violation_count $reports/${output}_violations.rpt]
+  report_line "router violations: $before before, $after after"
+  if {$after > $before} {
+    error "the ECO route left $after violations against $before before, see $reports/${output}_violations.rpt"
+  }
+
+  # Timed again from the new wires once the database is written. The next
+  # round reads these parasitics.
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $level_dir/$output.spef
+  set spef $level_dir/$output.spef
+  read_parasitics
+  report_figures after [timing_figures]
+  check_constraints
+  set file [open $reports/9_eco.txt r]
+  puts [read $file]
+  close $file
+  exit
+}
 
 # STATE BEFORE THE REPAIR
+file delete $level_dir/${output}_repair.odb
+load_stage $level_dir/$input.odb
+set block [ord::get_db_block]
+read_parasitics
+set before [timing_figures]
+report_figures before $before
+
 proc net_pins {net} {
   return [lsort [lmap iterm [$net getITerms] {
     string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
@@ -71,20 +173,143 @@ foreach net [$block getNets] {
 }
 set old_insts [dict create]
 foreach inst [$block getInsts] {
-  dict set old_insts [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+  dict set old_insts [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+set instances [dict size $old_insts]
+
+# INCREMENTAL GLOBAL ROUTE
+# Every edit from here is made with the global router watching, which
+# reroutes the nets that change. A resize before it crashed the router's
+# callback (signal 11 in GlobalRouter::addDirtyNet).
+set top_level [[[[ord::get_db] getTech] findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
+foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
+  if {[[[[ord::get_db] getTech] findLayer $layer] getRoutingLevel] <= $top_level} {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}
+global_route -start_incremental
+
+# CELLS THAT DRIVE NOTHING
+# A cell with an output net but no sink on any of its outputs is removed,
+# and then the cells that drove only it, until none is left. The tree
+# builder's dummy loads have no output net and stay, since the tree was
+# balanced with their load.
+set removed {}
+while 1 {
+  set dead {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst isDoNotTouch]} continue
+    set outputs 0
+    set sinks 0
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      incr outputs
+      set net [$iterm getNet]
+      incr sinks [llength [$net getBTerms]]
+      foreach other [$net getITerms] {
+        if {[$other isInputSignal]} {
+          incr sinks
+        }
+      }
+    }
+    if {$outputs > 0 && $sinks == 0} {
+      lappend dead $inst
+    }
+  }
+  if {[llength $dead] == 0} break
+  foreach inst $dead {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] in $signal_types} {
+        lappend nets [$iterm getNet]
+      }
+    }
+    lappend removed "[$inst getName] ([[$inst getMaster] getName])"
+    odb::dbInst_destroy $inst
+    foreach net $nets {
+      if {[llength [$net getITerms]] + [llength [$net getBTerms]] == 0} {
+        odb::dbNet_destroy $net
+      }
+    }
+  }
+}
+puts "cells removed: [join $removed {, }]"
+
+# REPAIR PARASITICS
+# Nets that the repair changes get estimates from placement, and every other
+# net keeps its extracted parasitics. The file is read again between
+# repairs, and then names removed cells and pins that moved to new buffers,
+# which it cannot annotate.
+estimate_parasitics -placement
+suppress_message STA 1648
+suppress_message STA 1650
+suppress_message STA 1651
+read_parasitics
+
+# SLEW AND CAPACITANCE
+# repair_design builds its buffer trees from the routes that the global
+# router reads back from the wires. After the setup repair it stopped on
+# nets where those reached the driver only (RSZ-0074), so it runs first.
+# scan_en and test_mode are left free, so that their trees are repaired
+# too.
+read_hold_constraints
+repair_design -slew_margin 10 -cap_margin 10
+read_constraints
+report_figures "after slew and capacitance repair (estimates on changed nets)" [timing_figures]
+
+# SETUP REPAIR
+# Repair sees a net's extracted parasitics only until it changes a cell on
+# it, and then an estimate, which is optimistic on routed wires. Setup is
+# therefore repaired by sizing and threshold swaps only, which leave every
+# net as extracted, and the parasitics are read again before each pass.
+proc repair_setup_extracted {passes} {
+  for {set pass 0} {$pass < $passes} {incr pass} {
+    read_parasitics
+    set wns [worst_slack -max -corner slow]
+    puts [format "setup pass %d at %s ps: WNS %.1f ps" $pass $::env(PERIOD) $wns]
+    if {$wns >= 0 || ($pass > 0 && $wns <= $last_wns)} break
+    set last_wns $wns
+    repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 10 \
+      -skip_buffering -skip_buffer_removal -skip_gate_cloning -skip_pin_swap
+  }
+  read_parasitics
 }
 
-# REPAIR
-global_route -start_incremental
-read_eco_constraints 0
-# Buffer removal crashed the resizer on the extracted nets (signal 11 in
-# its unbuffer move), and rebuffering stopped it on a net whose global
-# route it could not rebuild (RSZ-0074), so setup is repaired by sizing,
-# threshold swaps and pin swaps only.
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -max_passes 10 \
-  -skip_buffer_removal -skip_gate_cloning -skip_buffering
-read_eco_constraints 1
+repair_setup_extracted 4
+report_figures "after setup sizing" [timing_figures]
+
+# The judging period is taken as far as two more passes of sizing reach,
+# and never at the cost of hold. Its threshold swaps on the read request
+# ports had sped up a hold buffer there and left hold 3 ps worse at both
+# corners, so cells on paths within the hold margin are kept as they are.
+read_hold_constraints
+set hold_cells {}
+foreach corner {slow fast} {
+  foreach path_end [find_timing_paths -path_delay min -corner $corner -group_path_count 10000 \
+      -endpoint_path_count 1 -slack_max $::env(HOLD_MARGIN)] {
+    foreach pin [[$path_end path] pins] {
+      lappend hold_cells {*}[get_cells -quiet -of_objects $pin]
+    }
+  }
+}
+set hold_cells [lsort -unique $hold_cells]
+puts "cells kept for hold at the judging period: [llength $hold_cells]"
+read_period $::env(JUDGE_PERIOD)
+if {[llength $hold_cells] > 0} {
+  set_dont_touch $hold_cells
+}
+repair_setup_extracted 2
+if {[llength $hold_cells] > 0} {
+  unset_dont_touch $hold_cells
+}
+read_period $base_period
+report_figures "after sizing at the judging period" [timing_figures]
+
+# HOLD REPAIR
+read_hold_constraints
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -repair_tns 100
+read_constraints
+report_figures "after hold repair" [timing_figures]
 
 # LEGALISATION
 # Cells that the repair did not touch are locked, so that only new and
@@ -102,9 +327,11 @@ legalise
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+check_placement -verbose
+connect_supplies
 
 # CHANGED NETS
-# A net is routed again if its pins changed, or if any cell on it is new,
+# A net loses its wires if its pins changed, or if any cell on it is new,
 # resized or moved.
 set changed_insts [dict create]
 set added 0
@@ -112,75 +339,122 @@ set resized 0
 set moved 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  set state [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
   if {![dict exists $old_insts $name]} {
     incr added
-  } elseif {[lindex [dict get $old_insts $name] 0] ne [lindex $state 0]} {
+  } elseif {[lindex [dict get $old_insts $name] 0] ne [[$inst getMaster] getName]} {
     incr resized
-  } elseif {[lindex [dict get $old_insts $name] 1] ne [lindex $state 1]} {
+  } elseif {[lindex [dict get $old_insts $name] 1] ne [$inst getLocation]} {
     incr moved
   } else {
     continue
   }
   dict set changed_insts $name 1
 }
-set removed [expr {[dict size $old_insts] + $added - [llength [$block getInsts]]}]
+
 set rerouted 0
 foreach net [$block getNets] {
   if {[$net getSigType] ni $signal_types} continue
   set name [$net getName]
-  set pins [net_pins $net]
-  set changed [expr {![dict exists $old_nets $name] || [dict get $old_nets $name] ne $pins}]
-  if {!$changed} {
-    foreach iterm [$net getITerms] {
-      if {[dict exists $changed_insts [[$iterm getInst] getName]]} {
-        set changed 1
-        break
-      }
-    }
+  set changed [expr {![dict exists $old_nets $name] || [dict get $old_nets $name] ne [net_pins $net]}]
+  foreach iterm [$net getITerms] {
+    if {$changed} break
+    set changed [dict exists $changed_insts [[$iterm getInst] getName]]
   }
-  if {$changed && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+  if {$changed} {
+    strip_wire $net
     incr rerouted
   }
 }
-set file [open $reports/9_eco.txt a]
-puts $file "cells added $added, resized $resized, moved $moved, removed $removed; nets routed again $rerouted"
+
+# KEPT VIOLATIONS
+# The nets that the router named in the violations it kept lose their wires
+# too, with their neighbours below, so that the router takes them again
+# from a clean start. In bank-route-15 and bank-route-16 these were M4 shorts
+# between an SRAM's write data wire and the SRAM's own obstruction at its
+# pin.
+set kept_nets {}
+set file [open $reports/${input}_violations.rpt r]
+foreach {-> name} [regexp -all -inline {net:(\S+)} [read $file]] {
+  foreach candidate [list $name [string map {\\ {}} $name]] {
+    set net [$block findNet $candidate]
+    if {$net ne "NULL"} {
+      if {[$net getSigType] in $signal_types} {
+        lappend kept_nets $net
+      }
+      break
+    }
+  }
+}
 close $file
-check_placement -verbose
-connect_supplies
-
-# ROUTING
-global_route -end_incremental -congestion_report_file $reports/9_eco_congestion.rpt
-detailed_route -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1 \
-  -output_drc $reports/9_eco_violations.rpt
-set violations 0
-if {[file exists $reports/9_eco_violations.rpt]} {
-  set file [open $reports/9_eco_violations.rpt r]
-  set violations [regexp -all -line {^\s*violation type} [read $file]]
-  close $file
+set kept_nets [lsort -unique $kept_nets]
+foreach net $kept_nets {
+  strip_wire $net
+  foreach iterm [$net getITerms] {
+    if {![[[$iterm getInst] getMaster] isBlock]} {
+      dict set changed_insts [[$iterm getInst] getName] 1
+    }
+  }
 }
-puts "router violations after the ECO: $violations"
-if {$violations > $::env(ROUTE_VIOLATIONS_ALLOWED)} {
-  error "$violations routing violations remain, see $reports/9_eco_violations.rpt"
-}
-check_antennas -report_file $reports/9_eco_antennas.txt
+incr rerouted [llength $kept_nets]
+puts "nets in kept router violations routed again: [join [lmap net $kept_nets {$net getName}] {, }]"
 
-save_stage 9_eco
-
-# RESULT
-# Timed again from the new wires, after the database is written.
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $level_dir/9_eco.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $level_dir/9_eco.spef
+# NEIGHBOURS
+# With only the changed nets unrouted, the router kept 42 violations against
+# 1 before, nearly all within 2 um of a new hold buffer, where the old wires
+# left no room, and it stopped once on a pin without access beside one
+# (DRT-1231). The signal nets of every cell within 2 um of a changed cell
+# in its own row and the rows above and below are therefore routed again
+# too. Clock nets keep their wires.
+set dbu [$block getDbUnitsPerMicron]
+set reach [expr {2 * $dbu}]
+set row_reach [[[lindex [$block getRows] 0] getSite] getHeight]
+set bin [expr {5 * $dbu}]
+set bins [dict create]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  dict lappend bins [expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}] $inst
 }
-read_eco_constraints 0
-report_slack "after the ECO, func"
-read_eco_constraints 1
-report_slack "after the ECO, scan free"
-read_constraints
-check_constraints
-set file [open $reports/9_eco.txt r]
-puts [read $file]
-close $file
+set neighbours [dict create]
+foreach name [dict keys $changed_insts] {
+  set box [[$block findInst $name] getBBox]
+  set x0 [expr {[$box xMin] - $reach}]
+  set y0 [expr {[$box yMin] - $row_reach}]
+  set x1 [expr {[$box xMax] + $reach}]
+  set y1 [expr {[$box yMax] + $row_reach}]
+  for {set bx [expr {$x0 / $bin - 1}]} {$bx <= $x1 / $bin} {incr bx} {
+    for {set by [expr {$y0 / $bin - 1}]} {$by <= $y1 / $bin} {incr by} {
+      if {![dict exists $bins $bx,$by]} continue
+      foreach inst [dict get $bins $bx,$by] {
+        set other [$inst getBBox]
+        if {[$other xMax] > $x0 && [$other xMin] < $x1 && [$other yMax] > $y0 && [$other yMin] < $y1 &&
+            ![[$inst getMaster] isBlock]} {
+          dict set neighbours $inst 1
+        }
+      }
+    }
+  }
+}
+set beside 0
+foreach inst [dict keys $neighbours] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL RESET SCAN} || [$net getWire] eq "NULL"} continue
+    strip_wire $net
+    incr beside
+  }
+}
+incr rerouted $beside
+set touched [expr {$added + $resized + $moved}]
+report_line [format "cells: added %d, resized %d, moved %d (%.2f%% of %d instances), removed %d; nets routed again %d (%d beside changed cells)" \
+  $added $resized $moved [expr {100.0 * $touched / $instances}] $instances [llength $removed] $rerouted $beside]
+
+# A round that changed nothing passes its input on.
+global_route -end_incremental -congestion_report_file $reports/${output}_congestion.rpt
+if {$touched == 0 && [llength $removed] == 0 && [llength $kept_nets] == 0} {
+  file copy -force $reports/${input}_violations.rpt $reports/${output}_violations.rpt
+  file copy -force $spef $level_dir/$output.spef
+  save_stage $output
+  report_figures after $before
+  exit
+}
+save_stage ${output}_repair
