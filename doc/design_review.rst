@@ -272,3 +272,20 @@ from the timing of the first clock tree of the top.
      - ``bank-route-15``: sign-off's LVS of the bank finds no short, and
        the closest pin stands 0.096 um from a strap. The top's LVS on the
        rebuilt bank is pending its sign-off run.
+   * - R22
+     - Routed bank, ``bank-route-16``. Hold repair stopped at -16.1 ps at FF
+       on the read request inputs (``rdq_epoch`` to ``marker_epoch``,
+       ``rdq_addr`` to ``request_address``). With a minimum input delay of
+       0, counted from a register at the mean clock arrival, the derates on
+       the bank's 355 ps insertion left about 19 ps of setup at SS where
+       the hold buffers needed about 49.
+     - serious
+     - The bank counts the read request's hold from 5% of the period, the
+       least time the request takes from a register of the top's read stage
+       across the spine (constraints, both modes, and the sign-off
+       configuration's budget of 5 to 80%). The top times the rest of the
+       hold against the bank's view.
+     - ``bank-route-17``: the tree meets hold, the router ends with no
+       violation, and the bank's sign-off fails only on -8.8 ps of setup and
+       -4.9 ps of hold inside the queue. Flat timing of the top on this bank
+       is still to be run.

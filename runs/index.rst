@@ -56,6 +56,10 @@ top-clock-5       ilmenite_occ  clock tree           -3.0 (4)     -5.7         +
 top-clock-6       ilmenite_occ  clock tree           -3.0 (4)     n/a          +3.0      n/a       n/a    822.3 x 367.7 um             top_clock_3.rst
 top-clock-7       ilmenite_occ  clock tree           -3.0 (4)     n/a          +3.1      n/a       n/a    822.3 x 367.7 um             top_clock_3.rst
 top-route-3       ilmenite_occ  detailed route (12)  -45.4        -2079.6      -36.6     0         0      822.3 x 367.7 um             top_route_3.rst
+bank-route-16     occ_bank      detailed route (16)  -27.9        -256.9       -16.1     0         2      192.3 x 138.5 um             bank_closure_1.rst
+top-route-4       ilmenite_occ  global route (17)    -101.4       -31747.1     -8.0      0         n/a    822.3 x 367.7 um             bank_closure_1.rst
+bank-route-17     occ_bank      detailed route (18)  -8.8         -9.4         -4.9      0         0      192.3 x 138.5 um             bank_closure_1.rst
+bank-eco-1        occ_bank      timing ECO (19)      +7.4         0.0          +4.2      n/a       413    192.3 x 138.5 um             bank_closure_1.rst
 ================  ============  ===================  ===========  ===========  ========  ========  =====  ===========================  ==========================
 
 (1) Worst spine path at 892.9 ps on a stand-in bank view.
@@ -73,6 +77,9 @@ top-route-3       ilmenite_occ  detailed route (12)  -45.4        -2079.6      -
 (13) Global route stopped by hand in hold repair; its setup repair had ended at -93.3 ps.
 (14) Stopped by hand at the router violations given; timing from global route.
 (15) Stopped after the router's second (bank-rd-1) or first (bank-rd-2) iteration; timing from global route.
-(16) The router's own stop after 64 iterations, one violation kept; timing from the final database with fill, functional mode, before the timing ECO; hold is the worse corner.
+(16) The router's own stop after 64 iterations, its violations kept; timing from the final database with fill, functional mode, before the timing ECO; hold is the worse corner.
+(17) On bank-route-16, stopped by hand in the router's first iteration to free the machine; its tree stage gave the figures of top-route-3.
+(18) The router's own stop at zero violations after twelve iterations; timing from the final database with fill, functional mode, no timing ECO; hold is the worse corner.
+(19) Timing after the round's repair, with extracted parasitics on unchanged nets and estimates on changed ones; DRC is the router's count after the round's route.
 
 The queue depth study is in ``queue_depth.rst``.

@@ -56,5 +56,11 @@ Not done in this run
   +6.9 ps, one router violation before and after) also made hold worse
   (-10.9 to -15.3 ps slow, -17.5 to -20.3 ps fast); it is not yet part of
   the committed flow.
-- The top's sign-off on this run was started at the end of the session
-  (``-j 6``, with a memory log); its verdict is not part of this record.
+- The top's sign-off on this run (``-j 6``) did not finish: the machine
+  was replaced while it ran, and its logs went with it. Before that it had
+  reported lock, size, equiv, design, structure, bench, coverage, rtl,
+  gatesim, crossings, placement, mutants and grid as passing, and power and
+  lvs as failing only on their pending rows, which no longer applied (power
+  ran, and LVS found no short). Memory then stood at 37.4 GB at most, with
+  no swap used and 21.6 GB in the largest process. Its other checks gave no
+  verdict.

@@ -1,0 +1,420 @@
+Ilmenite-OCC integration notes
+==============================
+
+Ilmenite-OCC is the rolling semantic occupancy volume engine of the
+perception SoC. It fuses up to four voxel updates a cycle into a volume of
+128 x 128 x 4 voxels, recycles the slabs that leave the window as the
+vehicle moves, and returns pairs of columns on a readout stream. We build it
+in ASAP7 as the top level ``ilmenite_occ`` with eight instances
+(``u_bank_0`` to ``u_bank_7``) of one hardened partition ``occ_bank``, each
+holding eight ``fakeram_256x128`` SRAMs. The die is 822.3 x 367.7 um (0.302
+mm2, 2.24:1). The banks are 192.3 x 138.5 um and stand in two rows of four
+around a 70.2 um spine, with 10.8 um channels between the columns and a
+10.26 um ring (``top-place-1``, ``bank-place-2``). A 512-bit camera feature
+bus of the SoC crosses the block on a separate clock. The design is not
+signed off.
+
+Hand-off views
+--------------
+
+Every view except the SDC is built by make, and a stage reruns when the
+content of its inputs changes.
+
++-----------------+--------------------------------+----------------------------------------------------------------+
+| view            | make targets                   | output in ``build/<level>/``                                   |
++=================+================================+================================================================+
+| routed database | ``bank-final``, ``top-final``  | ``final.odb`` and ``final.def``, after fill                    |
++-----------------+--------------------------------+----------------------------------------------------------------+
+| GDS             | ``bank-gds``, ``top-gds``      | ``final.gds``, the top with the GDS of the bank merged         |
++-----------------+--------------------------------+----------------------------------------------------------------+
+| netlist         | ``bank-final``, ``top-final``  | ``final.v``, routed with fill (``1_synth.v`` from              |
+|                 |                                | ``bank-synth``, ``top-synth``)                                 |
++-----------------+--------------------------------+----------------------------------------------------------------+
+| SPEF            | ``bank-final``, ``top-final``  | ``final.spef``, one extraction with the platform rules         |
++-----------------+--------------------------------+----------------------------------------------------------------+
+| LEF             | ``bank-views``                 | ``views/occ_bank.lef``, abstract of the final database         |
++-----------------+--------------------------------+----------------------------------------------------------------+
+| Liberty         | ``bank-views``                 | ``views/occ_bank_slow.lib`` (SS),                              |
+|                 |                                | ``views/occ_bank_typical.lib`` (TT),                           |
+|                 |                                | ``views/occ_bank_fast.lib`` (FF)                               |
++-----------------+--------------------------------+----------------------------------------------------------------+
+| SDC             | none (checked in)              | ``constraints/<level>.func.sdc``,                              |
+|                 |                                | ``constraints/<level>.shift.sdc``                              |
++-----------------+--------------------------------+----------------------------------------------------------------+
+
+Each Liberty corner is written by a separate OpenROAD run, because a run
+that loads several corners gives all views the clock-to-output of the slow
+corner. The views are written from the functional SDC without its
+``set_driving_cell`` line, and that copy is kept beside them. The platform
+has no layout for the SRAM, and each ``fakeram_256x128`` stays an empty cell
+in both GDS files, which sign-off reads as a black box by its LEF pins.
+
+The SDC files take ``at_mean_arrival`` from the installed ``signoff``
+command and read only where that command is installed. The core period comes
+from ``PERIOD`` and is 925.9 ps unless it is set. ``make signoff`` builds
+both levels to GDS with the bank views and then runs the sign-off command
+and our checks, which takes hours.
+
+Some views that the hand-off asks for do not exist yet:
+
+- There is no SPEF per corner. The one extraction is read at both corners.
+- No target builds the views of both revisions. The ``eco1120`` revision has
+  no target, no ECO script and no sign-off configuration.
+- No target writes the SDC of a mode. The Liberty views, and the SDC copy
+  beside them, are of ``func`` only.
+- ``make top-views`` exists through the same rules as the bank target, but
+  ``make signoff`` does not build it and no run record shows it run.
+
+Pins and layers
+---------------
+
+On the west and east edges the groups run from south to north. Their pins
+are spread evenly over the height of the spine, less 1 um at each end, with
+2 um between groups, and they alternate between M4 and M6 tracks.
+
++------------------+--------------------------------------------------------------------+------+--------+
+| edge, group      | ports                                                              | pins | layer  |
++==================+====================================================================+======+========+
+| west, register   | ``reg_clk``, ``reg_rst_n``, ``reg_req``, ``reg_we``,               | 75   | M4, M6 |
+|                  | ``reg_addr[5:0]``, ``reg_wdata[31:0]``, ``reg_ack``,               |      |        |
+|                  | ``reg_rdata[31:0]``                                                |      |        |
++------------------+--------------------------------------------------------------------+------+--------+
+| west, scan       | ``scan_en``, ``test_mode``, ``scan_in[5:0]``, ``scan_out[5:0]``    | 14   | M4, M6 |
++------------------+--------------------------------------------------------------------+------+--------+
+| west, clock      | ``core_clk``, ``core_rst_n``                                       | 2    | M4, M6 |
++------------------+--------------------------------------------------------------------+------+--------+
+| west, update     | ``upd_tvalid``, ``upd_tuser``, ``upd_tready``,                     | 291  | M4, M6 |
+|                  | ``upd_tkeep[31:0]``, ``upd_tdata[255:0]``                          |      |        |
++------------------+--------------------------------------------------------------------+------+--------+
+| east, request    | ``rdq_tvalid``, ``rdq_tready``, ``rdq_tdata[29:0]``                | 32   | M4, M6 |
++------------------+--------------------------------------------------------------------+------+--------+
+| east, response   | ``rdo_tvalid``, ``rdo_tready``, ``rdo_tuser[1:0]``,                | 260  | M4, M6 |
+|                  | ``rdo_tdata[255:0]``                                               |      |        |
++------------------+--------------------------------------------------------------------+------+--------+
+| north, camera    | ``cam_in_data[255:0]``, ``cam_in_valid``, ``cam_clk``,             | 515  | M7     |
+|                  | ``cam_rst_n``, ``cam_in_data[511:256]``, west to east              |      |        |
++------------------+--------------------------------------------------------------------+------+--------+
+| south, camera    | ``cam_out_data[255:0]``, ``cam_out_valid``,                        | 513  | M7     |
+|                  | ``cam_out_data[511:256]``, west to east                            |      |        |
++------------------+--------------------------------------------------------------------+------+--------+
+| die face, supply | ``VDD`` and ``VSS`` on the bump straps                             |      | M9     |
++------------------+--------------------------------------------------------------------+------+--------+
+
+The top routes signals on M2 to M7 and clock nets on M5 to M7, although the
+router still takes clock leaf nets on the lower layers. The banks route M1
+to M5 and leave M6 and above to the top. M8 and M9 carry power only.
+
+Clocks
+------
+
+The three clocks are asynchronous to each other. Apart from the resets, the
+only crossing is the register port, whose request and acknowledge pass
+two-stage synchronizers while its buses are held. Every path between
+``reg_clk`` and ``core_clk`` is bounded to one core period.
+
++--------------+----------------------------------------------------+-------------------+----------------------+
+| clock        | period in ``func``                                 | setup uncertainty | pin                  |
++==============+====================================================+===================+======================+
+| ``core_clk`` | 925.9 ps (base), 892.9 ps (``eco1120``, not built) | 27.8 ps in both   | west, clock group    |
++--------------+----------------------------------------------------+-------------------+----------------------+
+| ``cam_clk``  | 1,000 ps                                           | 30 ps             | north, centre of the |
+|              |                                                    |                   | camera row           |
++--------------+----------------------------------------------------+-------------------+----------------------+
+| ``reg_clk``  | 10,000 ps                                          | 300 ps            | west, register group |
++--------------+----------------------------------------------------+-------------------+----------------------+
+
+Hold uncertainty is 8 ps on all three clocks. In ``shift`` all of them run
+at 10,000 ps with 300 ps of setup uncertainty. Both modes take 5% early and
+late derates on cells and nets, and 10% on the SRAM, which has a typical
+view only. Placement is also judged at 892.9 ps, even for the base revision.
+
+The top registers of ``core_clk`` hang on a tree of ``BUFx12`` buffers. The
+eight bank clock pins are taken off the port before that tree is built and
+are driven by a separate trunk. The two banks of a column meet at one buffer
+on the spine just above the camera band, and the columns are joined in pairs
+along the spine, which puts each bank pin at the same wire length from the
+root. The trunk or the top tree is then delayed at its root until each bank,
+taken at its pin arrival plus the mean register arrival of the routed bank,
+meets the mean arrival of the top registers at SS.
+
+``cam_clk`` runs from its pin on the centre line of the die, the middle of
+the centre channel, to the register band at the centre of the spine. Its
+leaves are cut into runs of at most eight registers within 20 um.
+``reg_clk`` stays local to the west end.
+
+The port budgets count from the mean clock arrival of the registers of their
+clock in the layout, taken midway between early and late, with clock gates
+left out (``at_mean_arrival``). The outside timing of each port is referred
+to that mean, not to the clock pin. Sign-off holds each port register within
+5% of the period of that mean (46.3 ps on ``core_clk`` and 50 ps on
+``cam_clk``).
+
++------------------------------------------------+------------------------------------+-------------------+
+| figure                                         | value                              | run               |
++================================================+====================================+===================+
+| core_clk registers of the top, mean, extracted | 935.9 ps SS, 529.4 ps FF           | ``top-route-2``   |
++------------------------------------------------+------------------------------------+-------------------+
+| cam_clk registers, mean, extracted             | 407.5 ps SS                        | ``top-route-2``   |
++------------------------------------------------+------------------------------------+-------------------+
+| registers inside the routed bank, mean         | 351.3 ps SS, 192.9 ps FF           | ``bank-route-17`` |
++------------------------------------------------+------------------------------------+-------------------+
+| banks against the top registers, tree stage    | within 4.6 ps SS, 2.2 ps FF        | ``top-route-3``   |
++------------------------------------------------+------------------------------------+-------------------+
+| banks ahead of the top registers, flat timing  | 21.4 to 45.0 ps SS, 17 to 21 ps FF | ``top-route-3``   |
++------------------------------------------------+------------------------------------+-------------------+
+
+The records give no mean arrival for the top registers of ``top-route-3``,
+and sign-off has not yet measured its port skew.
+
+Resets
+------
+
+Every reset is active low, asserted asynchronously and released through a
+two-stage synchronizer in its domain. The core and register-port resets are
+staged. Their ready and acknowledge registers enter and leave reset one edge
+ahead of the logic behind them. The banks take the core reset one edge after
+the top logic, from a register of the top, as a synchronous reset.
+
++----------------+--------------------------------+--------------------------------------------------------+
+| reset          | minimum low time               | what it clears                                         |
++================+================================+========================================================+
+| ``core_rst_n`` | 24 ``core_clk`` cycles (22.2   | the volume (by the initial clear), PRIOR, origin,      |
+|                | ns at 925.9 ps, 21.4 ns at     | counters, queues, pipelines, the output buffer and the |
+|                | 892.9 ps)                      | core side of the register port                         |
++----------------+--------------------------------+--------------------------------------------------------+
+| ``cam_rst_n``  | 4 ``cam_clk`` cycles           | both camera-bus stages (valid to 0)                    |
++----------------+--------------------------------+--------------------------------------------------------+
+| ``reg_rst_n``  | 4 ``reg_clk`` cycles           | the ``reg_clk`` side of the register port              |
++----------------+--------------------------------+--------------------------------------------------------+
+
+Each minimum covers the synchronizer, the staged reset pipeline and one edge
+of every clock gate in front of a register with a reset value. The core
+minimum is longer because a register-port reset can take up to 20 ns to drop
+a registered request, and the core must still be in reset when it sees the
+request low. If ``reg_rst_n`` falls after ``core_rst_n`` while both are low,
+``core_rst_n`` must stay low for its minimum after ``reg_rst_n`` fell. The
+host must lower ``reg_req`` by the first ``reg_clk`` edge of a register-port
+reset.
+
+After a core reset each bank clears all its words in 256 cycles, and
+``upd_tready`` and ``rdq_tready`` stay at 0 until all banks are done. Each
+reset alone and together is given in the interface specification (section
+Resets). In the SDC a reset port is bounded to one period of its domain on
+its way to the synchronizer, with no hold check. With ``test_mode`` at 1 the
+reset reaches its domain straight from the pin.
+
+Port budgets
+------------
+
+The shares below are taken outside the block, and each minimum delay is 0.
+Inputs are driven by ``BUFx2_ASAP7_75t_R``, and each output drives 10 fF.
+The ``eco1120`` revision keeps the percentages at its period, and only
+``core_clk`` changes.
+
++----------------------------------------------------+--------------+----------------+-----------------------+
+| ports in ``func``                                  | outside      | base, 925.9 ps | ``eco1120``, 892.9 ps |
++====================================================+==============+================+=======================+
+| inputs ``upd_*``, ``rdq_*``, ``rdo_tready``        | 40%          | 370.36 ps      | 357.16 ps             |
++----------------------------------------------------+--------------+----------------+-----------------------+
+| outputs ``upd_tready``, ``rdq_tready``, ``rdo_*``  | 50%          | 462.95 ps      | 446.45 ps             |
++----------------------------------------------------+--------------+----------------+-----------------------+
+| inputs ``reg_req``, ``reg_we``, ``reg_addr``,      | 40% of 10 ns | 4,000 ps       | 4,000 ps              |
+| ``reg_wdata``                                      |              |                |                       |
++----------------------------------------------------+--------------+----------------+-----------------------+
+| outputs ``reg_ack``, ``reg_rdata``                 | 50% of 10 ns | 5,000 ps       | 5,000 ps              |
++----------------------------------------------------+--------------+----------------+-----------------------+
+| ``cam_in_*``, ``cam_out_*``                        | 45% of 1 ns  | 450 ps         | 450 ps                |
++----------------------------------------------------+--------------+----------------+-----------------------+
+| ``scan_in[3:0]``, ``scan_out[3:0]``                | 50%          | 462.95 ps      | 446.45 ps             |
++----------------------------------------------------+--------------+----------------+-----------------------+
+| ``scan_in[4]``, ``scan_out[4]``                    | 50% of 1 ns  | 500 ps         | 500 ps                |
++----------------------------------------------------+--------------+----------------+-----------------------+
+| ``scan_in[5]``, ``scan_out[5]``                    | 50% of 10 ns | 5,000 ps       | 5,000 ps              |
++----------------------------------------------------+--------------+----------------+-----------------------+
+
+The figures are taken from the rounded periods that the SDC uses. In
+``shift`` the same percentages apply at 10,000 ps.
+
+Camera feature bus
+------------------
+
+The bus passes through two register stages of 513 bits (data and valid) on
+``cam_clk``, with nothing between them and no path to the other clocks.
+``cam_out_valid`` repeats ``cam_in_valid`` exactly two ``cam_clk`` edges
+later. ``cam_out_data`` repeats ``cam_in_data`` two edges later for each
+valid beat and holds the last valid beat otherwise, because only the second
+stage is gated. The 1,026 flip-flops sit in a band 14 um tall at the centre
+of the spine, under the span of the camera pins.
+
+Every bit enters on the north edge and leaves on the south edge at the same
+x, and runs straight down on M7 over the upper bank row, the spine and the
+lower row. The pins stand on M7 tracks 1.024 um apart (16 tracks of 0.064
+um), centred on ``cam_clk`` at the centre line of the die. The bus takes one
+M7 track in sixteen over its span, and global routing removes that share
+from the M7 capacity. The neighbours abut the block north and south and must
+meet these x positions.
+
+Power grid and IR drop
+----------------------
+
+The supply enters through a flip-chip bump array on a 35 um grid centred on
+the die, with VDD and VSS in a checkerboard and 16 um pads. The sign-off
+configuration feeds the grid at 1,016 VDD and 1,008 VSS points, 4 um apart
+on the M9 straps under each pad.
+
+- M9 carries four straps 1.6 um wide at a 4.0 um step (VDD, VSS, VDD,
+  VSS) under each bump column, and the supply pins of the top.
+- M8 carries four such straps across each bump row, three groups of them
+  along each SRAM row.
+- M5 carries straps at a 10.8 um pitch for the top cells.
+- Stacks join M1 to M2, M2 to M5, M5 to M8 (cut to eight rows) and M8 to M9.
+- Each bank is reached by stacks from the M8 straps that cross its M5
+  supply straps, which are its supply pins. Inside, the bank has M1 and M2
+  rails and M5 straps across the M4 supply stripes of its SRAMs.
+
+The static drop limit of 3% per rail is split between the levels, because
+their drops add:
+
+- 2.5% at the top (15.8 mV at 0.63 V), from the bumps to the bank supply
+  pins and the top rails
+- 0.5% in a bank (3.2 mV), from its M5 pins to its cells and SRAM pins
+
++-------------+-------------+--------------------------------------------------------------------+-------------------+
+| share       | limit       | measured                                                           | run               |
++=============+=============+====================================================================+===================+
+| top         | 2.5%        | VDD 0.99% at the bank pins and 1.42% at the top cells, VSS 1.35%   | ``top-place-1``   |
+|             |             | and 1.52%, floor plan grid, estimated loads                        |                   |
++-------------+-------------+--------------------------------------------------------------------+-------------------+
+| top         | 2.5%        | 1.59%, floor plan grid with eight-row M5-to-M8 stacks, estimated   | ``top-route-3``   |
+|             |             | loads                                                              |                   |
++-------------+-------------+--------------------------------------------------------------------+-------------------+
+| bank        | 0.5%        | 0.30% in the sign-off of the bank                                  | ``bank-route-17`` |
++-------------+-------------+--------------------------------------------------------------------+-------------------+
+| both levels | 3% per rail | not measured                                                       |                   |
++-------------+-------------+--------------------------------------------------------------------+-------------------+
+
+The top figures come from our check of the floor plan grid at TT and 0.7 V,
+with 3 mW per SRAM and 20 mW of logic in each bank and at the top. They are
+estimates, because the power of the workload run has not been used yet.
+Sign-off's IR check of the top passed on ``top-route-1`` with no figure
+recorded, could not run on ``top-route-2``, and has no recorded verdict on
+``top-route-3``.
+
+Scan and test
+-------------
+
+Full scan uses mux-D flip-flops (``SDFH``), whose only output is inverting,
+so a chain may invert. The chains are stitched by location after global
+placement, and no chain mixes clocks. The reset synchronizer stages and the
+register-port synchronizers are in no chain.
+
++---------+--------------+------------------------------------------------------------------+---------------------+
+| chain   | clock        | path                                                             | flops               |
++=========+==============+==================================================================+=====================+
+| 0 to 3  | ``core_clk`` | ``scan_in[i]``, chain i of ``u_bank_0``, 2, 4, 6, 7, 5, 3 and 1, | 5,845 to 5,854 each |
+|         |              | then the core registers of the top, to ``scan_out[i]``           |                     |
++---------+--------------+------------------------------------------------------------------+---------------------+
+| 4       | ``cam_clk``  | the two camera stages                                            | 1,026               |
++---------+--------------+------------------------------------------------------------------+---------------------+
+| 5       | ``reg_clk``  | the ``reg_clk`` side of the register port                        | 74                  |
++---------+--------------+------------------------------------------------------------------+---------------------+
+| bank, 4 | ``core_clk`` | ``scan_in`` at the west end of the bank pin edge to ``scan_out`` | 2,241 in all        |
+|         |              | at its east end                                                  |                     |
++---------+--------------+------------------------------------------------------------------+---------------------+
+
+Chain lengths are those of ``top-route-2`` (chains 0 to 3) and
+``top-place-1`` (chains 4 and 5). The scan flush passes through the six
+chains of the top (24,489 flops) and the four of the bank on ``top-route-3``
+and ``bank-route-15``. At 100 MHz a core chain loads in about 58.5 us and
+the camera chain in 10.3 us.
+
+``scan_en`` and ``test_mode`` are static controls, held at 0 in ``func`` and
+at 1 in ``shift`` by case analysis in the SDC. ``scan_en`` is also the test
+enable of all clock gates, and ``test_mode`` at 1 bypasses the reset
+synchronizers. The bank has no reset synchronizer, and its ``test_mode``
+port has no load. The shift SDC keeps the exceptions of the register port
+crossing, and shift timing is checked by sign-off only.
+
+Bank abstract
+-------------
+
+The upper row (``u_bank_0``, 2, 4 and 6) stands in R0 with its SRAMs to the
+north, and the lower row (``u_bank_1``, 3, 5 and 7) is mirrored (MX) with
+its SRAMs to the south, so every bank has its pin edge on the spine. Banks
+2k and 2k + 1 share column k.
+
+Every bank signal pin is on M5 on that edge. From west to east the groups
+are scan in (with ``scan_en`` and ``test_mode``), clear status, credit,
+queue write, clock and reset, read request, response and scan out. Each pin
+keeps two free M5 tracks between it and a supply strap pair. Every bank
+input is registered at the first edge inside, and every output comes from a
+register. The bank ports are given in the interface specification (section
+Bank partition).
+
++----------------------+----------------------+--------------------------------------+--------------------------+
+| view                 | make target          | made from                            | read by the top          |
++======================+======================+======================================+==========================+
+| placed abstract, LEF | ``bank-abstract``    | detailed placement, estimated        | synthesis, placement, CI |
+| and Liberty          |                      | parasitics, ideal clock              | floor plan               |
++----------------------+----------------------+--------------------------------------+--------------------------+
+| early views, Liberty | ``bank-early-views`` | global route, estimated parasitics,  | clock tree, global route |
+| only                 |                      | with insertion delay                 | and ECO                  |
++----------------------+----------------------+--------------------------------------+--------------------------+
+| routed views, LEF    | ``bank-views``       | final database and its extraction    | floor plan, final stage, |
+| and Liberty          |                      |                                      | sign-off                 |
++----------------------+----------------------+--------------------------------------+--------------------------+
+| mean register clock  | ``bank-final``       | extraction at SS and FF              | clock tree               |
+| arrival              |                      |                                      |                          |
++----------------------+----------------------+--------------------------------------+--------------------------+
+
+The obstructions of the routed LEF reach 1.6 um further toward the bank edge
+than those of the placed LEF, because of the wires from the pins. The SRAM
+has a typical Liberty view only, which all corners read with a 10% derate.
+The SRAM arcs in the bank views at SS and FF are estimates for that reason.
+The timing of the top reads a bank by its Liberty view, and only our flat
+timing reads both netlists with their parasitics.
+
+In ``func`` the bank takes 70% of the period outside on ``qin_*`` and
+``core_rst_n``, 80% on ``rdq_*``, 50% on the scan ports, ``scan_en`` and
+``test_mode``, and 85% on all other ports. Every minimum is 0 but that of
+``rdq_*``, which is 5% of the period, because the read request reaches a
+bank only after it has crossed the spine from a register of the top.
+
+Revision eco1120
+----------------
+
+The 1.12 GHz revision waits on the carmaker's approval of a faster camera
+frame rate. The base revision therefore signs off at 1.08 GHz, and both
+revisions are delivered.
+
+As planned, ``eco1120`` is closed in timing ECO rounds on the routed
+databases of the base revision. Logic, clock tree, macros and pins stay as
+they are, and the pins, outlines and clock structure above are meant to hold
+for both revisions. At most 3% of the instances of each level may be added,
+resized or moved, one bank master serves all eight instances, and setup
+uncertainty stays at 27.8 ps.
+
+No ``eco1120`` round has been run. The base revision's timing ECO stage is
+written but left out of the flow (``ECO_REPAIR`` 0): on ``bank-route-17``
+its repair reached +7.4 ps of setup at 925.9 ps, -17.7 ps at 892.9 ps and
++4.2 ps of hold at FF, and its route then kept 413 router violations
+(``bank-eco-1``). At placement the bank read -23.9 ps at 892.9 ps
+(``bank-place-2``) and the top -28.2 ps (``top-place-4``).
+
+Open items
+----------
+
+The design is not signed off. The last recorded verdict of both levels is
+SIGNOFF FAIL, and the sign-off of the top on ``top-route-3`` is not
+recorded. Every miss stands in ``signoff/pending`` with its figure, and the
+Status table of the README gives the latest state of each level. We do not
+copy them here, because their figures change from run to run.
+
+The open items that touch integration are:
+
+- setup and hold at both levels before any timing ECO, and flat timing
+  across the hierarchy
+- port skew, slew and the other electrical checks of the top
+- LVS, DRC, power and IR of the top in sign-off
+- the drop of the whole hierarchy with the power of the workload run
+- all views and the sign-off of ``eco1120``

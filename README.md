@@ -25,32 +25,32 @@ The design is **not signed off**. RTL freeze is declared at commit
 that made them; the runs are recorded in [runs/](runs/index.rst), with the
 commit of the flow that made them.
 
-The bank now routes to one router violation (`bank-route-15`, commit
-f640899 and the pin fix of 3b8f43e): its read multiplexers had piled up
-below the third SRAM channel mouth, which routability-driven placement at
-twice the placer's inflation spreads, and every eighth queue pin sat beside
-an M5 supply strap (runs/bank_route_study.rst). Its sign-off passes 22
-checks, LVS, DRC, clocks and electrical among them; open are one M4 short
-at an SRAM pin, setup and hold slack before the timing ECO, and the record.
-The top was rebuilt on it with a clock tree calibrated to extraction
-(`top-route-3`, commit 2e4e2ac, runs/top_route_3.rst): its router ends
-clean, and flat timing now puts every bank within the 46.3 ps skew limit.
-The top's sign-off of `top-route-3` had not finished when this was
-written, so the top's rows below still carry `top-route-2`'s verdict.
-CI passed in a fresh clone at commit b213823 (11 of 11 steps); the commits
-after it change records, this file and the design review only.
+The bank now routes clean (`bank-route-17`, commit d5b018e,
+runs/bank_closure_1.rst). Its read request inputs could not meet hold and
+setup together with buffers while the bank counted their hold from the top's
+clock edge, so the bank now counts it from 5% of the period, which the
+request spends crossing the spine. Its sign-off passes 25 checks, LVS, DRC,
+clocks, electrical, power and IR (0.30%) among them; open are setup -8.8 ps
+on two endpoints, hold -4.9 ps at FF on twelve, and the record. The timing
+ECO stage met both before its route, but its route kept 413 violations, so
+it is left out of the flow. The top has not been rebuilt on this bank: its
+last full run is `top-route-3` on `bank-route-15` (commit 2e4e2ac,
+runs/top_route_3.rst), whose sign-off was cut off before its verdict, so the
+top's rows in signoff/pending still carry `top-route-2`'s figures, less the power and LVS rows that it showed no longer apply. A top rebuilt on `bank-route-16` (`top-route-4`) repeated the tree of `top-route-3` and was stopped in detailed route. CI
+passed in a fresh clone at commit d5b018e (11 of 11 steps); the commits
+after it change records, documents and signoff/pending only.
 
 | item | state |
 |---|---|
 | RTL, both levels, full size | frozen at 72827b0; bench passes all runs (17 of 17, sustained 3.78); mutants pass at both levels in the sign-off runs |
 | Coverage | passes in both sign-off runs; 100% of lines and 99.6% of branches on the frozen RTL (`signoff run --only coverage`); part of CI |
 | Ordering models | two Murphi models pass (`make model`); the pipeline model is bounded to eight edges |
-| Bank `occ_bank` | `bank-route-15`: global route -5.9 ps, zero overflow, router 5,445 to 1 violation in 64 iterations, final -38.8 ps setup, -10.9 ps hold slow and -17.5 ps fast, no slew or capacitance violator |
-| Bank sign-off | `bank-route-15`: SIGNOFF FAIL, 22 checks pass; open in signoff/pending: routing (one M4 short at `g_sram[1]`'s `write_data[109]` pin), slack (setup -38.8 ps, hold -15.6 ps at FF) and record; drc, lvs, clocks and electrical failed only on their stale pending rows, which are removed |
+| Bank `occ_bank` | `bank-route-17`: tree hold +4.7 ps, global route -18.7 ps and zero overflow, router 6,902 to 0 violations in twelve iterations, final -8.8 ps setup, -2.9 ps hold slow and -4.9 ps fast, no slew or capacitance violator |
+| Bank sign-off | `bank-route-17`: SIGNOFF FAIL, 25 checks pass; open in signoff/pending: slack (setup -8.8 ps on 2 endpoints, hold -4.9 ps at FF on 12) and record; routing failed only on its stale pending row, which is removed |
 | Top `ilmenite_occ` | `top-route-3`: tree -6.2 ps, global route -132.6 ps and zero overflow, router clean after five iterations (5,931, 721, 487, 17, 0), final -45.4 ps setup, -36.6 ps hold slow and -26.2 ps fast; 151 slew violator lines in the final report (worst 505 ps at the camera reset synchronizer) |
-| Top sign-off | last verdict `top-route-2`: SIGNOFF FAIL, 20 checks pass; every miss is in signoff/pending (runs/top_route_2.rst). That run needed more than the machine's 48 GB and ran with a swap file added by hand; the run on `top-route-3` uses `-j 6` with a memory log |
+| Top sign-off | last verdict `top-route-2`: SIGNOFF FAIL, 20 checks pass; every miss is in signoff/pending (runs/top_route_2.rst). That run needed more than the machine's 48 GB and ran with a swap file; the run on `top-route-3` (`-j 6`, no swap used, 37.4 GB at most) was cut off before its verdict, after power ran and LVS found no short |
 | Own checks on the routed hierarchy | `top-route-3` on `bank-route-15`: flat timing FAIL (slow setup -120.4 ps, slow hold -61.3 ps, fast hold -26.1 ps, 35 drivers without parasitics) with the clock skew items passing (banks 21.4 to 45.0 ps ahead at SS); SLVT 2.9% and 4.6% pass; floor plan 19 of 19 pass; scan flush passes through the bank's four chains (2,241 flops) and the top's six (24,489 flops); four-state reset simulation passes |
-| Timing ECO | the stage is reworked but not in the flow (`ECO_REPAIR` 0): a trial on `bank-route-15` met setup (+6.9 ps) and made hold worse |
+| Timing ECO | in the flow but left out (`ECO_REPAIR` 0): on `bank-route-17` its round met setup (+7.4 ps) and hold (+4.2 ps FF) with 88 cells added and 32 resized, and its route kept 413 router violations (`bank-eco-1`) |
 | Revision `eco1120` | not started |
 
 ## Targets against measured results
@@ -72,7 +72,7 @@ clocks, 5% derates, 10% on the SRAM and 27.8 ps of setup uncertainty.
 | spine transit, 892.9 ps | met on the routed base | +4.5 ps worst (placed) | `top-place-1` |
 | SLVT share | at most 28% per level | bank 2.9%, top 4.6% (final databases) | `bank-route-15`, `top-route-3` |
 | static IR drop, top share | 2.5% | 1.59% on the floor plan's grid with eight-row M5-to-M8 stacks, estimated loads | `top-route-3` (make top-ir) |
-| static IR drop, bank share | 0.5% | not run | |
+| static IR drop, bank share | 0.5% | 0.29% VDD, 0.30% VSS in sign-off, workload activity, 54.1 mW | `bank-route-17` |
 | bank after the clock tree | met, hold at FF too | setup -13.6 ps, hold -18.8 ps | `bank-clock-i` |
 | bank after global route | met | setup -1.8 ps, hold -28.5 ps at FF, zero overflow, with the SRAM row flipped (-178.2 ps before) | `bank-route-4`, `bank-route-3` |
 | bank after detailed route (one iteration) | met, clean | setup -33.1 ps, hold -25.8 ps slow and -27.7 ps fast, 31,079 router violations | `bank-route-6` |
@@ -82,6 +82,8 @@ clocks, 5% derates, 10% on the SRAM and 27.8 ps of setup uncertainty.
 | top after detailed route, second pass | met, clean | setup -67.3 ps (SS), hold -52.5 ps SS and -36.1 ps FF, no router violation | `top-route-2` |
 | bank after detailed route, routability-driven | met, clean | setup -38.8 ps (SS), hold -10.9 ps SS and -17.5 ps FF, 1 router violation | `bank-route-15` |
 | top after detailed route, calibrated tree | met, clean | setup -45.4 ps (SS), hold -36.6 ps SS and -26.2 ps FF, no router violation | `top-route-3` |
+| bank after detailed route, read request hold budget | met, clean | setup -8.8 ps (SS), hold -2.9 ps SS and -4.9 ps FF, no router violation | `bank-route-17` |
+| bank timing ECO round, before its route | met, clean | setup +7.4 ps (SS), -17.7 ps at 892.9 ps, hold +8.5 ps SS and +4.2 ps FF; route kept 413 violations | `bank-eco-1` |
 | flat timing across the hierarchy | met | setup -120.4 ps, hold -61.3 ps (SS); hold -26.1 ps (FF) | `top-route-3` on `bank-route-15` |
 | clock skew, bank against top registers | at most 5% of the period (46.3 ps) | banks 21.4 to 45.0 ps ahead at SS, 17 to 21 ps at FF (45.4 to 99.4 ps at SS in `top-route-2`) | `top-route-3` |
 | routed timing at both corners, 1.12 GHz by ECO | signed off | not run | |
@@ -108,9 +110,12 @@ where it lies in `$FLOW_HOME/platforms/asap7`.
 | `make model` | the two Murphi models of the ordering protocol (outside CI, about two minutes) |
 
 Stages keep a database each in `build/<level>/` and rerun when the content
-of their inputs changes. The top's sign-off run needs more than 48 GB of
-memory (about 30 GB and 11 GB of swap in `top-route-2`), so a machine of
-that size needs a swap file. `build/` is a link to a folder outside the checkout
+of their inputs or the level's thread count changes; each level fixes its
+own thread count (flow/occ_bank.mk, flow/ilmenite_occ.mk). The top's
+sign-off took about 30 GB and 11 GB of swap at `-j 14` (`top-route-2`);
+`make signoff` runs it at `-j 6`, which stayed at 37.4 GB without swap on
+`top-route-3` until that run was cut off, so a whole run in 48 GB without
+swap is not yet shown. `build/` is a link to a folder outside the checkout
 on development machines and an empty folder in CI.
 
 ## Repository
@@ -124,6 +129,6 @@ on development machines and an empty folder in CI.
 | `flow/` | Yosys and OpenROAD scripts, one per stage, settings per level |
 | `signoff/` | sign-off configurations, the specification's locked limits, and open items |
 | `scripts/` | the project's own checks and CI driver |
-| `doc/` | specification, interface, design review, ordering models |
+| `doc/` | specification, interface, integration notes, design review, ordering models |
 | `runs/` | run table, run records and layout pictures |
 | `tests/cases/` | inputs of the own checks, bad inputs among them |
