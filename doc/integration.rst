@@ -394,11 +394,10 @@ for both revisions. At most 3% of the instances of each level may be added,
 resized or moved, one bank master serves all eight instances, and setup
 uncertainty stays at 27.8 ps.
 
-No ``eco1120`` round has been run. The base revision's timing ECO stage is
-written but left out of the flow (``ECO_REPAIR`` 0): on ``bank-route-17``
-its repair reached +7.4 ps of setup at 925.9 ps, -17.7 ps at 892.9 ps and
-+4.2 ps of hold at FF, and its route then kept 413 router violations
-(``bank-eco-1``). At placement the bank read -23.9 ps at 892.9 ps
+No ``eco1120`` round has been run. The base revision's timing ECO stage
+runs at the bank: one round on ``bank-route-17`` gave +8.5 ps of setup at
+925.9 ps, -15.0 ps at 892.9 ps and +0.4 ps of hold at FF, router clean
+(``bank-eco-2``). At placement the bank read -23.9 ps at 892.9 ps
 (``bank-place-2``) and the top -28.2 ps (``top-place-4``).
 
 Open items

@@ -56,10 +56,11 @@ $(LEVEL_DIR)/9_drt.odb: $(LEVEL_DIR)/9_drt.hash
 # The last misses are repaired on the routed database in rounds. Each round
 # is timed from the extraction of the one before, and only the changed nets
 # are routed again. Each round's figures go to reports/9_eco.txt.
-# The stage is left out until a round routes without new violations: in
-# bank-eco-1 the round met setup and hold before its route, and the route
-# then kept 413 violations (see runs/bank_closure_1.rst).
-export ECO_REPAIR ?= 0
+# One round met setup and hold at the bank with no router violation
+# (bank-eco-2), once a router stop on a pin without access (DRT-1231) was
+# taken up in a new session; in the same session the router had kept 413
+# violations (bank-eco-1).
+export ECO_REPAIR ?= 1
 export ECO_ROUNDS ?= 1
 ECO_SCRIPTS := flow/common.tcl flow/repair.tcl flow/hold.tcl flow/extract.tcl flow/eco.tcl $(LAYER_SCRIPTS)
 

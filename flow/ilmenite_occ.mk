@@ -161,6 +161,11 @@ $(LEVEL_DIR)/final.odb: private export TYPICAL_MACRO_LIBS := $(BANK_ROUTED_VIEWS
 # that with these reductions.
 export LAYER_ADJUSTMENTS := M2 0.6 M3 0.5 M4 0.3 M5 0.1 M6 0.1
 
+# TIMING ECO
+# Not yet run at the top, whose full route takes about 48 minutes; the top
+# passes its routed database on unchanged until it is.
+export ECO_REPAIR := 0
+
 # DETAILED ROUTING
 # Sixteen iterations, with violations kept for sign-off to list. After the
 # single iteration of top-route-1, 2,874 of the 8,993 violations were areas

@@ -129,8 +129,25 @@ in the router's second attempt. Its hold repair had left the read request
 misses at -16.1 ps, which led to the budget above.
 
 The route step now writes the database back after such a stop and starts
-the router in a new session. The stage stays out of the flow
-(``ECO_REPAIR`` 0) until a round routes clean.
+the router in a new session (commit d5b018e). ``bank-eco-2`` ran the same
+round on ``bank-route-17`` that way: the repair repeated ``bank-eco-1``
+exactly, the first router session stopped on the same pin, and the second
+went 5,620, 407, 193, 39 and 0 (57 minutes for both sessions at six
+threads, on a loaded machine). Timed again on its own extraction, and then
+in the final stage with fill:
+
+::
+
+    round 1 router violations: 0 before, 0 after
+    round 1 after: setup WNS 8.5 ps, TNS 0.0 ps (SS); hold WNS 8.5 ps (SS),
+      0.4 ps (FF); setup WNS at 892.9 ps -15.0 ps
+    func slow: setup WNS 8.5 ps, TNS 0.0 ps, hold WNS 8.5 ps, TNS 0.0 ps
+    func fast: setup WNS 50.8 ps, TNS 0.0 ps, hold WNS 0.4 ps, TNS 0.0 ps
+
+The final stage reports no slew or capacitance violator, and the mean
+register clock arrival is 351.2 ps slow and 192.9 ps fast. The stage is
+therefore on at the bank (``ECO_REPAIR`` 1) and left out at the top, where
+it has not been run. The sign-off of this database has not been run.
 
 The top on bank-route-16
 ------------------------
@@ -166,6 +183,9 @@ second checkout without the locked limits beside it.
 Not done
 --------
 
+- The sign-off of ``bank-eco-2``. Its hold margin at FF (+0.4 ps) is
+  thin, and flat timing of the hierarchy, which can read a block's hold
+  a few picoseconds worse than the block alone, has not been run on it.
 - No ECO round at the top, no sign-off of the top, and no flat timing on
   these runs.
 - The top was not rebuilt on ``bank-route-17``.

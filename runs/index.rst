@@ -60,6 +60,7 @@ bank-route-16     occ_bank      detailed route (16)  -27.9        -256.9       -
 top-route-4       ilmenite_occ  global route (17)    -101.4       -31747.1     -8.0      0         n/a    822.3 x 367.7 um             bank_closure_1.rst
 bank-route-17     occ_bank      detailed route (18)  -8.8         -9.4         -4.9      0         0      192.3 x 138.5 um             bank_closure_1.rst
 bank-eco-1        occ_bank      timing ECO (19)      +7.4         0.0          +4.2      n/a       413    192.3 x 138.5 um             bank_closure_1.rst
+bank-eco-2        occ_bank      timing ECO (20)      +8.5         0.0          +0.4      n/a       0      192.3 x 138.5 um             bank_closure_1.rst
 ================  ============  ===================  ===========  ===========  ========  ========  =====  ===========================  ==========================
 
 (1) Worst spine path at 892.9 ps on a stand-in bank view.
@@ -81,5 +82,6 @@ bank-eco-1        occ_bank      timing ECO (19)      +7.4         0.0          +
 (17) On bank-route-16, stopped by hand in the router's first iteration to free the machine; its tree stage gave the figures of top-route-3.
 (18) The router's own stop at zero violations after twelve iterations; timing from the final database with fill, functional mode, no timing ECO; hold is the worse corner.
 (19) Timing after the round's repair, with extracted parasitics on unchanged nets and estimates on changed ones; DRC is the router's count after the round's route.
+(20) One round on bank-route-17, its route restarted in a new session after DRT-1231; timing from the final database with fill, functional mode; hold is the worse corner.
 
 The queue depth study is in ``queue_depth.rst``.

@@ -32,13 +32,16 @@ clock edge, so the bank now counts it from 5% of the period, which the
 request spends crossing the spine. Its sign-off passes 25 checks, LVS, DRC,
 clocks, electrical, power and IR (0.30%) among them; open are setup -8.8 ps
 on two endpoints, hold -4.9 ps at FF on twelve, and the record. The timing
-ECO stage met both before its route, but its route kept 413 violations, so
-it is left out of the flow. The top has not been rebuilt on this bank: its
+ECO stage then met both: one round of 88 added and 32 resized cells gave
++8.5 ps of setup and +0.4 ps of hold at FF with no router violation
+(`bank-eco-2`, commit d5b018e with the stage on), so it is now on at the
+bank; that database has not yet been signed off. The top has not been rebuilt on this bank: its
 last full run is `top-route-3` on `bank-route-15` (commit 2e4e2ac,
 runs/top_route_3.rst), whose sign-off was cut off before its verdict, so the
 top's rows in signoff/pending still carry `top-route-2`'s figures, less the power and LVS rows that it showed no longer apply. A top rebuilt on `bank-route-16` (`top-route-4`) repeated the tree of `top-route-3` and was stopped in detailed route. CI
 passed in a fresh clone at commit d5b018e (11 of 11 steps); the commits
-after it change records, documents and signoff/pending only.
+after it change records, documents, signoff/pending and the stage's on
+switch only.
 
 | item | state |
 |---|---|
@@ -50,7 +53,7 @@ after it change records, documents and signoff/pending only.
 | Top `ilmenite_occ` | `top-route-3`: tree -6.2 ps, global route -132.6 ps and zero overflow, router clean after five iterations (5,931, 721, 487, 17, 0), final -45.4 ps setup, -36.6 ps hold slow and -26.2 ps fast; 151 slew violator lines in the final report (worst 505 ps at the camera reset synchronizer) |
 | Top sign-off | last verdict `top-route-2`: SIGNOFF FAIL, 20 checks pass; every miss is in signoff/pending (runs/top_route_2.rst). That run needed more than the machine's 48 GB and ran with a swap file; the run on `top-route-3` (`-j 6`, no swap used, 37.4 GB at most) was cut off before its verdict, after power ran and LVS found no short |
 | Own checks on the routed hierarchy | `top-route-3` on `bank-route-15`: flat timing FAIL (slow setup -120.4 ps, slow hold -61.3 ps, fast hold -26.1 ps, 35 drivers without parasitics) with the clock skew items passing (banks 21.4 to 45.0 ps ahead at SS); SLVT 2.9% and 4.6% pass; floor plan 19 of 19 pass; scan flush passes through the bank's four chains (2,241 flops) and the top's six (24,489 flops); four-state reset simulation passes |
-| Timing ECO | in the flow but left out (`ECO_REPAIR` 0): on `bank-route-17` its round met setup (+7.4 ps) and hold (+4.2 ps FF) with 88 cells added and 32 resized, and its route kept 413 router violations (`bank-eco-1`) |
+| Timing ECO | on at the bank, off at the top: on `bank-route-17` one round added 88 cells and resized 32 (0.58% of the instances) and gave setup +8.5 ps and hold +8.5 ps slow and +0.4 ps fast, router clean, after a restart of its router in a new session (`bank-eco-2`); in the same session the router had kept 413 violations (`bank-eco-1`). Not yet signed off |
 | Revision `eco1120` | not started |
 
 ## Targets against measured results
@@ -84,6 +87,7 @@ clocks, 5% derates, 10% on the SRAM and 27.8 ps of setup uncertainty.
 | top after detailed route, calibrated tree | met, clean | setup -45.4 ps (SS), hold -36.6 ps SS and -26.2 ps FF, no router violation | `top-route-3` |
 | bank after detailed route, read request hold budget | met, clean | setup -8.8 ps (SS), hold -2.9 ps SS and -4.9 ps FF, no router violation | `bank-route-17` |
 | bank timing ECO round, before its route | met, clean | setup +7.4 ps (SS), -17.7 ps at 892.9 ps, hold +8.5 ps SS and +4.2 ps FF; route kept 413 violations | `bank-eco-1` |
+| bank after one timing ECO round | met, clean | setup +8.5 ps (SS), -15.0 ps at 892.9 ps, hold +8.5 ps SS and +0.4 ps FF, no router violation | `bank-eco-2` |
 | flat timing across the hierarchy | met | setup -120.4 ps, hold -61.3 ps (SS); hold -26.1 ps (FF) | `top-route-3` on `bank-route-15` |
 | clock skew, bank against top registers | at most 5% of the period (46.3 ps) | banks 21.4 to 45.0 ps ahead at SS, 17 to 21 ps at FF (45.4 to 99.4 ps at SS in `top-route-2`) | `top-route-3` |
 | routed timing at both corners, 1.12 GHz by ECO | signed off | not run | |
