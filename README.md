@@ -39,9 +39,7 @@ bank; that database has not yet been signed off. The top has not been rebuilt on
 last full run is `top-route-3` on `bank-route-15` (commit 2e4e2ac,
 runs/top_route_3.rst), whose sign-off was cut off before its verdict, so the
 top's rows in signoff/pending still carry `top-route-2`'s figures, less the power and LVS rows that it showed no longer apply. A top rebuilt on `bank-route-16` (`top-route-4`) repeated the tree of `top-route-3` and was stopped in detailed route. CI
-passed in a fresh clone at commit d5b018e (11 of 11 steps); the commits
-after it change records, documents, signoff/pending and the stage's on
-switch only.
+passed in a fresh clone at commit 4cba2c1 (11 of 11 steps).
 
 | item | state |
 |---|---|
