@@ -26,7 +26,7 @@ step() {
 }
 
 # BANK
-step bank_build make bank-early-views bank-gds bank-views THREADS="$THREADS"
+step bank_build make bank-abstract bank-early-views bank-gds bank-views THREADS="$THREADS"
 step bank_signoff signoff run signoff/occ_bank.toml -j "$JOBS"
 
 # TOP

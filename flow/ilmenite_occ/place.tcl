@@ -270,3 +270,64 @@ if {!$request_registers} {
   error "no register takes rdq_tdata from its port"
 }
 puts "read request registers held beside their pins: $request_registers"
+
+# READOUT OUTPUT STAGE
+# rdo_tready selects between holding and loading the output and next
+# registers of the read gather (514 bits), so every register and gate in its
+# fan-out cone is placed in a region at the east edge over the response
+# pins. Left free, the placer put that stage about 200 um west of the pins,
+# and the tready wire and the derates on the 950 ps clock insertion left its
+# input path 101 ps short (top-route-4, global route).
+proc fanout_cone {net} {
+  set cone {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[dict exists $cone $inst]} continue
+        set master [$inst getMaster]
+        if {[$master isBlock] || [string match ICG* [$master getName]]} continue
+        dict set cone $inst 1
+        if {[$master isSequential]} continue
+        foreach term [$inst getITerms] {
+          if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+            lappend next [$term getNet]
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return [dict keys $cone]
+}
+
+set response_bottom 1e12
+set response_top -1e12
+foreach bterm [$block getBTerms] {
+  if {![string match rdo_* [$bterm getName]]} continue
+  set box [$bterm getBBox]
+  set response_bottom [expr {min($response_bottom, [$box yMin])}]
+  set response_top [expr {max($response_top, [$box yMax])}]
+}
+set ready_buffer [[lindex [[[$block findBTerm rdo_tready] getNet] getITerms] 0] getInst]
+set readout_cells [fanout_cone [[$ready_buffer findITerm Y] getNet]]
+set readout_registers [llength [lsearch -all -inline -regexp [lmap inst $readout_cells {[$inst getMaster] getName}] {^(SDFH|DFFHQN)}]]
+if {$readout_registers < 256} {
+  error "rdo_tready reaches $readout_registers registers, fewer than the 256 output bits"
+}
+set margin [expr {round($::env(CORE_MARGIN) * $dbu)}]
+set readout_depth [expr {round($::env(READOUT_DEPTH) * $dbu)}]
+set readout [odb::dbRegion_create $block readout_stage]
+$readout setRegionType INCLUSIVE
+odb::dbBox_create $readout [expr {[$die xMax] - $margin - $readout_depth}] [expr {$response_bottom - round(2.0 * $dbu)}] \
+  [expr {[$die xMax] - $margin}] [expr {$response_top + round(2.0 * $dbu)}]
+set group [odb::dbGroup_create $readout readout_stage]
+foreach inst $readout_cells {
+  $group addInst $inst
+}
+puts [format "readout stage: %d cells, %d registers, in %.1f um at the east edge from %.1f to %.1f um" \
+  [llength $readout_cells] $readout_registers $::env(READOUT_DEPTH) \
+  [expr {double($response_bottom) / $dbu}] [expr {double($response_top) / $dbu}]]
