@@ -7,11 +7,21 @@ PERIOD ?= 925.9
 JUDGE_PERIOD ?= 892.9
 LEVEL ?= occ_bank
 
-export THREADS PERIOD JUDGE_PERIOD LEVEL
+# REVISION
+# The base revision builds from the RTL. A later revision starts from the
+# base's routed database of the level and has its own folder and settings
+# (eco/REVISION.mk).
+REVISION ?= base
+ifneq ($(REVISION),base)
+include eco/$(REVISION).mk
+endif
+
+export THREADS PERIOD JUDGE_PERIOD LEVEL REVISION
 export DESIGN := $(LEVEL)
 # RUN names a side run of a level, which builds in its own folder.
 RUN ?=
-export LEVEL_DIR := build/$(LEVEL)$(if $(RUN),_$(RUN))
+export BASE_DIR := build/$(LEVEL)$(if $(RUN),_$(RUN))
+export LEVEL_DIR := $(BASE_DIR)$(if $(filter-out base,$(REVISION)),_$(REVISION))
 export TMPDIR := /tmp
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
@@ -200,6 +210,16 @@ include flow/backend.mk
 .PHONY: signoff
 signoff:
 	THREADS=$(THREADS) scripts/signoff_all.sh
+
+# HAND-OFF VIEWS
+# Both levels of both revisions, in build/handoff
+.PHONY: handoff-views
+handoff-views:
+	for revision in base eco1120; do \
+	  for level in occ_bank ilmenite_occ; do \
+	    $(MAKE) LEVEL=$$level REVISION=$$revision handoff || exit 1; \
+	  done; \
+	done
 
 # CONTINUOUS INTEGRATION
 .PHONY: ci

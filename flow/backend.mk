@@ -46,11 +46,26 @@ export ROUTE_ITERATIONS ?= 64
 export ROUTE_VIOLATIONS_ALLOWED ?= 0
 DRT_SCRIPTS := flow/common.tcl flow/detail_route.tcl $(LAYER_SCRIPTS)
 
+ifeq ($(REVISION),base)
 $(LEVEL_DIR)/9_drt.hash: $(LEVEL_DIR)/8_grt.odb $(DRT_SCRIPTS) FORCE
 	$(call hash,$(ROUTE_ITERATIONS) $(ROUTE_VIOLATIONS_ALLOWED) $(MAX_ROUTING_LAYER))
 
 $(LEVEL_DIR)/9_drt.odb: $(LEVEL_DIR)/9_drt.hash
 	$(call run,9_drt,$(call openroad_run,flow/detail_route.tcl))
+else
+# A later revision takes the base's routed database before fill, and the
+# report of the router run that left it, in place of its own route.
+START_REPORT = $(firstword $(wildcard $(BASE_DIR)/reports/9_eco_$(ECO_ROUNDS)_violations.rpt) \
+  $(BASE_DIR)/reports/9_drt_violations.rpt)
+
+$(LEVEL_DIR)/9_drt.hash: $(BASE_DIR)/9_eco.odb $(START_REPORT) FORCE
+	$(call hash,start)
+
+$(LEVEL_DIR)/9_drt.odb: $(LEVEL_DIR)/9_drt.hash
+	mkdir -p $(LEVEL_DIR)/reports
+	cp $(START_REPORT) $(LEVEL_DIR)/reports/9_drt_violations.rpt
+	cp $(BASE_DIR)/9_eco.odb $@
+endif
 
 # TIMING ECO
 # The last misses are repaired on the routed database in rounds. Each round
@@ -110,7 +125,7 @@ $(LEVEL_DIR)/final.def $(LEVEL_DIR)/final.v: $(LEVEL_DIR)/final.odb
 # black boxes by their LEF pins. At the top, the bank's own GDS is merged.
 export LAYER_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
 export GDS_FILES := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
-  $(if $(filter occ_bank,$(MACRO_CELLS)),build/occ_bank/final.gds)
+  $(if $(filter occ_bank,$(MACRO_CELLS)),$(BANK_DIR)/final.gds)
 export GDS_ALLOW_EMPTY ?= fakeram_.*
 
 $(LEVEL_DIR)/final.gds: $(LEVEL_DIR)/final.def flow/gds.py $(GDS_FILES)
@@ -133,12 +148,26 @@ $(LEVEL_DIR)/views_8_grt/$(LEVEL)_slow.lib: $(LEVEL_DIR)/8_grt.odb flow/views.tc
 	$(call run,views_grt_fast,VIEW_STAGE=8_grt VIEW_CORNER=fast $(call openroad_run,flow/views.tcl))
 	$(call run,views_grt_typical,VIEW_STAGE=8_grt VIEW_CORNER=typical $(call openroad_run,flow/views.tcl))
 
+# HAND-OFF VIEWS
+# The routed database and GDS, the abstract and the Liberty views, the
+# netlist, the parasitics under each corner's name (the kit has one set of
+# extraction rules) and the constraints of each mode as read on the layout.
+export HANDOFF_DIR := build/handoff/$(REVISION)/$(LEVEL)
+HANDOFF_FILES := final.odb final.gds final.v views/$(LEVEL).lef $(foreach corner,slow typical fast,views/$(LEVEL)_$(corner).lib)
+
+$(HANDOFF_DIR)/$(LEVEL).shift.sdc: $(addprefix $(LEVEL_DIR)/,$(HANDOFF_FILES)) flow/handoff.tcl $(SDC_FILES) $(SHIFT_SDC)
+	mkdir -p $(HANDOFF_DIR)
+	$(foreach file,$(HANDOFF_FILES),cp $(LEVEL_DIR)/$(file) $(HANDOFF_DIR)/$(subst final.,$(LEVEL).,$(notdir $(file)))$(newline))
+	$(foreach corner,slow typical fast,cp $(LEVEL_DIR)/final.spef $(HANDOFF_DIR)/$(LEVEL)_$(corner).spef$(newline))
+	$(call run,handoff_func,HANDOFF_MODE=func $(call openroad_run,flow/handoff.tcl))
+	$(call run,handoff_shift,HANDOFF_MODE=shift $(call openroad_run,flow/handoff.tcl))
+
 # ROUTED PICTURE
 $(LEVEL_DIR)/reports/routed.png: $(LEVEL_DIR)/final.gds flow/routed_picture.py
 	$(call run,routed_picture,$(PYTHON_EXE) flow/routed_picture.py)
 
 # LEVEL TARGETS
-BACKEND_STAGES := cts grt drt eco final gds views early-views routed-picture
+BACKEND_STAGES := cts grt drt eco final gds views early-views routed-picture handoff
 .PHONY: $(BACKEND_STAGES) $(addprefix bank-,$(BACKEND_STAGES)) $(addprefix top-,$(BACKEND_STAGES))
 cts: $(LEVEL_DIR)/7_cts.odb
 grt: $(LEVEL_DIR)/8_grt.odb
@@ -149,6 +178,7 @@ gds: $(LEVEL_DIR)/final.gds
 views: $(LEVEL_DIR)/views/$(LEVEL).lef
 early-views: $(LEVEL_DIR)/views_8_grt/$(LEVEL)_slow.lib
 routed-picture: $(LEVEL_DIR)/reports/routed.png
+handoff: $(HANDOFF_DIR)/$(LEVEL).shift.sdc
 
 $(addprefix bank-,$(BACKEND_STAGES)): bank-%:
 	$(MAKE) LEVEL=occ_bank $*

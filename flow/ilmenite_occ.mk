@@ -11,6 +11,8 @@ override THREADS := 11
 TOP_RTL := $(filter-out rtl/occ_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 RTL_FILES := rtl/occ_pkg.sv $(TOP_RTL)
 BANK_ABSTRACT := build/occ_bank/abstract
+# The routed bank of the revision being built
+BANK_DIR ?= build/occ_bank
 MACRO_CELLS := occ_bank
 MACRO_LIBS := $(BANK_ABSTRACT)/occ_bank_slow.lib $(NLDM)/fakeram_256x128.lib
 SLOW_MACRO_LIBS := $(BANK_ABSTRACT)/occ_bank_slow.lib
@@ -20,7 +22,7 @@ TYPICAL_MACRO_LIBS := $(BANK_ABSTRACT)/occ_bank_typical.lib
 # 1.6 um further toward the bank's edge than the placed bank's (its wires
 # from the pins), so that the top keeps its own wires off them. CI places
 # the top on the placed bank's LEF (BANK_LEF on make's command line).
-BANK_LEF ?= build/occ_bank/views/occ_bank.lef
+BANK_LEF ?= $(BANK_DIR)/views/occ_bank.lef
 MACRO_LEFS := $(BANK_LEF)
 SYNTH_PERIOD := 850
 
@@ -110,7 +112,7 @@ DPL_SETTINGS = $(PERIOD) $(JUDGE_PERIOD) $(SETUP_MARGIN) $(SLVT_LIMIT) $(PULL_PO
 # bank's final stage before its tree is built. The trunk to them is
 # repeated at up to 0.9 of the clock wire length, and BUFx12 stages 100 um
 # apart cost about 0.8 ps/um at the slow corner against 1.0 ps/um at 50 um.
-BANK_CLOCK_REPORT ?= build/occ_bank/reports/final_clock_arrival.txt
+BANK_CLOCK_REPORT ?= $(BANK_DIR)/reports/final_clock_arrival.txt
 export BANK_CLOCK_REPORT
 export CLOCK_WIRE_LENGTH := 120
 $(LEVEL_DIR)/7_cts.hash: $(BANK_CLOCK_REPORT)
@@ -145,7 +147,7 @@ export CTS_OPTIONS := -dont_use_dummy_load
 # wait for the bank's detailed route; the final stage reads the routed
 # views, as sign-off does.
 BANK_TREE_VIEWS ?= build/occ_bank/views_8_grt
-BANK_ROUTED_VIEWS ?= build/occ_bank/views
+BANK_ROUTED_VIEWS ?= $(BANK_DIR)/views
 BACKEND_TARGETS := $(LEVEL_DIR)/7_cts.odb $(LEVEL_DIR)/8_grt.odb $(LEVEL_DIR)/9_eco.odb
 $(LEVEL_DIR)/7_cts.hash $(LEVEL_DIR)/8_grt.hash $(LEVEL_DIR)/9_eco.hash: \
   $(foreach corner,slow fast typical,$(BANK_TREE_VIEWS)/occ_bank_$(corner).lib)
@@ -167,7 +169,7 @@ export LAYER_ADJUSTMENTS := M2 0.6 M3 0.5 M4 0.3 M5 0.1 M6 0.1
 # TIMING ECO
 # Not yet run at the top, whose full route takes about 48 minutes; the top
 # passes its routed database on unchanged until it is.
-export ECO_REPAIR := 0
+export ECO_REPAIR ?= 0
 
 # DETAILED ROUTING
 # Sixteen iterations, with violations kept for sign-off to list. After the

@@ -29,6 +29,10 @@ step() {
 step bank_build make bank-abstract bank-early-views bank-gds bank-views THREADS="$THREADS"
 step bank_signoff signoff run signoff/occ_bank.toml -j "$JOBS"
 
+# BANK, REVISION ECO1120
+step bank_eco1120_build make LEVEL=occ_bank REVISION=eco1120 gds views THREADS="$THREADS"
+step bank_eco1120_signoff signoff run signoff/occ_bank-eco1120.toml -j "$JOBS"
+
 # TOP
 step top_build make top-gds THREADS="$THREADS"
 step top_signoff signoff run signoff/ilmenite_occ.toml -j "$JOBS"
