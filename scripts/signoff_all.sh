@@ -37,6 +37,10 @@ step bank_eco1120_signoff signoff run signoff/occ_bank-eco1120.toml -j "$JOBS"
 step top_build make top-gds THREADS="$THREADS"
 step top_signoff signoff run signoff/ilmenite_occ.toml -j "$JOBS"
 
+# TOP, REVISION ECO1120
+step top_eco1120_build make LEVEL=ilmenite_occ REVISION=eco1120 gds THREADS="$THREADS"
+step top_eco1120_signoff signoff run signoff/ilmenite_occ-eco1120.toml -j "$JOBS"
+
 # OWN CHECKS ON THE LAYOUT
 step flat_timing scripts/flat_timing.sh slow fast
 step slvt openroad -exit -no_init -threads 2 scripts/check_slvt.tcl
