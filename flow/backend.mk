@@ -55,8 +55,7 @@ $(LEVEL_DIR)/9_drt.odb: $(LEVEL_DIR)/9_drt.hash
 else
 # A later revision takes the base's routed database before fill, and the
 # report of the router run that left it, in place of its own route.
-START_REPORT = $(firstword $(wildcard $(BASE_DIR)/reports/9_eco_$(ECO_ROUNDS)_violations.rpt) \
-  $(BASE_DIR)/reports/9_drt_violations.rpt)
+START_REPORT := $(BASE_DIR)/reports/9_eco_violations.rpt
 
 $(LEVEL_DIR)/9_drt.hash: $(BASE_DIR)/9_eco.odb $(START_REPORT) FORCE
 	$(call hash,start)
@@ -97,10 +96,13 @@ $(call run,9_drt_extract,EXTRACT_ODB=$(LEVEL_DIR)/9_drt.odb EXTRACT_SPEF=$(LEVEL
 @rm -f $(LEVEL_DIR)/reports/9_eco.txt $(LEVEL_DIR)/9_eco_*.odb
 $(foreach round,$(shell seq $(ECO_ROUNDS)),$(call eco_round,$(round))$(newline))
 cp $(LEVEL_DIR)/9_eco_$(ECO_ROUNDS).odb $@
+cp $(LEVEL_DIR)/reports/9_eco_$(ECO_ROUNDS)_violations.rpt $(LEVEL_DIR)/reports/9_eco_violations.rpt
 endef
 
+# The router's report on the ECO's database goes with it to a revision.
 $(LEVEL_DIR)/9_eco.odb: $(LEVEL_DIR)/9_eco.hash
-	$(if $(filter 1,$(ECO_REPAIR)),$(eco_rounds),$(call run,9_eco,$(call openroad_run,flow/eco.tcl)))
+	$(if $(filter 1,$(ECO_REPAIR)),$(eco_rounds),$(call run,9_eco,$(call openroad_run,flow/eco.tcl)) && \
+	  cp $(LEVEL_DIR)/reports/9_drt_violations.rpt $(LEVEL_DIR)/reports/9_eco_violations.rpt)
 
 # FILL AND FINAL REPORTS
 # Plain fillers only: decap cells carry M1 shapes that can break spacing to
