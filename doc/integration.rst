@@ -17,30 +17,32 @@ signed off.
 Hand-off views
 --------------
 
-Every view except the SDC is built by make, and a stage reruns when the
-content of its inputs changes.
+``make handoff-views`` builds the views of both levels and both revisions
+in ``build/handoff/<revision>/<level>/``, and nothing of it is committed.
+Every view is made by make, and a stage reruns when the content of its
+inputs changes. The targets of one level are ``make LEVEL=<level>
+REVISION=<revision> handoff``.
 
-+-----------------+--------------------------------+----------------------------------------------------------------+
-| view            | make targets                   | output in ``build/<level>/``                                   |
-+=================+================================+================================================================+
-| routed database | ``bank-final``, ``top-final``  | ``final.odb`` and ``final.def``, after fill                    |
-+-----------------+--------------------------------+----------------------------------------------------------------+
-| GDS             | ``bank-gds``, ``top-gds``      | ``final.gds``, the top with the GDS of the bank merged         |
-+-----------------+--------------------------------+----------------------------------------------------------------+
-| netlist         | ``bank-final``, ``top-final``  | ``final.v``, routed with fill (``1_synth.v`` from              |
-|                 |                                | ``bank-synth``, ``top-synth``)                                 |
-+-----------------+--------------------------------+----------------------------------------------------------------+
-| SPEF            | ``bank-final``, ``top-final``  | ``final.spef``, one extraction with the platform rules         |
-+-----------------+--------------------------------+----------------------------------------------------------------+
-| LEF             | ``bank-views``                 | ``views/occ_bank.lef``, abstract of the final database         |
-+-----------------+--------------------------------+----------------------------------------------------------------+
-| Liberty         | ``bank-views``                 | ``views/occ_bank_slow.lib`` (SS),                              |
-|                 |                                | ``views/occ_bank_typical.lib`` (TT),                           |
-|                 |                                | ``views/occ_bank_fast.lib`` (FF)                               |
-+-----------------+--------------------------------+----------------------------------------------------------------+
-| SDC             | none (checked in)              | ``constraints/<level>.func.sdc``,                              |
-|                 |                                | ``constraints/<level>.shift.sdc``                              |
-+-----------------+--------------------------------+----------------------------------------------------------------+
++-----------------+-------------------------------------------+----------------------------------------------------+
+| view            | file                                      | made from                                          |
++=================+===========================================+====================================================+
+| routed database | ``<level>.odb``                           | the final stage, after fill                        |
++-----------------+-------------------------------------------+----------------------------------------------------+
+| GDS             | ``<level>.gds``                           | the final DEF, the top with the bank's GDS merged  |
++-----------------+-------------------------------------------+----------------------------------------------------+
+| netlist         | ``<level>.v``                             | the final database, with fill                      |
++-----------------+-------------------------------------------+----------------------------------------------------+
+| SPEF            | ``<level>_slow.spef``, ``_typical``,      | one extraction with the platform rules, under each |
+|                 | ``_fast``                                 | corner's name, because the kit has one rule set    |
++-----------------+-------------------------------------------+----------------------------------------------------+
+| LEF             | ``<level>.lef``                           | abstract of the final database                     |
++-----------------+-------------------------------------------+----------------------------------------------------+
+| Liberty         | ``<level>_slow.lib`` (SS), ``_typical``   | the final database and its extraction, one corner  |
+|                 | (TT), ``_fast`` (FF)                      | a session                                          |
++-----------------+-------------------------------------------+----------------------------------------------------+
+| SDC             | ``<level>.func.sdc``,                     | the mode's constraints as read on the final        |
+|                 | ``<level>.shift.sdc``                     | database, one mode a session (``write_sdc``)       |
++-----------------+-------------------------------------------+----------------------------------------------------+
 
 Each Liberty corner is written by a separate OpenROAD run, because a run
 that loads several corners gives all views the clock-to-output of the slow
@@ -49,21 +51,15 @@ corner. The views are written from the functional SDC without its
 has no layout for the SRAM, and each ``fakeram_256x128`` stays an empty cell
 in both GDS files, which sign-off reads as a black box by its LEF pins.
 
-The SDC files take ``at_mean_arrival`` from the installed ``signoff``
-command and read only where that command is installed. The core period comes
-from ``PERIOD`` and is 925.9 ps unless it is set. ``make signoff`` builds
-both levels to GDS with the bank views and then runs the sign-off command
-and our checks, which takes hours.
+The checked-in SDC files take ``at_mean_arrival`` from the installed
+``signoff`` command and read only where that command is installed. The
+written SDC has those reference pins resolved. The core period comes from
+``PERIOD``, which is 925.9 ps in the base and 892.9 ps in ``eco1120``
+(``eco/eco1120.mk``). ``make signoff`` builds both levels of both revisions
+to GDS and runs the sign-off command and our checks, which takes hours.
 
-Some views that the hand-off asks for do not exist yet:
-
-- There is no SPEF per corner. The one extraction is read at both corners.
-- No target builds the views of both revisions. The ``eco1120`` revision has
-  no target, no ECO script and no sign-off configuration.
-- No target writes the SDC of a mode. The Liberty views, and the SDC copy
-  beside them, are of ``func`` only.
-- ``make top-views`` exists through the same rules as the bank target, but
-  ``make signoff`` does not build it and no run record shows it run.
+The hand-off target has been run on the bank of both revisions. The top of
+``eco1120`` has not been built, so ``make handoff-views`` stops there.
 
 Pins and layers
 ---------------
