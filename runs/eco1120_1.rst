@@ -50,6 +50,34 @@ ps here), a scan input between queue entry registers. Flat timing was not
 run on the revision, so the few picoseconds that the top's context costs
 a bank are not checked for it.
 
+Sign-off
+--------
+
+``signoff run signoff/occ_bank-eco1120.toml -j 4 --record`` gives SIGNOFF
+PASS with 29 checks passing (antenna, rebuilt, levels, faults and record not
+applicable). The frozen check found no change of logic, pins, outline or
+clock tree against the base's final database, and the revision's goals
+pass. The first run failed on power, whose workload ran at the base period,
+and was stopped; the configuration now passes the bench 0.8929 ns.
+
+=========================================  ================================
+figure                                     eco1120-bank-2 in sign-off
+=========================================  ================================
+core period                                892.9 ps (goal at most 892.9)
+setup slack, func, SS / FF                 +5.4 ps / +47.8 ps
+hold slack, func, SS / FF                  +9.2 ps / +0.7 ps
+cells added / resized / moved / removed    16 / 36 / 1 / 0
+disturbance                                0.31% of 17,195 (goal 3%)
+port register skew, SS                     37.5 ps (46.3)
+clock slew at TT                           50.2 ps (60)
+static IR drop                             0.31%
+power on the workload at 892.9 ps          55.3 mW
+=========================================  ================================
+
+The sign-off counts one cell as moved where the rounds' own count gave none,
+and counts against the placed cells without taps and end caps, so its share
+is a little above the rounds' 0.25%.
+
 Not done
 --------
 
