@@ -390,26 +390,50 @@ for both revisions. At most 3% of the instances of each level may be added,
 resized or moved, one bank master serves all eight instances, and setup
 uncertainty stays at 27.8 ps.
 
-No ``eco1120`` round has been run. The base revision's timing ECO stage
-runs at the bank: one round on ``bank-route-17`` gave +8.5 ps of setup at
-925.9 ps, -15.0 ps at 892.9 ps and +0.4 ps of hold at FF, router clean
-(``bank-eco-2``). At placement the bank read -23.9 ps at 892.9 ps
-(``bank-place-2``) and the top -28.2 ps (``top-place-4``).
+The revision is built by ``make LEVEL=<level> REVISION=eco1120``, in
+``build/<level>_eco1120/``. Its rounds start from the routed database that
+the base's own ECO stage left before fill, and each round is one repair
+session and one route session of ``flow/eco.tcl``. ``eco/eco1120.mk`` sets
+the core period to 892.9 ps, sizes toward 878 ps to cover the error of the
+repair's estimates on rerouted nets, and runs two rounds. The sign-off
+configurations ``signoff/occ_bank-eco1120.toml`` and
+``signoff/ilmenite_occ-eco1120.toml`` freeze logic, pins, outline and clock
+tree against the base's final database and carry the revision's goals on
+the period and on the share of cells added, resized and moved.
+
++----------------+----------------------------------+---------------------------------+
+| port group     | base, 925.9 ps                   | ``eco1120``, 892.9 ps           |
++================+==================================+=================================+
+| top inputs     | 370.4 ps (40%)                   | 357.2 ps (40%)                  |
++----------------+----------------------------------+---------------------------------+
+| top outputs    | 463.0 ps (50%)                   | 446.5 ps (50%)                  |
++----------------+----------------------------------+---------------------------------+
+| camera bus     | 450.0 ps each way (45% of 1 ns)  | unchanged                       |
++----------------+----------------------------------+---------------------------------+
+| bank ports     | percentages of Bank abstract     | the same percentages            |
++----------------+----------------------------------+---------------------------------+
+
+The bank of the revision is signed off (SIGNOFF PASS, ``eco1120-bank-2``):
+setup +5.4 ps at 892.9 ps, hold +0.7 ps at FF, and 16 cells added, 36
+resized and 1 moved, 0.31% of the bank. It was closed against the bank's own
+port budgets at the new period, not against the top's extracted arrivals at
+each copy's pins. The top's revision waits for a base top that is routed
+and signed off.
 
 Open items
 ----------
 
-The design is not signed off. The last recorded verdict of both levels is
-SIGNOFF FAIL, and the sign-off of the top on ``top-route-3`` is not
-recorded. Every miss stands in ``signoff/pending`` with its figure, and the
-Status table of the README gives the latest state of each level. We do not
-copy them here, because their figures change from run to run.
+The design is not signed off. The bank is signed off in both revisions
+(``bank-eco-2``, ``eco1120-bank-2``), and the top is not. Every miss of the
+top stands in ``signoff/pending`` with its figure, and the Status table of
+the README gives the latest state of each level. We do not copy them here,
+because their figures change from run to run.
 
 The open items that touch integration are:
 
-- setup and hold at both levels before any timing ECO, and flat timing
-  across the hierarchy
+- setup and hold at the top, and flat timing across the hierarchy with the
+  signed-off bank
 - port skew, slew and the other electrical checks of the top
 - LVS, DRC, power and IR of the top in sign-off
 - the drop of the whole hierarchy with the power of the workload run
-- all views and the sign-off of ``eco1120``
+- the top of ``eco1120``, its views and its sign-off

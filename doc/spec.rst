@@ -12,7 +12,11 @@ We build the block in ASAP7 as a top level ``ilmenite_occ`` with eight
 instances (``u_bank_0`` to ``u_bank_7``) of one hardened bank partition
 ``occ_bank``. Each bank holds eight ``fakeram_256x128`` macros, so the block
 holds 64 SRAMs and about 192,000 cells (22,000 per bank and 16,000 at the top,
-by estimate).
+by the first estimate). Measured, a bank has 9,880 logic cells in its sign-off
+(``bank-eco-2``), with its queue depth at 24, the deepest of the accepted
+range, to approach the planned bank size. The count of all levels
+(``all_levels_cells``) comes from the top's sign-off, which has not yet
+passed.
 
 What is seen at the ports and registers, the resets and the order of
 colliding requests are given in the interface specification. This note gives

@@ -61,6 +61,9 @@ top-route-4       ilmenite_occ  global route (17)    -101.4       -31747.1     -
 bank-route-17     occ_bank      detailed route (18)  -8.8         -9.4         -4.9      0         0      192.3 x 138.5 um             bank_closure_1.rst
 bank-eco-1        occ_bank      timing ECO (19)      +7.4         0.0          +4.2      n/a       413    192.3 x 138.5 um             bank_closure_1.rst
 bank-eco-2        occ_bank      timing ECO (20)      +8.5         0.0          +0.4      n/a       0      192.3 x 138.5 um             bank_closure_1.rst
+top-route-5       ilmenite_occ  global route (21)    -239.3       -179144.6    -4.8      0         n/a    822.3 x 367.7 um             closure_2.rst
+eco1120-bank-1    occ_bank      timing ECO (22)      -6.5         -24.5        +0.4      n/a       0      192.3 x 138.5 um             eco1120_1.rst
+eco1120-bank-2    occ_bank      timing ECO (22)      +4.6         0.0          +0.7      n/a       0      192.3 x 138.5 um             eco1120_1.rst
 ================  ============  ===================  ===========  ===========  ========  ========  =====  ===========================  ==========================
 
 (1) Worst spine path at 892.9 ps on a stand-in bank view.
@@ -83,5 +86,7 @@ bank-eco-2        occ_bank      timing ECO (20)      +8.5         0.0          +
 (18) The router's own stop at zero violations after twelve iterations; timing from the final database with fill, functional mode, no timing ECO; hold is the worse corner.
 (19) Timing after the round's repair, with extracted parasitics on unchanged nets and estimates on changed ones; DRC is the router's count after the round's route.
 (20) One round on bank-route-17, its route restarted in a new session after DRT-1231; timing from the final database with fill, functional mode; hold is the worse corner.
+(21) On bank-eco-2, stopped by hand in the router's first iteration; timing from global route; hold is the worse corner.
+(22) Revision eco1120 on the database of bank-eco-2 before fill, at 892.9 ps: one round (eco1120-bank-1) or two (eco1120-bank-2); timing from the final database with fill, functional mode; hold is the worse corner; DRC is the router's count after the last round.
 
 The queue depth study is in ``queue_depth.rst``.

@@ -14,8 +14,8 @@ bus passes through the block on its own clock.
 
 The routed top of run `top-route-3` (flow/routed_picture.py on its GDS, M2
 to M9; the grey M8 and M9 bump straps lie over everything): eight banks in
-two rows of four with the spine between them. The routed bank of run
-`bank-route-15` is in [runs/occ_bank_routed.png](runs/occ_bank_routed.png),
+two rows of four with the spine between them. The signed-off bank of run
+`bank-eco-2` is in [runs/occ_bank_routed.png](runs/occ_bank_routed.png),
 and the placed pictures of `top-route-2` and `bank-route-8` are beside it.
 
 ## Status
@@ -25,34 +25,39 @@ The design is **not signed off**. RTL freeze is declared at commit
 that made them; the runs are recorded in [runs/](runs/index.rst), with the
 commit of the flow that made them.
 
-The bank now routes clean (`bank-route-17`, commit d5b018e,
-runs/bank_closure_1.rst). Its read request inputs could not meet hold and
-setup together with buffers while the bank counted their hold from the top's
-clock edge, so the bank now counts it from 5% of the period, which the
-request spends crossing the spine. Its sign-off passes 25 checks, LVS, DRC,
-clocks, electrical, power and IR (0.30%) among them; open are setup -8.8 ps
-on two endpoints, hold -4.9 ps at FF on twelve, and the record. The timing
-ECO stage then met both: one round of 88 added and 32 resized cells gave
-+8.5 ps of setup and +0.4 ps of hold at FF with no router violation
-(`bank-eco-2`, commit d5b018e with the stage on), so it is now on at the
-bank; that database has not yet been signed off. The top has not been rebuilt on this bank: its
-last full run is `top-route-3` on `bank-route-15` (commit 2e4e2ac,
-runs/top_route_3.rst), whose sign-off was cut off before its verdict, so the
-top's rows in signoff/pending still carry `top-route-2`'s figures, less the power and LVS rows that it showed no longer apply. A top rebuilt on `bank-route-16` (`top-route-4`) repeated the tree of `top-route-3` and was stopped in detailed route. CI
-passed in a fresh clone at commit 4cba2c1 (11 of 11 steps).
+The bank partition is signed off in both revisions. The base bank
+(`bank-eco-2`: `bank-route-17` with one round of the timing ECO stage, flow
+of commit 4cba2c1) gives SIGNOFF PASS for `occ_bank` at 925.9 ps with 28
+checks passing, and its figures are recorded in runs/signoff.csv (run at
+commit 1e0219c, runs/closure_2.rst). The revision `eco1120` closes the same
+bank at 892.9 ps in two ECO rounds on that database, 16 cells added, 36
+resized and 1 moved (0.31%), and gives SIGNOFF PASS for `occ_bank-eco1120`
+with the netlist, pins, outline and clock tree frozen (`eco1120-bank-2`,
+commit 40535ac, runs/eco1120_1.rst).
+
+The top is open. Its last full run is `top-route-3` on an older bank
+(commit 2e4e2ac, runs/top_route_3.rst), whose sign-off was cut off before
+its verdict, so the top's rows in signoff/pending still carry
+`top-route-2`'s figures. Rebuilt on the signed-off bank with the readout's
+whole `rdo_tready` cone in a region at the east edge (`top-route-5`, commit
+1e0219c), the top met placement but missed by 239.3 ps at global route and
+was stopped in the router. The region now holds only the readout's output
+registers; that trial (`top-readout-1`) is judged at global route in
+runs/closure_2.rst. The top's revision `eco1120` is not built. CI passed in
+a fresh clone at commit 8d6f597 (11 of 11 steps).
 
 | item | state |
 |---|---|
 | RTL, both levels, full size | frozen at 72827b0; bench passes all runs (17 of 17, sustained 3.78); mutants pass at both levels in the sign-off runs |
 | Coverage | passes in both sign-off runs; 100% of lines and 99.6% of branches on the frozen RTL (`signoff run --only coverage`); part of CI |
 | Ordering models | two Murphi models pass (`make model`); the pipeline model is bounded to eight edges |
-| Bank `occ_bank` | `bank-route-17`: tree hold +4.7 ps, global route -18.7 ps and zero overflow, router 6,902 to 0 violations in twelve iterations, final -8.8 ps setup, -2.9 ps hold slow and -4.9 ps fast, no slew or capacitance violator |
-| Bank sign-off | `bank-route-17`: SIGNOFF FAIL, 25 checks pass; open in signoff/pending: slack (setup -8.8 ps on 2 endpoints, hold -4.9 ps at FF on 12) and record; routing failed only on its stale pending row, which is removed |
-| Top `ilmenite_occ` | `top-route-3`: tree -6.2 ps, global route -132.6 ps and zero overflow, router clean after five iterations (5,931, 721, 487, 17, 0), final -45.4 ps setup, -36.6 ps hold slow and -26.2 ps fast; 151 slew violator lines in the final report (worst 505 ps at the camera reset synchronizer) |
+| Bank `occ_bank` | `bank-eco-2`: `bank-route-17` (router 6,902 to 0 violations in twelve iterations, final -8.8 ps setup, -4.9 ps hold at FF) and one ECO round: 88 cells added, 32 resized, setup +8.5 ps, hold +8.5 ps slow and +0.4 ps fast, router clean |
+| Bank sign-off | `bank-eco-2`: SIGNOFF PASS, 28 checks; setup +9.3 ps, hold +8.5 ps SS and +0.4 ps FF, port skew 37.5 ps, clock slew 50.1 ps, IR 0.30%, power 54.1 mW; recorded |
+| Top `ilmenite_occ` | `top-route-3`: tree -6.2 ps, global route -132.6 ps and zero overflow, router clean after five iterations (5,931, 721, 487, 17, 0), final -45.4 ps setup, -36.6 ps hold slow and -26.2 ps fast; 151 slew violator lines in the final report (worst 505 ps at the camera reset synchronizer). `top-route-5` on the signed-off bank: placement +2.7 ps, tree -91.5 ps, global route -239.3 ps (stopped in the router) |
 | Top sign-off | last verdict `top-route-2`: SIGNOFF FAIL, 20 checks pass; every miss is in signoff/pending (runs/top_route_2.rst). That run needed more than the machine's 48 GB and ran with a swap file; the run on `top-route-3` (`-j 6`, no swap used, 37.4 GB at most) was cut off before its verdict, after power ran and LVS found no short |
 | Own checks on the routed hierarchy | `top-route-3` on `bank-route-15`: flat timing FAIL (slow setup -120.4 ps, slow hold -61.3 ps, fast hold -26.1 ps, 35 drivers without parasitics) with the clock skew items passing (banks 21.4 to 45.0 ps ahead at SS); SLVT 2.9% and 4.6% pass; floor plan 19 of 19 pass; scan flush passes through the bank's four chains (2,241 flops) and the top's six (24,489 flops); four-state reset simulation passes |
-| Timing ECO | on at the bank, off at the top: on `bank-route-17` one round added 88 cells and resized 32 (0.58% of the instances) and gave setup +8.5 ps and hold +8.5 ps slow and +0.4 ps fast, router clean, after a restart of its router in a new session (`bank-eco-2`); in the same session the router had kept 413 violations (`bank-eco-1`). Not yet signed off |
-| Revision `eco1120` | not started |
+| Timing ECO | on at the bank, off at the top: on `bank-route-17` one round added 88 cells and resized 32 (0.58% of the instances) and gave setup +8.5 ps and hold +8.5 ps slow and +0.4 ps fast, router clean, after a restart of its router in a new session (`bank-eco-2`, signed off); in the same session the router had kept 413 violations (`bank-eco-1`) |
+| Revision `eco1120` | bank signed off at 892.9 ps: two rounds (14 added and 34 resized, then 2 and 2), setup +5.4 ps, hold +0.7 ps at FF, 0.31% disturbance in sign-off (`eco1120-bank-2`); a first attempt sized toward 892.9 ps itself and ended at -6.5 ps once routed (`eco1120-bank-1`). The top's revision is not built |
 
 ## Targets against measured results
 
@@ -88,7 +93,9 @@ clocks, 5% derates, 10% on the SRAM and 27.8 ps of setup uncertainty.
 | bank after one timing ECO round | met, clean | setup +8.5 ps (SS), -15.0 ps at 892.9 ps, hold +8.5 ps SS and +0.4 ps FF, no router violation | `bank-eco-2` |
 | flat timing across the hierarchy | met | setup -120.4 ps, hold -61.3 ps (SS); hold -26.1 ps (FF) | `top-route-3` on `bank-route-15` |
 | clock skew, bank against top registers | at most 5% of the period (46.3 ps) | banks 21.4 to 45.0 ps ahead at SS, 17 to 21 ps at FF (45.4 to 99.4 ps at SS in `top-route-2`) | `top-route-3` |
-| routed timing at both corners, 1.12 GHz by ECO | signed off | not run | |
+| bank after the timing ECO, signed off | SIGNOFF PASS | setup +9.3 ps (SS), hold +8.5 ps SS and +0.4 ps FF, IR 0.30%, 54.1 mW | `bank-eco-2` |
+| bank at 1.12 GHz by ECO, signed off | SIGNOFF PASS within 3% | setup +5.4 ps at 892.9 ps, hold +9.2 ps SS and +0.7 ps FF, 0.31% of the cells touched | `eco1120-bank-2` |
+| top at 1.12 GHz by ECO | signed off | not built | |
 
 The top's own figures time the bank by its Liberty view, so they leave out
 paths inside a bank; flat timing reads both netlists with their extracted
@@ -108,7 +115,9 @@ where it lies in `$FLOW_HOME/platforms/asap7`.
 | `make bank-place`, `make top-place` | a level through detailed placement (`synth`, `floorplan`, `scan`, `pdn`, `gpl`, `place` as separate stages) |
 | `make bank-cts bank-grt bank-drt bank-eco bank-final bank-gds bank-views` | the bank's clock tree, routing, timing ECO (left out in the first pass), final database, GDS and its LEF and Liberty views, one corner a session; `bank-early-views` writes Liberty views of its global route, which the top's tree and routing read |
 | `make top-cts top-grt top-drt top-final top-gds` | the top's stages after placement, on the bank's early views, its routed LEF and, from the final stage, its routed views |
-| `make signoff` | both levels to GDS, `signoff run` on each, then flat timing, the SLVT check, the floor-plan check, the scan flush of both levels and the four-state simulation on what was built |
+| `make signoff` | both levels of both revisions to GDS, `signoff run` on each configuration, then flat timing, the SLVT check, the floor-plan check, the scan flush of both levels and the four-state simulation on what was built |
+| `make LEVEL=occ_bank REVISION=eco1120 gds views` | the revision `eco1120` of a level, in `build/<level>_eco1120/`: its timing ECO rounds at 892.9 ps on the base's routed database (eco/eco1120.mk), fill, GDS and views |
+| `make handoff-views` | database, GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF by corner and SDC by mode of both levels and both revisions, in `build/handoff/` |
 | `make model` | the two Murphi models of the ordering protocol (outside CI, about two minutes) |
 
 Stages keep a database each in `build/<level>/` and rerun when the content
