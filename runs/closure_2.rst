@@ -83,6 +83,38 @@ spine were lengthened for every bit. The run was stopped in the router's
 first iteration (4,745 violations at 90%), because its sign-off could not
 finish within the session.
 
-The region now holds only the registers that drive the ``rdo_*`` ports and
-their select logic (259 registers and 523 cells, 12 um deep). That trial
-(``top-readout-1``) is recorded below.
+top-readout-1: only the output registers in the region
+-------------------------------------------------------
+
+A side run (``RUN=readout``, the flow of commit 1e0219c with the region
+narrowed in a side checkout that was not merged) kept only the 259 registers that drive the ``rdo_*`` ports and their 523 select
+cells in a region 12 um deep, from global placement on. It was judged at
+global route and not routed.
+
+===============================  ==================  ==================  ==================
+figure                           top-route-4         top-route-5         top-readout-1
+===============================  ==================  ==================  ==================
+placement, 925.9 ps              not kept            +2.7 ps             +5.8 ps
+tree stage, setup                -6.2 ps             -91.5 ps            -55.1 ps
+global route, setup WNS          -101.4 ps           -239.3 ps           -203.5 ps
+global route, setup TNS          -31,747 ps          -179,145 ps         -120,631 ps
+global route, hold SS / FF       -8.0 / -2.1 ps      +5.1 / -4.8 ps      +4.9 / +1.9 ps
+===============================  ==================  ==================  ==================
+
+The readout paths no longer lead, but ``u_read_check.request_y`` to the
+banks' ``bank_rdq_valid`` registers is worse than in ``top-route-4``. Its
+launch clock arrives at 1,033.6 ps and its capture clock at 836.3 ps at
+global route, derates included, so about 200 ps of the -203.5 ps is clock
+skew. At the tree stage the port-register trim added a buffer ahead of
+``u_read_check.u_request_gate``, whose 30 registers read 20 ps early
+against the mean of the port registers, although that is within the
+46.3 ps that sign-off allows::
+
+    gate u_read_check.u_request_gate.u_icg   30 port registers 20.0 ps early: 1 buffers
+
+Both regions are taken out of the flow again, which places the readout as
+in ``top-route-4``. The next attempt at the readout input keeps the
+placement and moves the output registers' clock gate later within the
+port-skew limit instead, and the gate trim then works only on gates
+outside a tolerance, so that the request registers, which launch 45 levels
+of logic toward the banks, are not delayed to reach the mean.

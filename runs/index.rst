@@ -62,6 +62,7 @@ bank-route-17     occ_bank      detailed route (18)  -8.8         -9.4         -
 bank-eco-1        occ_bank      timing ECO (19)      +7.4         0.0          +4.2      n/a       413    192.3 x 138.5 um             bank_closure_1.rst
 bank-eco-2        occ_bank      timing ECO (20)      +8.5         0.0          +0.4      n/a       0      192.3 x 138.5 um             bank_closure_1.rst
 top-route-5       ilmenite_occ  global route (21)    -239.3       -179144.6    -4.8      0         n/a    822.3 x 367.7 um             closure_2.rst
+top-readout-1     ilmenite_occ  global route         -203.5       -120630.7    +1.9      0         n/a    822.3 x 367.7 um             closure_2.rst
 eco1120-bank-1    occ_bank      timing ECO (22)      -6.5         -24.5        +0.4      n/a       0      192.3 x 138.5 um             eco1120_1.rst
 eco1120-bank-2    occ_bank      timing ECO (22)      +4.6         0.0          +0.7      n/a       0      192.3 x 138.5 um             eco1120_1.rst
 ================  ============  ===================  ===========  ===========  ========  ========  =====  ===========================  ==========================

@@ -41,10 +41,12 @@ its verdict, so the top's rows in signoff/pending still carry
 `top-route-2`'s figures. Rebuilt on the signed-off bank with the readout's
 whole `rdo_tready` cone in a region at the east edge (`top-route-5`, commit
 1e0219c), the top met placement but missed by 239.3 ps at global route and
-was stopped in the router. The region now holds only the readout's output
-registers; that trial (`top-readout-1`) is judged at global route in
-runs/closure_2.rst. The top's revision `eco1120` is not built. CI passed in
-a fresh clone at commit 8d6f597 (11 of 11 steps).
+was stopped in the router. With only the readout's output registers in the
+region (`top-readout-1`) global route still missed by 203.5 ps, about 200 ps
+of it clock skew on the read check's request to the banks, so both regions
+are out of the flow again (commit 13cdd8e, runs/closure_2.rst). The top's
+revision `eco1120` is not built. CI passed in a fresh clone at commit
+8d6f597 (11 of 11 steps).
 
 | item | state |
 |---|---|
@@ -53,7 +55,7 @@ a fresh clone at commit 8d6f597 (11 of 11 steps).
 | Ordering models | two Murphi models pass (`make model`); the pipeline model is bounded to eight edges |
 | Bank `occ_bank` | `bank-eco-2`: `bank-route-17` (router 6,902 to 0 violations in twelve iterations, final -8.8 ps setup, -4.9 ps hold at FF) and one ECO round: 88 cells added, 32 resized, setup +8.5 ps, hold +8.5 ps slow and +0.4 ps fast, router clean |
 | Bank sign-off | `bank-eco-2`: SIGNOFF PASS, 28 checks; setup +9.3 ps, hold +8.5 ps SS and +0.4 ps FF, port skew 37.5 ps, clock slew 50.1 ps, IR 0.30%, power 54.1 mW; recorded |
-| Top `ilmenite_occ` | `top-route-3`: tree -6.2 ps, global route -132.6 ps and zero overflow, router clean after five iterations (5,931, 721, 487, 17, 0), final -45.4 ps setup, -36.6 ps hold slow and -26.2 ps fast; 151 slew violator lines in the final report (worst 505 ps at the camera reset synchronizer). `top-route-5` on the signed-off bank: placement +2.7 ps, tree -91.5 ps, global route -239.3 ps (stopped in the router) |
+| Top `ilmenite_occ` | `top-route-3`: tree -6.2 ps, global route -132.6 ps and zero overflow, router clean after five iterations (5,931, 721, 487, 17, 0), final -45.4 ps setup, -36.6 ps hold slow and -26.2 ps fast; 151 slew violator lines in the final report (worst 505 ps at the camera reset synchronizer). `top-route-5` on the signed-off bank: placement +2.7 ps, tree -91.5 ps, global route -239.3 ps (stopped in the router); `top-readout-1`: global route -203.5 ps, hold +1.9 ps at FF |
 | Top sign-off | last verdict `top-route-2`: SIGNOFF FAIL, 20 checks pass; every miss is in signoff/pending (runs/top_route_2.rst). That run needed more than the machine's 48 GB and ran with a swap file; the run on `top-route-3` (`-j 6`, no swap used, 37.4 GB at most) was cut off before its verdict, after power ran and LVS found no short |
 | Own checks on the routed hierarchy | `top-route-3` on `bank-route-15`: flat timing FAIL (slow setup -120.4 ps, slow hold -61.3 ps, fast hold -26.1 ps, 35 drivers without parasitics) with the clock skew items passing (banks 21.4 to 45.0 ps ahead at SS); SLVT 2.9% and 4.6% pass; floor plan 19 of 19 pass; scan flush passes through the bank's four chains (2,241 flops) and the top's six (24,489 flops); four-state reset simulation passes |
 | Timing ECO | on at the bank, off at the top: on `bank-route-17` one round added 88 cells and resized 32 (0.58% of the instances) and gave setup +8.5 ps and hold +8.5 ps slow and +0.4 ps fast, router clean, after a restart of its router in a new session (`bank-eco-2`, signed off); in the same session the router had kept 413 violations (`bank-eco-1`) |
