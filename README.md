@@ -46,7 +46,7 @@ region (`top-readout-1`) global route still missed by 203.5 ps, about 200 ps
 of it clock skew on the read check's request to the banks, so both regions
 are out of the flow again (commit 13cdd8e, runs/closure_2.rst). The top's
 revision `eco1120` is not built. CI passed in a fresh clone at commit
-8d6f597 (11 of 11 steps).
+13cdd8e (11 of 11 steps).
 
 | item | state |
 |---|---|
