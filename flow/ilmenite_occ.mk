@@ -90,7 +90,10 @@ export CRITICAL_NETS_PERCENT := 10
 export REPEATER_SPACING := 200
 export CAM_BAND := 14
 export SLICE_DEPTH := 10
-GPL_SETTINGS = $(PLACE_DENSITY) $(REWEIGHT_OVERFLOW) $(NET_WEIGHT_MAX) $(CRITICAL_NETS_PERCENT) $(REPEATER_SPACING) $(CAM_BAND) $(SLICE_DEPTH) $(MACRO_HALO) $(PERIOD) $(JUDGE_PERIOD) $(VT_LIST)
+# The readout's output registers and their selects keep to a region this
+# deep at the east edge over the response pins.
+export READOUT_DEPTH := 12
+GPL_SETTINGS = $(PLACE_DENSITY) $(REWEIGHT_OVERFLOW) $(NET_WEIGHT_MAX) $(CRITICAL_NETS_PERCENT) $(REPEATER_SPACING) $(CAM_BAND) $(SLICE_DEPTH) $(READOUT_DEPTH) $(MACRO_HALO) $(PERIOD) $(JUDGE_PERIOD) $(VT_LIST)
 
 # DETAILED PLACEMENT AND SETUP REPAIR
 export SETUP_MARGIN := 0
@@ -130,6 +133,15 @@ export CORE_LEAF_SLEW := 45
 export CORE_LEAF_SINKS := 10
 export CORE_LEAF_SPAN := 40
 $(LEVEL_DIR)/7_cts.hash: CTS_SETTINGS += $(CORE_LEAF_SLEW) $(CORE_LEAF_SINKS) $(CORE_LEAF_SPAN)
+
+# A clock gate whose registers arrive more than CLOCK_GATE_TOLERANCE after
+# the ungated registers loses delay buffers ahead of it. A gate of port
+# registers is delayed toward the mean only when it arrives more than
+# PORT_GATE_TOLERANCE early: about half of sign-off's 46.3 ps, which leaves
+# the other half to the extraction.
+export CLOCK_GATE_TOLERANCE := 20
+export PORT_GATE_TOLERANCE := 25
+$(LEVEL_DIR)/7_cts.hash: CTS_SETTINGS += $(CLOCK_GATE_TOLERANCE) $(PORT_GATE_TOLERANCE)
 
 # The tree stage walks the ungated branch through its buffers, and a dummy
 # load (a buffer with no output net) below it stopped the stage.
