@@ -46,3 +46,9 @@ max = 0.8929
 figure = "disturbance"
 value = "(cells_added + cells_resized + cells_moved) / (placed_cells - cells_added + cells_removed)"
 max = 0.03
+
+# POWER
+# The workload runs at the revision's core period. The bench takes the first
+# period_ns that it is given.
+[power]
+workload = "test=workload,seed=1 +period_ns=0.8929"
