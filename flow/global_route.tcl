@@ -34,6 +34,15 @@ global_route -congestion_iterations 30 -verbose \
 # Wire parasitics come from the routes now. Setup is repaired with scan held
 # off, hold with it free, as after the tree.
 estimate_parasitics -global_routing
+# A level may correct its clock tree on the routed parasitics first.
+if {[file exists flow/$design/route_clock.tcl]} {
+  source flow/$design/route_clock.tcl
+  global_route -start_incremental
+  level_after_global_route
+  global_route -end_incremental
+  read_constraints
+  estimate_parasitics -global_routing
+}
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -max_passes 10
 read_hold_constraints

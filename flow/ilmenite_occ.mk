@@ -143,6 +143,11 @@ export CLOCK_GATE_TOLERANCE := 20
 export PORT_GATE_TOLERANCE := 25
 $(LEVEL_DIR)/7_cts.hash: CTS_SETTINGS += $(CLOCK_GATE_TOLERANCE) $(PORT_GATE_TOLERANCE)
 
+# The gates are trimmed again on the global route's parasitics, and the
+# banks levelled with the top's registers (flow/ilmenite_occ/route_clock.tcl).
+$(LEVEL_DIR)/8_grt.hash: flow/ilmenite_occ/route_clock.tcl flow/clock_trim.tcl flow/ilmenite_occ/clock.tcl $(BANK_CLOCK_REPORT)
+$(LEVEL_DIR)/8_grt.hash: GRT_SETTINGS += $(CLOCK_GATE_TOLERANCE) $(PORT_GATE_TOLERANCE) $(CLOCK_BUFFER_STEP)
+
 # The tree stage walks the ungated branch through its buffers, and a dummy
 # load (a buffer with no output net) below it stopped the stage.
 export CTS_OPTIONS := -dont_use_dummy_load

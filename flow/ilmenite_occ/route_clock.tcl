@@ -1,0 +1,167 @@
+# CLOCK GATES ON ROUTED PARASITICS
+# The tree stage trims the clock gates on placement parasitics, and global
+# routing moves the gated branches against the rest: in top-readout-1 the
+# read check's request gate read 20 ps early at the tree stage and 55 ps
+# late at global route, while the gated registers as a whole came 40 to 80
+# ps later than the ungated ones. Here, on the global route's parasitics,
+# each gate whose registers arrive more than PORT_GATE_TOLERANCE before the
+# mean of all registers at the slow corner gets buffers ahead of its clock
+# pin, and each gate whose registers arrive more than CLOCK_GATE_TOLERANCE
+# after it loses delay buffers (the builder's or the tree stage's) from the
+# chain that serves its clock pin alone. The banks are then levelled with
+# the top's registers again, as at the tree stage. Every buffer added here
+# is kept from repair, like the rest of the tree.
+source flow/clock_trim.tcl
+source flow/ilmenite_occ/clock.tcl
+
+# Delay buffers that drive only the gate's clock pin or the next buffer of
+# such a chain, nearest the gate first.
+proc routed_gate_chain {gate} {
+  set chain {}
+  set iterm [$gate findITerm CLK]
+  while {1} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} break
+    set loads 0
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isInputSignal]} {
+        incr loads
+      } elseif {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$loads != 1 || $driver eq "" || ![regexp {^(delaybuf_|clock_delay)} [$driver getName]]} break
+    lappend chain $driver
+    set iterm [$driver findITerm A]
+  }
+  return $chain
+}
+
+# Delay buffers ahead of a pin, which may belong to a kept buffer, and
+# kept from repair themselves. It returns how many were inserted.
+proc insert_kept_delay {iterm delay} {
+  set inst [$iterm getInst]
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  set count [insert_clock_delay $iterm $delay $::env(CLOCK_BUFFER_STEP)]
+  $inst setDoNotTouch $kept
+  keep_delay_chain $iterm $count
+  return $count
+}
+
+# Buffers that insert_clock_delay put ahead of a pin, kept from repair.
+proc keep_delay_chain {iterm count} {
+  for {set index 0} {$index < $count} {incr index} {
+    set driver ""
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    $driver setDoNotTouch 1
+    set iterm [$driver findITerm A]
+  }
+}
+
+proc routed_gate_trim {} {
+  set block [ord::get_db_block]
+  set root_net [[$block findBTerm core_clk] getNet]
+  set gates [dict create]
+  set registers {}
+  walk_clock_sinks $root_net "" gates registers
+  dict for {gate pins} $gates {
+    lappend registers {*}$pins
+  }
+  set target [mean_pin_arrival $registers]
+  set added 0
+  set taken {}
+  dict for {gate pins} $gates {
+    if {[llength $pins] == 0} continue
+    set late [expr {[mean_pin_arrival $pins] - $target}]
+    if {$late > $::env(CLOCK_GATE_TOLERANCE)} {
+      set chain [routed_gate_chain $gate]
+      set gained 0.0
+      set count 0
+      foreach buffer $chain {
+        set delay [expr {[get_property [get_pins [iterm_name [$buffer findITerm Y]]] arrival_max_rise] -
+                         [get_property [get_pins [iterm_name [$buffer findITerm A]]] arrival_max_rise]}]
+        if {$late - $gained < $delay / 2} break
+        set gained [expr {$gained + $delay}]
+        lappend taken [$buffer getName]
+        incr count
+      }
+      puts [format "  gate %-44s %4d registers %+6.1f ps: chain of %d, %d taken out (%.1f ps)" \
+        [$gate getName] [llength $pins] $late [llength $chain] $count $gained]
+    } elseif {-$late > $::env(PORT_GATE_TOLERANCE)} {
+      set count [insert_kept_delay [$gate findITerm CLK] [expr {-$late}]]
+      incr added $count
+      puts [format "  gate %-44s %4d registers %+6.1f ps: %d buffers" [$gate getName] [llength $pins] $late $count]
+    }
+  }
+  foreach name $taken {
+    take_out_buffer [$block findInst $name]
+  }
+  puts [format "clock gates on the global route: mean of %d registers %.1f ps at the slow corner, %d delay buffers taken out, %d added" \
+    [llength $registers] $target [llength $taken] $added]
+}
+
+# The trunk's and the top tree's inputs below the root buffer.
+proc routed_tree_inputs {} {
+  set block [ord::get_db_block]
+  foreach iterm [[[$block findBTerm core_clk] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set root_net [[[$iterm getInst] findITerm Y] getNet]
+    }
+  }
+  set trunk ""
+  set top ""
+  foreach iterm [$root_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[string match bank_clock_root* [[$iterm getInst] getName]]} {
+      set trunk $iterm
+    } else {
+      set top $iterm
+    }
+  }
+  if {$trunk eq "" || $top eq ""} {
+    error "the root net [$root_net getName] drives no trunk and top tree pair"
+  }
+  return [list $trunk $top]
+}
+
+proc routed_bank_levelling {} {
+  set block [ord::get_db_block]
+  set ::bank_clock_pins {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "occ_bank"} {
+      lappend ::bank_clock_pins [$inst findITerm core_clk]
+    }
+  }
+  lassign [routed_tree_inputs] trunk_input top_input
+  set insertion [bank_insertion slow]
+  set step $::env(CLOCK_BUFFER_STEP)
+  set top_mean [mean_clock_arrival core_clk slow]
+  set latest [latest_pin_arrival $::bank_clock_pins]
+  set late [expr {$latest + $insertion - $top_mean}]
+  puts [format "global route: top registers at %.1f ps, latest bank pin at %.1f ps, banks %+.1f ps from the top (slow)" \
+    $top_mean $latest $late]
+  if {$late > $step / 2} {
+    set count [insert_kept_delay $top_input $late]
+    puts "top tree delayed at its root by $count buffers"
+  } elseif {$late < -$step / 2} {
+    set count [insert_kept_delay $trunk_input [expr {-$late}]]
+    puts "trunk delayed at its root by $count buffers"
+  }
+}
+
+proc level_after_global_route {} {
+  set ::clock_tree_built 1
+  read_constraints
+  estimate_parasitics -global_routing
+  routed_gate_trim
+  estimate_parasitics -global_routing
+  routed_bank_levelling
+  estimate_parasitics -global_routing
+  report_bank_clocks
+}
