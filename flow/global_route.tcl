@@ -37,9 +37,7 @@ estimate_parasitics -global_routing
 # A level may correct its clock tree on the routed parasitics first.
 if {[file exists flow/$design/route_clock.tcl]} {
   source flow/$design/route_clock.tcl
-  global_route -start_incremental
   level_after_global_route
-  global_route -end_incremental
   read_constraints
   estimate_parasitics -global_routing
 }

@@ -38,30 +38,61 @@ proc routed_gate_chain {gate} {
   return $chain
 }
 
-# Delay buffers ahead of a pin, which may belong to a kept buffer, and
-# kept from repair themselves. It returns how many were inserted.
+# Delay buffers ahead of a pin, about one for each CLOCK_BUFFER_STEP of the
+# delay, made in the database itself: the resizer's insert_buffer stops
+# with a floating-point exception once the global route is incremental.
+# Each is placed at the pin, kept from repair like the pin's own cell, and
+# legalised afterwards.
+# It returns how many were inserted.
 proc insert_kept_delay {iterm delay} {
-  set inst [$iterm getInst]
-  set kept [$inst isDoNotTouch]
-  $inst setDoNotTouch 0
-  set count [insert_clock_delay $iterm $delay $::env(CLOCK_BUFFER_STEP)]
-  $inst setDoNotTouch $kept
-  keep_delay_chain $iterm $count
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $::env(CTS_BUFFER)]
+  set count [expr {max(0, round($delay / $::env(CLOCK_BUFFER_STEP)))}]
+  lassign [$iterm getAvgXY] found x y
+  set load [$iterm getInst]
+  set kept [$load isDoNotTouch]
+  $load setDoNotTouch 0
+  set buffers {}
+  for {set index 0} {$index < $count} {incr index} {
+    set name route_clock_delay_[incr ::route_clock_delays]
+    set buffer [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $net
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend buffers $buffer
+    set iterm [$buffer findITerm A]
+  }
+  foreach buffer $buffers {
+    $buffer setDoNotTouch 1
+  }
+  $load setDoNotTouch $kept
   return $count
 }
+set ::route_clock_delays 0
 
-# Buffers that insert_clock_delay put ahead of a pin, kept from repair.
-proc keep_delay_chain {iterm count} {
-  for {set index 0} {$index < $count} {incr index} {
-    set driver ""
-    foreach other [[$iterm getNet] getITerms] {
-      if {[$other isOutputSignal]} {
-        set driver [$other getInst]
-      }
-    }
-    $driver setDoNotTouch 1
-    set iterm [$driver findITerm A]
+# A kept buffer taken out of the tree: its loads, kept cells too, move to
+# its input net, and the buffer and its output net are deleted.
+proc routed_take_out {buffer} {
+  set input [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set load [$iterm getInst]
+    set kept [$load isDoNotTouch]
+    $load setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $input
+    $load setDoNotTouch $kept
   }
+  $buffer setDoNotTouch 0
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
 }
 
 proc routed_gate_trim {} {
@@ -100,7 +131,7 @@ proc routed_gate_trim {} {
     }
   }
   foreach name $taken {
-    take_out_buffer [$block findInst $name]
+    routed_take_out [$block findInst $name]
   }
   puts [format "clock gates on the global route: mean of %d registers %.1f ps at the slow corner, %d delay buffers taken out, %d added" \
     [llength $registers] $target [llength $taken] $added]
@@ -155,13 +186,33 @@ proc routed_bank_levelling {} {
   }
 }
 
+# Each change is routed incrementally and the cells legalised before the
+# next measure.
 proc level_after_global_route {} {
   set ::clock_tree_built 1
   read_constraints
   estimate_parasitics -global_routing
+  global_route -start_incremental
   routed_gate_trim
+  legalise
+  global_route -end_incremental
   estimate_parasitics -global_routing
+  global_route -start_incremental
   routed_bank_levelling
+  legalise
+  global_route -end_incremental
+  # The global connection skips kept cells.
+  set added {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match route_clock_delay_* [$inst getName]]} {
+      $inst setDoNotTouch 0
+      lappend added $inst
+    }
+  }
+  connect_supplies
+  foreach inst $added {
+    $inst setDoNotTouch 1
+  }
   estimate_parasitics -global_routing
   report_bank_clocks
 }
