@@ -1,7 +1,9 @@
 source flow/common.tcl
 source flow/repair.tcl
 source flow/hold.tcl
-load_stage $level_dir/7_cts.odb
+# A level may put a stage of its own between the tree and this one
+# (GRT_INPUT).
+load_stage [expr {[info exists ::env(GRT_INPUT)] ? $::env(GRT_INPUT) : "$level_dir/7_cts.odb"}]
 set ::clock_tree_built 1
 read_constraints
 
@@ -34,13 +36,6 @@ global_route -congestion_iterations 30 -verbose \
 # Wire parasitics come from the routes now. Setup is repaired with scan held
 # off, hold with it free, as after the tree.
 estimate_parasitics -global_routing
-# A level may correct its clock tree on the routed parasitics first.
-if {[file exists flow/$design/route_clock.tcl]} {
-  source flow/$design/route_clock.tcl
-  level_after_global_route
-  read_constraints
-  estimate_parasitics -global_routing
-}
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -max_passes 10
 read_hold_constraints

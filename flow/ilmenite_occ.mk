@@ -143,10 +143,6 @@ export CLOCK_GATE_TOLERANCE := 20
 export PORT_GATE_TOLERANCE := 25
 $(LEVEL_DIR)/7_cts.hash: CTS_SETTINGS += $(CLOCK_GATE_TOLERANCE) $(PORT_GATE_TOLERANCE)
 
-# The gates are trimmed again on the global route's parasitics, and the
-# banks levelled with the top's registers (flow/ilmenite_occ/route_clock.tcl).
-$(LEVEL_DIR)/8_grt.hash: flow/ilmenite_occ/route_clock.tcl flow/clock_trim.tcl flow/ilmenite_occ/clock.tcl $(BANK_CLOCK_REPORT)
-$(LEVEL_DIR)/8_grt.hash: GRT_SETTINGS += $(CLOCK_GATE_TOLERANCE) $(PORT_GATE_TOLERANCE) $(CLOCK_BUFFER_STEP)
 
 # The tree stage walks the ungated branch through its buffers, and a dummy
 # load (a buffer with no output net) below it stopped the stage.
@@ -162,7 +158,7 @@ export CTS_OPTIONS := -dont_use_dummy_load
 # views, as sign-off does.
 BANK_TREE_VIEWS ?= build/occ_bank/views_8_grt
 BANK_ROUTED_VIEWS ?= $(BANK_DIR)/views
-BACKEND_TARGETS := $(LEVEL_DIR)/7_cts.odb $(LEVEL_DIR)/8_grt.odb $(LEVEL_DIR)/9_eco.odb
+BACKEND_TARGETS := $(LEVEL_DIR)/7_cts.odb $(LEVEL_DIR)/7_clk.odb $(LEVEL_DIR)/8_grt.odb $(LEVEL_DIR)/9_eco.odb
 $(LEVEL_DIR)/7_cts.hash $(LEVEL_DIR)/8_grt.hash $(LEVEL_DIR)/9_eco.hash: \
   $(foreach corner,slow fast typical,$(BANK_TREE_VIEWS)/occ_bank_$(corner).lib)
 $(BACKEND_TARGETS): private export SLOW_MACRO_LIBS := $(BANK_TREE_VIEWS)/occ_bank_slow.lib
@@ -172,6 +168,22 @@ $(LEVEL_DIR)/final.hash: $(foreach corner,slow fast typical,$(BANK_ROUTED_VIEWS)
 $(LEVEL_DIR)/final.odb: private export SLOW_MACRO_LIBS := $(BANK_ROUTED_VIEWS)/occ_bank_slow.lib
 $(LEVEL_DIR)/final.odb: private export FAST_MACRO_LIBS := $(BANK_ROUTED_VIEWS)/occ_bank_fast.lib
 $(LEVEL_DIR)/final.odb: private export TYPICAL_MACRO_LIBS := $(BANK_ROUTED_VIEWS)/occ_bank_typical.lib
+
+# CLOCK GATES ON THE GLOBAL ROUTE
+# Between the tree and the global route stage, the clock gates are trimmed
+# again and the banks levelled on the parasitics of a global route
+# (flow/ilmenite_occ/route_clock.tcl), and the global route stage starts
+# from that database.
+CLK_SCRIPTS := flow/common.tcl flow/clock_trim.tcl flow/ilmenite_occ/clock.tcl flow/ilmenite_occ/route_clock.tcl flow/ilmenite_occ/layers.tcl
+$(LEVEL_DIR)/7_clk.hash: $(LEVEL_DIR)/7_cts.odb $(CLK_SCRIPTS) $(SDC_FILES) $(BANK_CLOCK_REPORT) \
+  $(foreach corner,slow fast typical,$(BANK_TREE_VIEWS)/occ_bank_$(corner).lib) FORCE
+	$(call hash,$(LAYER_ADJUSTMENTS) $(MAX_ROUTING_LAYER) $(CLOCK_GATE_TOLERANCE) $(PORT_GATE_TOLERANCE) $(CLOCK_BUFFER_STEP) $(CTS_BUFFER))
+
+$(LEVEL_DIR)/7_clk.odb: $(LEVEL_DIR)/7_clk.hash
+	$(call run,7_clk,$(call openroad_run,flow/ilmenite_occ/route_clock.tcl))
+
+$(LEVEL_DIR)/8_grt.hash: $(LEVEL_DIR)/7_clk.odb
+$(LEVEL_DIR)/8_grt.odb: export GRT_INPUT := $(LEVEL_DIR)/7_clk.odb
 
 # GLOBAL ROUTING
 # M7 is reduced by the camera tracks in the layer script. The low layers keep

@@ -1,16 +1,22 @@
-# CLOCK GATES ON ROUTED PARASITICS
+# CLOCK GATES ON ROUTED PARASITICS (stage 7_clk)
 # The tree stage trims the clock gates on placement parasitics, and global
 # routing moves the gated branches against the rest: in top-readout-1 the
 # read check's request gate read 20 ps early at the tree stage and 55 ps
 # late at global route, while the gated registers as a whole came 40 to 80
-# ps later than the ungated ones. Here, on the global route's parasitics,
-# each gate whose registers arrive more than PORT_GATE_TOLERANCE before the
-# mean of all registers at the slow corner gets buffers ahead of its clock
-# pin, and each gate whose registers arrive more than CLOCK_GATE_TOLERANCE
-# after it loses delay buffers (the builder's or the tree stage's) from the
-# chain that serves its clock pin alone. The banks are then levelled with
-# the top's registers again, as at the tree stage. Every buffer added here
-# is kept from repair, like the rest of the tree.
+# ps later than the ungated ones. This stage routes the tree stage's
+# database globally, as the global route stage will, and on those
+# parasitics gives each gate whose registers arrive more than
+# PORT_GATE_TOLERANCE before the mean of all registers at the slow corner
+# buffers ahead of its clock pin, and takes from each gate whose registers
+# arrive more than CLOCK_GATE_TOLERANCE after it delay buffers (the
+# builder's or the tree stage's) of the chain that serves its clock pin
+# alone. The banks are then levelled with the top's registers again, as at
+# the tree stage. Every buffer added here is kept from repair, like the rest
+# of the tree. The global route stage starts afresh from this database: in
+# one session with the global route, the edits left the resizer's
+# parasitics inconsistent (EST-0104), and its insert_buffer stopped with a
+# floating-point exception in an incremental route.
+source flow/common.tcl
 source flow/clock_trim.tcl
 source flow/ilmenite_occ/clock.tcl
 
@@ -105,36 +111,52 @@ proc routed_gate_trim {} {
     lappend registers {*}$pins
   }
   set target [mean_pin_arrival $registers]
-  set added 0
-  set taken {}
+
+  # Every gate is measured before anything changes.
+  set late_gates {}
+  set early_gates {}
   dict for {gate pins} $gates {
     if {[llength $pins] == 0} continue
     set late [expr {[mean_pin_arrival $pins] - $target}]
     if {$late > $::env(CLOCK_GATE_TOLERANCE)} {
-      set chain [routed_gate_chain $gate]
+      set chain {}
       set gained 0.0
-      set count 0
-      foreach buffer $chain {
+      foreach buffer [routed_gate_chain $gate] {
         set delay [expr {[get_property [get_pins [iterm_name [$buffer findITerm Y]]] arrival_max_rise] -
                          [get_property [get_pins [iterm_name [$buffer findITerm A]]] arrival_max_rise]}]
         if {$late - $gained < $delay / 2} break
         set gained [expr {$gained + $delay}]
-        lappend taken [$buffer getName]
-        incr count
+        lappend chain [$buffer getName]
       }
-      puts [format "  gate %-44s %4d registers %+6.1f ps: chain of %d, %d taken out (%.1f ps)" \
-        [$gate getName] [llength $pins] $late [llength $chain] $count $gained]
+      lappend late_gates [list $gate [llength $pins] $late $chain $gained]
     } elseif {-$late > $::env(PORT_GATE_TOLERANCE)} {
-      set count [insert_kept_delay [$gate findITerm CLK] [expr {-$late}]]
-      incr added $count
-      puts [format "  gate %-44s %4d registers %+6.1f ps: %d buffers" [$gate getName] [llength $pins] $late $count]
+      lappend early_gates [list $gate [llength $pins] $late]
     }
   }
-  foreach name $taken {
-    routed_take_out [$block findInst $name]
+
+  set shift 0.0
+  set taken 0
+  foreach entry $late_gates {
+    lassign $entry gate count late chain gained
+    foreach name $chain {
+      routed_take_out [$block findInst $name]
+    }
+    incr taken [llength $chain]
+    set shift [expr {$shift - $gained * $count / [llength $registers]}]
+    puts [format "  gate %-44s %4d registers %+6.1f ps: %d delay buffers taken out (%.1f ps)" \
+      [$gate getName] $count $late [llength $chain] $gained]
   }
-  puts [format "clock gates on the global route: mean of %d registers %.1f ps at the slow corner, %d delay buffers taken out, %d added" \
-    [llength $registers] $target [llength $taken] $added]
+  set added 0
+  foreach entry $early_gates {
+    lassign $entry gate count late
+    set buffers [insert_kept_delay [$gate findITerm CLK] [expr {-$late}]]
+    incr added $buffers
+    set shift [expr {$shift + $buffers * $::env(CLOCK_BUFFER_STEP) * $count / [llength $registers]}]
+    puts [format "  gate %-44s %4d registers %+6.1f ps: %d buffers" [$gate getName] $count $late $buffers]
+  }
+  puts [format "clock gates on the global route: mean of %d registers %.1f ps at the slow corner, %d delay buffers taken out, %d added, mean moved about %+.1f ps" \
+    [llength $registers] $target $taken $added $shift]
+  return $shift
 }
 
 # The trunk's and the top tree's inputs below the root buffer.
@@ -161,7 +183,9 @@ proc routed_tree_inputs {} {
   return [list $trunk $top]
 }
 
-proc routed_bank_levelling {} {
+# The banks' place against the top's registers, measured before the gates
+# change: {late trunk_input top_input}.
+proc routed_bank_measure {} {
   set block [ord::get_db_block]
   set ::bank_clock_pins {}
   foreach inst [$block getInsts] {
@@ -169,50 +193,56 @@ proc routed_bank_levelling {} {
       lappend ::bank_clock_pins [$inst findITerm core_clk]
     }
   }
-  lassign [routed_tree_inputs] trunk_input top_input
-  set insertion [bank_insertion slow]
-  set step $::env(CLOCK_BUFFER_STEP)
   set top_mean [mean_clock_arrival core_clk slow]
   set latest [latest_pin_arrival $::bank_clock_pins]
-  set late [expr {$latest + $insertion - $top_mean}]
+  set late [expr {$latest + [bank_insertion slow] - $top_mean}]
   puts [format "global route: top registers at %.1f ps, latest bank pin at %.1f ps, banks %+.1f ps from the top (slow)" \
     $top_mean $latest $late]
+  return $late
+}
+
+# The gates' changes move the top's mean by about the given shift; the tree
+# whose registers come early is delayed at its root.
+proc routed_bank_levelling {late shift} {
+  lassign [routed_tree_inputs] trunk_input top_input
+  set late [expr {$late - $shift}]
+  set step $::env(CLOCK_BUFFER_STEP)
+  puts [format "banks about %+.1f ps from the top once the gates are trimmed" $late]
   if {$late > $step / 2} {
-    set count [insert_kept_delay $top_input $late]
-    puts "top tree delayed at its root by $count buffers"
+    puts "top tree delayed at its root by [insert_kept_delay $top_input $late] buffers"
   } elseif {$late < -$step / 2} {
-    set count [insert_kept_delay $trunk_input [expr {-$late}]]
-    puts "trunk delayed at its root by $count buffers"
+    puts "trunk delayed at its root by [insert_kept_delay $trunk_input [expr {-$late}]] buffers"
   }
 }
 
-# Each change is routed incrementally and the cells legalised before the
-# next measure.
-proc level_after_global_route {} {
-  set ::clock_tree_built 1
-  read_constraints
-  estimate_parasitics -global_routing
-  global_route -start_incremental
-  routed_gate_trim
-  legalise
-  global_route -end_incremental
-  estimate_parasitics -global_routing
-  global_route -start_incremental
-  routed_bank_levelling
-  legalise
-  global_route -end_incremental
-  # The global connection skips kept cells.
-  set added {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match route_clock_delay_* [$inst getName]]} {
-      $inst setDoNotTouch 0
-      lappend added $inst
-    }
-  }
-  connect_supplies
-  foreach inst $added {
-    $inst setDoNotTouch 1
-  }
-  estimate_parasitics -global_routing
-  report_bank_clocks
+# STAGE
+load_stage $level_dir/7_cts.odb
+set ::clock_tree_built 1
+read_constraints
+
+# The global route stage's layer capacities (the layer script's M7 share is
+# set on loading).
+foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
 }
+global_route -congestion_iterations 30
+estimate_parasitics -global_routing
+set banks_late [routed_bank_measure]
+set shift [routed_gate_trim]
+routed_bank_levelling $banks_late $shift
+legalise
+
+# The global connection skips kept cells.
+set added {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match route_clock_delay_* [$inst getName]]} {
+    $inst setDoNotTouch 0
+    lappend added $inst
+  }
+}
+connect_supplies
+foreach inst $added {
+  $inst setDoNotTouch 1
+}
+check_placement -verbose
+save_stage 7_clk
