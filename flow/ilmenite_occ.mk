@@ -93,7 +93,9 @@ export SLICE_DEPTH := 10
 # The readout's output registers and their selects keep to a region this
 # deep at the east edge over the response pins.
 export READOUT_DEPTH := 12
-GPL_SETTINGS = $(PLACE_DENSITY) $(REWEIGHT_OVERFLOW) $(NET_WEIGHT_MAX) $(CRITICAL_NETS_PERCENT) $(REPEATER_SPACING) $(CAM_BAND) $(SLICE_DEPTH) $(READOUT_DEPTH) $(MACRO_HALO) $(PERIOD) $(JUDGE_PERIOD) $(VT_LIST)
+# The read request registers are held this far west of their pins.
+export REQUEST_DEPTH := 140
+GPL_SETTINGS = $(PLACE_DENSITY) $(REWEIGHT_OVERFLOW) $(NET_WEIGHT_MAX) $(CRITICAL_NETS_PERCENT) $(REPEATER_SPACING) $(CAM_BAND) $(SLICE_DEPTH) $(READOUT_DEPTH) $(REQUEST_DEPTH) $(MACRO_HALO) $(PERIOD) $(JUDGE_PERIOD) $(VT_LIST)
 
 # DETAILED PLACEMENT AND SETUP REPAIR
 export SETUP_MARGIN := 0

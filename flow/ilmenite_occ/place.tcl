@@ -224,10 +224,13 @@ foreach inst [$block getInsts] {
 
 # READ REQUEST REGISTERS
 # The registers that take rdq_tdata straight from its port buffer are held
-# beside their pins at the east edge for global placement and legalised
+# REQUEST_DEPTH um west of their pins for global placement and legalised
 # later with the rest. Left free, the placer pulled one of them 460 um west
 # towards its loads, and its input wire missed the port budget. A region
-# for the whole read check would overlap the camera band.
+# for the whole read check would overlap the camera band. Held beside the
+# pins (4 um), their input paths kept +134.5 ps at global route while the
+# request's 45 levels to the far banks' bank_rdq_valid registers, with 700
+# um of wire, missed by 203.5 ps (top-readout-1), so they stand further in.
 proc input_registers {bterm} {
   set found {}
   set nets [list [$bterm getNet]]
@@ -250,7 +253,7 @@ proc input_registers {bterm} {
   return $found
 }
 
-set request_x [expr {[$die xMax] - round(($::env(CORE_MARGIN) + 4.0) * $dbu)}]
+set request_x [expr {[$die xMax] - round(($::env(CORE_MARGIN) + $::env(REQUEST_DEPTH)) * $dbu)}]
 set request_registers 0
 foreach bterm [$block getBTerms] {
   if {![string match {rdq_tdata*} [$bterm getName]]} continue
