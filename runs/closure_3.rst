@@ -1,0 +1,124 @@
+Top clock gates on the global route, and the read request registers
+====================================================================
+
+What top-readout-1 showed at global route
+-----------------------------------------
+
+The database of ``top-readout-1`` (global route, flow of commit ced88d2
+with the readout's output registers in their east-edge region) was timed
+again in a session of its own with the global route's parasitics, to find
+what its -203.5 ps was made of. The worst path, ``u_read_check.request_y[6]``
+to ``bank_rdq_valid[4]``, at SS::
+
+    launch clock at the request registers             1033.6 ps
+      common with the capture clock up to top_clock_root  110.8 ps
+      six builder delay buffers under clkbuf_0_core_clk    198 ps
+      two builder delay buffers ahead of the request gate   85.6 ps
+      the tree stage's trim buffer ahead of the gate        34.5 ps
+    data path                                           889.6 ps
+      clock to output 100.6 ps, three repeaters and an INVx1 on the
+      wire toward the west banks 368.8 ps, 17 gates 420 ps
+    capture clock at bank_rdq_valid[4] (early)          836.3 ps
+      eight builder delay buffers on the ungated branch   330 ps
+    clock reconvergence pessimism credit                 13.7 ps
+    slack                                              -203.5 ps
+
+About 200 ps of the miss is clock: the request registers' branch arrives
+late, the capture registers' early, and the two share only the first
+110.8 ps of the tree, so that the 5% derates apply to about 900 ps of each.
+The same session measured the gated registers against the ungated ones
+(late arrival at SS):
+
+========================================  ==========  ====================
+registers                                 count       arrival at SS (ps)
+========================================  ==========  ====================
+ungated                                   671         987.1
+``u_read_check.u_request_gate``           30          1034.9
+``u_read_gather.g_slot[0..7]``            258 each    1063.2 to 1069.1
+``u_read_gather.g_delay[0..5]``           34 each     1084.6 to 1129.8
+``u_read_check.u_check_gate``             47          1089.4
+``g_slice[0..7].u_slice_gate``            92 each     1007.1 to 1108.0
+========================================  ==========  ====================
+
+At the tree stage the same gates had read within a few picoseconds of the
+ungated registers (the request gate 20 ps early, which earned it a trim
+buffer), so the placement parasitics that the tree stage balances on put
+the gated branches 40 to 80 ps earlier than the global route does. The
+read request's input paths kept +134.5 ps (``rdq_tdata[21]`` to
+``request_y[6]``), since their registers stand beside the pins at the east
+edge and their capture clock is late; the request's 45 levels toward the
+far banks' ``bank_rdq_valid`` registers cross about 700 um of the spine in
+the next cycle.
+
+Changes
+-------
+
+Commits 441563b, 9cd0414, 92da6ab and 6b45ae3 (the flow of top-route-6):
+
+- The readout's output registers and their selects go back into the
+  east-edge region of ``top-readout-1`` (``READOUT_DEPTH`` 12 um).
+- Tree stage: a gate whose registers arrive more than
+  ``CLOCK_GATE_TOLERANCE`` (20 ps) after the ungated registers loses the
+  builder's delay buffers that serve its clock pin alone; the port-register
+  trim delays a gate only when its port registers are more than
+  ``PORT_GATE_TOLERANCE`` (25 ps) early.
+- New stage ``7_clk`` (flow/ilmenite_occ/route_clock.tcl) between the tree
+  and the global route stage: it routes the tree's database globally with
+  the global route stage's settings, trims every clock gate against the
+  mean of all registers on those parasitics (delay buffers ahead of gates
+  more than 25 ps early; the delay buffers that serve a gate alone taken
+  out of gates more than 20 ps late), and levels the banks with the top's
+  registers again. The global route stage starts afresh from its database.
+  Two first forms of it failed and are not in the flow: made inside the
+  global route stage, the resizer's ``insert_buffer`` stopped with a
+  floating-point exception in the incremental route, and database edits
+  left the resizer's parasitics inconsistent (EST-0104).
+
+top-route-6 and top-request-1: both judged at global route
+----------------------------------------------------------
+
+``top-route-6`` is the flow of 6b45ae3 on the signed-off bank
+(``bank-eco-2``), from the placement of ``top-readout-1`` (the stages to
+detailed placement were unchanged and kept). ``top-request-1`` is the flow
+of 79c72df, the same with the read request registers held 140 um west of
+their pins during global placement (``REQUEST_DEPTH``), run beside it from
+global placement (``RUN=request``).
+
+=====================================  ===================  ===================  ===================
+figure (SS, 925.9 ps)                  top-readout-1        top-route-6          top-request-1
+=====================================  ===================  ===================  ===================
+placement, setup WNS                   +5.8 ps              +5.8 ps (same)       +8.0 ps
+tree stage, setup WNS / TNS            -55.1 / -408.1 ps    -36.1 / -648.1 ps    -1.8 / -4.1 ps
+gate buffers at the tree stage         7 added              6 added, 2 out       8 added, 3 out
+7_clk: buffers added / taken out       no such stage        11 / 0               5 / 0, root +1
+global route, after setup repair       -173.0 ps            -188.1 ps            -178.2 ps
+global route, final setup WNS          -203.5 ps            -256.8 ps            -228.1 ps
+global route, final setup TNS          -120,631 ps          -359,199 ps          -271,479 ps
+hold endpoints repaired                885 (975 buffers)    1,009 (341)          682 (729)
+global route, hold SS / FF             +4.9 / +1.9 ps       +7.8 / +4.9 ps       +12.4 / +4.4 ps
+overflow                               0                    0                    0
+=====================================  ===================  ===================  ===================
+
+The request registers 140 um in from their pins took the tree stage from
+-36.1 to -1.8 ps, as intended, and the request's paths to the banks no
+longer lead at global route. But at global route both runs are worse than
+``top-readout-1``, and the loss comes in the hold repair: setup fell by 69
+and 50 ps between the end of setup repair and the end of the stage. The
+``7_clk`` stage found no late gate with a delay buffer of its own to take
+out (the late gates, ``g_delay``, ``g_slice`` and the read check's check
+gate, 45 to 105 ps late, hang directly on the builder's tree), and
+delayed the early gates toward the mean (eleven buffers in
+``top-route-6``, five in ``top-request-1``).
+Delaying those registers' clocks opened hold misses into them from the
+earlier registers, and the hold buffers then sat on paths that setup
+needed. Balancing every gate to the mean is therefore not what these paths
+want; the late gates would need an earlier tap of the tree, and the early
+ones are better left early where they launch.
+
+The worst paths of ``top-request-1`` run from a bank's ``rsp_lane`` output
+to the read gather's ``next_beat`` and ``g_slot`` registers (-228.1 ps,
+``u_bank_0`` at the west end to ``next_beat[210]``): 460 ps of the bank's
+clock to output, 210 ps in one repeater on the wire east, and a select of
+fan-out 42. With the readout's output registers held at the east edge, the
+read gather's next and slot registers sit east as well, and the far banks'
+responses cross the spine in one cycle.
