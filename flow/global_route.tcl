@@ -1,9 +1,7 @@
 source flow/common.tcl
 source flow/repair.tcl
 source flow/hold.tcl
-# A level may put a stage of its own between the tree and this one
-# (GRT_INPUT).
-load_stage [expr {[info exists ::env(GRT_INPUT)] ? $::env(GRT_INPUT) : "$level_dir/7_cts.odb"}]
+load_stage $level_dir/7_cts.odb
 set ::clock_tree_built 1
 read_constraints
 

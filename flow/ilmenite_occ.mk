@@ -90,12 +90,7 @@ export CRITICAL_NETS_PERCENT := 10
 export REPEATER_SPACING := 200
 export CAM_BAND := 14
 export SLICE_DEPTH := 10
-# The readout's output registers and their selects keep to a region this
-# deep at the east edge over the response pins.
-export READOUT_DEPTH := 12
-# The read request registers are held this far west of their pins.
-export REQUEST_DEPTH := 140
-GPL_SETTINGS = $(PLACE_DENSITY) $(REWEIGHT_OVERFLOW) $(NET_WEIGHT_MAX) $(CRITICAL_NETS_PERCENT) $(REPEATER_SPACING) $(CAM_BAND) $(SLICE_DEPTH) $(READOUT_DEPTH) $(REQUEST_DEPTH) $(MACRO_HALO) $(PERIOD) $(JUDGE_PERIOD) $(VT_LIST)
+GPL_SETTINGS = $(PLACE_DENSITY) $(REWEIGHT_OVERFLOW) $(NET_WEIGHT_MAX) $(CRITICAL_NETS_PERCENT) $(REPEATER_SPACING) $(CAM_BAND) $(SLICE_DEPTH) $(MACRO_HALO) $(PERIOD) $(JUDGE_PERIOD) $(VT_LIST)
 
 # DETAILED PLACEMENT AND SETUP REPAIR
 export SETUP_MARGIN := 0
@@ -136,16 +131,6 @@ export CORE_LEAF_SINKS := 10
 export CORE_LEAF_SPAN := 40
 $(LEVEL_DIR)/7_cts.hash: CTS_SETTINGS += $(CORE_LEAF_SLEW) $(CORE_LEAF_SINKS) $(CORE_LEAF_SPAN)
 
-# A clock gate whose registers arrive more than CLOCK_GATE_TOLERANCE after
-# the ungated registers loses delay buffers ahead of it. A gate of port
-# registers is delayed toward the mean only when it arrives more than
-# PORT_GATE_TOLERANCE early: about half of sign-off's 46.3 ps, which leaves
-# the other half to the extraction.
-export CLOCK_GATE_TOLERANCE := 20
-export PORT_GATE_TOLERANCE := 25
-$(LEVEL_DIR)/7_cts.hash: CTS_SETTINGS += $(CLOCK_GATE_TOLERANCE) $(PORT_GATE_TOLERANCE)
-
-
 # The tree stage walks the ungated branch through its buffers, and a dummy
 # load (a buffer with no output net) below it stopped the stage.
 export CTS_OPTIONS := -dont_use_dummy_load
@@ -160,7 +145,7 @@ export CTS_OPTIONS := -dont_use_dummy_load
 # views, as sign-off does.
 BANK_TREE_VIEWS ?= build/occ_bank/views_8_grt
 BANK_ROUTED_VIEWS ?= $(BANK_DIR)/views
-BACKEND_TARGETS := $(LEVEL_DIR)/7_cts.odb $(LEVEL_DIR)/7_clk.odb $(LEVEL_DIR)/8_grt.odb $(LEVEL_DIR)/9_eco.odb
+BACKEND_TARGETS := $(LEVEL_DIR)/7_cts.odb $(LEVEL_DIR)/8_grt.odb $(LEVEL_DIR)/9_eco.odb
 $(LEVEL_DIR)/7_cts.hash $(LEVEL_DIR)/8_grt.hash $(LEVEL_DIR)/9_eco.hash: \
   $(foreach corner,slow fast typical,$(BANK_TREE_VIEWS)/occ_bank_$(corner).lib)
 $(BACKEND_TARGETS): private export SLOW_MACRO_LIBS := $(BANK_TREE_VIEWS)/occ_bank_slow.lib
@@ -170,22 +155,6 @@ $(LEVEL_DIR)/final.hash: $(foreach corner,slow fast typical,$(BANK_ROUTED_VIEWS)
 $(LEVEL_DIR)/final.odb: private export SLOW_MACRO_LIBS := $(BANK_ROUTED_VIEWS)/occ_bank_slow.lib
 $(LEVEL_DIR)/final.odb: private export FAST_MACRO_LIBS := $(BANK_ROUTED_VIEWS)/occ_bank_fast.lib
 $(LEVEL_DIR)/final.odb: private export TYPICAL_MACRO_LIBS := $(BANK_ROUTED_VIEWS)/occ_bank_typical.lib
-
-# CLOCK GATES ON THE GLOBAL ROUTE
-# Between the tree and the global route stage, the clock gates are trimmed
-# again and the banks levelled on the parasitics of a global route
-# (flow/ilmenite_occ/route_clock.tcl), and the global route stage starts
-# from that database.
-CLK_SCRIPTS := flow/common.tcl flow/clock_trim.tcl flow/ilmenite_occ/clock.tcl flow/ilmenite_occ/route_clock.tcl flow/ilmenite_occ/layers.tcl
-$(LEVEL_DIR)/7_clk.hash: $(LEVEL_DIR)/7_cts.odb $(CLK_SCRIPTS) $(SDC_FILES) $(BANK_CLOCK_REPORT) \
-  $(foreach corner,slow fast typical,$(BANK_TREE_VIEWS)/occ_bank_$(corner).lib) FORCE
-	$(call hash,$(LAYER_ADJUSTMENTS) $(MAX_ROUTING_LAYER) $(CLOCK_GATE_TOLERANCE) $(PORT_GATE_TOLERANCE) $(CLOCK_BUFFER_STEP) $(CTS_BUFFER))
-
-$(LEVEL_DIR)/7_clk.odb: $(LEVEL_DIR)/7_clk.hash
-	$(call run,7_clk,$(call openroad_run,flow/ilmenite_occ/route_clock.tcl))
-
-$(LEVEL_DIR)/8_grt.hash: $(LEVEL_DIR)/7_clk.odb
-$(LEVEL_DIR)/8_grt.odb: export GRT_INPUT := $(LEVEL_DIR)/7_clk.odb
 
 # GLOBAL ROUTING
 # M7 is reduced by the camera tracks in the layer script. The low layers keep

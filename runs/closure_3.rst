@@ -122,3 +122,49 @@ clock to output, 210 ps in one repeater on the wire east, and a select of
 fan-out 42. With the readout's output registers held at the east edge, the
 read gather's next and slot registers sit east as well, and the far banks'
 responses cross the spine in one cycle.
+
+top-ref-1: the flow of top-route-4 on the signed-off bank
+---------------------------------------------------------
+
+Since ``top-route-4`` ran on ``bank-route-16``, the regions and clock
+changes since then had only been compared on a different bank. ``top-ref-1``
+is the flow of commit 13cdd8e (no readout region, no ``7_clk`` stage, the
+tree stage of ``top-route-4``) on ``bank-eco-2``, run beside the others at
+the lowest priority (``RUN=ref``, from global placement) and judged at
+global route:
+
+=====================================  ===================  ===================
+figure (SS, 925.9 ps)                  top-route-4          top-ref-1
+=====================================  ===================  ===================
+bank                                   bank-route-16        bank-eco-2
+placement, setup WNS                   not kept             +2.8 ps
+tree stage, setup WNS / hold WNS       -6.2 / -14.1 ps      -6.2 / -14.1 ps
+global route, after setup repair       not kept             -70.7 ps (TNS -26,381)
+hold endpoints repaired                not kept             1,394 (1,618 buffers)
+global route, final setup WNS / TNS    -101.4 / -31,747 ps  -132.3 / -56,862 ps
+global route, hold SS / FF             -8.0 / -2.1 ps       -13.9 / -3.6 ps
+overflow                               0                    0
+=====================================  ===================  ===================
+
+Its worst paths are again ``rdo_tready`` to the readout data registers
+(-132.3 ps). It is better than ``top-route-6`` and ``top-request-1`` by
+124.5 and 95.8 ps, with a fifth to a sixth of their TNS, and better than
+``top-readout-1`` by 71.2 ps: the readout region and the gate trims of
+6b45ae3 cost more than they gained, on this bank too. In
+every run of the top since ``top-readout-1`` the global route stage lost 30
+to 70 ps of setup between the end of its setup repair and its end, across
+the hold repair (700 to 1,600 buffers) and the incremental route and
+legalisation after it; hold still ended negative in ``top-ref-1``
+(-13.9 ps), so that loss is not hold buffers alone. Which of the three
+steps takes it was not measured.
+
+The flow goes back to 13cdd8e
+-----------------------------
+
+The flow files are set back to those of commit 13cdd8e, the flow of
+``top-ref-1``: the readout region, the tree stage's gate rules of 441563b,
+the ``7_clk`` stage and ``REQUEST_DEPTH`` are out again, and the global
+route stage is the bank's again, so the signed-off bank's stages match the
+committed flow once more. ``top-ref-1``'s stages up to global route match
+it. The runs above remain reproducible from their commits (6b45ae3 for
+``top-route-6``, 79c72df for ``top-request-1``).

@@ -67,6 +67,7 @@ eco1120-bank-1    occ_bank      timing ECO (22)      -6.5         -24.5        +
 eco1120-bank-2    occ_bank      timing ECO (22)      +4.6         0.0          +0.7      n/a       0      192.3 x 138.5 um             eco1120_1.rst
 top-route-6       ilmenite_occ  global route         -256.8       -359199.0    +4.9      0         n/a    822.3 x 367.7 um             closure_3.rst
 top-request-1     ilmenite_occ  global route         -228.1       -271478.7    +4.4      0         n/a    822.3 x 367.7 um             closure_3.rst
+top-ref-1         ilmenite_occ  global route         -132.3       -56862.1     -13.9     0         n/a    822.3 x 367.7 um             closure_3.rst
 ================  ============  ===================  ===========  ===========  ========  ========  =====  ===========================  ==========================
 
 (1) Worst spine path at 892.9 ps on a stand-in bank view.

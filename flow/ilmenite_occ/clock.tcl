@@ -88,7 +88,6 @@ proc level_after_tree {} {
   set root_net [[$root_buffer findITerm Y] getNet]
   set root_xy [iterm_location [$root_buffer findITerm Y]]
   update_clock_timing
-  advance_late_gates $root_net
   trim_clock_gates $root_net
   split_camera_leaves
   split_core_leaves $root_net
@@ -176,94 +175,6 @@ proc level_after_tree {} {
     puts "$clock tree buffers kept from repair: [keep_clock_buffers [[$block findBTerm $clock] getNet]]"
   }
   estimate_parasitics -placement
-}
-
-# LATE CLOCK GATES
-# The tree builder puts chains of delay buffers ahead of some gates' clock
-# pins, and the gate trim only delays gates that arrive early. In
-# top-readout-1 the read check's request gate had two of them (85 ps at
-# global route), and its registers, which launch 45 levels of logic toward
-# the banks, arrived 98 ps after the registers that capture them. A gate
-# whose registers arrive more than CLOCK_GATE_TOLERANCE after the ungated
-# registers' mean at the slow corner loses buffers from the chain that
-# serves its clock pin alone, nearest the gate first, while at least half
-# of the next buffer's delay is still late.
-proc advance_late_gates {root_net} {
-  set gates [dict create]
-  set ungated {}
-  walk_clock_sinks $root_net "" gates ungated
-  set target [mean_pin_arrival $ungated]
-  set advanced 0
-  set taken {}
-  dict for {gate pins} $gates {
-    if {[llength $pins] == 0} continue
-    set late [expr {[mean_pin_arrival $pins] - $target}]
-    if {$late <= $::env(CLOCK_GATE_TOLERANCE)} continue
-    set chain [gate_delay_chain $gate]
-    set gained 0.0
-    set count 0
-    foreach buffer $chain {
-      set delay [expr {[get_property [get_pins [iterm_name [$buffer findITerm Y]]] arrival_max_rise] -
-                       [get_property [get_pins [iterm_name [$buffer findITerm A]]] arrival_max_rise]}]
-      if {$late - $gained < $delay / 2} break
-      set gained [expr {$gained + $delay}]
-      lappend taken [$buffer getName]
-      incr count
-    }
-    if {$count > 0} {
-      incr advanced
-    }
-    puts [format "  gate %-44s %4d registers %.1f ps late, chain of %d: %d taken out (%.1f ps)" \
-      [$gate getName] [llength $pins] $late [llength $chain] $count $gained]
-  }
-  foreach name $taken {
-    take_out_buffer [[ord::get_db_block] findInst $name]
-  }
-  if {[llength $taken] > 0} {
-    update_clock_timing
-  }
-  puts [format "late clock gates advanced: %d, by %d delay buffers, against the ungated mean of %.1f ps" \
-    $advanced [llength $taken] $target]
-}
-
-# A buffer's loads move to its input net, and the buffer and its output net
-# are deleted (the resizer's remove_buffers refuses clock buffers).
-proc take_out_buffer {buffer} {
-  $buffer setDoNotTouch 0
-  set input [[$buffer findITerm A] getNet]
-  set output [[$buffer findITerm Y] getNet]
-  foreach iterm [$output getITerms] {
-    if {[$iterm isInputSignal]} {
-      $iterm disconnect
-      $iterm connect $input
-    }
-  }
-  odb::dbInst_destroy $buffer
-  odb::dbNet_destroy $output
-}
-
-# The builder's delay buffers that drive only the gate's clock pin or the
-# next buffer of such a chain, nearest the gate first.
-proc gate_delay_chain {gate} {
-  set chain {}
-  set iterm [$gate findITerm CLK]
-  while {1} {
-    set net [$iterm getNet]
-    if {$net eq "NULL"} break
-    set loads 0
-    set driver ""
-    foreach other [$net getITerms] {
-      if {[$other isInputSignal]} {
-        incr loads
-      } elseif {[$other isOutputSignal]} {
-        set driver [$other getInst]
-      }
-    }
-    if {$loads != 1 || $driver eq "" || ![string match delaybuf_* [$driver getName]]} break
-    lappend chain $driver
-    set iterm [$driver findITerm A]
-  }
-  return $chain
 }
 
 # CAMERA CLOCK LEAVES
@@ -587,11 +498,8 @@ proc ungated_inputs {net} {
 # Port budgets count from the mean of all registers, but the gates are
 # trimmed to the ungated registers, which arrive earlier. In top-route-2
 # the update skid and lane registers sat 40 ps before the mean from
-# placement parasitics and up to 76 ps before it once extracted. Each gate
-# whose port registers arrive more than PORT_GATE_TOLERANCE early is delayed
-# at its clock pin toward the mean. A gate within it is left alone: in
-# top-readout-1 a buffer ahead of the read check's request gate, 20 ps
-# early, made its registers the latest launch of the worst path.
+# placement parasitics and up to 76 ps before it once extracted. Each gate whose port registers
+# arrive early is delayed at its clock pin until they meet the mean.
 proc trim_port_gates {root_net} {
   set ports [port_registers]
   set gates [dict create]
@@ -610,7 +518,7 @@ proc trim_port_gates {root_net} {
     }]
     if {[llength $port_pins] == 0} continue
     set early [expr {$target - [mean_pin_arrival $port_pins]}]
-    if {$early > $::env(PORT_GATE_TOLERANCE)} {
+    if {$early > $step / 2} {
       set count [insert_clock_delay [$gate findITerm CLK] $early $step]
       incr added $count
       puts [format "  gate %-44s %4d port registers %.1f ps early: %d buffers" [$gate getName] [llength $port_pins] $early $count]

@@ -60,7 +60,8 @@ puts [format "camera band %.1f to %.1f um high, %.1f to %.1f um wide, %d cells" 
 # placement and legalised later with the rest. The slice's select logic,
 # every cell whose loads all lie in the slice, is placed in a region with
 # them, so the lane bus repeaters that all slices share stay outside.
-proc net_register {net} {
+proc pin_register {iterm} {
+  set net [$iterm getNet]
   set path {}
   for {set level 0} {$level < 4 && $net ne "NULL"} {incr level} {
     set driver ""
@@ -177,7 +178,7 @@ foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
     set pin [[$iterm getMTerm] getName]
     if {![string match qin_* $pin]} continue
-    set found [net_register [$iterm getNet]]
+    set found [pin_register $iterm]
     if {![llength $found]} {
       error "no register drives $bank/$pin"
     }
@@ -224,13 +225,10 @@ foreach inst [$block getInsts] {
 
 # READ REQUEST REGISTERS
 # The registers that take rdq_tdata straight from its port buffer are held
-# REQUEST_DEPTH um west of their pins for global placement and legalised
+# beside their pins at the east edge for global placement and legalised
 # later with the rest. Left free, the placer pulled one of them 460 um west
 # towards its loads, and its input wire missed the port budget. A region
-# for the whole read check would overlap the camera band. Held beside the
-# pins (4 um), their input paths kept +134.5 ps at global route while the
-# request's 45 levels to the far banks' bank_rdq_valid registers, with 700
-# um of wire, missed by 203.5 ps (top-readout-1), so they stand further in.
+# for the whole read check would overlap the camera band.
 proc input_registers {bterm} {
   set found {}
   set nets [list [$bterm getNet]]
@@ -253,7 +251,7 @@ proc input_registers {bterm} {
   return $found
 }
 
-set request_x [expr {[$die xMax] - round(($::env(CORE_MARGIN) + $::env(REQUEST_DEPTH)) * $dbu)}]
+set request_x [expr {[$die xMax] - round(($::env(CORE_MARGIN) + 4.0) * $dbu)}]
 set request_registers 0
 foreach bterm [$block getBTerms] {
   if {![string match {rdq_tdata*} [$bterm getName]]} continue
@@ -272,44 +270,3 @@ if {!$request_registers} {
   error "no register takes rdq_tdata from its port"
 }
 puts "read request registers held beside their pins: $request_registers"
-
-# READOUT OUTPUT REGISTERS
-# rdo_tready selects between holding and loading the readout's output
-# register, so the registers that drive the rdo_* ports and their select
-# logic are placed in a region at the east edge over the response pins.
-# Left free, the placer put them about 200 um west of the pins, and the
-# tready wire and the derates on the 950 ps clock insertion left their input
-# path 101 ps short (top-route-4, global route). With the next register and
-# every other register in the tready cone there as well, the slot select
-# into the next register missed by 317 ps (top-route-5, global route).
-set response_bottom 1e12
-set response_top -1e12
-set output_registers {}
-foreach bterm [$block getBTerms] {
-  if {![string match rdo_* [$bterm getName]]} continue
-  set box [$bterm getBBox]
-  set response_bottom [expr {min($response_bottom, [$box yMin])}]
-  set response_top [expr {max($response_top, [$box yMax])}]
-  set found [expr {[$bterm getIoType] eq "OUTPUT" ? [net_register [$bterm getNet]] : {}}]
-  if {[llength $found]} {
-    lappend output_registers [lindex $found 0]
-  }
-}
-set output_registers [lsort -unique $output_registers]
-if {[llength $output_registers] < 256} {
-  error "found [llength $output_registers] registers behind the rdo_* outputs, fewer than the 256 data bits"
-}
-set readout_cells [concat $output_registers [select_logic $output_registers]]
-set margin [expr {round($::env(CORE_MARGIN) * $dbu)}]
-set readout_depth [expr {round($::env(READOUT_DEPTH) * $dbu)}]
-set readout [odb::dbRegion_create $block readout_output]
-$readout setRegionType INCLUSIVE
-odb::dbBox_create $readout [expr {[$die xMax] - $margin - $readout_depth}] [expr {$response_bottom - round(2.0 * $dbu)}] \
-  [expr {[$die xMax] - $margin}] [expr {$response_top + round(2.0 * $dbu)}]
-set group [odb::dbGroup_create $readout readout_output]
-foreach inst $readout_cells {
-  $group addInst $inst
-}
-puts [format "readout output: %d registers and %d select cells in %.1f um at the east edge from %.1f to %.1f um" \
-  [llength $output_registers] [expr {[llength $readout_cells] - [llength $output_registers]}] $::env(READOUT_DEPTH) \
-  [expr {double($response_bottom) / $dbu}] [expr {double($response_top) / $dbu}]]

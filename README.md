@@ -116,7 +116,7 @@ where it lies in `$FLOW_HOME/platforms/asap7`.
 | `make ci` | the test command: sign-off checks lock, design, bench and mutants at both levels, coverage of the RTL, the bank through detailed placement and its abstract, the top's synthesis and floor plan, `signoff run --early` on both, the floor-plan and scan settings check, the four-state reset simulation, the bank's scan shift simulation, and each own check on a bad input |
 | `make bank-place`, `make top-place` | a level through detailed placement (`synth`, `floorplan`, `scan`, `pdn`, `gpl`, `place` as separate stages) |
 | `make bank-cts bank-grt bank-drt bank-eco bank-final bank-gds bank-views` | the bank's clock tree, routing, timing ECO (left out in the first pass), final database, GDS and its LEF and Liberty views, one corner a session; `bank-early-views` writes Liberty views of its global route, which the top's tree and routing read |
-| `make top-cts top-grt top-drt top-final top-gds` | the top's stages after placement, on the bank's early views, its routed LEF and, from the final stage, its routed views; `top-grt` first runs the stage `7_clk`, which trims the clock gates and levels the banks again on a global route's parasitics |
+| `make top-cts top-grt top-drt top-final top-gds` | the top's stages after placement, on the bank's early views, its routed LEF and, from the final stage, its routed views |
 | `make signoff` | both levels of both revisions to GDS, `signoff run` on each configuration, then flat timing, the SLVT check, the floor-plan check, the scan flush of both levels and the four-state simulation on what was built |
 | `make LEVEL=occ_bank REVISION=eco1120 gds views` | the revision `eco1120` of a level, in `build/<level>_eco1120/`: its timing ECO rounds at 892.9 ps on the base's routed database (eco/eco1120.mk), fill, GDS and views |
 | `make handoff-views` | database, GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF by corner and SDC by mode of both levels and both revisions, in `build/handoff/` |
