@@ -168,3 +168,43 @@ route stage is the bank's again, so the signed-off bank's stages match the
 committed flow once more. ``top-ref-1``'s stages up to global route match
 it. The runs above remain reproducible from their commits (6b45ae3 for
 ``top-route-6``, 79c72df for ``top-request-1``).
+
+top-request-1 routed
+--------------------
+
+Only ``top-request-1`` was routed, since a top's detailed route takes
+most of two hours here and its sign-off another one and a half, and it was
+the better of the two runs of 79c72df's flow when the router had to start;
+``top-ref-1`` came out ahead of it at global route only afterwards. Its
+database is signed off below as the top of this record, for what sign-off
+shows beyond timing (grid, decks, parasitics, power, memory).
+
+The router started from 8,316 violations and ended with none after five
+iterations (8,316, 1,147, 547, 8, 0; 48 minutes for the first, about 75
+for the rest, eleven threads). The top's timing ECO is left out
+(``ECO_REPAIR`` 0). Final stage, extracted, functional mode:
+
+==========================  =========================================
+figure                      top-request-1, final
+==========================  =========================================
+setup SS                    -95.0 ps, TNS -3,729.2 ps
+setup FF                    +195.0 ps
+hold SS / FF                -38.2 ps (TNS -1,076.5) / -30.4 ps (TNS -2,251.8)
+mean clock arrival SS / FF  935.8 / 538.8 ps
+slew violators (final)      50 lines, worst 453.3 ps
+area                        219,037 um2, 73% with the banks
+router violations           0
+==========================  =========================================
+
+The worst setup path runs from the spine bus register ``bus_entry[152]``
+to a bank's write data register ``qin_data[704]``, through six repeaters
+of which two are small low-threshold buffers that the extraction found
+overloaded (``BUFx5`` 108.1 ps and ``BUFx3`` 183.3 ps). Of the 50 slew
+lines, most are the input pins of the ``cam_out_data`` port buffers
+(``output1042`` to ``output1359``, up to 416.6 ps), driven from the camera
+registers in the band across the spine: an unbuffered wire from the band
+to the pins that placement and global route estimated within the limit.
+Hold fails at the camera inputs (``cam_in_data`` to
+``u_cam_stage.first_data``, -20.4 ps) and at FF across the core clock.
+A timing ECO round on this database, which would resize those repeaters
+and mend hold, was not run.

@@ -68,6 +68,7 @@ eco1120-bank-2    occ_bank      timing ECO (22)      +4.6         0.0          +
 top-route-6       ilmenite_occ  global route         -256.8       -359199.0    +4.9      0         n/a    822.3 x 367.7 um             closure_3.rst
 top-request-1     ilmenite_occ  global route         -228.1       -271478.7    +4.4      0         n/a    822.3 x 367.7 um             closure_3.rst
 top-ref-1         ilmenite_occ  global route         -132.3       -56862.1     -13.9     0         n/a    822.3 x 367.7 um             closure_3.rst
+top-request-1     ilmenite_occ  final (23)           -95.0        -3729.2      -38.2     0         0      822.3 x 367.7 um             closure_3.rst
 ================  ============  ===================  ===========  ===========  ========  ========  =====  ===========================  ==========================
 
 (1) Worst spine path at 892.9 ps on a stand-in bank view.
@@ -92,5 +93,6 @@ top-ref-1         ilmenite_occ  global route         -132.3       -56862.1     -
 (20) One round on bank-route-17, its route restarted in a new session after DRT-1231; timing from the final database with fill, functional mode; hold is the worse corner.
 (21) On bank-eco-2, stopped by hand in the router's first iteration; timing from global route; hold is the worse corner.
 (22) Revision eco1120 on the database of bank-eco-2 before fill, at 892.9 ps: one round (eco1120-bank-1) or two (eco1120-bank-2); timing from the final database with fill, functional mode; hold is the worse corner; DRC is the router's count after the last round.
+(23) On bank-eco-2, flow of 79c72df, router clean after five iterations, no timing ECO; timing from the final database with fill, functional mode; hold is the worse of SS (-38.2 ps) and FF (-30.4 ps); DRC is the router's count.
 
 The queue depth study is in ``queue_depth.rst``.

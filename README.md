@@ -12,9 +12,9 @@ bus passes through the block on its own clock.
 
 ![routed top level](runs/ilmenite_occ_routed.png)
 
-The routed top of run `top-route-3` (flow/routed_picture.py on its GDS, M2
-to M9; the grey M8 and M9 bump straps lie over everything): eight banks in
-two rows of four with the spine between them. The signed-off bank of run
+The routed top of run `top-request-1` (flow/routed_picture.py on its GDS,
+M2 to M9; the grey M8 and M9 bump straps lie over everything): eight banks
+in two rows of four with the spine between them. The signed-off bank of run
 `bank-eco-2` is in [runs/occ_bank_routed.png](runs/occ_bank_routed.png),
 and the placed pictures of `top-route-2` and `bank-route-8` are beside it.
 
@@ -35,18 +35,19 @@ resized and 1 moved (0.31%), and gives SIGNOFF PASS for `occ_bank-eco1120`
 with the netlist, pins, outline and clock tree frozen (`eco1120-bank-2`,
 commit 40535ac, runs/eco1120_1.rst).
 
-The top is open. Its last full run is `top-route-3` on an older bank
-(commit 2e4e2ac, runs/top_route_3.rst), whose sign-off was cut off before
-its verdict, so the top's rows in signoff/pending still carry
-`top-route-2`'s figures. Rebuilt on the signed-off bank with the readout's
-whole `rdo_tready` cone in a region at the east edge (`top-route-5`, commit
-1e0219c), the top met placement but missed by 239.3 ps at global route and
-was stopped in the router. With only the readout's output registers in the
-region (`top-readout-1`) global route still missed by 203.5 ps, about 200 ps
-of it clock skew on the read check's request to the banks, so both regions
-are out of the flow again (commit 13cdd8e, runs/closure_2.rst). The top's
-revision `eco1120` is not built. CI passed in a fresh clone at commit
-13cdd8e (11 of 11 steps).
+The top is open. Its last routed run is `top-request-1` on the signed-off
+bank (flow of commit 79c72df, runs/closure_3.rst): router clean, final
+-95.0 ps of setup and -38.2 ps of hold at SS, no timing ECO. That flow put
+the readout's output registers in an east-edge region, trimmed the clock
+gates again on a global route's parasitics (stage `7_clk`) and held the
+read request registers 140 um in from their pins. The flow of commit
+13cdd8e (the placement and tree of `top-route-4`) reached -132.3 ps at
+global route on the same bank (`top-ref-1`), against -228.1 ps for
+`top-request-1`, so the flow is set back to it (commit a7166e7), and
+`top-ref-1` is built up to global route but not routed. The top's rows in
+signoff/pending still carry `top-route-2`'s figures until the sign-off of
+`top-request-1` has a verdict. The top's revision `eco1120` is not built.
+CI passed in a fresh clone at commit 6db5cc6 (11 of 11 steps).
 
 | item | state |
 |---|---|
@@ -55,7 +56,7 @@ revision `eco1120` is not built. CI passed in a fresh clone at commit
 | Ordering models | two Murphi models pass (`make model`); the pipeline model is bounded to eight edges |
 | Bank `occ_bank` | `bank-eco-2`: `bank-route-17` (router 6,902 to 0 violations in twelve iterations, final -8.8 ps setup, -4.9 ps hold at FF) and one ECO round: 88 cells added, 32 resized, setup +8.5 ps, hold +8.5 ps slow and +0.4 ps fast, router clean |
 | Bank sign-off | `bank-eco-2`: SIGNOFF PASS, 28 checks; setup +9.3 ps, hold +8.5 ps SS and +0.4 ps FF, port skew 37.5 ps, clock slew 50.1 ps, IR 0.30%, power 54.1 mW; recorded |
-| Top `ilmenite_occ` | `top-route-3`: tree -6.2 ps, global route -132.6 ps and zero overflow, router clean after five iterations (5,931, 721, 487, 17, 0), final -45.4 ps setup, -36.6 ps hold slow and -26.2 ps fast; 151 slew violator lines in the final report (worst 505 ps at the camera reset synchronizer). `top-route-5` on the signed-off bank: placement +2.7 ps, tree -91.5 ps, global route -239.3 ps (stopped in the router); `top-readout-1`: global route -203.5 ps, hold +1.9 ps at FF |
+| Top `ilmenite_occ` | `top-request-1` on the signed-off bank: placement +8.0 ps, tree -1.8 ps, global route -228.1 ps and zero overflow, router clean after five iterations (8,316, 1,147, 547, 8, 0), final -95.0 ps setup, -38.2 ps hold slow and -30.4 ps fast, 50 slew violator lines (worst 453.3 ps; most at the `cam_out_data` port buffers). `top-ref-1` (the committed flow): tree -6.2 ps, global route -132.3 ps, hold -13.9 ps, not routed. `top-route-3` on an older bank: final -45.4 ps setup, -36.6 ps hold |
 | Top sign-off | last verdict `top-route-2`: SIGNOFF FAIL, 20 checks pass; every miss is in signoff/pending (runs/top_route_2.rst). That run needed more than the machine's 48 GB and ran with a swap file; the run on `top-route-3` (`-j 6`, no swap used, 37.4 GB at most) was cut off before its verdict, after power ran and LVS found no short |
 | Own checks on the routed hierarchy | `top-route-3` on `bank-route-15`: flat timing FAIL (slow setup -120.4 ps, slow hold -61.3 ps, fast hold -26.1 ps, 35 drivers without parasitics) with the clock skew items passing (banks 21.4 to 45.0 ps ahead at SS); SLVT 2.9% and 4.6% pass; floor plan 19 of 19 pass; scan flush passes through the bank's four chains (2,241 flops) and the top's six (24,489 flops); four-state reset simulation passes |
 | Timing ECO | on at the bank, off at the top: on `bank-route-17` one round added 88 cells and resized 32 (0.58% of the instances) and gave setup +8.5 ps and hold +8.5 ps slow and +0.4 ps fast, router clean, after a restart of its router in a new session (`bank-eco-2`, signed off); in the same session the router had kept 413 violations (`bank-eco-1`) |
@@ -90,6 +91,8 @@ clocks, 5% derates, 10% on the SRAM and 27.8 ps of setup uncertainty.
 | top after detailed route, second pass | met, clean | setup -67.3 ps (SS), hold -52.5 ps SS and -36.1 ps FF, no router violation | `top-route-2` |
 | bank after detailed route, routability-driven | met, clean | setup -38.8 ps (SS), hold -10.9 ps SS and -17.5 ps FF, 1 router violation | `bank-route-15` |
 | top after detailed route, calibrated tree | met, clean | setup -45.4 ps (SS), hold -36.6 ps SS and -26.2 ps FF, no router violation | `top-route-3` |
+| top after detailed route, on the signed-off bank | met, clean | setup -95.0 ps (SS), hold -38.2 ps SS and -30.4 ps FF, no router violation (flow of 79c72df) | `top-request-1` |
+| top after global route, committed flow, signed-off bank | met | setup -132.3 ps (SS), hold -13.9 ps SS and -3.6 ps FF, zero overflow | `top-ref-1` |
 | bank after detailed route, read request hold budget | met, clean | setup -8.8 ps (SS), hold -2.9 ps SS and -4.9 ps FF, no router violation | `bank-route-17` |
 | bank timing ECO round, before its route | met, clean | setup +7.4 ps (SS), -17.7 ps at 892.9 ps, hold +8.5 ps SS and +4.2 ps FF; route kept 413 violations | `bank-eco-1` |
 | bank after one timing ECO round | met, clean | setup +8.5 ps (SS), -15.0 ps at 892.9 ps, hold +8.5 ps SS and +0.4 ps FF, no router violation | `bank-eco-2` |
