@@ -208,3 +208,18 @@ Hold fails at the camera inputs (``cam_in_data`` to
 ``u_cam_stage.first_data``, -20.4 ps) and at FF across the core clock.
 A timing ECO round on this database, which would resize those repeaters
 and mend hold, was not run.
+
+Sign-off of top-request-1 (in progress)
+---------------------------------------
+
+``signoff run signoff/ilmenite_occ.toml -j 6`` on the database of
+``top-request-1``, from the main checkout (lock compared), with nothing
+else heavy on the machine, and the summed resident memory of its process
+tree sampled every 15 seconds. 52 minutes in, these checks had passed:
+structure, design, equiv, bench (17 of 17), coverage, gatesim (24 of 24),
+rtl, mutants (survivor 93, the known ``state == ISSUE`` term, stands),
+crossings, placement, grid and LVS (no short; the bank is traced to its
+pins). Antenna is not applicable. The peak so far was 23.8 GB. The verdict
+and the remaining checks (timing, clocks, electrical, power, IR,
+parasitics, DRC, routing and the rest) were not in when this record was
+written.

@@ -57,7 +57,7 @@ CI passed in a fresh clone at commit 6db5cc6 (11 of 11 steps).
 | Bank `occ_bank` | `bank-eco-2`: `bank-route-17` (router 6,902 to 0 violations in twelve iterations, final -8.8 ps setup, -4.9 ps hold at FF) and one ECO round: 88 cells added, 32 resized, setup +8.5 ps, hold +8.5 ps slow and +0.4 ps fast, router clean |
 | Bank sign-off | `bank-eco-2`: SIGNOFF PASS, 28 checks; setup +9.3 ps, hold +8.5 ps SS and +0.4 ps FF, port skew 37.5 ps, clock slew 50.1 ps, IR 0.30%, power 54.1 mW; recorded |
 | Top `ilmenite_occ` | `top-request-1` on the signed-off bank: placement +8.0 ps, tree -1.8 ps, global route -228.1 ps and zero overflow, router clean after five iterations (8,316, 1,147, 547, 8, 0), final -95.0 ps setup, -38.2 ps hold slow and -30.4 ps fast, 50 slew violator lines (worst 453.3 ps; most at the `cam_out_data` port buffers). `top-ref-1` (the committed flow): tree -6.2 ps, global route -132.3 ps, hold -13.9 ps, not routed. `top-route-3` on an older bank: final -45.4 ps setup, -36.6 ps hold |
-| Top sign-off | last verdict `top-route-2`: SIGNOFF FAIL, 20 checks pass; every miss is in signoff/pending (runs/top_route_2.rst). That run needed more than the machine's 48 GB and ran with a swap file; the run on `top-route-3` (`-j 6`, no swap used, 37.4 GB at most) was cut off before its verdict, after power ran and LVS found no short |
+| Top sign-off | last verdict `top-route-2`: SIGNOFF FAIL, 20 checks pass; every miss is in signoff/pending (runs/top_route_2.rst). A run on `top-request-1` (`signoff run signoff/ilmenite_occ.toml -j 6`, no swap) had passed structure, design, equivalence, bench, coverage, gate-level simulation, RTL, mutants, crossings, placement, grid and LVS (no short; the bank traced to its pins) 52 minutes in, at 23.8 GB of summed resident memory at most; its verdict was not in when this was written |
 | Own checks on the routed hierarchy | `top-route-3` on `bank-route-15`: flat timing FAIL (slow setup -120.4 ps, slow hold -61.3 ps, fast hold -26.1 ps, 35 drivers without parasitics) with the clock skew items passing (banks 21.4 to 45.0 ps ahead at SS); SLVT 2.9% and 4.6% pass; floor plan 19 of 19 pass; scan flush passes through the bank's four chains (2,241 flops) and the top's six (24,489 flops); four-state reset simulation passes |
 | Timing ECO | on at the bank, off at the top: on `bank-route-17` one round added 88 cells and resized 32 (0.58% of the instances) and gave setup +8.5 ps and hold +8.5 ps slow and +0.4 ps fast, router clean, after a restart of its router in a new session (`bank-eco-2`, signed off); in the same session the router had kept 413 violations (`bank-eco-1`) |
 | Revision `eco1120` | bank signed off at 892.9 ps: two rounds (14 added and 34 resized, then 2 and 2), setup +5.4 ps, hold +0.7 ps at FF, 0.31% disturbance in sign-off (`eco1120-bank-2`); a first attempt sized toward 892.9 ps itself and ended at -6.5 ps once routed (`eco1120-bank-1`). The top's revision is not built |
