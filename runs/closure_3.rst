@@ -209,17 +209,57 @@ Hold fails at the camera inputs (``cam_in_data`` to
 A timing ECO round on this database, which would resize those repeaters
 and mend hold, was not run.
 
-Sign-off of top-request-1 (in progress)
----------------------------------------
+Sign-off of top-request-1 (DRC still running)
+----------------------------------------------
 
 ``signoff run signoff/ilmenite_occ.toml -j 6`` on the database of
 ``top-request-1``, from the main checkout (lock compared), with nothing
 else heavy on the machine, and the summed resident memory of its process
-tree sampled every 15 seconds. 52 minutes in, these checks had passed:
-structure, design, equiv, bench (17 of 17), coverage, gatesim (24 of 24),
-rtl, mutants (survivor 93, the known ``state == ISSUE`` term, stands),
-crossings, placement, grid and LVS (no short; the bank is traced to its
-pins). Antenna is not applicable. The peak so far was 23.8 GB. The verdict
-and the remaining checks (timing, clocks, electrical, power, IR,
-parasitics, DRC, routing and the rest) were not in when this record was
-written.
+tree sampled every 15 seconds (it counts shared pages once per process, so
+it reads high). After two hours every check had reported but the DRC and
+those that follow it, and the verdict was not in when this record was
+written:
+
+============  ========================================================
+check         result
+============  ========================================================
+lock, size,   pass
+structure,
+design
+equiv, rtl    pass (scan_en and test_mode at 0)
+bench         pass, 17 of 17
+coverage      pass
+gatesim       pass, 24 of 24
+mutants       pass; survivor 93, the ``state == ISSUE`` term of the
+              recycle scheduler, stands as before (runs/mutants.rst)
+crossings,    pass
+placement,
+grid, macros,
+corners,
+constrained,
+exceptions,
+sdc, routing
+lvs           pass: no short (top-route-2 had VDD and VSS joined to
+              ``qin_data[105]`` and ``[111]`` through the old bank's pins)
+power         pass (each bank counted with its own 54.07 mW)
+ir            the drop passes: 2.02% on VDD and 2.04% on VSS at the
+              bumps, 2.3% with the bank's 0.30% on top, within 3% per
+              rail; fails only on its stale pending row
+parasitics    passes; fails only on its stale pending row (the port
+              buffers' names without brackets, commit 7f43b33, took
+              effect with this rebuild from global placement)
+clocks        cam_clk's slew and port skew pass; core_clk's port skew
+              82.8 ps at SS (limit 46.3 ps; ``read_taken`` at 853.0 ps
+              against a mean of 935.8 ps), 30 of 1,109 port registers
+              over (310 in top-route-2); fails also on its stale slew row
+electrical    open: 43 pins over 0.32 ns of slew at SS, worst 453.3 ps
+slack         open: setup -95.0 ps SS, hold -38.2 ps SS and -30.4 ps FF
+              in both modes
+drc           not in when this was written
+============  ========================================================
+
+The peak of the summed resident memory was 23.8 GB up to the DRC's second
+hour, without swap. The rows of signoff/pending that no longer fail
+(``ir:run``, ``parasitics:*``, ``clocks:slew/*``) are removed, and the
+slack, slew and port skew rows carry these figures. The DRC row still
+carries ``top-route-2``'s figures.
