@@ -209,16 +209,20 @@ Hold fails at the camera inputs (``cam_in_data`` to
 A timing ECO round on this database, which would resize those repeaters
 and mend hold, was not run.
 
-Sign-off of top-request-1 (DRC still running)
-----------------------------------------------
+Sign-off of top-request-1
+-------------------------
 
 ``signoff run signoff/ilmenite_occ.toml -j 6`` on the database of
 ``top-request-1``, from the main checkout (lock compared), with nothing
 else heavy on the machine, and the summed resident memory of its process
 tree sampled every 15 seconds (it counts shared pages once per process, so
-it reads high). After two hours every check had reported but the DRC and
-those that follow it, and the verdict was not in when this record was
-written:
+it reads high). It took 2 hours 35 minutes. Verdict: SIGNOFF FAIL, 23
+checks passing; failed ir, drc, parasitics (each only on its stale pending
+row) and clocks; open slack, electrical and record::
+
+    SIGNOFF FAIL ilmenite_occ (not signed off): 23 passed; failed: ir, drc,
+    parasitics, clocks; open: slack, electrical, record; not applicable:
+    frozen, antenna, rebuilt, faults
 
 ============  ========================================================
 check         result
@@ -255,11 +259,19 @@ clocks        cam_clk's slew and port skew pass; core_clk's port skew
 electrical    open: 43 pins over 0.32 ns of slew at SS, worst 453.3 ps
 slack         open: setup -95.0 ps SS, hold -38.2 ps SS and -30.4 ps FF
               in both modes
-drc           not in when this was written
+drc           passes on the 615 sampled windows of 3,071 (no M6 width
+              marker of top-route-2 in them, with the eight-row stacks);
+              109,508 markers in 15 rules that stock blocks break too are
+              not judged; fails only on its stale pending row
+levels,       pass
+goals
+record        open: no row for the top in runs/signoff.csv
 ============  ========================================================
 
-The peak of the summed resident memory was 23.8 GB up to the DRC's second
-hour, without swap. The rows of signoff/pending that no longer fail
-(``ir:run``, ``parasitics:*``, ``clocks:slew/*``) are removed, and the
-slack, slew and port skew rows carry these figures. The DRC row still
-carries ``top-route-2``'s figures.
+Power on the workload is 454.1 mW, each bank counted with its own
+54.07 mW.
+
+The peak of the summed resident memory over the whole run was 23.8 GB,
+without swap, on a machine of 48 GB. The rows of signoff/pending that no
+longer fail (``ir:run``, ``parasitics:*``, ``clocks:slew/*``, ``drc:*``)
+are removed, and the slack, slew and port skew rows carry these figures.
