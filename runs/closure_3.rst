@@ -238,7 +238,8 @@ mutants       pass; survivor 93, the ``state == ISSUE`` term of the
               recycle scheduler, stands as before (runs/mutants.rst)
 crossings,    pass
 placement,
-grid, macros,
+grid,
+macros,
 corners,
 constrained,
 exceptions,
