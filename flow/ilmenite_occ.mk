@@ -141,20 +141,23 @@ export CTS_OPTIONS := -dont_use_dummy_load
 # across the bank edge reads about 320 ps off, and hold repair ran out of
 # buffers on them. The tree, global route and ECO read the bank's early
 # views (its global route, parasitics estimated), so that the top need not
-# wait for the bank's detailed route; the final stage reads the routed
-# views, as sign-off does.
+# wait for the bank's detailed route. The timing ECO on the routed top and
+# the final stage read the routed views, as sign-off does, so that the ECO
+# repairs the paths that sign-off times.
 BANK_TREE_VIEWS ?= build/occ_bank/views_8_grt
 BANK_ROUTED_VIEWS ?= $(BANK_DIR)/views
-BACKEND_TARGETS := $(LEVEL_DIR)/7_cts.odb $(LEVEL_DIR)/8_grt.odb $(LEVEL_DIR)/9_eco.odb
-$(LEVEL_DIR)/7_cts.hash $(LEVEL_DIR)/8_grt.hash $(LEVEL_DIR)/9_eco.hash: \
+BACKEND_TARGETS := $(LEVEL_DIR)/7_cts.odb $(LEVEL_DIR)/8_grt.odb
+$(LEVEL_DIR)/7_cts.hash $(LEVEL_DIR)/8_grt.hash: \
   $(foreach corner,slow fast typical,$(BANK_TREE_VIEWS)/occ_bank_$(corner).lib)
 $(BACKEND_TARGETS): private export SLOW_MACRO_LIBS := $(BANK_TREE_VIEWS)/occ_bank_slow.lib
 $(BACKEND_TARGETS): private export FAST_MACRO_LIBS := $(BANK_TREE_VIEWS)/occ_bank_fast.lib
 $(BACKEND_TARGETS): private export TYPICAL_MACRO_LIBS := $(BANK_TREE_VIEWS)/occ_bank_typical.lib
-$(LEVEL_DIR)/final.hash: $(foreach corner,slow fast typical,$(BANK_ROUTED_VIEWS)/occ_bank_$(corner).lib)
-$(LEVEL_DIR)/final.odb: private export SLOW_MACRO_LIBS := $(BANK_ROUTED_VIEWS)/occ_bank_slow.lib
-$(LEVEL_DIR)/final.odb: private export FAST_MACRO_LIBS := $(BANK_ROUTED_VIEWS)/occ_bank_fast.lib
-$(LEVEL_DIR)/final.odb: private export TYPICAL_MACRO_LIBS := $(BANK_ROUTED_VIEWS)/occ_bank_typical.lib
+ROUTED_TARGETS := $(LEVEL_DIR)/9_eco.odb $(LEVEL_DIR)/final.odb
+$(LEVEL_DIR)/9_eco.hash $(LEVEL_DIR)/final.hash: \
+  $(foreach corner,slow fast typical,$(BANK_ROUTED_VIEWS)/occ_bank_$(corner).lib)
+$(ROUTED_TARGETS): private export SLOW_MACRO_LIBS := $(BANK_ROUTED_VIEWS)/occ_bank_slow.lib
+$(ROUTED_TARGETS): private export FAST_MACRO_LIBS := $(BANK_ROUTED_VIEWS)/occ_bank_fast.lib
+$(ROUTED_TARGETS): private export TYPICAL_MACRO_LIBS := $(BANK_ROUTED_VIEWS)/occ_bank_typical.lib
 
 # GLOBAL ROUTING
 # M7 is reduced by the camera tracks in the layer script. The low layers keep
@@ -164,9 +167,12 @@ $(LEVEL_DIR)/final.odb: private export TYPICAL_MACRO_LIBS := $(BANK_ROUTED_VIEWS
 export LAYER_ADJUSTMENTS := M2 0.6 M3 0.5 M4 0.3 M5 0.1 M6 0.1
 
 # TIMING ECO
-# Not yet run at the top, whose full route takes about 48 minutes; the top
-# passes its routed database on unchanged until it is.
-export ECO_REPAIR ?= 0
+# One round on the routed top, as at the bank (flow/eco.tcl): slew and
+# capacitance on the extracted wires, setup by sizing, then hold. The routed
+# top of top-request-1, with no ECO, kept -95.0 ps of setup on overloaded
+# small repeaters of the spine bus, -38.2 ps of hold and 43 slew pins, which
+# are the kinds of miss that the round repairs.
+export ECO_REPAIR := 1
 
 # DETAILED ROUTING
 # Sixteen iterations, with violations kept for sign-off to list. After the
