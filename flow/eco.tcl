@@ -278,30 +278,41 @@ proc repair_setup_extracted {passes} {
 repair_setup_extracted 4
 report_figures "after setup sizing" [timing_figures]
 
+# Cells on hold paths within the given slack at either corner, which the
+# sizing passes after the first keep as they are.
+proc hold_path_cells {slack} {
+  read_hold_constraints
+  set cells {}
+  foreach corner {slow fast} {
+    foreach path_end [find_timing_paths -path_delay min -corner $corner -group_path_count 10000 \
+        -endpoint_path_count 1 -slack_max $slack] {
+      foreach pin [[$path_end path] pins] {
+        lappend cells {*}[get_cells -quiet -of_objects $pin]
+      }
+    }
+  }
+  read_constraints
+  return [lsort -unique $cells]
+}
+
+proc repair_setup_keeping {cells passes} {
+  if {[llength $cells] > 0} {
+    set_dont_touch $cells
+  }
+  repair_setup_extracted $passes
+  if {[llength $cells] > 0} {
+    unset_dont_touch $cells
+  }
+}
+
 # The judging period is taken as far as two more passes of sizing reach,
 # and never at the cost of hold. Its threshold swaps on the read request
 # ports had sped up a hold buffer there and left hold 3 ps worse at both
 # corners, so cells on paths within the hold margin are kept as they are.
-read_hold_constraints
-set hold_cells {}
-foreach corner {slow fast} {
-  foreach path_end [find_timing_paths -path_delay min -corner $corner -group_path_count 10000 \
-      -endpoint_path_count 1 -slack_max $::env(HOLD_MARGIN)] {
-    foreach pin [[$path_end path] pins] {
-      lappend hold_cells {*}[get_cells -quiet -of_objects $pin]
-    }
-  }
-}
-set hold_cells [lsort -unique $hold_cells]
+set hold_cells [hold_path_cells $::env(HOLD_MARGIN)]
 puts "cells kept for hold at the judging period: [llength $hold_cells]"
 read_period $::env(JUDGE_PERIOD)
-if {[llength $hold_cells] > 0} {
-  set_dont_touch $hold_cells
-}
-repair_setup_extracted 2
-if {[llength $hold_cells] > 0} {
-  unset_dont_touch $hold_cells
-}
+repair_setup_keeping $hold_cells 2
 read_period $base_period
 report_figures "after sizing at the judging period" [timing_figures]
 
@@ -310,6 +321,18 @@ read_hold_constraints
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -repair_tns 100
 read_constraints
 report_figures "after hold repair" [timing_figures]
+
+# SETUP AFTER HOLD
+# At the top, hold buffers go in on paths whose setup is short as well:
+# tried on the routed top of top-request-1, the hold repair took setup from
+# -4.9 to -32.3 ps (TNS -39.6 to -109.8 ps) with its 992 buffers. Two more
+# passes of sizing at the signing period follow, with the cells on hold
+# paths within twice the hold margin, the new buffers among them (which
+# the repair leaves at about the margin), kept as they are.
+set hold_cells [hold_path_cells [expr {2 * $::env(HOLD_MARGIN)}]]
+puts "cells kept for hold after the hold repair: [llength $hold_cells]"
+repair_setup_keeping $hold_cells 2
+report_figures "after sizing behind the hold repair" [timing_figures]
 
 # LEGALISATION
 # Cells that the repair did not touch are locked, so that only new and
