@@ -177,6 +177,65 @@ foreach inst [$block getInsts] {
 }
 set instances [dict size $old_insts]
 
+# BUFFER CHAINS
+# The setup repair at global route can leave buffers in a row, each with a
+# single load that is the next buffer beside it: on the routed top of
+# top-ref-1, 42 such buffers within 10 um of the next lay on the paths that
+# failed setup, up to three in a row at about 15 ps each (rdo_tready to the
+# readout data registers). Where ECO_UNCHAIN is 1, each buffer on a path
+# that fails setup at the signing period whose output drives only another
+# buffer within 10 um is removed, and the nets around it lose their wires.
+# This comes before the incremental global route: with that started, the
+# buffer removal stopped on wires it could not follow (GRT-0703).
+set unchained {}
+if {$::env(ECO_UNCHAIN)} {
+  proc inst_centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+  }
+  set reach [expr {10 * [$block getDbUnitsPerMicron]}]
+  set seen [dict create]
+  foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 100000 \
+      -endpoint_path_count 1 -slack_max 0] {
+    foreach pin [[$path_end path] pins] {
+      set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+      if {$inst eq "NULL" || [dict exists $seen [$inst getName]]} continue
+      dict set seen [$inst getName] 1
+      if {![regexp {^BUF} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
+      set out [[$inst findITerm Y] getNet]
+      if {$out eq "NULL" || [$out getSigType] ne "SIGNAL" || [llength [$out getBTerms]] > 0} continue
+      set loads {}
+      foreach iterm [$out getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend loads [$iterm getInst]
+        }
+      }
+      if {[llength $loads] != 1 || ![regexp {^BUF} [[[lindex $loads 0] getMaster] getName]]} continue
+      lassign [inst_centre $inst] x0 y0
+      lassign [inst_centre [lindex $loads 0]] x1 y1
+      if {abs($x1 - $x0) + abs($y1 - $y0) < $reach} {
+        lappend unchained $inst
+      }
+    }
+  }
+  set names {}
+  foreach inst $unchained {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        strip_wire $net
+      }
+    }
+    lappend names [$inst getName]
+  }
+  # remove_buffers with no argument would remove every buffer.
+  if {[llength $names] > 0} {
+    remove_buffers {*}$names
+  }
+  puts "buffers removed from chains: [llength $names]"
+  set unchained $names
+}
+
 # INCREMENTAL GLOBAL ROUTE
 # Every edit from here is made with the global router watching, which
 # reroutes the nets that change. A resize before it crashed the router's
@@ -468,12 +527,12 @@ foreach inst [dict keys $neighbours] {
 }
 incr rerouted $beside
 set touched [expr {$added + $resized + $moved}]
-report_line [format "cells: added %d, resized %d, moved %d (%.2f%% of %d instances), removed %d; nets routed again %d (%d beside changed cells)" \
-  $added $resized $moved [expr {100.0 * $touched / $instances}] $instances [llength $removed] $rerouted $beside]
+report_line [format "cells: added %d, resized %d, moved %d (%.2f%% of %d instances), removed %d (%d from buffer chains); nets routed again %d (%d beside changed cells)" \
+  $added $resized $moved [expr {100.0 * $touched / $instances}] $instances [expr {[llength $removed] + [llength $unchained]}] [llength $unchained] $rerouted $beside]
 
 # A round that changed nothing passes its input on.
 global_route -end_incremental -congestion_report_file $reports/${output}_congestion.rpt
-if {$touched == 0 && [llength $removed] == 0 && [llength $kept_nets] == 0} {
+if {$touched == 0 && [llength $removed] == 0 && [llength $unchained] == 0 && [llength $kept_nets] == 0} {
   file copy -force $reports/${input}_violations.rpt $reports/${output}_violations.rpt
   file copy -force $spef $level_dir/$output.spef
   save_stage $output

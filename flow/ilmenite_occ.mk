@@ -173,6 +173,10 @@ export LAYER_ADJUSTMENTS := M2 0.6 M3 0.5 M4 0.3 M5 0.1 M6 0.1
 # small repeaters of the spine bus, -38.2 ps of hold and 43 slew pins, which
 # are the kinds of miss that the round repairs.
 export ECO_REPAIR := 1
+# The global route's setup repair left buffers in a row on the top's failing
+# paths (42 within 10 um of the next on top-ref-1), which the round removes
+# before it sizes.
+export ECO_UNCHAIN := 1
 
 # DETAILED ROUTING
 # Sixteen iterations, with violations kept for sign-off to list. After the
