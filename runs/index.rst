@@ -69,6 +69,9 @@ top-route-6       ilmenite_occ  global route         -256.8       -359199.0    +
 top-request-1     ilmenite_occ  global route         -228.1       -271478.7    +4.4      0         n/a    822.3 x 367.7 um             closure_3.rst
 top-ref-1         ilmenite_occ  global route         -132.3       -56862.1     -13.9     0         n/a    822.3 x 367.7 um             closure_3.rst
 top-request-1     ilmenite_occ  final (23)           -95.0        -3729.2      -38.2     0         0      822.3 x 367.7 um             closure_3.rst
+top-ref-1         ilmenite_occ  detailed route (24)  -58.6        -6186.1      -40.4     0         0      822.3 x 367.7 um             closure_4.rst
+top-ref-eco-1     ilmenite_occ  timing ECO (25)      -40.2        -3328.1      +6.0      n/a       n/a    822.3 x 367.7 um             closure_4.rst
+top-unchain-1     ilmenite_occ  timing ECO (25)      -1.8         -1.8         +6.0      n/a       n/a    822.3 x 367.7 um             closure_4.rst
 ================  ============  ===================  ===========  ===========  ========  ========  =====  ===========================  ==========================
 
 (1) Worst spine path at 892.9 ps on a stand-in bank view.
@@ -94,5 +97,7 @@ top-request-1     ilmenite_occ  final (23)           -95.0        -3729.2      -
 (21) On bank-eco-2, stopped by hand in the router's first iteration; timing from global route; hold is the worse corner.
 (22) Revision eco1120 on the database of bank-eco-2 before fill, at 892.9 ps: one round (eco1120-bank-1) or two (eco1120-bank-2); timing from the final database with fill, functional mode; hold is the worse corner; DRC is the router's count after the last round.
 (23) On bank-eco-2, flow of 79c72df, router clean after five iterations, no timing ECO; timing from the final database with fill, functional mode; hold is the worse of SS (-38.2 ps) and FF (-30.4 ps); DRC is the router's count.
+(24) Flow of 13cdd8e (the committed flow's files), routed at a133a70: router clean after seven iterations; timing from the extraction of the routed database before the ECO; hold is the worse of SS (-40.4 ps) and FF (-25.2 ps).
+(25) One ECO round on top-ref-1's routed database (top-ref-eco-1: commit 49b63c7; top-unchain-1: commit 4a0f543, with the chain removal); timing after the round's hold repair, extracted parasitics on unchanged nets and estimates on changed ones, before its route; hold is the worse corner.
 
 The queue depth study is in ``queue_depth.rst``.

@@ -1,0 +1,174 @@
+The top routed on the committed flow, and the top's timing ECO
+===============================================================
+
+This record covers ``top-ref-1`` taken from global route to the router's
+end, the first timing ECO rounds at the top, the removal of buffer chains
+that the round found on the failing paths, and flat timing of the routed
+hierarchy of ``top-request-1``. Timing is at SS, functional mode, 925.9 ps,
+from extracted parasitics unless marked; hold is given at SS and FF.
+
+top-ref-1 routed
+----------------
+
+``top-ref-1`` (flow of commit 13cdd8e, whose flow files the committed flow
+has again since a7166e7, on the signed-off bank ``bank-eco-2``) was routed
+from its global route at commit a133a70, eleven threads. The router went
+from 6,064 violations to none in seven iterations (6,064, 696, 522, 12, 2,
+2, 0) in 2 hours 13 minutes, an ECO trial sharing the machine for the
+first 70 minutes. Timed from the extraction of the routed database before
+the ECO (the first line of the ECO's own report):
+
+==========================  =========================================
+figure                      top-ref-1, routed, before the ECO
+==========================  =========================================
+setup SS                    -58.6 ps, TNS -6,186.1 ps
+setup SS at 892.9 ps        -91.6 ps
+hold SS / FF                -40.4 / -25.2 ps
+router violations           0
+==========================  =========================================
+
+So the committed flow's top comes out of the router 36.4 ps better than
+``top-request-1`` (-95.0 ps), with hold about the same; its TNS is larger.
+
+The worst path after the slew repair ran from the input ``rdo_tready`` to
+the readout data register ``rdo_tdata[192]``: 370.4 ps of input budget
+from the mean clock arrival, then 408 ps through 17 cells. Six of them are
+``BUFx6f`` cells in two rows of three, each driving only the next one
+within a micron, at about 15 ps each: buffers that the global route's
+setup repair had put in to take loads off a net, left with one load each
+once other moves had taken the rest. Sizing cannot take them out.
+
+A timing ECO at the top
+-----------------------
+
+The ECO stage (flow/eco.tcl) was on at the bank only. From commit c96e612
+it is on at the top too, and reads the routed bank's views, as the final
+stage and sign-off do (the tree and global route stages go on reading the
+bank's early views).
+
+Trial on top-request-1 (stopped)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The round's repair session was first tried on the routed database of
+``top-request-1`` (flow of 79c72df), from a scratch script that runs the
+committed stage's two sessions by hand:
+
+==============================================  ===========  ===========  ===============
+step                                            setup WNS    setup TNS    hold SS / FF
+==============================================  ===========  ===========  ===============
+before                                          -95.0        -3,729.2     -38.2 / -30.4
+after slew and capacitance repair               -86.8        -3,149.3     -38.2 / -30.4
+after setup sizing (four passes)                -21.4        -322.1       -50.6 / -43.7
+after sizing at 892.9 ps                        -4.9         -39.6        -50.6 / -43.7
+after hold repair (992 buffers)                 -32.3        -109.8       +6.2 / +6.0
+==============================================  ===========  ===========  ===============
+
+(ps at SS; changed nets carry placement estimates.) The hold buffers cost
+27.4 ps of setup. Its route was stopped by hand in the first iteration to
+give the cores to ``top-ref-1``'s route. From it, commit 49b63c7 adds two
+passes of sizing after the hold repair, with the cells on hold paths within
+twice the hold margin kept as they are.
+
+top-ref-eco-1: one round on top-ref-1 (route stopped)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stage of commit 49b63c7 on ``top-ref-1``:
+
+==============================================  ===========  ===========  ===============
+step                                            setup WNS    setup TNS    hold SS / FF
+==============================================  ===========  ===========  ===============
+before                                          -58.6        -6,186.1     -40.4 / -25.2
+after slew and capacitance repair               -43.9        -6,008.9     -40.4 / -25.2
+after setup sizing                              -40.0        -3,093.1     -40.4 / -25.2
+after sizing at 892.9 ps                        -40.2        -3,329.8     -40.4 / -25.2
+after hold repair (69 buffers)                  -40.2        -3,328.1     +6.1 / +6.0
+after sizing behind the hold repair (1 cell)    -40.2        -3,330.3     -18.3 / -23.0
+==============================================  ===========  ===========  ===============
+
+1,033 cells added, 466 resized (2.82% of 53,183 instances), 15,348 nets
+routed again, 12,075 of them beside changed cells. Sizing stopped at
+-40.0 ps on the ``rdo_tready`` paths above. Here the hold repair cost no
+setup, and the sizing after it changed one cell. The hold figures after
+that sizing are not a real loss: that step reads the extracted parasitics
+again, which still name the nets that hold buffers have since split, and
+annotate them with their old wires, while the buffers' own nets keep
+estimates; the repair itself changed one cell off every hold path. The
+routed figures below show hold as it is. The route of this round was
+stopped by hand in its first iteration (80% done, 5,541 violations open)
+once the round below was ahead of it.
+
+Buffer chains
+~~~~~~~~~~~~~
+
+A probe on ``top-ref-1``'s routed database listed, on the 215 endpoints
+that fail setup, 50 buffers whose only load is another buffer, 43 of them
+within 20 um of it and nearly all within a micron (``rebuffer*`` cells of
+the global route's setup repair). Removing the 42 within 10 um, with their
+nets' wires taken off before the incremental global route starts, took TNS
+from -6,186 to -312 ps on estimates for the changed nets; inside the
+incremental route the removal stops with GRT-0703. Commit 4a0f543 makes
+that the first step of the round where ``ECO_UNCHAIN`` is 1, which the top
+sets and the bank does not (the bank's signed-off round was made without
+it).
+
+top-unchain-1: one round with the chains removed
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stage of commit 4a0f543 on ``top-ref-1`` (``RUN=unchain``, the
+database and extraction of ``top-ref-1``'s route copied in):
+
+==============================================  ===========  ===========  ===============
+step                                            setup WNS    setup TNS    hold SS / FF
+==============================================  ===========  ===========  ===============
+before                                          -58.6        -6,186.1     -40.4 / -25.2
+after 64 chain buffers out, slew repair         -20.6        -350.7       -40.4 / -25.2
+after sizing at 892.9 ps                        -1.6         -1.6         -40.4 / -25.2
+after hold repair                               -1.8         -1.8         +6.1 / +6.0
+after sizing behind the hold repair             +1.2         0.0          (-18.3 / -23.0)
+==============================================  ===========  ===========  ===============
+
+1,038 cells added, 173 resized (2.28% of 53,183 instances), 67 removed (64
+from chains), 14,293 nets routed again (11,703 beside changed cells).
+Its route is recorded below once it ends.
+
+Flat timing of top-request-1
+----------------------------
+
+``scripts/flat_timing.sh`` on the final netlists and extracted parasitics
+of ``top-request-1`` and ``bank-eco-2`` (``TOP_NETLIST`` and ``TOP_SPEF``
+pointed at that run's folder, two threads a corner), run at commit
+a133a70:
+
+==================================  ===============================================
+item                                result
+==================================  ===============================================
+netlists                            pass: eight ``occ_bank`` copies, every cell linked
+parasitics                          FAIL: 4 drivers unannotated (``place22556`` to
+                                    ``place22559``, top buffers that drive nothing)
+                                    and 1,200 outputs without a net (the bank's
+                                    ``clkload*`` dummy loads, 150 in each copy)
+setup SS                            FAIL: -95.0 ps, as the top's own final timing
+hold SS / FF                        FAIL: -68.0 / -41.8 ps
+setup across banks SS               FAIL: -54.7 ps (``u_bank_5`` ``queue_entry``
+                                    scan out to ``u_bank_3`` scan in), -48.0 ps
+                                    (``u_bank_0/rsp_lane`` to ``next_beat[126]``)
+hold across banks SS / FF           FAIL: -40.2 / -13.7 ps (``u_bank_4/rsp_data``
+                                    to the read gather's slot registers)
+clock skew, banks against the top   FAIL at SS on all eight (55.2 to 81.2 ps ahead;
+                                    limit 46.3 ps), at FF on the four west banks
+                                    (53.6 to 55.5 ps)
+==================================  ===============================================
+
+Mean register clock arrival at SS: top 935.8 ps, banks 854.6 to 856.3 ps
+(west four) and 875.2 to 880.6 ps (east four). The worst flat hold path is
+an input (``rdq_tdata[0]`` to ``u_read_check.request_x[0]``, -68.0 ps):
+flat timing counts the port budget from the mean of all registers, the
+banks' included, so the input's clock reference sits at 826.5 ps against a
+capture clock of 979.8 ps. All of it comes back to one cause: the banks'
+registers are clocked well ahead of the top's. The tree stage levels the
+bank pins against the top's registers on placement parasitics, and the
+routed top's registers come out later than that estimate. The dummy loads
+are the tree builder's, which the bank's tree stage keeps (the top's
+builds without them, ``-dont_use_dummy_load``); the item counts them as
+outputs that drive nothing, so the bank would need its tree built again
+without them. Neither was changed in this record.
