@@ -129,7 +129,37 @@ after sizing behind the hold repair             +1.2         0.0          (-18.3
 
 1,038 cells added, 173 resized (2.28% of 53,183 instances), 67 removed (64
 from chains), 14,293 nets routed again (11,703 beside changed cells).
-Its route is recorded below once it ends.
+The route started from the round's 14,293 stripped nets and ended clean
+after seven iterations (6,893, 917, 655, 12, 1, 1, 0; 2 hours 8 minutes
+of routing, eleven threads). Timed again from the
+extraction of the routed database (the round's own last line):
+
+==========================  =========================================
+figure                      top-unchain-1, after its route
+==========================  =========================================
+setup SS                    -39.9 ps, TNS -1,231.7 ps
+setup SS at 892.9 ps        -72.9 ps
+hold SS / FF                -5.6 / -3.4 ps
+router violations           0 before, 0 after
+==========================  =========================================
+
+Against the routed database before the round, setup WNS is 18.7 ps
+better, TNS a fifth, and hold 35 and 22 ps better; but the route lost
+41.1 ps of the +1.2 ps that the repair had reached on estimates, and hold
+ended 9 to 12 ps short of the repair's +6 ps. The 25 worst endpoints
+(a probe of the round's database and extraction) are the read gather's
+slot and next-beat registers of beats 97, 117 and 123 and a few readout
+data registers. The worst (-39.9 ps) starts at ``u_bank_1/rsp_valid``
+(454.7 ps of the bank's clock to output), crosses the spine in three
+repeaters (199 ps), and fans out through a buffer that the round's own
+slew repair put in (``load_slew31200``, ``BUFx16f``, 83 loads, 70.7 fF),
+whose wire to the ``AO222x2`` that follows takes most of 200 ps; a hold
+buffer of the round (``hold31294``, ``BUFx2``, 86.7 ps) sits on the same
+path. So the estimates that the repair works with read the new buffer's
+long net short, and the hold repair put a buffer on a path that setup
+needs. These are the far-bank response paths that ``top-request-1``
+showed too: a bank's response crosses about 700 um of spine and fans out
+to the gather's slots in one cycle.
 
 Flat timing of top-request-1
 ----------------------------
