@@ -161,6 +161,31 @@ needs. These are the far-bank response paths that ``top-request-1``
 showed too: a bank's response crosses about 700 um of spine and fans out
 to the gather's slots in one cycle.
 
+Final stage of top-unchain-1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The final stage (fill, extraction, routed bank views) at commit 4a0f543:
+
+==========================  =========================================
+figure                      top-unchain-1, final
+==========================  =========================================
+setup SS / FF               -39.9 ps (TNS -1,231.7 ps) / +145.3 ps
+hold SS / FF                -5.6 ps (TNS -12.0) / -3.4 ps (TNS -7.3)
+mean clock arrival SS / FF  907.3 / 509.9 ps (935.8 / 538.8 in ``top-request-1``)
+slew violators (final)      41 lines, worst 504.1 ps
+area                        219,254 um2, 73% with the banks
+router violations           0
+==========================  =========================================
+
+Of the 41 slew lines, ten are ``cam_out_data`` port buffers again (up to
+404.8 ps; ``output1042`` is driven by a ``BUFx5`` 37 um away, so the wire
+the router gave it is longer or higher in resistance than that distance
+suggests, which was not looked into), and three are the camera reset
+synchroniser's ``D`` and ``SETN`` pins at 504 ps: they hang on a tie-high
+net of ten pins driven by one ``TIEHIx1`` about 70 um away. The round's
+slew repair did not take either up; why was not found. No sign-off was
+run on this database.
+
 Flat timing of top-request-1
 ----------------------------
 

@@ -73,6 +73,7 @@ top-ref-1         ilmenite_occ  detailed route (24)  -58.6        -6186.1      -
 top-ref-eco-1     ilmenite_occ  timing ECO (25)      -40.2        -3328.1      +6.0      n/a       n/a    822.3 x 367.7 um             closure_4.rst
 top-unchain-1     ilmenite_occ  timing ECO (25)      -1.8         -1.8         +6.0      n/a       n/a    822.3 x 367.7 um             closure_4.rst
 top-unchain-1     ilmenite_occ  ECO route (26)       -39.9        -1231.7      -5.6      n/a       0      822.3 x 367.7 um             closure_4.rst
+top-unchain-1     ilmenite_occ  final (27)           -39.9        -1231.7      -5.6      0         0      822.3 x 367.7 um             closure_4.rst
 ================  ============  ===================  ===========  ===========  ========  ========  =====  ===========================  ==========================
 
 (1) Worst spine path at 892.9 ps on a stand-in bank view.
@@ -101,5 +102,6 @@ top-unchain-1     ilmenite_occ  ECO route (26)       -39.9        -1231.7      -
 (24) Flow of 13cdd8e (the committed flow's files), routed at a133a70: router clean after seven iterations; timing from the extraction of the routed database before the ECO; hold is the worse of SS (-40.4 ps) and FF (-25.2 ps).
 (25) One ECO round on top-ref-1's routed database (top-ref-eco-1: commit 49b63c7; top-unchain-1: commit 4a0f543, with the chain removal); timing after the round's hold repair, extracted parasitics on unchanged nets and estimates on changed ones, before its route; hold is the worse corner.
 (26) top-unchain-1's round after its route: router clean after seven iterations; timing from the extraction of the routed database before fill; hold is the worse of SS (-5.6 ps) and FF (-3.4 ps).
+(27) Commit 4a0f543: top-ref-1's route with one ECO round; timing from the final database with fill, functional mode; hold is the worse of SS (-5.6 ps) and FF (-3.4 ps); 41 slew lines; not signed off.
 
 The queue depth study is in ``queue_depth.rst``.
