@@ -184,7 +184,9 @@ suggests, which was not looked into), and three are the camera reset
 synchroniser's ``D`` and ``SETN`` pins at 504 ps: they hang on a tie-high
 net of ten pins driven by one ``TIEHIx1`` about 70 um away. The round's
 slew repair did not take either up; why was not found. No sign-off was
-run on this database.
+run on this database. The README's routed picture
+(``runs/ilmenite_occ_routed.png``, from ``make LEVEL=ilmenite_occ
+RUN=unchain routed-picture``) is of its GDS.
 
 Flat timing of top-request-1
 ----------------------------

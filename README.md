@@ -12,7 +12,7 @@ bus passes through the block on its own clock.
 
 ![routed top level](runs/ilmenite_occ_routed.png)
 
-The routed top of run `top-request-1` (flow/routed_picture.py on its GDS,
+The routed top of run `top-unchain-1` (commit 4a0f543; flow/routed_picture.py on its GDS,
 M2 to M9; the grey M8 and M9 bump straps lie over everything): eight banks
 in two rows of four with the spine between them. The signed-off bank of run
 `bank-eco-2` is in [runs/occ_bank_routed.png](runs/occ_bank_routed.png),
