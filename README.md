@@ -51,7 +51,7 @@ gather's slot registers are what stays open (runs/closure_4.rst). The top's rows
 the banks' registers 55 to 81 ps ahead of the top's at SS, and fails its
 parasitics item on the 1,200 tree-builder dummy loads of the eight bank
 copies (runs/closure_4.rst). The top's revision `eco1120` is not built.
-CI passed in a fresh clone at commit 6db5cc6 (11 of 11 steps).
+CI passed in a fresh clone at commit d63b767 (11 of 11 steps); later commits change records, the README and its picture only.
 
 | item | state |
 |---|---|
