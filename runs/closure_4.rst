@@ -201,9 +201,10 @@ item                                result
 ==================================  ===============================================
 netlists                            pass: eight ``occ_bank`` copies, every cell linked
 parasitics                          FAIL: 4 drivers unannotated (``place22556`` to
-                                    ``place22559``, top buffers that drive nothing)
-                                    and 1,200 outputs without a net (the bank's
-                                    ``clkload*`` dummy loads, 150 in each copy)
+                                    ``place22559``, top buffers that drive nothing);
+                                    the 1,200 outputs without a net (the bank's
+                                    ``clkload*`` dummy loads, 150 in each copy) are
+                                    listed apart and do not fail the item
 setup SS                            FAIL: -95.0 ps, as the top's own final timing
 hold SS / FF                        FAIL: -68.0 / -41.8 ps
 setup across banks SS               FAIL: -54.7 ps (``u_bank_5`` ``queue_entry``
@@ -224,8 +225,40 @@ banks' included, so the input's clock reference sits at 826.5 ps against a
 capture clock of 979.8 ps. All of it comes back to one cause: the banks'
 registers are clocked well ahead of the top's. The tree stage levels the
 bank pins against the top's registers on placement parasitics, and the
-routed top's registers come out later than that estimate. The dummy loads
-are the tree builder's, which the bank's tree stage keeps (the top's
-builds without them, ``-dont_use_dummy_load``); the item counts them as
-outputs that drive nothing, so the bank would need its tree built again
-without them. Neither was changed in this record.
+routed top's registers come out later than that estimate. The four
+buffers that drive nothing are what the ECO stage's sweep of such cells
+removes; ``top-request-1`` had no ECO. (The message of commit d63b767
+said that the dummy loads fail the item; the check counts them apart, and
+they do not.)
+
+Flat timing of top-unchain-1
+----------------------------
+
+The same check on the final netlist and extraction of ``top-unchain-1``
+with ``bank-eco-2`` (four threads a corner, at commit 94e0e17):
+
+==================================  ===============================================
+item                                result
+==================================  ===============================================
+netlists, parasitics                pass (no driver unannotated; the 1,200 dummy
+                                    loads listed apart)
+setup SS / FF                       FAIL -54.6 ps (TNS -347.0 ps) / pass +154.7 ps
+hold SS / FF                        FAIL -29.6 ps / -9.0 ps
+setup across banks SS               FAIL -54.6 ps: ``u_bank_5`` ``queue_entry[19]``
+                                    to ``u_bank_3``'s first queue register's scan
+                                    input, and the same between ``u_bank_7`` and
+                                    ``u_bank_5`` (-48.6 ps)
+hold across banks SS / FF           FAIL -29.6 / -9.0 ps (``rsp_data`` of
+                                    ``u_bank_4`` and ``u_bank_5`` to the read
+                                    gather's slot registers)
+clock skew, banks against the top   pass at both corners: banks 22.2 to 42.7 ps
+                                    ahead at SS, 2.4 to 18.3 ps at FF
+==================================  ===============================================
+
+With the top's mean arrival at 907.3 ps (28.5 ps earlier than in
+``top-request-1``) every bank is within the 46.3 ps, the west four with
+3.6 to 6.3 ps to spare at SS. The worst flat setup is a scan connection
+from one bank's chain end into the next bank's chain, timed in the
+functional mode that flat timing reads; the top's own timing, with the
+banks as views, puts that path elsewhere than its worst. Hold across the
+banks is short at both corners on the response data into the gather.
