@@ -188,6 +188,41 @@ run on this database. The README's routed picture
 (``runs/ilmenite_occ_routed.png``, from ``make LEVEL=ilmenite_occ
 RUN=unchain routed-picture``) is of its GDS.
 
+Partial sign-off of top-unchain-1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/ilmenite_occ.toml -j 8 --only
+slack,clocks,electrical --out build/signoff_unchain_timing`` from the main
+checkout, with ``build/ilmenite_occ`` holding ``top-unchain-1``'s stages
+(a partial run, so no sign-off verdict). The other checks were not run on
+this database.
+
+=============  =========================================================
+check          result
+=============  =========================================================
+slack          open, 31 of 36 items pass. Setup func SS -39.9 ps
+               (``u_bank_1/rsp_valid`` to ``g_slot[4].beat[97]``), 160
+               endpoints; hold func and shift SS -5.6 ps
+               (``u_bank_5/rsp_data[14]`` to ``g_slot[2].beat[142]``) and
+               FF -3.4 ps (``u_init_wait.busy_seen[3]`` to
+               ``qin_data[463]``'s scan input), four endpoints each; shift
+               setup passes
+electrical     open, 7 of 13 items pass. Slew over 0.32 ns on 19 pins at
+               SS, 20 at TT, 36 at FF; worst 497.3 ps at SS on the camera
+               reset synchroniser's ``SETN``; capacitance passes
+clocks         open, 19 of 22 items pass. Port skew of ``core_clk`` 75.4 ps
+               at SS and 52.2 ps at TT (limit 46.3 ps), one register over
+               (``prior[28]`` at 831.9 ps against a mean of 907.3 ps at
+               SS; 30 over in ``top-request-1``); ``cam_clk`` 51.0 ps at
+               SS against its 50 ps, 12 of 1,026 over (``cam_out_data``
+               registers late; within the limit in ``top-request-1``);
+               clock slew passes
+=============  =========================================================
+
+Sign-off's slack equals the final stage's to the tenth of a picosecond at
+SS, setup and hold. The pending rows of the top's slack, slew and port
+skew now carry these figures. The run took 44 minutes.
+
 Flat timing of top-request-1
 ----------------------------
 
