@@ -183,7 +183,12 @@ the router gave it is longer or higher in resistance than that distance
 suggests, which was not looked into), and three are the camera reset
 synchroniser's ``D`` and ``SETN`` pins at 504 ps: they hang on a tie-high
 net of ten pins driven by one ``TIEHIx1`` about 70 um away. The round's
-slew repair did not take either up; why was not found. No sign-off was
+slew repair did not take either up; why was not found. The tie net's
+cause is in synthesis: flow/synth.tcl maps constants with ``hilomap
+-singleton``, one tie cell for all the loads of a value, and no later
+stage splits tie nets (OpenROAD's ``repair_tie_fanout`` is not run), so
+the camera reset's constant inputs in the band share a tie cell placed
+outside it. That was found by reading the scripts; no change was made. No sign-off was
 run on this database. The README's routed picture
 (``runs/ilmenite_occ_routed.png``, from ``make LEVEL=ilmenite_occ
 RUN=unchain routed-picture``) is of its GDS.
