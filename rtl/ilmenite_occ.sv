@@ -100,8 +100,8 @@ module ilmenite_occ (
   logic [occ_pkg::RDQ_ADDR_BITS-1:0] bank_rdq_addr;
   logic              bank_rdq_marker;
   logic              bank_rdq_epoch;
-  logic [7:0]        rsp_valid;
-  logic [7:0]        rsp_lane;
+  // The read gather takes each bank's lane from its own delay line, so the
+  // banks' rsp_valid and rsp_lane outputs are left open.
   logic [7:0][127:0] rsp_data;
   logic [7:0]        rsp_starved;
   logic [7:0]        rcy_done;
@@ -109,6 +109,7 @@ module ilmenite_occ (
   logic              check_valid;
   logic [1:0]        check_prior_used;
   logic [31:0]       check_prior;
+  logic              check_swap;
   logic              beat_taken;
   logic              read_taken;
 
@@ -319,6 +320,7 @@ module ilmenite_occ (
     .check_valid        (check_valid),
     .check_prior_used   (check_prior_used),
     .check_prior        (check_prior),
+    .check_swap         (check_swap),
     .read_taken         (read_taken)
   );
 
@@ -330,8 +332,7 @@ module ilmenite_occ (
     .check_valid      (check_valid),
     .check_prior_used (check_prior_used),
     .check_prior      (check_prior),
-    .rsp_valid        (rsp_valid),
-    .rsp_lane         (rsp_lane),
+    .check_swap       (check_swap),
     .rsp_data         (rsp_data),
     .rdo_tvalid       (rdo_tvalid),
     .rdo_tready       (rdo_tready),
@@ -412,8 +413,8 @@ module ilmenite_occ (
     .rdq_lane    (bank_rdq_lane[0]),
     .rdq_marker  (bank_rdq_marker),
     .rdq_epoch   (bank_rdq_epoch),
-    .rsp_valid   (rsp_valid[0]),
-    .rsp_lane    (rsp_lane[0]),
+    .rsp_valid   (),
+    .rsp_lane    (),
     .rsp_data    (rsp_data[0]),
     .rsp_starved (rsp_starved[0]),
     .rcy_done    (rcy_done[0]),
@@ -435,8 +436,8 @@ module ilmenite_occ (
     .rdq_lane    (bank_rdq_lane[1]),
     .rdq_marker  (bank_rdq_marker),
     .rdq_epoch   (bank_rdq_epoch),
-    .rsp_valid   (rsp_valid[1]),
-    .rsp_lane    (rsp_lane[1]),
+    .rsp_valid   (),
+    .rsp_lane    (),
     .rsp_data    (rsp_data[1]),
     .rsp_starved (rsp_starved[1]),
     .rcy_done    (rcy_done[1]),
@@ -458,8 +459,8 @@ module ilmenite_occ (
     .rdq_lane    (bank_rdq_lane[2]),
     .rdq_marker  (bank_rdq_marker),
     .rdq_epoch   (bank_rdq_epoch),
-    .rsp_valid   (rsp_valid[2]),
-    .rsp_lane    (rsp_lane[2]),
+    .rsp_valid   (),
+    .rsp_lane    (),
     .rsp_data    (rsp_data[2]),
     .rsp_starved (rsp_starved[2]),
     .rcy_done    (rcy_done[2]),
@@ -481,8 +482,8 @@ module ilmenite_occ (
     .rdq_lane    (bank_rdq_lane[3]),
     .rdq_marker  (bank_rdq_marker),
     .rdq_epoch   (bank_rdq_epoch),
-    .rsp_valid   (rsp_valid[3]),
-    .rsp_lane    (rsp_lane[3]),
+    .rsp_valid   (),
+    .rsp_lane    (),
     .rsp_data    (rsp_data[3]),
     .rsp_starved (rsp_starved[3]),
     .rcy_done    (rcy_done[3]),
@@ -504,8 +505,8 @@ module ilmenite_occ (
     .rdq_lane    (bank_rdq_lane[4]),
     .rdq_marker  (bank_rdq_marker),
     .rdq_epoch   (bank_rdq_epoch),
-    .rsp_valid   (rsp_valid[4]),
-    .rsp_lane    (rsp_lane[4]),
+    .rsp_valid   (),
+    .rsp_lane    (),
     .rsp_data    (rsp_data[4]),
     .rsp_starved (rsp_starved[4]),
     .rcy_done    (rcy_done[4]),
@@ -527,8 +528,8 @@ module ilmenite_occ (
     .rdq_lane    (bank_rdq_lane[5]),
     .rdq_marker  (bank_rdq_marker),
     .rdq_epoch   (bank_rdq_epoch),
-    .rsp_valid   (rsp_valid[5]),
-    .rsp_lane    (rsp_lane[5]),
+    .rsp_valid   (),
+    .rsp_lane    (),
     .rsp_data    (rsp_data[5]),
     .rsp_starved (rsp_starved[5]),
     .rcy_done    (rcy_done[5]),
@@ -550,8 +551,8 @@ module ilmenite_occ (
     .rdq_lane    (bank_rdq_lane[6]),
     .rdq_marker  (bank_rdq_marker),
     .rdq_epoch   (bank_rdq_epoch),
-    .rsp_valid   (rsp_valid[6]),
-    .rsp_lane    (rsp_lane[6]),
+    .rsp_valid   (),
+    .rsp_lane    (),
     .rsp_data    (rsp_data[6]),
     .rsp_starved (rsp_starved[6]),
     .rcy_done    (rcy_done[6]),
@@ -573,8 +574,8 @@ module ilmenite_occ (
     .rdq_lane    (bank_rdq_lane[7]),
     .rdq_marker  (bank_rdq_marker),
     .rdq_epoch   (bank_rdq_epoch),
-    .rsp_valid   (rsp_valid[7]),
-    .rsp_lane    (rsp_lane[7]),
+    .rsp_valid   (),
+    .rsp_lane    (),
     .rsp_data    (rsp_data[7]),
     .rsp_starved (rsp_starved[7]),
     .rcy_done    (rcy_done[7]),

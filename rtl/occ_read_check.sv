@@ -33,6 +33,7 @@ module occ_read_check (
   output logic             check_valid,
   output logic [1:0]       check_prior_used,
   output logic [31:0]      check_prior,
+  output logic             check_swap,           // odd banks return the lower word
   output logic             read_taken
 );
 
@@ -314,6 +315,7 @@ module occ_read_check (
     bank_addr        <= {SRAM_BITS'(request_x[5:3] ^ request_y[5:3]), WORD_ADDR_BITS'({request_x[6], request_y[6:0]})};
     check_prior_used <= prior_used;
     check_prior      <= prior;
+    check_swap       <= first_bank[0];
   end
 
   always_ff @(posedge clk) begin

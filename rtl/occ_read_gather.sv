@@ -8,9 +8,8 @@ module occ_read_gather (
   input  logic              check_valid,
   input  logic [1:0]        check_prior_used,
   input  logic [occ_pkg::VOXEL_BITS-1:0] check_prior,
+  input  logic              check_swap,
 
-  input  logic [7:0]        rsp_valid,
-  input  logic [7:0]        rsp_lane,
   input  logic [7:0][occ_pkg::WORD_BITS-1:0] rsp_data,
 
   output logic              rdo_tvalid,
@@ -27,10 +26,14 @@ module occ_read_gather (
   logic [DELAY-1:0]              delay_valid;
   logic [DELAY-1:0][1:0]         delay_prior_used;
   logic [DELAY-1:0][31:0]        delay_prior;
+  logic [DELAY-1:0]              delay_swap;
   logic [DELAY-1:0]              delay_clk;
   logic [DELAY-1:0]              delay_enable;
   logic [DELAY-1:0][1:0]         delay_prior_used_in;
   logic [DELAY-1:0][31:0]        delay_prior_in;
+  logic [DELAY-1:0]              delay_swap_in;
+  logic [127:0]                  even_word;
+  logic [127:0]                  odd_word;
   logic [1:0][127:0]             lane_word;
   logic [1:0][127:0]             merged_word;
   logic                          push;
@@ -81,6 +84,7 @@ module occ_read_gather (
   assign delay_enable        = {delay_valid[DELAY-2:0], check_valid};
   assign delay_prior_used_in = {delay_prior_used[DELAY-2:0], check_prior_used};
   assign delay_prior_in      = {delay_prior[DELAY-2:0], check_prior};
+  assign delay_swap_in       = {delay_swap[DELAY-2:0], check_swap};
 
   // Gates in front of registers without a reset take no reset, which keeps
   // the late reset, a wide net from the west end, off their enables.
@@ -95,29 +99,37 @@ module occ_read_gather (
 
     logic [1:0]  prior_used_stage;
     logic [31:0] prior_stage;
+    logic        swap_stage;
 
     always_ff @(posedge delay_clk[stage]) begin
       prior_used_stage <= delay_prior_used_in[stage];
       prior_stage      <= delay_prior_in[stage];
+      swap_stage       <= delay_swap_in[stage];
     end
 
     assign delay_prior_used[stage] = prior_used_stage;
     assign delay_prior[stage]      = prior_stage;
+    assign delay_swap[stage]       = swap_stage;
   end
 
   // RESPONSE OR BUS
-  // Each lane has at most one bank driving it in a cycle, and an idle bank
-  // returns zero, so the lanes are plain ORs.
+  // A readout reads one even and one odd bank, an idle bank returns zero, and
+  // the lane of each bank follows from the request alone. The lanes are
+  // therefore ORs of the even and of the odd banks, swapped by the delayed
+  // check result. The banks' valid and lane outputs would reach 256 gates
+  // each at the end of a spine crossing, which missed setup at the routed
+  // top.
   always_comb begin
-    lane_word = '0;
-    for (int bank = 0; bank < 8; bank++) begin
-      for (int lane = 0; lane < 2; lane++) begin
-        if (rsp_valid[bank] && rsp_lane[bank] == 1'(lane)) begin
-          lane_word[lane] = lane_word[lane] | rsp_data[bank];
-        end
-      end
+    even_word = '0;
+    odd_word  = '0;
+    for (int bank = 0; bank < 8; bank += 2) begin
+      even_word = even_word | rsp_data[bank];
+      odd_word  = odd_word | rsp_data[bank + 1];
     end
   end
+
+  assign lane_word[0] = delay_swap[DELAY-1] ? odd_word : even_word;
+  assign lane_word[1] = delay_swap[DELAY-1] ? even_word : odd_word;
 
   always_comb begin
     for (int lane = 0; lane < 2; lane++) begin
