@@ -1,3 +1,23 @@
+# TIE CELLS
+# Synthesis leaves one tie cell of each kind, and at the top the tie-high
+# net ran about 70 um to the reset synchronisers of all three clocks, which
+# missed the slew limit. Each load gets a tie cell beside it before the
+# tree, and the legalisation after the tree places them. The new cells take
+# plain names, since the resizer names them after the load's instance with
+# its escaped brackets.
+foreach tie [list $::env(TIEHI_CELL) $::env(TIELO_CELL)] {
+  lassign $tie cell port
+  repair_tie_fanout -separation 1 $cell/$port
+}
+set tie_index 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match TIE* [[$inst getMaster] getName]]} {
+    $inst rename tie_$tie_index
+    incr tie_index
+  }
+}
+puts "tie cells: $tie_index"
+
 # BANK CLOCK PINS
 # The tree builder would put the eight bank clock pins on a macro tree of
 # their own. They are taken off the port before the tree is built, and a
