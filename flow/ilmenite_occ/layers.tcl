@@ -37,3 +37,33 @@ if {$cam_right > $cam_left} {
   set camera_share [expr {($cam_right - $cam_left) / $die_span / $::env(CAM_PIN_TRACKS)}]
   set_global_routing_layer_adjustment M7 [format %.2f [expr {0.1 + $camera_share}]]
 }
+
+# BANK ROWS
+# Over the bank rows the top crosses on M7 only. The router took about 30
+# camera output nets straight down M3 in the free edges of the banks and in
+# the channels, 150 um of wire that slewed at 0.4 ns into the port buffers
+# (top-request-1, top-unchain-1). M3 and M5 lose their capacity across both
+# rows, from the outer edge to 3 um short of the bank pins, which moved
+# every such net to M7 with no overflow in a trial on top-unchain-1's tree.
+set row_spans {}
+set row_left 1e9
+set row_right -1e9
+foreach inst [$layer_block getInsts] {
+  if {[[$inst getMaster] getName] ne "occ_bank" || ![$inst isFixed]} continue
+  set box [$inst getBBox]
+  set row_left [expr {min($row_left, double([$box xMin]) / $layer_dbu - $::env(MACRO_HALO))}]
+  set row_right [expr {max($row_right, double([$box xMax]) / $layer_dbu + $::env(MACRO_HALO))}]
+  if {[$inst getOrient] eq "MX"} {
+    dict set row_spans south [list [expr {double([$box yMin]) / $layer_dbu}] [expr {double([$box yMax]) / $layer_dbu - 3.0}]]
+  } else {
+    dict set row_spans north [list [expr {double([$box yMin]) / $layer_dbu + 3.0}] [expr {double([$box yMax]) / $layer_dbu}]]
+  }
+}
+dict for {side span} $row_spans {
+  lassign $span row_bottom row_top
+  puts [format "%s bank row: no M3 or M5 capacity from %.1f to %.1f um, x %.1f to %.1f um" \
+    $side $row_bottom $row_top $row_left $row_right]
+  foreach layer {M3 M5} {
+    set_global_routing_region_adjustment [list $row_left $row_bottom $row_right $row_top] -layer $layer -adjustment 1.0
+  }
+}
