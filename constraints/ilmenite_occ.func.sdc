@@ -25,6 +25,11 @@ set_clock_uncertainty -hold 8.0 [get_clocks reg_clk]
 # DERATES
 set_timing_derate -early 0.95 -cell_delay -net_delay
 set_timing_derate -late 1.05 -cell_delay -net_delay
+# A bank view has one arc for each output, written with the bank's late
+# derate, and the late derate here is applied to it again. Its early use
+# takes 0.95 of the nominal delay, as flat timing does, so hold from a bank
+# is not read about 25 ps later than it is.
+set_timing_derate -early [expr {0.95 / 1.05}] -cell_delay [get_cells u_bank_*]
 
 # TEST CONTROLS
 # The flow leaves them free (FLOW_SCAN_FREE) so that shift paths take part

@@ -10,6 +10,11 @@ foreach clock {core_clk cam_clk reg_clk} {
 # DERATES
 set_timing_derate -early 0.95 -cell_delay -net_delay
 set_timing_derate -late 1.05 -cell_delay -net_delay
+# A bank view has one arc for each output, written with the bank's late
+# derate, and the late derate here is applied to it again. Its early use
+# takes 0.95 of the nominal delay, as flat timing does, so hold from a bank
+# is not read about 25 ps later than it is.
+set_timing_derate -early [expr {0.95 / 1.05}] -cell_delay [get_cells u_bank_*]
 
 # TEST CONTROLS
 # scan_en is held high while the chains shift
