@@ -7,7 +7,9 @@ a fault shown by its failing case, and the specification now carries the fix.
 R11 and R12 were found the same way while the main sizes were derived.
 R17 to R19 were found by reading the specification against the
 requirements, and each was then run as a directed test on the RTL. R20 came
-from the timing of the first clock tree of the top.
+from the timing of the first clock tree of the top, and R23 from the timing
+of the routed top. R24 was found by the review of the first fix for R23,
+made in the same way as that of the plan.
 
 .. list-table::
    :header-rows: 1
@@ -289,3 +291,36 @@ from the timing of the first clock tree of the top.
        violation, and the bank's sign-off fails only on -8.8 ps of setup and
        -4.9 ps of hold inside the queue. Flat timing of the top on this bank
        is still to be run.
+   * - R23
+     - Routed top, ``top-unchain-1``, 925.9 ps at SS. ``rsp_valid`` of
+       ``u_bank_1`` leaves the bank 455 ps after its clock pin, crosses
+       about 350 ps of spine repeaters and, with ``rsp_lane``, gates both
+       lanes of the OR bus (fan-out 83 after buffering, about 200 ps of
+       wire). The merged bit then went to the ten registers of the output
+       FIFO, and setup failed by 39.9 ps on 160 endpoints.
+     - serious
+     - A readout reads one even and one odd bank, and an idle bank returns
+       zero, so each lane is the OR of the even or of the odd banks. The
+       delay line that holds the check result carries the parity of the
+       request's first bank and picks the lanes. The banks' ``rsp_valid``
+       and ``rsp_lane`` are left open. Latency and rate are unchanged.
+     - ``bench-4`` (every run, data against the reference model). Routed
+       timing of the top with the change is to follow (``top-lanes-1``).
+   * - R24
+     - The first fix for R23 added an arrival register after the OR bus and
+       took it as the one spare cycle of latency. One request into an empty
+       FIFO with ``rdo_tready`` at 1: transfer at edge 0, request register
+       at edge 0, bank request register at edge 1, bank input register at
+       edge 2, capture in the bank at edge 7, arrival register at edge 8,
+       ``rdo_tvalid`` from edge 9 and the beat transferred at edge 10. From
+       the accepted request that is ten cycles, over the limit of nine.
+       The specification's table had put the request register at edge 1,
+       so it read eight cycles where the RTL had nine.
+     - serious
+     - The arrival register was dropped for the fix in R23. The latency
+       table now puts the request register at edge 0 and names the bank
+       request register at edge 1, and the latency is nine cycles, the
+       limit.
+     - On every read of every run, the bench fails a beat that is valid
+       before cycle 9 and a readout with no beat valid from cycle 9 on
+       while the FIFO holds nothing older (``READ_LATENCY``).

@@ -148,8 +148,8 @@ A request on ``rdq_`` names column (x, y). The response beat holds word
 - Responses come in request order.
 - Latency is fixed: for a request transferred at edge t, ``rdo_tvalid``
   of its beat rises after edge t + 8 if no earlier beat is waiting, so with
-  ``rdo_tready`` held at 1 the beat is transferred at edge t + 9. The limit
-  is nine cycles.
+  ``rdo_tready`` held at 1 the beat is transferred at edge t + 9. That is
+  nine cycles from the accepted request, the limit.
 - The output buffer holds ten beats. ``rdq_tready`` is 0 whenever one more
   request could not be held with every request in flight. With
   ``rdo_tready`` held at 1, ``rdq_tready`` stays 1, except for pauses

@@ -129,8 +129,11 @@ The top logic sits in a spine between the two bank rows. Its units are:
   banks that hold its pair. The window and pending check runs beside it and
   stays at the east end, where its result waits in a short delay line for the
   data. The responses of all banks meet on a 2 x 128-bit OR bus that ends in a
-  ten-beat output FIFO. A word that is outside the window or in a slab still
-  pending is replaced there by the prior, and its ``rdo_tuser`` bit is set.
+  ten-beat output FIFO. A readout reads one even and one odd bank, so each
+  lane is the OR of the even or of the odd banks, and the delay line carries
+  the parity of the request's first bank to pick which. A word that is
+  outside the window or in a slab still pending is replaced there by the
+  prior, and its ``rdo_tuser`` bit is set.
 - **Window marker** (east end). When the east end changes the origin, it sends
   a marker with the header's epoch to every bank on the read-request path,
   ordered ahead of any request of the same cycle.
@@ -190,15 +193,16 @@ interface specification (section Bank partition).
 Readout latency
 ---------------
 
-The latency counts from the edge at which the request is transferred on
+The edges are counted from the one at which the request is transferred on
 ``rdq_`` (edge 0).
 
 ======  ==============================================================
 edge    step
 ======  ==============================================================
-0       request transferred on ``rdq_``
-1       request register at the east end, then mapping to the two banks
-        (the window and pending check runs beside it)
+0       request transferred on ``rdq_`` into the request register at the
+        east end
+1       bank request and check registers at the east end, after the
+        mapping to the two banks and the window and pending check
 2       bank input register, the readout is visible to the port arbiter
         and update reads that would collide with it stop
 3 to 5  write-backs of updates issued before edge 2 (the last at edge 5)
@@ -207,9 +211,15 @@ edge    step
 8       OR bus into the east FIFO, ``rdo_tvalid`` when the FIFO was empty
 ======  ==============================================================
 
-The latency is eight cycles whatever the traffic, and with ``rdo_tready`` at
-1 the beat is transferred at edge 9. The limit is nine. A testbench assertion
-checks the latency and one driver per OR-bus lane on every read.
+``rdo_tvalid`` is 1 from edge 8, so counted from the cycle in which the
+request is accepted (cycle 0) it is first 1 in cycle 9, and with
+``rdo_tready`` at 1 the beat is transferred at edge 9. The latency is
+therefore nine cycles whatever the traffic, which is the limit. The bank
+request register at the east end is a stage that the first plan did not
+have: it keeps the mapping off the spine crossing. A testbench assertion
+checks the latency on every read, and the bench compares every beat with
+the reference model, so a lane with two drivers fails it whenever the
+second word is not zero.
 
 The FIFO depth follows from the same count. With ``rdo_tready`` held at 1, a
 request every cycle keeps nine requests outstanding (eight in flight and one

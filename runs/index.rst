@@ -32,6 +32,8 @@ bench-1           ilmenite_occ  RTL bench            n/a          n/a          n
 bench-2           ilmenite_occ  RTL bench            n/a          n/a          n/a       n/a       n/a    n/a                          bench_1.rst
 mutants-2         ilmenite_occ  RTL mutants          n/a          n/a          n/a       n/a       n/a    n/a                          mutants.rst
 bench-3           ilmenite_occ  RTL bench            n/a          n/a          n/a       n/a       n/a    n/a                          bench_2.rst
+bench-4           ilmenite_occ  RTL bench            n/a          n/a          n/a       n/a       n/a    n/a                          closure_5.rst
+mutants-3         ilmenite_occ  RTL mutants          n/a          n/a          n/a       n/a       n/a    n/a                          closure_5.rst
 bank-clock-1      occ_bank      clock tree           -22.2 (4)    -468.5       -24.2     n/a       n/a    192.3 x 138.5 um, 54.7%      bank_clock_2.rst
 bank-clock-2      occ_bank      clock tree           -95.6 (4)    -10165.9     -83.4     n/a       n/a    192.3 x 138.5 um, 55.0%      bank_clock_2.rst
 bank-clock-3      occ_bank      clock tree           -8.8 (4)     -9.9         -20.2     n/a       n/a    192.3 x 138.5 um, 54.6%      bank_clock_2.rst

@@ -20,8 +20,13 @@ and the placed pictures of `top-route-2` and `bank-route-8` are beside it.
 
 ## Status
 
-The design is **not signed off**. RTL freeze is declared at commit
-72827b0, and the RTL has not changed since. The figures below name the run
+The design is **not signed off**. RTL freeze was declared at commit
+72827b0. The top's RTL has changed once since, in commit 89523f6: the read
+gather selects the OR bus lanes itself instead of from the banks' valid and
+lane outputs, because that path failed setup at the routed top
+(doc/design_review.rst, R23). Latency, rate and the bank are unchanged, and
+the bench, coverage and mutants pass on it (runs/closure_5.rst). Every
+routed top below predates that change. The figures below name the run
 that made them; the runs are recorded in [runs/](runs/index.rst), with the
 commit of the flow that made them.
 
@@ -59,7 +64,7 @@ CI passed in a fresh clone at commit d63b767 (11 of 11 steps); later commits cha
 
 | item | state |
 |---|---|
-| RTL, both levels, full size | frozen at 72827b0; bench passes all runs (17 of 17, sustained 3.78); mutants pass at both levels in the sign-off runs |
+| RTL, both levels, full size | frozen at 72827b0, the top's read gather changed in 89523f6 (R23); bench passes all runs on it (17 of 17, sustained 3.78, `bench-4`); mutants pass (30 of 30, 19 of 20 control, `mutants-3`) |
 | Coverage | passes in both sign-off runs; 100% of lines and 99.6% of branches on the frozen RTL (`signoff run --only coverage`); part of CI |
 | Ordering models | two Murphi models pass (`make model`); the pipeline model is bounded to eight edges |
 | Bank `occ_bank` | `bank-eco-2`: `bank-route-17` (router 6,902 to 0 violations in twelve iterations, final -8.8 ps setup, -4.9 ps hold at FF) and one ECO round: 88 cells added, 32 resized, setup +8.5 ps, hold +8.5 ps slow and +0.4 ps fast, router clean |
@@ -77,8 +82,8 @@ clocks, 5% derates, 10% on the SRAM and 27.8 ps of setup uncertainty.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sustained update rate | at least 3.5 a cycle | 3.78 | `bench-3`, `+test=workload` |
-| readout latency | at most 9 cycles | 8, asserted on every read | `bench-3` |
+| sustained update rate | at least 3.5 a cycle | 3.78 | `bench-4`, `+test=workload` |
+| readout latency | at most 9 cycles | 9 from the accepted request (the specification said 8 until the table was corrected, R24), asserted on every read | `bench-4` |
 | bank cells | about 22,000 (estimate) | 11,398 placed, queue depth 24 | `bank-place-2` |
 | top cells | about 16,000 (estimate) | 27,549 placed with repeaters | `top-place-4` |
 | bank utilization | 52% | 52.2% placed, 54.6% after the clock tree | `bank-place-2`, `bank-route-3` |
