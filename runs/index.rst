@@ -76,6 +76,9 @@ top-ref-eco-1     ilmenite_occ  timing ECO (25)      -40.2        -3328.1      +
 top-unchain-1     ilmenite_occ  timing ECO (25)      -1.8         -1.8         +6.0      n/a       n/a    822.3 x 367.7 um             closure_4.rst
 top-unchain-1     ilmenite_occ  ECO route (26)       -39.9        -1231.7      -5.6      n/a       0      822.3 x 367.7 um             closure_4.rst
 top-unchain-1     ilmenite_occ  final (27)           -39.9        -1231.7      -5.6      0         0      822.3 x 367.7 um             closure_4.rst
+top-lanes-1       ilmenite_occ  detailed placement   +5.7         0.0          -5.3      n/a       n/a    822.3 x 367.7 um             closure_5.rst
+top-lanes-1       ilmenite_occ  clock tree           -14.1        -60.1        +3.2      n/a       n/a    822.3 x 367.7 um             closure_5.rst
+top-lanes-1       ilmenite_occ  global route (28)    -158.0       -33643.4     -12.2     0         n/a    822.3 x 367.7 um             closure_5.rst
 ================  ============  ===================  ===========  ===========  ========  ========  =====  ===========================  ==========================
 
 (1) Worst spine path at 892.9 ps on a stand-in bank view.
@@ -105,5 +108,6 @@ top-unchain-1     ilmenite_occ  final (27)           -39.9        -1231.7      -
 (25) One ECO round on top-ref-1's routed database (top-ref-eco-1: commit 49b63c7; top-unchain-1: commit 4a0f543, with the chain removal); timing after the round's hold repair, extracted parasitics on unchanged nets and estimates on changed ones, before its route; hold is the worse corner.
 (26) top-unchain-1's round after its route: router clean after seven iterations; timing from the extraction of the routed database before fill; hold is the worse of SS (-5.6 ps) and FF (-3.4 ps).
 (27) Commit 4a0f543: top-ref-1's route with one ECO round; timing from the final database with fill, functional mode; hold is the worse of SS (-5.6 ps) and FF (-3.4 ps); 41 slew lines; not signed off.
+(28) Commit 6fba566 (the read gather's lane select, tie cells, no M3 or M5 capacity across the bank rows, early derate on the bank views); hold is the worse of SS (+10.6 ps) and FF (-12.2 ps); 1,177 hold buffers.
 
 The queue depth study is in ``queue_depth.rst``.
