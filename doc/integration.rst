@@ -368,7 +368,12 @@ than those of the placed LEF, because of the wires from the pins. The SRAM
 has a typical Liberty view only, which all corners read with a 10% derate.
 The SRAM arcs in the bank views at SS and FF are estimates for that reason.
 The timing of the top reads a bank by its Liberty view, and only our flat
-timing reads both netlists with their parasitics.
+timing reads both netlists with their parasitics. A view has one arc for
+each output, written with the bank's late derate of 1.05. The top's
+constraints therefore give the bank instances an early derate of 0.95/1.05,
+so that hold from a bank is read from 0.95 of the nominal delay, as flat
+timing reads it. The late derate of the top then applies a second time to
+the same arcs, which leaves setup from a bank on the pessimistic side.
 
 In ``func`` the bank takes 70% of the period outside on ``qin_*`` and
 ``core_rst_n``, 80% on ``rdq_*``, 50% on the scan ports, ``scan_en`` and
@@ -434,6 +439,7 @@ The open items that touch integration are:
 - setup and hold at the top, and flat timing across the hierarchy with the
   signed-off bank
 - port skew, slew and the other electrical checks of the top
-- LVS, DRC, power and IR of the top in sign-off
+- LVS, DRC, power and IR of the top, which passed in the whole sign-off of
+  ``top-unchain-1`` and are to pass again on the next routed top
 - the drop of the whole hierarchy with the power of the workload run
 - the top of ``eco1120``, its views and its sign-off
