@@ -175,8 +175,36 @@ worst list: after the tree the nearest is ``u_bank_1/rsp_data[25]`` to
 ``next_beat[25]`` at +1.5 ps. The worst path at global route is a lane bus
 register to a slice register (``bus_entry[169]`` to ``qin_data[629]``,
 301 ps on one estimated wire); ``top-ref-1`` read -132.3 ps at the same
-stage and -58.6 ps once routed. Its detailed route was still running
-when this record was written.
+stage and -58.6 ps once routed.
+
+The router ended clean after five iterations (7,469, 762, 242, 4, 0) in
+1 hour 57 minutes. Timed from an extraction of the routed database in a
+scratch session (the ECO stage extracts again when it runs), before any
+ECO:
+
+==========================  ========================  ========================
+figure                      ``top-lanes-1``           ``top-ref-1``
+==========================  ========================  ========================
+setup SS                    -73.4 ps, TNS -3,997.6    -58.6 ps, TNS -6,186.1
+hold SS / FF                -56.8 / -51.4 ps          -40.4 / -25.2 ps
+worst setup                 lane bus to slice         ``rdo_tready`` to
+                            registers                 ``rdo_tdata``
+worst hold                  ``cam_in_data`` to        not recorded
+                            ``u_cam_stage``
+router violations           0                         0
+==========================  ========================  ========================
+
+The worst setup path, ``bus_entry[164]`` to the slice register
+``qin_data[716]``, loses 92.7 ps to clock skew (launch at 953.5 ps,
+capture at 860.8 ps) and about 190 ps to a ``BUFx2`` on a long wire. One
+read gather path is still open, ``next_beat[79]`` at -67.0 ps, and
+``bank_rdq_valid`` at -40.3 ps; sixteen of the twenty worst endpoints are
+slice registers. The worst hold is on the camera inputs into the first
+stage, now that they cross the north bank row on M7 with less delay than
+the global route's estimate; from the banks it is -21.5 ps
+(``u_init_wait.busy_seen[3]``). None of this has been through the ECO
+stage yet, which is the next step (``make LEVEL=ilmenite_occ RUN=lanes
+gds`` from the saved stages).
 
 Not done
 --------

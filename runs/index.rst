@@ -79,6 +79,7 @@ top-unchain-1     ilmenite_occ  final (27)           -39.9        -1231.7      -
 top-lanes-1       ilmenite_occ  detailed placement   +5.7         0.0          -5.3      n/a       n/a    822.3 x 367.7 um             closure_5.rst
 top-lanes-1       ilmenite_occ  clock tree           -14.1        -60.1        +3.2      n/a       n/a    822.3 x 367.7 um             closure_5.rst
 top-lanes-1       ilmenite_occ  global route (28)    -158.0       -33643.4     -12.2     0         n/a    822.3 x 367.7 um             closure_5.rst
+top-lanes-1       ilmenite_occ  detailed route (29)  -73.4        -3997.6      -56.8     0         0      822.3 x 367.7 um             closure_5.rst
 ================  ============  ===================  ===========  ===========  ========  ========  =====  ===========================  ==========================
 
 (1) Worst spine path at 892.9 ps on a stand-in bank view.
@@ -109,5 +110,6 @@ top-lanes-1       ilmenite_occ  global route (28)    -158.0       -33643.4     -
 (26) top-unchain-1's round after its route: router clean after seven iterations; timing from the extraction of the routed database before fill; hold is the worse of SS (-5.6 ps) and FF (-3.4 ps).
 (27) Commit 4a0f543: top-ref-1's route with one ECO round; timing from the final database with fill, functional mode; hold is the worse of SS (-5.6 ps) and FF (-3.4 ps); 41 slew lines; not signed off.
 (28) Commit 6fba566 (the read gather's lane select, tie cells, no M3 or M5 capacity across the bank rows, early derate on the bank views); hold is the worse of SS (+10.6 ps) and FF (-12.2 ps); 1,177 hold buffers.
+(29) Router clean after five iterations; timing from an extraction of the routed database before the ECO, in a scratch session; hold is the worse of SS (-56.8 ps, camera inputs) and FF (-51.4 ps).
 
 The queue depth study is in ``queue_depth.rst``.

@@ -60,8 +60,11 @@ pins at SS) and the record stay open on their pending rows
 (runs/closure_5.rst). The lane select, an early derate on the bank views
 that makes the top read hold from a bank as flat timing does, a tie cell
 for each load and M7-only crossings of the bank rows are the fixes for
-those; `top-lanes-1` takes them all and was in detailed routing at the
-last commit (tree -14.1 ps, global route -158.0 ps with no overflow). Flat timing puts the banks' registers
+those; `top-lanes-1` takes them all: tree -14.1 ps, global route -158.0
+ps with no overflow, router clean in five iterations, and -73.4 ps setup
+and -56.8 / -51.4 ps hold routed before its ECO, which has not run yet
+(the lane bus into the slice registers and the camera inputs are now the
+worst). Flat timing puts the banks' registers
 55 to 81 ps ahead of the top's at SS in `top-request-1` and 22 to 43 ps
 ahead in `top-unchain-1` (within the 46.3 ps), where it fails on setup
 (-54.6 ps, a scan connection between banks) and hold (-29.6 / -9.0 ps)
@@ -75,7 +78,7 @@ CI passed in a fresh clone at commit 5d7f462 (11 of 11 steps, 22 minutes), which
 | Ordering models | two Murphi models pass (`make model`); the pipeline model is bounded to eight edges |
 | Bank `occ_bank` | `bank-eco-2`: `bank-route-17` (router 6,902 to 0 violations in twelve iterations, final -8.8 ps setup, -4.9 ps hold at FF) and one ECO round: 88 cells added, 32 resized, setup +8.5 ps, hold +8.5 ps slow and +0.4 ps fast, router clean |
 | Bank sign-off | `bank-eco-2`: SIGNOFF PASS, 28 checks; setup +9.3 ps, hold +8.5 ps SS and +0.4 ps FF, port skew 37.5 ps, clock slew 50.1 ps, IR 0.30%, power 54.1 mW; recorded |
-| Top `ilmenite_occ` | `top-lanes-1` (commit 6fba566, the lane select and this session's flow and constraints) on the signed-off bank: placement +5.7 ps, tree -14.1 ps and hold +3.2 ps, global route -158.0 ps and hold +10.6 / -12.2 ps with zero overflow; in detailed routing at the last commit. `top-ref-1` (the committed flow before those) on the signed-off bank: tree -6.2 ps, global route -132.3 ps, router clean after seven iterations (6,064 to 0), routed -58.6 ps setup and -40.4 / -25.2 ps hold before the ECO; with one ECO round (`top-unchain-1`, commit 4a0f543) final -39.9 ps setup, -5.6 / -3.4 ps hold, 41 slew lines (ten at the `cam_out_data` port buffers, three on the camera reset's tie-high net), router clean, not signed off. `top-request-1` (flow of 79c72df) on the same bank: placement +8.0 ps, tree -1.8 ps, global route -228.1 ps and zero overflow, router clean after five iterations (8,316, 1,147, 547, 8, 0), final -95.0 ps setup, -38.2 ps hold slow and -30.4 ps fast, 50 slew violator lines (worst 453.3 ps; most at the `cam_out_data` port buffers). `top-route-3` on an older bank: final -45.4 ps setup, -36.6 ps hold |
+| Top `ilmenite_occ` | `top-lanes-1` (commit 6fba566, the lane select and this session's flow and constraints) on the signed-off bank: placement +5.7 ps, tree -14.1 ps and hold +3.2 ps, global route -158.0 ps and hold +10.6 / -12.2 ps with zero overflow; router clean after five iterations (7,469 to 0), routed before the ECO -73.4 ps setup (TNS -3,997.6 ps) and -56.8 / -51.4 ps hold; ECO, final and sign-off not run yet. `top-ref-1` (the committed flow before those) on the signed-off bank: tree -6.2 ps, global route -132.3 ps, router clean after seven iterations (6,064 to 0), routed -58.6 ps setup and -40.4 / -25.2 ps hold before the ECO; with one ECO round (`top-unchain-1`, commit 4a0f543) final -39.9 ps setup, -5.6 / -3.4 ps hold, 41 slew lines (ten at the `cam_out_data` port buffers, three on the camera reset's tie-high net), router clean, not signed off. `top-request-1` (flow of 79c72df) on the same bank: placement +8.0 ps, tree -1.8 ps, global route -228.1 ps and zero overflow, router clean after five iterations (8,316, 1,147, 547, 8, 0), final -95.0 ps setup, -38.2 ps hold slow and -30.4 ps fast, 50 slew violator lines (worst 453.3 ps; most at the `cam_out_data` port buffers). `top-route-3` on an older bank: final -45.4 ps setup, -36.6 ps hold |
 | Top sign-off | `top-unchain-1`, whole (`-j 4`, 4 h 23 min, at ec199b1): SIGNOFF OPEN, 26 checks pass (DRC, LVS, power 454.4 mW, IR 1.93% VSS and 1.78% VDD, equivalence, bench, mutants, crossings, grid, routing, SDC, exceptions, levels, goals among them); open on pending rows: setup -39.9 ps (160 endpoints), hold -5.6 ps SS and -3.4 ps FF (4 endpoints each), slew over on 19 pins at SS (worst 497.3 ps, the camera reset's tie-high net), port skew core_clk 75.4 ps (one register) and cam_clk 51.0 ps (limit 50), and the record. `top-request-1` (`signoff run signoff/ilmenite_occ.toml -j 6`, 2 h 35 min, no swap, 23.8 GB of summed resident memory at most): SIGNOFF FAIL, 23 checks pass, LVS (no short), DRC on the sampled windows, power (454.1 mW), IR (2.02% VDD, 2.04% VSS), parasitics, equivalence, bench, coverage, gate-level simulation, mutants, crossings, grid and routing among them; ir, drc and parasitics failed only on pending rows that no longer applied (removed); open are setup and hold, 43 slew pins, core_clk's port skew (82.8 ps) and the record (runs/closure_3.rst) |
 | Own checks on the routed hierarchy | `top-unchain-1` on `bank-eco-2`: flat timing FAIL (slow setup -54.6 ps, slow hold -29.6 ps, fast hold -9.0 ps), its clock skew and parasitics items passing (banks 22.2 to 42.7 ps ahead of the top's registers at SS, 2.4 to 18.3 ps at FF). `top-request-1`: flat timing FAIL (slow setup -95.0 ps, slow hold -68.0 ps, fast hold -41.8 ps; banks 55.2 to 81.2 ps ahead at SS; parasitics item fails on 4 top buffers that drive nothing), SLVT 2.8% and 5.4% pass, floor plan 19 of 19 pass, scan flush through the top's six chains passes. `top-route-3` on `bank-route-15`: flat timing FAIL (slow setup -120.4 ps, slow hold -61.3 ps, fast hold -26.1 ps, 35 drivers without parasitics) with the clock skew items passing (banks 21.4 to 45.0 ps ahead at SS); SLVT 2.9% and 4.6% pass; floor plan 19 of 19 pass; scan flush passes through the bank's four chains (2,241 flops) and the top's six (24,489 flops); four-state reset simulation passes |
 | Timing ECO | on at both levels. Top: on `top-ref-1` the round removed 64 buffers strung in a row on failing paths, then sized and mended hold: setup -58.6 to +1.2 ps and hold +6.1 / +6.0 ps before its route (estimates on changed nets), -39.9 ps and -5.6 / -3.4 ps after it (router clean), 1,038 cells added and 173 resized (2.28%) (`top-unchain-1`, runs/closure_4.rst); without the chain removal the round stopped at -40.2 ps (`top-ref-eco-1`). Bank: on `bank-route-17` one round added 88 cells and resized 32 (0.58% of the instances) and gave setup +8.5 ps and hold +8.5 ps slow and +0.4 ps fast, router clean, after a restart of its router in a new session (`bank-eco-2`, signed off); in the same session the router had kept 413 violations (`bank-eco-1`) |
@@ -114,6 +117,7 @@ clocks, 5% derates, 10% on the SRAM and 27.8 ps of setup uncertainty.
 | top after global route, committed flow, signed-off bank | met | setup -132.3 ps (SS), hold -13.9 ps SS and -3.6 ps FF, zero overflow | `top-ref-1` |
 | top after detailed route, committed flow, signed-off bank | met, clean | setup -58.6 ps (SS), hold -40.4 ps SS and -25.2 ps FF before the ECO, no router violation | `top-ref-1` |
 | top after global route, lane select and closed bank rows | met | setup -158.0 ps (SS), hold +10.6 ps SS and -12.2 ps FF, zero overflow | `top-lanes-1` |
+| top after detailed route, lane select and closed bank rows | met, clean | setup -73.4 ps (SS), hold -56.8 ps SS and -51.4 ps FF before the ECO, no router violation | `top-lanes-1` |
 | top after one timing ECO round, committed flow | met, clean | setup -39.9 ps (SS), -72.9 ps at 892.9 ps, hold -5.6 ps SS and -3.4 ps FF, no router violation | `top-unchain-1` |
 | bank after detailed route, read request hold budget | met, clean | setup -8.8 ps (SS), hold -2.9 ps SS and -4.9 ps FF, no router violation | `bank-route-17` |
 | bank timing ECO round, before its route | met, clean | setup +7.4 ps (SS), -17.7 ps at 892.9 ps, hold +8.5 ps SS and +4.2 ps FF; route kept 413 violations | `bank-eco-1` |
