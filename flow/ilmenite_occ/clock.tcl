@@ -156,6 +156,8 @@ proc level_after_tree {} {
   repeat_clock_wires
   update_clock_timing
   trim_port_gates $root_net
+  set ports [port_path_registers]
+  balance_clock_leaves core_clk $root_net $ports
 
   # LEVELLING
   # A bank's registers are estimated at its pin arrival plus the bank's
@@ -189,6 +191,7 @@ proc level_after_tree {} {
   update_clock_timing
   report_bank_clocks
   balance_clock_branches [[$block findBTerm cam_clk] getNet]
+  balance_clock_leaves cam_clk [[$block findBTerm cam_clk] getNet] $ports
   repeat_clock_wires
   connect_supplies
   foreach clock {core_clk cam_clk} {
@@ -598,4 +601,335 @@ proc report_bank_clocks {} {
         [iterm_name $pin] $arrival [expr {$arrival + $insertion}] [expr {$arrival + $insertion - $top_mean}]]
     }
   }
+}
+
+# LEAF BALANCE
+# The steps above level whole branches, and the builder's own balance
+# leaves single leaves far from the mean. In top-lanes-1, after the tree
+# stage and on placement parasitics, core_clk's registers spread from 106
+# ps before the mean to 60 ps after it (a gated slice branch late, the bank
+# request registers and the readout handshake registers early), and
+# cam_clk's from 33 ps before to 42 ps after; routed and extracted they
+# spread from 105 before to 61 after and from 44 before to 60 after. Sign-off
+# holds the registers on port paths within 5% of the period of the mean
+# (46.3 ps for core_clk, 50 ps for cam_clk), and a setup miss of 40 ps there
+# (the read check into bank_rdq_valid) had its capture register 97 ps early.
+# The tree stage's estimates put the same leaves early or late as the
+# extraction did, so each clock is balanced here in three passes: the
+# highest subtrees that are off (a clock gate, or a buffer with all that
+# hangs below it), then the leaves twice. Whatever arrives more than half a
+# buffer step (CLOCK_BUFFER_STEP) from the mean at the slow corner is moved:
+# an early one gets buffers ahead of its input, and a late one takes its
+# input from a tree net of its own branch that comes nearer the time it
+# needs, within half a clock wire length, so that no register leaves its
+# clock gate. Sources further away did not serve: with two and a half
+# lengths and a third pass the balance diverged, and with one length one
+# leaf came out 137 ps late, since the wire to it is not repeated and reads
+# far slower than the estimate. Trunk nets of the bank clock pins and nets
+# that clock registers are not used as such a source, nor the input net of
+# the one that moves, nor a clock gate's output, and a source takes one
+# moved input in a pass: eight late leaves of one gated slice branch, all
+# hung on the gate's output and the buffer below it, came out 67 to 115 ps
+# late, since the estimate leaves out the load they add. A late subtree with
+# no such source is not moved, and the subtrees below it are looked at
+# instead.
+
+# Registers on port paths: those whose D is reached from an input port, or
+# which reach an output port, through any depth of logic (scan, test mode
+# and clock ports aside). Only reported here.
+proc port_path_registers {} {
+  set found {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getNet] eq "NULL" || [$bterm getSigType] eq "CLOCK" ||
+        [string match scan_* $name] || $name in {test_mode core_clk cam_clk reg_clk}} continue
+    set output [expr {[$bterm getIoType] eq "OUTPUT"}]
+    set todo [list [$bterm getNet]]
+    set seen [dict create]
+    while {[llength $todo] > 0} {
+      set net [lindex $todo end]
+      set todo [lrange $todo 0 end-1]
+      if {[dict exists $seen [$net getId]]} continue
+      dict set seen [$net getId] 1
+      foreach iterm [$net getITerms] {
+        if {$output ? ![$iterm isOutputSignal] : ![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[[$inst getMaster] isBlock] || [string match ICG* $master]} continue
+        if {[regexp {^(SDF|DFF)} $master]} {
+          if {$output || [[$iterm getMTerm] getName] eq "D"} {
+            dict set found [$inst getName] 1
+          }
+          continue
+        }
+        foreach term [$inst getITerms] {
+          if {($output ? [$term isInputSignal] : [$term isOutputSignal]) && [$term getNet] ne "NULL"} {
+            lappend todo [$term getNet]
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc is_register {inst} {
+  return [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]
+}
+
+# The net at the head of a net's branch: the clock gate's output above it,
+# or the clock port's net.
+proc branch_net {net} {
+  while {1} {
+    set driver [net_driver $net]
+    if {$driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+      return $net
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+# Offsets in ps from the clock's mean at the slow corner, by register clock
+# pin (the database's terminal).
+proc register_offsets {clock} {
+  set mean [mean_clock_arrival $clock slow]
+  set offsets [dict create]
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "" || $iterm eq "NULL"} {
+      error "no clock pin [get_full_name $pin] in the database"
+    }
+    dict set offsets $iterm [expr {[dict get $corners slow] * 1e12 - $mean}]
+  }
+  return $offsets
+}
+
+proc mean_offset {offsets iterms} {
+  set values [lmap iterm $iterms {expr {[dict exists $offsets $iterm] ? [dict get $offsets $iterm] : [continue]}}]
+  if {[llength $values] == 0} {
+    return ""
+  }
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+# A source for a late input: the tree net of its own branch whose driver
+# arrival, with the repeated wire, comes nearest the time the input needs,
+# and at least halves the miss. It returns {net estimate distance} or "".
+proc earlier_source {iterm offset} {
+  set arrival [get_property [get_pins [iterm_name $iterm]] arrival_max_rise]
+  set target [expr {$arrival - $offset}]
+  lassign [iterm_location $iterm] x y
+  set best ""
+  set branch [branch_net [$iterm getNet]]
+  if {![info exists ::branch_taps($branch)]} {
+    set ::branch_taps($branch) [tree_taps $branch]
+  }
+  foreach tap $::branch_taps($branch) {
+    lassign $tap net tap_x tap_y tap_arrival
+    if {$tap_arrival >= $arrival || $net eq [$iterm getNet] || [string match bank_clock* [$net getName]] ||
+        [info exists ::taken_sources($net)] || ![regexp {^BUF} [[[net_driver $net] getMaster] getName]]} continue
+    set clocks_registers 0
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal] && [is_register [$load getInst]]} {
+        set clocks_registers 1
+        break
+      }
+    }
+    if {$clocks_registers} continue
+    set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+    if {$distance > $::env(CLOCK_WIRE_LENGTH) / 2.0} continue
+    set estimate [expr {$tap_arrival + $distance * $::env(CLOCK_WIRE_DELAY)}]
+    if {$best eq "" || abs($estimate - $target) < abs([lindex $best 1] - $target)} {
+      set best [list $net $estimate $distance]
+    }
+  }
+  if {$best ne "" && abs([lindex $best 1] - $target) > abs($offset) / 2.0} {
+    return ""
+  }
+  return $best
+}
+
+# One pass over a list of {label input offset}: early inputs get buffers,
+# late ones a new source. Sources are chosen before any is connected, since
+# the estimated parasitics must see a new connection before timing is read.
+proc move_clock_inputs {clock kind items} {
+  set step $::env(CLOCK_BUFFER_STEP)
+  set delayed 0
+  set added 0
+  set moves {}
+  array unset ::branch_taps
+  array unset ::taken_sources
+  foreach item $items {
+    lassign $item label input offset
+    if {$offset < 0} {
+      set count [insert_clock_delay $input [expr {-$offset}] $step]
+      incr delayed
+      incr added $count
+      puts [format "  %s %s %-44s %+6.1f ps: %d buffers ahead" $clock $kind $label $offset $count]
+    } else {
+      set source [earlier_source $input $offset]
+      if {$source eq ""} {
+        puts [format "  %s %s %-44s %+6.1f ps: no nearer source" $clock $kind $label $offset]
+        continue
+      }
+      lassign $source net estimate distance
+      set ::taken_sources($net) 1
+      lappend moves [list $input $net]
+      puts [format "  %s %s %-44s %+6.1f ps: from %s, %.1f um away, about %+.1f ps" $clock $kind $label $offset \
+        [$net getName] $distance [expr {$estimate - [get_property [get_pins [iterm_name $input]] arrival_max_rise] + $offset}]]
+    }
+  }
+  foreach move $moves {
+    lassign $move input net
+    $input disconnect
+    $input connect $net
+  }
+  puts [format "%s %s: %d delayed with %d buffers, %d moved to an earlier source" $clock $kind $delayed $added [llength $moves]]
+  update_clock_timing
+}
+
+proc report_clock_spread {clock label ports} {
+  set offsets [register_offsets $clock]
+  set step $::env(CLOCK_BUFFER_STEP)
+  foreach group {all port} {
+    set values {}
+    dict for {iterm offset} $offsets {
+      if {$group eq "port" && ![dict exists $ports [[$iterm getInst] getName]]} continue
+      lappend values $offset
+    }
+    if {[llength $values] == 0} continue
+    set outside [llength [lmap value $values {expr {abs($value) > $step / 2.0 ? 1 : [continue]}}]]
+    puts [format "%s %s, %s registers (%d): %+.1f to %+.1f ps from the mean, %d beyond %.0f ps" $clock $label \
+      $group [llength $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $outside [expr {$step / 2.0}]]
+  }
+}
+
+proc balance_clock_leaves {clock root_net ports} {
+  set step $::env(CLOCK_BUFFER_STEP)
+  update_clock_timing
+  report_clock_spread $clock "before the leaf balance" $ports
+
+  # Subtrees: from the root down, the first buffer or clock gate whose
+  # registers below are off, with all that hangs below it. The camera
+  # registers of one stretch of the band sat about 45 ps late behind one
+  # repeated branch, with every source near their leaves as late.
+  set offsets [register_offsets $clock]
+  array unset ::registers_below
+  move_clock_inputs $clock subtree [off_subtrees $root_net $offsets]
+
+  # Leaves: the nets that clock registers. A leaf whose buffer clocks only
+  # registers moves with its buffer; otherwise its registers get buffers of
+  # their own, and are not moved up.
+  for {set pass 0} {$pass < 2} {incr pass} {
+    set offsets [register_offsets $clock]
+    set leaves [dict create]
+    dict for {iterm offset} $offsets {
+      dict lappend leaves [$iterm getNet] $iterm
+    }
+    set items {}
+    dict for {net pins} $leaves {
+      set offset [mean_offset $offsets $pins]
+      if {abs($offset) <= $step / 2.0} continue
+      set driver [net_driver $net]
+      set only_registers 1
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && ![is_register [$iterm getInst]]} {
+          set only_registers 0
+        }
+      }
+      if {$driver ne "" && $only_registers && [regexp {^BUF} [[$driver getMaster] getName]]} {
+        lappend items [list [$net getName] [$driver findITerm A] $offset]
+      } elseif {$offset < 0} {
+        lassign [iterm_location [lindex $pins 0]] x y
+        set count [expr {max(1, round(-$offset / $step))}]
+        set input [clock_buffer $pins $x $y clock_delay]
+        for {set index 1} {$index < $count} {incr index} {
+          set input [clock_buffer [list $input] $x $y clock_delay]
+        }
+        puts [format "  %s leaf %-44s %+6.1f ps: %d buffers ahead of its %d registers" $clock [$net getName] \
+          $offset $count [llength $pins]]
+      } else {
+        puts [format "  %s leaf %-44s %+6.1f ps: late, with no buffer of its own" $clock [$net getName] $offset]
+      }
+    }
+    move_clock_inputs $clock leaf $items
+  }
+  report_clock_spread $clock "after the leaf balance" $ports
+}
+
+# Register clock pins below a tree net, through buffers, inverters and
+# clock gates (memorised by net).
+proc registers_below {net} {
+  set id [$net getId]
+  if {[info exists ::registers_below($id)]} {
+    return $::registers_below($id)
+  }
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|INV)} $master]} {
+      set below [[$inst findITerm Y] getNet]
+    } elseif {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+      set below [[$inst findITerm GCLK] getNet]
+    } elseif {[is_register $inst]} {
+      lappend found $iterm
+      continue
+    } else {
+      continue
+    }
+    if {$below ne "NULL"} {
+      lappend found {*}[registers_below $below]
+    }
+  }
+  set ::registers_below($id) $found
+  return $found
+}
+
+# {label input offset} of the highest buffers and clock gates below a net
+# whose registers are off the mean by more than half a buffer step. Those
+# that clock registers directly are left to the leaf passes, and the bank
+# clock trunk is not moved.
+proc off_subtrees {net offsets} {
+  set step $::env(CLOCK_BUFFER_STEP)
+  set items {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match bank_clock* [$inst getName]]} continue
+    if {[regexp {^(BUF|INV)} $master]} {
+      set below [[$inst findITerm Y] getNet]
+    } elseif {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+      set below [[$inst findITerm GCLK] getNet]
+    } else {
+      continue
+    }
+    if {$below eq "NULL"} continue
+    set leaf 0
+    foreach load [$below getITerms] {
+      if {[$load isInputSignal] && [is_register [$load getInst]]} {
+        set leaf 1
+      }
+    }
+    if {$leaf} continue
+    set offset [mean_offset $offsets [registers_below $below]]
+    if {$offset eq ""} continue
+    if {$offset < -$step / 2.0 || ($offset > $step / 2.0 && [earlier_source $iterm $offset] ne "")} {
+      lappend items [list [$inst getName] $iterm $offset]
+    } else {
+      lappend items {*}[off_subtrees $below $offsets]
+    }
+  }
+  return $items
 }
