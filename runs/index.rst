@@ -80,6 +80,10 @@ top-lanes-1       ilmenite_occ  detailed placement   +5.7         0.0          -
 top-lanes-1       ilmenite_occ  clock tree           -14.1        -60.1        +3.2      n/a       n/a    822.3 x 367.7 um             closure_5.rst
 top-lanes-1       ilmenite_occ  global route (28)    -158.0       -33643.4     -12.2     0         n/a    822.3 x 367.7 um             closure_5.rst
 top-lanes-1       ilmenite_occ  detailed route (29)  -73.4        -3997.6      -56.8     0         0      822.3 x 367.7 um             closure_5.rst
+top-lanes-1       ilmenite_occ  timing ECO (30)      -40.3        -899.6       -4.7      n/a       n/a    822.3 x 367.7 um             closure_6.rst
+bank-ecocheck     occ_bank      timing ECO (31)      +8.5         0.0          +0.4      n/a       0      192.3 x 138.5 um             closure_6.rst
+top-ptrim-1       ilmenite_occ  clock tree (32)      -15.8        -70.1        +3.4      n/a       n/a    822.3 x 367.7 um             closure_6.rst
+top-ptrim-1       ilmenite_occ  global route (33)    -125.9       -49162.4     -10.0     0         n/a    822.3 x 367.7 um             closure_6.rst
 ================  ============  ===================  ===========  ===========  ========  ========  =====  ===========================  ==========================
 
 (1) Worst spine path at 892.9 ps on a stand-in bank view.
@@ -111,5 +115,9 @@ top-lanes-1       ilmenite_occ  detailed route (29)  -73.4        -3997.6      -
 (27) Commit 4a0f543: top-ref-1's route with one ECO round; timing from the final database with fill, functional mode; hold is the worse of SS (-5.6 ps) and FF (-3.4 ps); 41 slew lines; not signed off.
 (28) Commit 6fba566 (the read gather's lane select, tie cells, no M3 or M5 capacity across the bank rows, early derate on the bank views); hold is the worse of SS (+10.6 ps) and FF (-12.2 ps); 1,177 hold buffers.
 (29) Router clean after five iterations; timing from an extraction of the routed database before the ECO, in a scratch session; hold is the worse of SS (-56.8 ps, camera inputs) and FF (-51.4 ps).
+(30) One ECO round on top-lanes-1's routed database (flow of 6fba566): 841 cells added, 399 resized (2.40%); timing after the round's last sizing, extracted parasitics on unchanged nets and estimates on changed ones, before its route; hold is the worse of SS (+8.5 ps) and FF (-4.7 ps).
+(31) The bank's ECO stage run again with the flow of 59b4e54 on a copy of bank-route-17's stages: the same 88 cells added and 32 resized, and a database identical byte for byte to bank-eco-2's.
+(32) Commit 5d663ea on top-lanes-1's detailed placement: the tree stage with the leaf balance (fifth try); core_clk's port registers -16.7 to +8.2 ps from the mean at SS, cam_clk's -29.6 to +24.6 ps; 3,854 hold buffers.
+(33) Hold is the worse of SS (+8.9 ps) and FF (-10.0 ps); 826 hold buffers; the worst setup path is rdo_tready into the rdo_tdata registers' enables.
 
 The queue depth study is in ``queue_depth.rst``.
