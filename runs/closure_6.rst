@@ -192,9 +192,28 @@ The worst core_clk paths moved. The lane bus into the slice registers
 check into ``bank_rdq_valid`` -116.3 ps (-140.5 before); the worst is now
 the readout's ready input, ``rdo_tready``, into the enables of the
 ``rdo_tdata`` registers (-125.9 ps), whose capture registers sat about 13
-ps after the mean in ``top-lanes-1`` and are now at it. TNS is 46% worse,
-and where it comes from was not read before this record: the leaf balance
-takes out skew that some paths had used as well as skew that others had
-lost to. Whether the routed top gains is open until it is routed; a
-balance that leaves registers inside the port window alone where their
-paths gain from the offset is the next thing to try if it does not.
+ps after the mean in ``top-lanes-1`` and are now at it.
+
+The stage's TNS is 46% worse, but that figure is read inside the stage's
+session after its repairs. Read afresh (a scratch session on each saved
+global route, parasitics estimated from the global route, every failing
+setup endpoint at SS grouped by register name), the two stand the other
+way round:
+
+==============================  ======================  ======================
+failing endpoints, TNS          top-lanes-1             top-ptrim-1
+==============================  ======================  ======================
+all                             831, about -42,700 ps   779, about -38,200 ps
+u_read_gather.next_beat         258, -17,488 ps         257, -12,452 ps
+rdo_tdata                       264, -15,915 ps         273, -17,933 ps
+qin_data (slice registers)      87, -3,824 ps           94, -3,276 ps
+u_read_gather.g_slot            94, -1,678 ps           62, -1,231 ps
+bank_rdq_valid                  8, -1,054 ps            8, -823 ps
+==============================  ======================  ======================
+
+Three quarters of the TNS in both is the readout's ready input,
+``rdo_tready``, into the enables of the 256 ``next_beat`` and 264
+``rdo_tdata`` registers: an input port path with the budget's 40% of the
+period gone before it starts, through a fan-out of about 520. The leaf
+balance moved that miss between the two register groups rather than
+removing it. Whether the routed top gains is open until it is routed.

@@ -75,13 +75,15 @@ stopped by hand; `top-lanes-1` has no routed ECO result. The
 the tree stage (commit 5d663ea) brings the port registers to -16.7 to
 +8.2 ps on core_clk and -29.6 to +24.6 ps on cam_clk at the tree stage of
 `top-ptrim-1`, whose global route reads -125.9 ps setup against -158.0
-ps for `top-lanes-1` but 46% more TNS, with zero overflow
-(runs/closure_6.rst); it is not routed yet. Flat timing puts the banks' registers
+ps for `top-lanes-1` with zero overflow (its TNS reads 46% worse in the
+stage and about 10% better in a fresh session; three quarters of it in
+both is `rdo_tready` into the enables of about 520 readout registers,
+runs/closure_6.rst); it is not routed yet. Flat timing puts the banks' registers
 55 to 81 ps ahead of the top's at SS in `top-request-1` and 22 to 43 ps
 ahead in `top-unchain-1` (within the 46.3 ps), where it fails on setup
 (-54.6 ps, a scan connection between banks) and hold (-29.6 / -9.0 ps)
 (runs/closure_4.rst). The top's revision `eco1120` is not built.
-CI passed in a fresh clone at commit 5d7f462 (11 of 11 steps, 22 minutes), which has the lane select, the flow and constraint changes and the corrected specification; later commits change records, the README, the reasons in signoff/pending and the top's tree stage (flow/ilmenite_occ/clock.tcl, which CI does not run), and CI has not been run on them.
+CI passed in a fresh clone at commit 8e3b8e8 (11 of 11 steps, 20 minutes), which has the leaf balance and its records; later commits change records and this README only.
 
 | item | state |
 |---|---|
