@@ -92,7 +92,7 @@ CI passed in a fresh clone at commit 8e3b8e8 (11 of 11 steps, 20 minutes), which
 | Ordering models | two Murphi models pass (`make model`); the pipeline model is bounded to eight edges |
 | Bank `occ_bank` | `bank-eco-2`: `bank-route-17` (router 6,902 to 0 violations in twelve iterations, final -8.8 ps setup, -4.9 ps hold at FF) and one ECO round: 88 cells added, 32 resized, setup +8.5 ps, hold +8.5 ps slow and +0.4 ps fast, router clean; the ECO stage run again with the current flow/eco.tcl gives a database identical byte for byte (`bank-ecocheck`) |
 | Bank sign-off | `bank-eco-2`: SIGNOFF PASS, 28 checks; setup +9.3 ps, hold +8.5 ps SS and +0.4 ps FF, port skew 37.5 ps, clock slew 50.1 ps, IR 0.30%, power 54.1 mW; recorded |
-| Top `ilmenite_occ` | `top-lanes-1` (commit 6fba566, the lane select and this session's flow and constraints) on the signed-off bank: placement +5.7 ps, tree -14.1 ps and hold +3.2 ps, global route -158.0 ps and hold +10.6 / -12.2 ps with zero overflow; router clean after five iterations (7,469 to 0), routed before the ECO -73.4 ps setup (TNS -3,997.6 ps); its ECO round -40.3 ps setup and +8.5 / -4.7 ps hold before its route, whose router stopped twice on DRT-1231 at one bank's pins and was stopped by hand; no final or sign-off. `top-ptrim-1` (commit 5d663ea, the leaf balance) on the same placement: tree -15.8 ps and hold +3.4 ps, core_clk's port registers -16.7 to +8.2 ps and cam_clk's -29.6 to +24.6 ps from the mean ; global route -125.9 ps setup (TNS -49,162 ps against -33,643 ps), hold +8.9 / -10.0 ps, zero overflow, 826 hold buffers; not routed. `top-ref-1` (the committed flow before those) on the signed-off bank: tree -6.2 ps, global route -132.3 ps, router clean after seven iterations (6,064 to 0), routed -58.6 ps setup and -40.4 / -25.2 ps hold before the ECO; with one ECO round (`top-unchain-1`, commit 4a0f543) final -39.9 ps setup, -5.6 / -3.4 ps hold, 41 slew lines (ten at the `cam_out_data` port buffers, three on the camera reset's tie-high net), router clean, not signed off. `top-request-1` (flow of 79c72df) on the same bank: placement +8.0 ps, tree -1.8 ps, global route -228.1 ps and zero overflow, router clean after five iterations (8,316, 1,147, 547, 8, 0), final -95.0 ps setup, -38.2 ps hold slow and -30.4 ps fast, 50 slew violator lines (worst 453.3 ps; most at the `cam_out_data` port buffers). `top-route-3` on an older bank: final -45.4 ps setup, -36.6 ps hold |
+| Top `ilmenite_occ` | `top-lanes-1` (commit 6fba566: the lane select, tie cells, closed M3 and M5 over the bank rows and the early derate on the bank views) on the signed-off bank: placement +5.7 ps, tree -14.1 ps and hold +3.2 ps, global route -158.0 ps and hold +10.6 / -12.2 ps with zero overflow; router clean after five iterations (7,469 to 0), routed before the ECO -73.4 ps setup (TNS -3,997.6 ps); its ECO round -40.3 ps setup and +8.5 / -4.7 ps hold before its route, whose router stopped twice on DRT-1231 at one bank's pins and was stopped by hand; no final or sign-off. `top-ptrim-1` (commit 5d663ea, the leaf balance) on the same placement: tree -15.8 ps and hold +3.4 ps, core_clk's port registers -16.7 to +8.2 ps and cam_clk's -29.6 to +24.6 ps from the mean; global route -125.9 ps setup (TNS -49,162 ps against -33,643 ps), hold +8.9 / -10.0 ps, zero overflow, 826 hold buffers; not routed. `top-ref-1` (the committed flow before those) on the signed-off bank: tree -6.2 ps, global route -132.3 ps, router clean after seven iterations (6,064 to 0), routed -58.6 ps setup and -40.4 / -25.2 ps hold before the ECO; with one ECO round (`top-unchain-1`, commit 4a0f543) final -39.9 ps setup, -5.6 / -3.4 ps hold, 41 slew lines (ten at the `cam_out_data` port buffers, three on the camera reset's tie-high net), router clean, not signed off. `top-request-1` (flow of 79c72df) on the same bank: placement +8.0 ps, tree -1.8 ps, global route -228.1 ps and zero overflow, router clean after five iterations (8,316, 1,147, 547, 8, 0), final -95.0 ps setup, -38.2 ps hold slow and -30.4 ps fast, 50 slew violator lines (worst 453.3 ps; most at the `cam_out_data` port buffers). `top-route-3` on an older bank: final -45.4 ps setup, -36.6 ps hold |
 | Top sign-off | `top-unchain-1`, whole (`-j 4`, 4 h 23 min, at ec199b1): SIGNOFF OPEN, 26 checks pass (DRC, LVS, power 454.4 mW, IR 1.93% VSS and 1.78% VDD, equivalence, bench, mutants, crossings, grid, routing, SDC, exceptions, levels, goals among them); open on pending rows: setup -39.9 ps (160 endpoints), hold -5.6 ps SS and -3.4 ps FF (4 endpoints each), slew over on 19 pins at SS (worst 497.3 ps, the camera reset's tie-high net), port skew core_clk 75.4 ps (one register) and cam_clk 51.0 ps (limit 50), and the record. `top-request-1` (`signoff run signoff/ilmenite_occ.toml -j 6`, 2 h 35 min, no swap, 23.8 GB of summed resident memory at most): SIGNOFF FAIL, 23 checks pass, LVS (no short), DRC on the sampled windows, power (454.1 mW), IR (2.02% VDD, 2.04% VSS), parasitics, equivalence, bench, coverage, gate-level simulation, mutants, crossings, grid and routing among them; ir, drc and parasitics failed only on pending rows that no longer applied (removed); open are setup and hold, 43 slew pins, core_clk's port skew (82.8 ps) and the record (runs/closure_3.rst) |
 | Own checks on the routed hierarchy | `top-unchain-1` on `bank-eco-2`: flat timing FAIL (slow setup -54.6 ps, slow hold -29.6 ps, fast hold -9.0 ps), its clock skew and parasitics items passing (banks 22.2 to 42.7 ps ahead of the top's registers at SS, 2.4 to 18.3 ps at FF). `top-request-1`: flat timing FAIL (slow setup -95.0 ps, slow hold -68.0 ps, fast hold -41.8 ps; banks 55.2 to 81.2 ps ahead at SS; parasitics item fails on 4 top buffers that drive nothing), SLVT 2.8% and 5.4% pass, floor plan 19 of 19 pass, scan flush through the top's six chains passes. `top-route-3` on `bank-route-15`: flat timing FAIL (slow setup -120.4 ps, slow hold -61.3 ps, fast hold -26.1 ps, 35 drivers without parasitics) with the clock skew items passing (banks 21.4 to 45.0 ps ahead at SS); SLVT 2.9% and 4.6% pass; floor plan 19 of 19 pass; scan flush passes through the bank's four chains (2,241 flops) and the top's six (24,489 flops); four-state reset simulation passes |
 | Timing ECO | on at both levels. Top: on `top-lanes-1` the round removed 7 chained buffers, repaired slew and sized: setup -73.4 to -40.3 ps (TNS -3,316 to -900 ps) and hold +8.5 / -4.7 ps before its route, 841 cells added and 399 resized (2.40%); its route stopped on DRT-1231 at a bank pin in two sessions running (`u_bank_1/rdq_addr[4]`, then `[7]`), each restart routing the round again from the start, and was stopped by hand. on `top-ref-1` the round removed 64 buffers strung in a row on failing paths, then sized and mended hold: setup -58.6 to +1.2 ps and hold +6.1 / +6.0 ps before its route (estimates on changed nets), -39.9 ps and -5.6 / -3.4 ps after it (router clean), 1,038 cells added and 173 resized (2.28%) (`top-unchain-1`, runs/closure_4.rst); without the chain removal the round stopped at -40.2 ps (`top-ref-eco-1`). Bank: on `bank-route-17` one round added 88 cells and resized 32 (0.58% of the instances) and gave setup +8.5 ps and hold +8.5 ps slow and +0.4 ps fast, router clean, after a restart of its router in a new session (`bank-eco-2`, signed off); in the same session the router had kept 413 violations (`bank-eco-1`) |
