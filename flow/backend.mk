@@ -79,10 +79,14 @@ export ECO_ROUNDS ?= 1
 # Buffers strung in a row on failing paths are removed first where this is
 # 1 (see flow/eco.tcl); the bank's round was made without it.
 export ECO_UNCHAIN ?= 0
+# Nets on the pins of hardened partitions are routed again from the start in
+# each round where this is 1 (see flow/eco.tcl); the bank's round was made
+# without it.
+export ECO_BLOCK_PIN_NETS ?= 0
 ECO_SCRIPTS := flow/common.tcl flow/repair.tcl flow/hold.tcl flow/extract.tcl flow/eco.tcl $(LAYER_SCRIPTS)
 
 $(LEVEL_DIR)/9_eco.hash: $(LEVEL_DIR)/9_drt.odb $(ECO_SCRIPTS) $(SDC_FILES) FORCE
-	$(call hash,$(ECO_REPAIR) $(ECO_ROUNDS) $(ECO_UNCHAIN) $(PERIOD) $(JUDGE_PERIOD) $(HOLD_MARGIN) $(ROUTE_ITERATIONS) $(MAX_ROUTING_LAYER) $(DONT_USE_CELLS) $(CELL_PADDING) $(CHANNEL_CELL_PADDING))
+	$(call hash,$(ECO_REPAIR) $(ECO_ROUNDS) $(ECO_UNCHAIN) $(ECO_BLOCK_PIN_NETS) $(PERIOD) $(JUDGE_PERIOD) $(HOLD_MARGIN) $(ROUTE_ITERATIONS) $(MAX_ROUTING_LAYER) $(DONT_USE_CELLS) $(CELL_PADDING) $(CHANNEL_CELL_PADDING))
 
 define newline
 

@@ -78,6 +78,21 @@ proc strip_wire {net} {
   }
 }
 
+# The signal, reset and scan nets on the pins of the given cells lose their
+# wires; clock nets keep theirs. Returns the number of nets.
+proc strip_signal_wires {insts} {
+  set count 0
+  foreach inst $insts {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ni {SIGNAL RESET SCAN} || [$net getWire] eq "NULL"} continue
+      strip_wire $net
+      incr count
+    }
+  }
+  return $count
+}
+
 # DETAILED ROUTE
 if {$step eq "route"} {
   if {![file exists $level_dir/${output}_repair.odb]} {
@@ -516,19 +531,31 @@ foreach name [dict keys $changed_insts] {
     }
   }
 }
-set beside 0
-foreach inst [dict keys $neighbours] {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL RESET SCAN} || [$net getWire] eq "NULL"} continue
-    strip_wire $net
-    incr beside
-  }
-}
+set beside [strip_signal_wires [dict keys $neighbours]]
 incr rerouted $beside
 set touched [expr {$added + $resized + $moved}]
-report_line [format "cells: added %d, resized %d, moved %d (%.2f%% of %d instances), removed %d (%d from buffer chains); nets routed again %d (%d beside changed cells)" \
-  $added $resized $moved [expr {100.0 * $touched / $instances}] $instances [expr {[llength $removed] + [llength $unchained]}] [llength $unchained] $rerouted $beside]
+
+# NETS ON PARTITION PINS
+# In the ECO route of top-lanes-1 the router stopped twice on a bank pin
+# without an access point (DRT-1231: u_bank_1/rdq_addr[4], then
+# rdq_addr[7]), each time in its third iteration, on a net that the round
+# had not touched and that still had its wires when the route began. The
+# net that lost its wires after the first stop was routed from the start
+# in the next session without a stop at its pin. Where ECO_BLOCK_PIN_NETS
+# is 1, every signal net on a pin of a hardened partition therefore loses
+# its wires before a route that changes anything, so that the router
+# routes each of them from the start.
+set on_block_pins 0
+if {$::env(ECO_BLOCK_PIN_NETS) &&
+    ($touched > 0 || [llength $removed] > 0 || [llength $unchained] > 0 || [llength $kept_nets] > 0)} {
+  set on_block_pins [strip_signal_wires [lmap inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set inst
+  }]]
+}
+incr rerouted $on_block_pins
+report_line [format "cells: added %d, resized %d, moved %d (%.2f%% of %d instances), removed %d (%d from buffer chains); nets routed again %d (%d beside changed cells, %d on partition pins)" \
+  $added $resized $moved [expr {100.0 * $touched / $instances}] $instances [expr {[llength $removed] + [llength $unchained]}] [llength $unchained] $rerouted $beside $on_block_pins]
 
 # A round that changed nothing passes its input on.
 global_route -end_incremental -congestion_report_file $reports/${output}_congestion.rpt

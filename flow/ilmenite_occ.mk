@@ -177,6 +177,9 @@ export ECO_REPAIR := 1
 # paths (42 within 10 um of the next on top-ref-1), which the round removes
 # before it sizes.
 export ECO_UNCHAIN := 1
+# The route of top-lanes-1's round stopped twice on bank pins without an
+# access point, on nets that still had their wires (see flow/eco.tcl).
+export ECO_BLOCK_PIN_NETS := 1
 
 # DETAILED ROUTING
 # Sixteen iterations, with violations kept for sign-off to list. After the
