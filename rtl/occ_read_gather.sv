@@ -19,7 +19,7 @@ module occ_read_gather (
   output logic              beat_taken
 );
 
-  localparam int SLOTS = 8;                       // ten beats with the next and output registers
+  localparam int SLOTS = 8;                       // ten beats with the two output registers
   localparam int DELAY = 6;                       // check register to OR bus
   localparam int COUNT_BITS = $clog2(SLOTS + 1);
 
@@ -37,40 +37,28 @@ module occ_read_gather (
   logic [1:0][127:0]             lane_word;
   logic [1:0][127:0]             merged_word;
   logic                          push;
-  logic                          output_free;
-  logic                          next_valid;
+  logic                          output_select;               // output register shown at the port
+  logic                          second_valid;                // the other output register holds the next beat
+  logic                          second_valid_kept;
+  logic                          shown_load;
+  logic                          second_load;
+  logic [1:0]                    output_load;
+  logic [1:0]                    output_clk;
+  logic [1:0][255:0]             output_data;
+  logic [1:0][1:0]               output_user;
+  logic                          slot_push;
+  logic                          slot_pop;
   logic                          stored_any;                  // stored is not zero
   logic                          stored_many;
-  logic                          load_output;
-  logic                          next_valid_free;
-  logic                          next_valid_held;
-  logic                          store_push;
-  logic                          store_push_free;
-  logic                          store_push_held;
-  logic                          store_pop;
-  logic                          store_pop_free;
   logic [SLOTS-1:0]              slot_write;
   logic [SLOTS-1:0]              write_slot;
   logic [SLOTS-1:0]              read_slot;
   logic [COUNT_BITS-1:0]         stored;
-  logic [COUNT_BITS-1:0]         stored_up;
-  logic [COUNT_BITS-1:0]         stored_down;
-  logic [COUNT_BITS-1:0]         stored_free;
-  logic [COUNT_BITS-1:0]         stored_held;
-  logic                          stored_any_free;
-  logic                          stored_any_held;
   logic [SLOTS-1:0]              slot_clk;
   logic [SLOTS-1:0][257:0]       slot_beat;
   logic [257:0]                  stored_beat;
   logic [257:0]                  incoming_beat;
-  logic [257:0]                  next_beat;
-  logic                          next_enable;
-  logic                          next_hold;
-  logic                          next_clk;
-  logic [255:0]                  output_data;
-  logic [1:0]                    output_user;
-  logic                          output_enable;
-  logic                          output_clk;
+  logic [257:0]                  load_beat;
 
   // CHECK RESULTS ALIGNED WITH THE BANK RESPONSES
   always_ff @(posedge clk) begin
@@ -140,45 +128,36 @@ module occ_read_gather (
   assign push = delay_valid[DELAY-1];
 
   // OUTPUT BUFFER
-  // Beats fill the output register, the next register and then the slots,
-  // in that order. A beat enters the output register directly when nothing
-  // is queued ahead of it, which keeps the empty-buffer latency at one edge.
-  // rdo_tready arrives late, so it reaches only data selects and ungated
-  // registers. Every clock-gate enable comes from registered state and opens
-  // for each outcome of the cycle, and the register keeps its value through
-  // a hold select when the outcome does not load it.
-  assign beat_taken  = rdo_tvalid & rdo_tready;
-  assign output_free = ~rdo_tvalid | rdo_tready;
-  assign stored_many = stored > COUNT_BITS'(1);
-  assign stored_up   = stored + COUNT_BITS'(1);
-  assign stored_down = stored - COUNT_BITS'(1);
+  // Two output registers take turns at the port. rdo_tready arrives late,
+  // so it reaches only output_select, second_valid and rdo_tvalid, and every
+  // load enable comes from registered state.
+  assign beat_taken    = rdo_tvalid & rdo_tready;
+  assign incoming_beat = {delay_prior_used[DELAY-1], merged_word[1], merged_word[0]};
+  assign load_beat     = stored_any ? stored_beat : incoming_beat;
 
-  // Output register free
-  assign next_valid_free = next_valid & (stored_any | push);
-  assign store_push_free = push & next_valid & stored_any;
-  assign store_pop_free  = next_valid & stored_any;
-  assign stored_free     = (store_pop_free & ~push) ? stored_down : stored;
-  assign stored_any_free = (store_pop_free & ~push) ? stored_many : stored_any;
+  // Load decisions
+  // The register not shown reads the slots ahead of the OR bus, so the
+  // oldest beat is always shown next.
+  assign shown_load  = push & ~rdo_tvalid;
+  assign second_load = rdo_tvalid & ~second_valid & (stored_any | push);
+  assign slot_pop    = rdo_tvalid & ~second_valid & stored_any;
+  assign slot_push   = push & rdo_tvalid & (second_valid | stored_any);
 
-  // Output register held
-  assign next_valid_held = next_valid | push;
-  assign store_push_held = push & next_valid;
-  assign stored_held     = store_push_held ? stored_up : stored;
-  assign stored_any_held = stored_any | store_push_held;
+  assign output_load[0] = output_select ? second_load : shown_load;
+  assign output_load[1] = output_select ? shown_load : second_load;
 
-  assign load_output = output_free & (next_valid | push);
-  assign store_push  = output_free ? store_push_free : store_push_held;
-  assign store_pop   = output_free & store_pop_free;
+  // Output state
+  // A transfer that empties the buffer leaves the taken register shown, so
+  // rdo_tdata keeps the last beat and that register takes the next one.
+  assign second_valid_kept = second_valid | second_load;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      next_valid <= 1'b0;
-      stored     <= '0;
-      stored_any <= 1'b0;
+      output_select <= 1'b0;
+      second_valid  <= 1'b0;
     end else begin
-      next_valid <= output_free ? next_valid_free : next_valid_held;
-      stored     <= output_free ? stored_free : stored_held;
-      stored_any <= output_free ? stored_any_free : stored_any_held;
+      output_select <= output_select ^ (beat_taken & second_valid_kept);
+      second_valid  <= second_valid_kept & ~beat_taken;
     end
   end
 
@@ -187,8 +166,64 @@ module occ_read_gather (
   always_ff @(posedge clk) begin
     if (!early_rst_n) begin
       rdo_tvalid <= 1'b0;
+    end else if (beat_taken) begin
+      rdo_tvalid <= second_valid_kept;
     end else begin
-      rdo_tvalid <= ~output_free | next_valid | push;
+      rdo_tvalid <= rdo_tvalid | push;
+    end
+  end
+
+  // OUTPUT REGISTERS
+  for (genvar side = 0; side < 2; side++) begin : g_output
+    occ_clock_gate u_output_gate (
+      .clk       (clk),
+      .enable    (output_load[side]),
+      .rst_n     (1'b1),
+      .scan_en   (scan_en),
+      .gated_clk (output_clk[side])
+    );
+
+    logic [255:0] data;
+    logic [1:0]   user;
+
+    always_ff @(posedge output_clk[side]) begin
+      data <= load_beat[255:0];
+    end
+
+    // The prior flags come from a delay line without reset, so they are
+    // reset here to keep rdo_tuser known from the end of reset. They are not
+    // gated, which keeps the reset off the output gates.
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        user <= 2'b00;
+      end else if (output_load[side]) begin
+        user <= load_beat[257:256];
+      end
+    end
+
+    assign output_data[side] = data;
+    assign output_user[side] = user;
+  end
+
+  assign rdo_tdata = output_select ? output_data[1] : output_data[0];
+  assign rdo_tuser = output_select ? output_user[1] : output_user[0];
+
+  // SLOT COUNT
+  // A beat for the slots must find one free even when an output register is
+  // taken at the same edge, because that register cannot load before the
+  // next edge. The read check accepts a request only while fewer than ten
+  // are outstanding, and the beat's own request is one of them, so at most
+  // nine beats are held when it arrives. A change to that credit or to the
+  // latency must keep this bound.
+  assign stored_many = stored > COUNT_BITS'(1);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stored     <= '0;
+      stored_any <= 1'b0;
+    end else begin
+      stored     <= stored + COUNT_BITS'(slot_push) - COUNT_BITS'(slot_pop);
+      stored_any <= slot_push | (slot_pop ? stored_many : stored_any);
     end
   end
 
@@ -196,7 +231,7 @@ module occ_read_gather (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_slot <= SLOTS'(1);
-    end else if (store_push) begin
+    end else if (slot_push) begin
       write_slot <= {write_slot[SLOTS-2:0], write_slot[SLOTS-1]};
     end
   end
@@ -204,18 +239,13 @@ module occ_read_gather (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_slot <= SLOTS'(1);
-    end else if (store_pop) begin
+    end else if (slot_pop) begin
       read_slot <= {read_slot[SLOTS-2:0], read_slot[SLOTS-1]};
     end
   end
 
   // SLOTS
-  // A beat that arrives behind a full next register is written to the slot
-  // at the write pointer whether or not the output is taken. If the output
-  // is taken while no slot is in use, the beat moves into the next register
-  // instead and the pointer stays, so the written slot remains free.
-  assign incoming_beat = {delay_prior_used[DELAY-1], merged_word[1], merged_word[0]};
-  assign slot_write    = store_push_held ? write_slot : '0;
+  assign slot_write = slot_push ? write_slot : '0;
 
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
     occ_clock_gate u_slot_gate (
@@ -241,67 +271,5 @@ module occ_read_gather (
       stored_beat = stored_beat | (read_slot[slot] ? slot_beat[slot] : 258'd0);
     end
   end
-
-  // NEXT REGISTER
-  // It holds the beat that follows the output register, so a taken beat is
-  // replaced without going through the slot select in the same cycle.
-  // Slots are in use only behind a full next register.
-  assign next_enable = push | stored_any;
-  assign next_hold   = next_valid & ~output_free;
-
-  occ_clock_gate u_next_gate (
-    .clk       (clk),
-    .enable    (next_enable),
-    .rst_n     (1'b1),
-    .scan_en   (scan_en),
-    .gated_clk (next_clk)
-  );
-
-  always_ff @(posedge next_clk) begin
-    if (next_hold) begin
-      next_beat <= next_beat;
-    end else if (stored_any) begin
-      next_beat <= stored_beat;
-    end else begin
-      next_beat <= incoming_beat;
-    end
-  end
-
-  // OUTPUT REGISTER
-  assign output_enable = next_valid | push;
-
-  occ_clock_gate u_output_gate (
-    .clk       (clk),
-    .enable    (output_enable),
-    .rst_n     (1'b1),
-    .scan_en   (scan_en),
-    .gated_clk (output_clk)
-  );
-
-  always_ff @(posedge output_clk) begin
-    if (!output_free) begin
-      output_data <= output_data;
-    end else if (next_valid) begin
-      output_data <= next_beat[255:0];
-    end else begin
-      output_data <= incoming_beat[255:0];
-    end
-  end
-
-  // The prior flags come from a delay line without reset, so they are reset
-  // here to keep rdo_tuser known from the end of reset. They are not gated,
-  // which keeps the reset off the output gate.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      output_user <= 2'b00;
-    end else if (load_output && next_valid) begin
-      output_user <= next_beat[257:256];
-    end else if (load_output) begin
-      output_user <= incoming_beat[257:256];
-    end
-  end
-
-  assign rdo_tdata = output_data;
-  assign rdo_tuser = output_user;
 
 endmodule
