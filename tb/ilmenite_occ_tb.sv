@@ -220,6 +220,8 @@ module ilmenite_occ_tb;
   logic [1:0]  rdo_held_user      = '0;
   int          rdo_ready_run      = 0;
   int          rdq_low_run        = 0;
+  int          buffer_held        = 0;            // beats in the output buffer before this edge
+  bit          buffer_entering    = 1'b0;
   longint      lanes_taken        = 0;
   longint      beats_taken        = 0;
   longint      reads_checked      = 0;
@@ -309,6 +311,20 @@ module ilmenite_occ_tb;
       core_ready_seen = 1'b1;
       core_ready_cycle = core_cycle;
     end
+
+    // output buffer room
+    // A beat enters the buffer at the edge before it can first be valid, and
+    // must find at most nine beats held there.
+    buffer_held = 0;
+    buffer_entering = 1'b0;
+    foreach (outstanding[i]) begin
+      if (outstanding[i].cycle + READ_LATENCY - 1 < core_cycle)
+        buffer_held++;
+      else if (outstanding[i].cycle + READ_LATENCY - 1 == core_cycle)
+        buffer_entering = 1'b1;
+    end
+    if (buffer_entering && buffer_held > OUTPUT_BEATS - 1)
+      fail($sformatf("a beat enters the output buffer behind %0d held beats", buffer_held));
 
     // responses
     if (rdo_tvalid) begin
