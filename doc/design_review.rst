@@ -9,7 +9,8 @@ R17 to R19 were found by reading the specification against the
 requirements, and each was then run as a directed test on the RTL. R20 came
 from the timing of the first clock tree of the top, and R23 from the timing
 of the routed top. R24 was found by the review of the first fix for R23,
-made in the same way as that of the plan.
+made in the same way as that of the plan. R25 came from the global route of
+the top, and its review is still to be made.
 
 .. list-table::
    :header-rows: 1
@@ -324,3 +325,24 @@ made in the same way as that of the plan.
      - On every read of every run, the bench fails a beat that is valid
        before cycle 9 and a readout with no beat valid from cycle 9 on
        while the FIFO holds nothing older (``READ_LATENCY``).
+   * - R25
+     - Global route of the top, ``top-ptrim-1``, 925.9 ps at SS.
+       ``rdo_tready`` has 60% of the period inside the block, less about
+       95 ps of derate on the clock insertion, and it drove the hold selects
+       of the 256 ``next_beat`` and 264 ``rdo_tdata`` registers of the
+       output buffer. The worst path missed by 125.9 ps, and those two
+       groups held 530 of the 779 failing endpoints and about -30,400 of
+       the -38,200 ps of TNS. Placing the cone at the east edge had made it
+       worse (``top-route-5``).
+     - serious
+     - Two output registers take turns at the port behind a select
+       register, and the register not shown is filled from the slots or
+       the OR bus. Every load enable in the buffer comes from registered
+       state, so ``rdo_tready`` reaches only ``rdo_tvalid``,
+       ``output_select`` and ``second_valid`` there. A register whose beat
+       is taken loads one edge later at the earliest, so an arriving beat
+       must find at most nine held, which the read check's limit of ten
+       outstanding requests gives. Port behaviour is unchanged.
+     - ``bench-5``: every run, with a check that each beat enters the
+       buffer behind at most nine held beats. Coverage and ``mutants-4``.
+       Timing at the next global route of the top.

@@ -226,6 +226,45 @@ request every cycle keeps nine requests outstanding (eight in flight and one
 beat in the FIFO) when the registered ``rdq_tready`` is decided, so ten beats
 keep the port at full rate.
 
+Output buffer
+~~~~~~~~~~~~~
+
+The FIFO holds its ten beats in two output registers and eight slots. The
+register shown at the port is picked by ``output_select``, and the other
+one holds the beat after it while ``second_valid`` is 1. The slots hold the
+rest in arrival order, between one-hot write and read pointers.
+
+=====================  ==================================================
+register               loads
+=====================  ==================================================
+shown output register  an arriving beat, when the buffer is empty
+other output register  when it is empty while the shown one holds a beat,
+                       from the slots while any beat waits there,
+                       otherwise an arriving beat
+slot                   an arriving beat, while both output registers are
+                       full or a beat waits in the slots
+=====================  ==================================================
+
+``rdo_tready`` arrives with 60% of the period left, less the derates on the
+clock insertion. In the buffer it reaches only ``rdo_tvalid``,
+``output_select`` and ``second_valid``. A transfer toggles
+``output_select`` when the other register holds a beat after that edge, and
+otherwise leaves the emptied register shown. Every load enable comes from
+registered state, so the data registers sit behind clock gates with no hold
+select. The port data is a 2:1 select of the two output registers, so the
+output path starts at ``output_select``, whose fan-out of 258 selects must
+fit the output budget.
+
+A register whose beat is transferred at an edge cannot load at that edge,
+because that would need ``rdo_tready``, so it loads one edge later at the
+earliest. Unlike an ideal FIFO, a full buffer therefore cannot take an
+arriving beat at the edge of a transfer. The read check keeps this from
+happening. It accepts a request only while fewer than ten are outstanding,
+and an arriving beat's own request is one of them, so a beat enters the
+buffer at edge 8 with at most nine beats held. The testbench checks that
+bound at every arrival. A change to the credit or to the latency must keep
+it.
+
 Sustained rate
 --------------
 
@@ -548,13 +587,13 @@ A gate is clocked ahead of its registers by its own subtree, so its enable
 gets less of the cycle than a data input does. We therefore keep every
 top-level gate enable on registered state:
 
-- No enable on ``core_clk`` or ``cam_clk`` depends on an input port. Where a port input such as
-  ``rdo_tready`` decides whether a register loads, the gate opens for every
-  outcome that could load it, and the port input only drives a hold select
-  in front of the register. A register whose content is not used while it
-  is empty (the input buffer entries, the readout request) simply loads
-  while a transfer is possible. On ``reg_clk`` the request capture still
-  takes ``reg_req``, which has 6 ns inside the block.
+- No enable on ``core_clk`` or ``cam_clk`` depends on an input port. A
+  register whose content is not used while it is empty (the input buffer
+  entries, the readout request) simply loads while a transfer is possible.
+  The readout output buffer decides every load from registered state, and
+  ``rdo_tready`` moves only its select and valid registers (section Output
+  buffer). On ``reg_clk`` the request capture still takes ``reg_req``, which
+  has 6 ns inside the block.
 - Gates in front of registers without a reset take no reset, because the
   late core reset is one wide net from the west end. In the core domain
   only PRIOR, the register-port read data and the window state at the east

@@ -84,6 +84,10 @@ top-lanes-1       ilmenite_occ  timing ECO (30)      -40.3        -899.6       -
 bank-ecocheck     occ_bank      timing ECO (31)      +8.5         0.0          +0.4      n/a       0      192.3 x 138.5 um             closure_6.rst
 top-ptrim-1       ilmenite_occ  clock tree (32)      -15.8        -70.1        +3.4      n/a       n/a    822.3 x 367.7 um             closure_6.rst
 top-ptrim-1       ilmenite_occ  global route (33)    -125.9       -49162.4     -10.0     0         n/a    822.3 x 367.7 um             closure_6.rst
+bench-5           ilmenite_occ  RTL bench            n/a          n/a          n/a       n/a       n/a    n/a                          readout_buffer.rst
+mutants-4         ilmenite_occ  RTL mutants          n/a          n/a          n/a       n/a       n/a    n/a                          readout_buffer.rst
+mutants-5         ilmenite_occ  RTL mutants          n/a          n/a          n/a       n/a       n/a    n/a                          readout_buffer.rst
+top-gather-1      ilmenite_occ  synthesis            n/a          n/a          n/a       n/a       n/a    n/a                          readout_buffer.rst
 ================  ============  ===================  ===========  ===========  ========  ========  =====  ===========================  ==========================
 
 (1) Worst spine path at 892.9 ps on a stand-in bank view.

@@ -21,12 +21,16 @@ and the placed pictures of `top-route-2` and `bank-route-8` are beside it.
 ## Status
 
 The design is **not signed off**. RTL freeze was declared at commit
-72827b0. The top's RTL has changed once since, in commit 89523f6: the read
+72827b0. The top's RTL has changed twice since. In commit 89523f6 the read
 gather selects the OR bus lanes itself instead of from the banks' valid and
 lane outputs, because that path failed setup at the routed top
-(doc/design_review.rst, R23). Latency, rate and the bank are unchanged, and
-the bench, coverage and mutants pass on it (runs/closure_5.rst). Every
-routed top below but `top-lanes-1` predates that change. The figures below name the run
+(doc/design_review.rst, R23). In commit 6db0762 its output buffer decides
+every load from registered state, so that `rdo_tready`, whose paths held
+most of the TNS at the global route of `top-ptrim-1`, reaches 8 registers
+instead of 544 (R25, whose review is still to be made). Latency, rate, the ports and
+the bank are unchanged, and the bench, coverage and mutants pass on both
+(runs/closure_5.rst, runs/readout_buffer.rst). Every routed top below
+predates the second change, and all but `top-lanes-1` the first. The figures below name the run
 that made them; the runs are recorded in [runs/](runs/index.rst), with the
 commit of the flow that made them.
 
@@ -87,7 +91,7 @@ CI passed in a fresh clone at commit 8e3b8e8 (11 of 11 steps, 20 minutes), which
 
 | item | state |
 |---|---|
-| RTL, both levels, full size | frozen at 72827b0, the top's read gather changed in 89523f6 (R23); bench passes all runs on it (17 of 17, sustained 3.78, `bench-4`); mutants pass (30 of 30, 19 of 20 control, `mutants-3`) |
+| RTL, both levels, full size | frozen at 72827b0, the top's read gather changed in 89523f6 (R23) and 6db0762 (R25, not yet placed); bench passes all runs on it (17 of 17, sustained 3.78, `bench-5`); mutants pass (30 of 30, 19 of 20 control, `mutants-4`) |
 | Coverage | passes in both sign-off runs; 100% of lines and 99.6% of branches on the frozen RTL (`signoff run --only coverage`); part of CI |
 | Ordering models | two Murphi models pass (`make model`); the pipeline model is bounded to eight edges |
 | Bank `occ_bank` | `bank-eco-2`: `bank-route-17` (router 6,902 to 0 violations in twelve iterations, final -8.8 ps setup, -4.9 ps hold at FF) and one ECO round: 88 cells added, 32 resized, setup +8.5 ps, hold +8.5 ps slow and +0.4 ps fast, router clean; the ECO stage run again with the current flow/eco.tcl gives a database identical byte for byte (`bank-ecocheck`) |
