@@ -44,7 +44,10 @@ a later change of the credit or the latency would break it.
 Checks on the RTL
 -----------------
 
-All from the side checkout of the change, with ``-j 3``.
+All from the side checkout of the change, with ``-j 3``. Design, bench,
+coverage and mutants were run again on commit 86b470c, after the comments
+of the RTL were settled, with the same figures (one run of the four
+checks, 33 min).
 
 ================================  ============================================
 check                             result
