@@ -10,7 +10,9 @@ requirements, and each was then run as a directed test on the RTL. R20 came
 from the timing of the first clock tree of the top, and R23 from the timing
 of the routed top. R24 was found by the review of the first fix for R23,
 made in the same way as that of the plan. R25 came from the global route of
-the top, and its review is still to be made.
+the top. Its fix was reviewed in the same way, by reading the change against
+the requirements and the specification and by directed and random
+simulations of its corner cases, and the review showed no functional fault.
 
 .. list-table::
    :header-rows: 1
@@ -329,10 +331,10 @@ the top, and its review is still to be made.
      - Global route of the top, ``top-ptrim-1``, 925.9 ps at SS.
        ``rdo_tready`` has 60% of the period inside the block, less about
        95 ps of derate on the clock insertion, and it drove the hold selects
-       of the 256 ``next_beat`` and 264 ``rdo_tdata`` registers of the
-       output buffer. The worst path missed by 125.9 ps, and those two
-       groups held 530 of the 779 failing endpoints and about -30,400 of
-       the -38,200 ps of TNS. Placing the cone at the east edge had made it
+       of the output buffer's 258 next registers and 258 output registers
+       (``rdo_tdata``, ``rdo_tuser``). The worst path missed by 125.9 ps,
+       and their endpoints (257 and 273) were 530 of the 779 failing
+       endpoints and about -30,400 of the -38,200 ps of TNS. Placing the cone at the east edge had made it
        worse (``top-route-5``).
      - serious
      - Two output registers take turns at the port behind a select
@@ -345,4 +347,11 @@ the top, and its review is still to be made.
        outstanding requests gives. Port behaviour is unchanged.
      - ``bench-5``: every run, with a check that each beat enters the
        buffer behind at most nine held beats. Coverage and ``mutants-4``.
-       Timing at the next global route of the top.
+       The review's simulations ran the old and new buffer side by side
+       behind the read check against an ideal ten-beat FIFO (two seeds of
+       about 270,000 cycles with mid-traffic resets, no error), and the
+       same bench with a credit of eleven failed on a slot overflow. The
+       new port path, ``output_select`` through 258 selects to the pins,
+       reads 266.3 ps without wires at SS against about 336 ps left of
+       the output budget after the derates, and is judged at the global
+       route of ``top-pair-1``.

@@ -145,4 +145,6 @@ What is open
   output budget (435.2 ps inside, less the derates on the insertion). The
   next global route of the top judges both.
 - Gate-level simulation and the rest of sign-off were not run.
-- The review of R25 is still to be made.
+- The bench's new check on the buffer's room was written with the RTL, by
+  the same hand. The review of R25 ran its own simulations of the bound
+  instead (doc/design_review.rst).

@@ -27,7 +27,7 @@ lane outputs, because that path failed setup at the routed top
 (doc/design_review.rst, R23). In commit 6db0762 its output buffer decides
 every load from registered state, so that `rdo_tready`, whose paths held
 most of the TNS at the global route of `top-ptrim-1`, reaches 8 registers
-instead of 544 (R25, whose review is still to be made). Latency, rate, the ports and
+instead of 544 (R25; its review showed no functional fault). Latency, rate, the ports and
 the bank are unchanged, and the bench, coverage and mutants pass on both
 (runs/closure_5.rst, runs/readout_buffer.rst). Every routed top below
 predates the second change, and all but `top-lanes-1` the first. The figures below name the run
