@@ -102,8 +102,9 @@ the top, and its review is still to be made.
      - The sustained workload is stated (uniformly random, every lane
        present). An update whose word is in flight skips its SRAM read, so
        runs to one word issue one a cycle.
-     - ``+test=same_word``, which reports its rate. ``+test=workload``
-       measures the sustained rate.
+     - ``+test=same_word``, which reports its rate and fails when a run to
+       one word in any bank is taken at less than 0.9 a cycle.
+       ``+test=workload`` measures the sustained rate.
    * - R9
      - Scaled from measured ASAP7 blocks, a 50 um bump array with VDD and
        VSS alternating dropped about 2.6% to 5.4% at the top against a share

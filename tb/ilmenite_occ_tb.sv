@@ -887,6 +887,38 @@ module ilmenite_occ_tb;
     check_counters_settled();
   endtask
 
+  // Forwarding issues a run of updates to one word at one a cycle in its
+  // bank, so the stream takes the run's lanes at that rate once the queue
+  // is full. The bound leaves room for the first cycles, in which the queue
+  // fills at two entries a cycle.
+  localparam real RUN_RATE_BOUND = 0.9;
+  logic [29:0] run_columns [$];
+
+  task automatic one_word_run(int bank, int beats);
+    logic [29:0] column;
+    longint      beats_start;
+    longint      first_cycle;
+    real         rate;
+    column = column_at(bank, pick(8), pick(256), stream_ox, stream_oy);
+    run_columns.push_back(column);
+    beats_start = beats_taken;
+    for (int b = 0; b < beats; b++)
+      send_updates(lane_of(column[14:0], column[29:15], 2'(pick(4)), random_delta()),
+                   lane_of(column[14:0], column[29:15], 2'(pick(4)), random_delta()),
+                   lane_of(column[14:0], column[29:15], 2'(pick(4)), random_delta()),
+                   lane_of(column[14:0], column[29:15], 2'(pick(4)), random_delta()));
+    while (beats_taken == beats_start)
+      @(posedge core_clk);
+    first_cycle = last_upd_cycle;
+    while (beats_taken < beats_start + beats)
+      @(posedge core_clk);
+    rate = real'(4 * (beats - 1)) / real'(last_upd_cycle - first_cycle);
+    $display("run of %0d updates to one word of bank %0d taken at %0.3f a cycle", 4 * beats, bank, rate);
+    if (rate < RUN_RATE_BOUND)
+      fail($sformatf("a run of %0d updates to one word of bank %0d is taken at %0.3f a cycle, below %0.2f", 4 * beats, bank,
+                     rate, RUN_RATE_BOUND));
+  endtask
+
   // R8: runs of updates to one word, and to two words of one SRAM
   task automatic test_same_word();
     longint lanes_start;
@@ -935,6 +967,13 @@ module ilmenite_occ_tb;
     $display("same-word rate %0.4f updates per cycle over %0d cycles", rate, last_upd_cycle - cycle_start);
     rdq_rate_pct = 100;
     wait_quiet();
+
+    // a run to one word in every bank, without readouts
+    for (int bank = 0; bank < 8; bank++)
+      one_word_run(bank, 40);
+    wait_quiet();
+    foreach (run_columns[i])
+      read_column(run_columns[i][14:0], run_columns[i][29:15]);
     read_back_sample(64);
     check_counters_settled();
   endtask
