@@ -2138,12 +2138,14 @@ module ilmenite_occ_tb;
     set_prior(32'h5E5E_A1A1);
     for (int bank = 0; bank < 8; bank++)
       bank_without_pause(bank);
-    updates_under_readouts(2, 6, 1'b0);
-    updates_under_readouts(5, 1, 1'b0);
+
+    // readouts to one SRAM in every cycle, every bank
+    for (int bank = 0; bank < 8; bank++)
+      updates_under_readouts(bank, pick(8), 1'b0);
 
     // one column pair read in every cycle, updates to other words of its SRAM
-    updates_under_readouts(3, 4, 1'b1);
-    updates_under_readouts(6, 0, 1'b1);
+    for (int bank = 0; bank < 8; bank++)
+      updates_under_readouts(bank, pick(8), 1'b1);
     wait_quiet();
     read_back_sample(64);
     check_counters_settled();
