@@ -88,6 +88,9 @@ bench-5           ilmenite_occ  RTL bench            n/a          n/a          n
 mutants-4         ilmenite_occ  RTL mutants          n/a          n/a          n/a       n/a       n/a    n/a                          readout_buffer.rst
 mutants-5         ilmenite_occ  RTL mutants          n/a          n/a          n/a       n/a       n/a    n/a                          readout_buffer.rst
 top-gather-1      ilmenite_occ  synthesis            n/a          n/a          n/a       n/a       n/a    n/a                          readout_buffer.rst
+bench-6           ilmenite_occ  RTL bench            n/a          n/a          n/a       n/a       n/a    n/a                          mutants_6.rst
+mutants-6         ilmenite_occ  RTL mutants          n/a          n/a          n/a       n/a       n/a    n/a                          mutants_6.rst
+mutants-7         ilmenite_occ  RTL mutants          n/a          n/a          n/a       n/a       n/a    n/a                          mutants_6.rst
 ================  ============  ===================  ===========  ===========  ========  ========  =====  ===========================  ==========================
 
 (1) Worst spine path at 892.9 ps on a stand-in bank view.

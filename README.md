@@ -91,7 +91,7 @@ CI passed in a fresh clone at commit 8e3b8e8 (11 of 11 steps, 20 minutes), which
 
 | item | state |
 |---|---|
-| RTL, both levels, full size | frozen at 72827b0, the top's read gather changed in 89523f6 (R23) and 6db0762 (R25, not yet placed); bench passes all runs on it (17 of 17, sustained 3.78, `bench-5`); mutants pass (30 of 30, 19 of 20 control, `mutants-4`) |
+| RTL, both levels, full size | frozen at 72827b0, the top's read gather changed in 89523f6 (R23) and 6db0762 (R25, not yet placed); bench passes all runs on it (17 of 17, sustained 3.78, `bench-6`); mutants pass (30 of 30, 19 of 20 control, `mutants-6`; the second draw, `--seed 2`, 27 of 30 and 19 of 20, `mutants-7`) |
 | Coverage | passes in both sign-off runs; 100% of lines and 99.6% of branches on the frozen RTL (`signoff run --only coverage`); part of CI |
 | Ordering models | two Murphi models pass (`make model`); the pipeline model is bounded to eight edges |
 | Bank `occ_bank` | `bank-eco-2`: `bank-route-17` (router 6,902 to 0 violations in twelve iterations, final -8.8 ps setup, -4.9 ps hold at FF) and one ECO round: 88 cells added, 32 resized, setup +8.5 ps, hold +8.5 ps slow and +0.4 ps fast, router clean; the ECO stage run again with the current flow/eco.tcl gives a database identical byte for byte (`bank-ecocheck`) |
