@@ -32,7 +32,10 @@ export LAYER_ADJUSTMENTS ?= M2 0.1 M3 0.1 M4 0.1 M5 0.1 M6 0.1
 # With CLOCK_SPACING_RULE 0 the clock nets lose the tree builder's
 # double-spacing rule before they are routed.
 export CLOCK_SPACING_RULE ?= 1
-GRT_SETTINGS = $(LAYER_ADJUSTMENTS) $(MAX_ROUTING_LAYER) $(HOLD_MARGIN) $(SETUP_MARGIN) $(CLOCK_SPACING_RULE)
+# The setup repair at global route may remove buffers unless this is 1 (see
+# flow/global_route.tcl); the bank was routed without it.
+export GRT_KEEP_BUFFERS ?= 0
+GRT_SETTINGS = $(LAYER_ADJUSTMENTS) $(MAX_ROUTING_LAYER) $(HOLD_MARGIN) $(SETUP_MARGIN) $(CLOCK_SPACING_RULE) $(GRT_KEEP_BUFFERS)
 GRT_SCRIPTS := flow/common.tcl flow/global_route.tcl flow/repair.tcl flow/hold.tcl $(LAYER_SCRIPTS)
 
 $(LEVEL_DIR)/8_grt.hash: $(LEVEL_DIR)/7_cts.odb $(GRT_SCRIPTS) $(SDC_FILES) FORCE

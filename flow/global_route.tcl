@@ -35,7 +35,14 @@ global_route -congestion_iterations 30 -verbose \
 # off, hold with it free, as after the tree.
 estimate_parasitics -global_routing
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -max_passes 10
+
+# Where GRT_KEEP_BUFFERS is 1, the setup repair keeps the repeaters of the
+# earlier stages. On top-pair-1 it removed 134 buffers, among them the
+# repeater halfway along a readout data net of 193 um, which then read 472
+# ps of slew on its global route and -248.4 ps of setup (-145.4 ps in the
+# repair's own estimate of the changed net).
+set keep_buffers [expr {$::env(GRT_KEEP_BUFFERS) ? "-skip_buffer_removal" : ""}]
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -max_passes 10 {*}$keep_buffers
 read_hold_constraints
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -repair_tns 100
 read_constraints

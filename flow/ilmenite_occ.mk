@@ -165,6 +165,10 @@ $(ROUTED_TARGETS): private export TYPICAL_MACRO_LIBS := $(BANK_ROUTED_VIEWS)/occ
 # them stayed on M2 to M4, and setup TNS at the first global route was twice
 # that with these reductions.
 export LAYER_ADJUSTMENTS := M2 0.6 M3 0.5 M4 0.3 M5 0.1 M6 0.1
+# The setup repair keeps the repeaters of placement and the tree stage. On
+# top-pair-1 it removed 134, one of them halfway along a 193 um readout data
+# net, whose slew then reached 472 ps.
+export GRT_KEEP_BUFFERS := 1
 
 # TIMING ECO
 # One round on the routed top, as at the bank (flow/eco.tcl): slew and
