@@ -35,7 +35,10 @@ export CLOCK_SPACING_RULE ?= 1
 # The setup repair at global route may remove buffers unless this is 1 (see
 # flow/global_route.tcl); the bank was routed without it.
 export GRT_KEEP_BUFFERS ?= 0
-GRT_SETTINGS = $(LAYER_ADJUSTMENTS) $(MAX_ROUTING_LAYER) $(HOLD_MARGIN) $(SETUP_MARGIN) $(CLOCK_SPACING_RULE) $(GRT_KEEP_BUFFERS)
+# Setup and hold are repaired a second time on the repaired routes where
+# this is 1 (see flow/global_route.tcl); the bank was routed without it.
+export GRT_SECOND_REPAIR ?= 0
+GRT_SETTINGS = $(LAYER_ADJUSTMENTS) $(MAX_ROUTING_LAYER) $(HOLD_MARGIN) $(SETUP_MARGIN) $(CLOCK_SPACING_RULE) $(GRT_KEEP_BUFFERS) $(GRT_SECOND_REPAIR)
 GRT_SCRIPTS := flow/common.tcl flow/global_route.tcl flow/repair.tcl flow/hold.tcl $(LAYER_SCRIPTS)
 
 $(LEVEL_DIR)/8_grt.hash: $(LEVEL_DIR)/7_cts.odb $(GRT_SCRIPTS) $(SDC_FILES) FORCE

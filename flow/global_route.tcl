@@ -30,27 +30,35 @@ foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
 global_route -congestion_iterations 30 -verbose \
   -congestion_report_file $reports/8_grt_congestion.rpt
 
-# TIMING REPAIR
+# TIMING REPAIR AND INCREMENTAL ROUTE
 # Wire parasitics come from the routes now. Setup is repaired with scan held
-# off, hold with it free, as after the tree.
-estimate_parasitics -global_routing
-repair_design -slew_margin 10 -cap_margin 10
-
-# Where GRT_KEEP_BUFFERS is 1, the setup repair keeps the repeaters of the
-# earlier stages. On top-pair-1 it removed 134 buffers, among them the
-# repeater halfway along a readout data net of 193 um, which then read 472
-# ps of slew on its global route and -248.4 ps of setup (-145.4 ps in the
-# repair's own estimate of the changed net).
+# off, hold with it free, as after the tree. Where GRT_KEEP_BUFFERS is 1,
+# the setup repair keeps the repeaters of the earlier stages. On top-pair-1
+# it removed 134 buffers, among them the repeater halfway along a readout
+# data net of 193 um, which then read 472 ps of slew and -248.4 ps of setup
+# on its global route (-145.4 ps in the repair's own estimate).
 set keep_buffers [expr {$::env(GRT_KEEP_BUFFERS) ? "-skip_buffer_removal" : ""}]
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -max_passes 10 {*}$keep_buffers
-read_hold_constraints
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -repair_tns 100
-read_constraints
 
-# INCREMENTAL ROUTE
-global_route -start_incremental
-legalise
-global_route -end_incremental -congestion_report_file $reports/8_grt_congestion_repaired.rpt
+# The repair reads a net whose driver or load it changed from a placement
+# estimate, which is short of the net's global route. On top-pair-1 the
+# setup repair ended at -75.7 ps and the routes it left read -162.9 ps, on
+# nets into resized gates. Where GRT_SECOND_REPAIR is 1, setup and hold
+# are repaired once more on the new routes.
+set reports_of_pass {8_grt_congestion_repaired.rpt 8_grt_congestion_second.rpt}
+for {set pass 0} {$pass <= $::env(GRT_SECOND_REPAIR)} {incr pass} {
+  estimate_parasitics -global_routing
+  if {$pass == 0} {
+    repair_design -slew_margin 10 -cap_margin 10
+  }
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -max_passes 10 {*}$keep_buffers
+  read_hold_constraints
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -repair_tns 100
+  read_constraints
+
+  global_route -start_incremental
+  legalise
+  global_route -end_incremental -congestion_report_file $reports/[lindex $reports_of_pass $pass]
+}
 check_placement -verbose
 connect_supplies
 

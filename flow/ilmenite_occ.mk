@@ -169,6 +169,9 @@ export LAYER_ADJUSTMENTS := M2 0.6 M3 0.5 M4 0.3 M5 0.1 M6 0.1
 # top-pair-1 it removed 134, one of them halfway along a 193 um readout data
 # net, whose slew then reached 472 ps.
 export GRT_KEEP_BUFFERS := 1
+# With that, the repair ended at -75.7 ps and the routes it left read -162.9
+# ps, so setup and hold are repaired once more on those routes.
+export GRT_SECOND_REPAIR := 1
 
 # TIMING ECO
 # One round on the routed top, as at the bank (flow/eco.tcl): slew and
