@@ -91,6 +91,13 @@ top-gather-1      ilmenite_occ  synthesis            n/a          n/a          n
 bench-6           ilmenite_occ  RTL bench            n/a          n/a          n/a       n/a       n/a    n/a                          mutants_6.rst
 mutants-6         ilmenite_occ  RTL mutants          n/a          n/a          n/a       n/a       n/a    n/a                          mutants_6.rst
 mutants-7         ilmenite_occ  RTL mutants          n/a          n/a          n/a       n/a       n/a    n/a                          mutants_6.rst
+top-ptrim-1       ilmenite_occ  detailed route (34)  n/a          n/a          n/a       0         7834   822.3 x 367.7 um             closure_7.rst
+top-pair-1        ilmenite_occ  detailed placement   +4.5         0.0          -5.2      n/a       n/a    822.3 x 367.7 um, 72.7% (3)  closure_7.rst
+top-pair-1        ilmenite_occ  clock tree (35)      -5.3         -12.2        -60.3     n/a       n/a    822.3 x 367.7 um             closure_7.rst
+top-pair-1        ilmenite_occ  global route (36)    -248.4       -6992.5      -45.9     0         n/a    822.3 x 367.7 um             closure_7.rst
+top-pair-2        ilmenite_occ  global route (37)    -162.9       -5478.8      -1.8      0         n/a    822.3 x 367.7 um             closure_7.rst
+top-pair-3        ilmenite_occ  global route (38)    -94.7        -1090.0      +4.0      0         n/a    822.3 x 367.7 um             closure_7.rst
+bank-grtcheck     occ_bank      global route (39)    n/a          n/a          n/a       n/a       n/a    192.3 x 138.5 um             closure_7.rst
 ================  ============  ===================  ===========  ===========  ========  ========  =====  ===========================  ==========================
 
 (1) Worst spine path at 892.9 ps on a stand-in bank view.
@@ -126,5 +133,11 @@ mutants-7         ilmenite_occ  RTL mutants          n/a          n/a          n
 (31) The bank's ECO stage run again with the flow of 59b4e54 on a copy of bank-route-17's stages: the same 88 cells added and 32 resized, and a database identical byte for byte to bank-eco-2's.
 (32) Commit 5d663ea on top-lanes-1's detailed placement: the tree stage with the leaf balance (fifth try); core_clk's port registers -16.7 to +8.2 ps from the mean at SS, cam_clk's -29.6 to +24.6 ps; 3,854 hold buffers.
 (33) Hold is the worse of SS (+8.9 ps) and FF (-10.0 ps); 826 hold buffers; the worst setup path is rdo_tready into the rdo_tdata registers' enables.
+(34) Started again from top-ptrim-1's global route and stopped by hand in the router's second iteration, 77 min in, to free the machine; the router's count after its first iteration.
+(35) Commit 86b470c (the readout output buffer of R25, RTL of 6db0762), from synthesis; the tree stage's hold repair stopped at RSZ-0064 after 326 buffers.
+(36) The stage's report after its incremental route; its setup repair had ended at -145.4 ps on its own estimate, having removed 134 buffers; hold is the worse of SS (+5.6 ps) and FF (-45.9 ps).
+(37) The global route stage of flow 651b092 (repeaters kept) on top-pair-1's tree stage; its setup repair ended at -75.7 ps on its own estimate; 1,339 hold buffers; hold is the worse of SS (+4.7 ps) and FF (-1.8 ps).
+(38) The global route stage of flow f895a93 (repeaters kept, a second repair on the routes of the first) on top-pair-1's tree stage; hold is the worse of SS (+8.4 ps) and FF (+4.0 ps); 1,632 hold buffers over both passes.
+(39) The bank's global route stage run again with the flow of f895a93 on a copy of bank-eco-2's stages: a database identical byte for byte to the signed-off bank's.
 
 The queue depth study is in ``queue_depth.rst``.

@@ -82,24 +82,35 @@ the tree stage (commit 5d663ea) brings the port registers to -16.7 to
 ps for `top-lanes-1` with zero overflow (its TNS reads 46% worse in the
 stage and about 10% better in a fresh session; three quarters of it in
 both is `rdo_tready` into the enables of about 520 readout registers,
-runs/closure_6.rst); it is not routed yet. Flat timing puts the banks' registers
+runs/closure_6.rst); it was not routed. The output buffer of R25 takes that
+miss away: `top-pair-1` (commit 86b470c, from synthesis) reads -5.3 ps of
+setup (TNS -12.2 ps) after the tree stage against -15.8 ps (-70.1 ps), and
+with the global route's setup repair keeping its repeaters and repairing a
+second time on its own routes (commits 651b092 and f895a93, `top-pair-3`)
+the global route reads -94.7 ps setup and TNS -1,090.0 ps against -125.9
+and -49,162 ps, hold +8.4 / +4.0 ps, zero overflow (runs/closure_7.rst).
+What is left is the read check into `bank_rdq_valid`, mostly the clock
+derates on an insertion of about 990 ps, and the far banks' responses into
+the output registers; `core_ack` at the west edge is late by more than the
+port skew limit. Its detailed route was started; no routed result is
+recorded yet. Flat timing puts the banks' registers
 55 to 81 ps ahead of the top's at SS in `top-request-1` and 22 to 43 ps
 ahead in `top-unchain-1` (within the 46.3 ps), where it fails on setup
 (-54.6 ps, a scan connection between banks) and hold (-29.6 / -9.0 ps)
 (runs/closure_4.rst). The top's revision `eco1120` is not built.
-CI passed in a fresh clone at commit 8e3b8e8 (11 of 11 steps, 20 minutes), which has the leaf balance and its records; later commits change records and this README only.
+CI passed in a fresh clone at commit f895a93 (11 of 11 steps, 17 minutes), which has the output buffer of R25, the new bench checks and the global route and ECO changes; later commits change records and this README only.
 
 | item | state |
 |---|---|
-| RTL, both levels, full size | frozen at 72827b0, the top's read gather changed in 89523f6 (R23) and 6db0762 (R25, not yet placed); bench passes all runs on it (17 of 17, sustained 3.78, `bench-6`); mutants pass (30 of 30, 19 of 20 control, `mutants-6`; the second draw, `--seed 2`, 27 of 30 and 19 of 20, `mutants-7`) |
+| RTL, both levels, full size | frozen at 72827b0, the top's read gather changed in 89523f6 (R23) and 6db0762 (R25, placed and globally routed in `top-pair-1` to `top-pair-3`); bench passes all runs on it (17 of 17, sustained 3.78, `bench-6`); mutants pass (30 of 30, 19 of 20 control, `mutants-6`; the second draw, `--seed 2`, 27 of 30 and 19 of 20, `mutants-7`) |
 | Coverage | passes in both sign-off runs; 100% of lines and 99.6% of branches on the frozen RTL (`signoff run --only coverage`); part of CI |
 | Ordering models | two Murphi models pass (`make model`); the pipeline model is bounded to eight edges |
-| Bank `occ_bank` | `bank-eco-2`: `bank-route-17` (router 6,902 to 0 violations in twelve iterations, final -8.8 ps setup, -4.9 ps hold at FF) and one ECO round: 88 cells added, 32 resized, setup +8.5 ps, hold +8.5 ps slow and +0.4 ps fast, router clean; the ECO stage run again with the current flow/eco.tcl gives a database identical byte for byte (`bank-ecocheck`) |
+| Bank `occ_bank` | `bank-eco-2`: `bank-route-17` (router 6,902 to 0 violations in twelve iterations, final -8.8 ps setup, -4.9 ps hold at FF) and one ECO round: 88 cells added, 32 resized, setup +8.5 ps, hold +8.5 ps slow and +0.4 ps fast, router clean; the ECO stage run again with the flow/eco.tcl of 59b4e54 gives a database identical byte for byte (`bank-ecocheck`), and so does the global route stage with the flow of f895a93 (`bank-grtcheck`); the ECO stage with the flow/eco.tcl of a73890c has not been run on the bank |
 | Bank sign-off | `bank-eco-2`: SIGNOFF PASS, 28 checks; setup +9.3 ps, hold +8.5 ps SS and +0.4 ps FF, port skew 37.5 ps, clock slew 50.1 ps, IR 0.30%, power 54.1 mW; recorded |
-| Top `ilmenite_occ` | `top-lanes-1` (commit 6fba566: the lane select, tie cells, closed M3 and M5 over the bank rows and the early derate on the bank views) on the signed-off bank: placement +5.7 ps, tree -14.1 ps and hold +3.2 ps, global route -158.0 ps and hold +10.6 / -12.2 ps with zero overflow; router clean after five iterations (7,469 to 0), routed before the ECO -73.4 ps setup (TNS -3,997.6 ps); its ECO round -40.3 ps setup and +8.5 / -4.7 ps hold before its route, whose router stopped twice on DRT-1231 at one bank's pins and was stopped by hand; no final or sign-off. `top-ptrim-1` (commit 5d663ea, the leaf balance) on the same placement: tree -15.8 ps and hold +3.4 ps, core_clk's port registers -16.7 to +8.2 ps and cam_clk's -29.6 to +24.6 ps from the mean; global route -125.9 ps setup (TNS -49,162 ps against -33,643 ps), hold +8.9 / -10.0 ps, zero overflow, 826 hold buffers; not routed. `top-ref-1` (the committed flow before those) on the signed-off bank: tree -6.2 ps, global route -132.3 ps, router clean after seven iterations (6,064 to 0), routed -58.6 ps setup and -40.4 / -25.2 ps hold before the ECO; with one ECO round (`top-unchain-1`, commit 4a0f543) final -39.9 ps setup, -5.6 / -3.4 ps hold, 41 slew lines (ten at the `cam_out_data` port buffers, three on the camera reset's tie-high net), router clean, not signed off. `top-request-1` (flow of 79c72df) on the same bank: placement +8.0 ps, tree -1.8 ps, global route -228.1 ps and zero overflow, router clean after five iterations (8,316, 1,147, 547, 8, 0), final -95.0 ps setup, -38.2 ps hold slow and -30.4 ps fast, 50 slew violator lines (worst 453.3 ps; most at the `cam_out_data` port buffers). `top-route-3` on an older bank: final -45.4 ps setup, -36.6 ps hold |
+| Top `ilmenite_occ` | `top-pair-3` (commit f895a93, the output buffer of R25, repeaters kept and a second repair at global route) on the signed-off bank: placement +4.5 ps, tree -5.3 ps (TNS -12.2 ps) and hold -60.3 ps (the tree stage's hold repair stopped at RSZ-0064), global route -94.7 ps setup (TNS -1,090.0 ps), hold +8.4 / +4.0 ps, zero overflow; detailed route started, not recorded. `top-lanes-1` (commit 6fba566: the lane select, tie cells, closed M3 and M5 over the bank rows and the early derate on the bank views) on the signed-off bank: placement +5.7 ps, tree -14.1 ps and hold +3.2 ps, global route -158.0 ps and hold +10.6 / -12.2 ps with zero overflow; router clean after five iterations (7,469 to 0), routed before the ECO -73.4 ps setup (TNS -3,997.6 ps); its ECO round -40.3 ps setup and +8.5 / -4.7 ps hold before its route, whose router stopped twice on DRT-1231 at one bank's pins and was stopped by hand; no final or sign-off. `top-ptrim-1` (commit 5d663ea, the leaf balance) on the same placement: tree -15.8 ps and hold +3.4 ps, core_clk's port registers -16.7 to +8.2 ps and cam_clk's -29.6 to +24.6 ps from the mean; global route -125.9 ps setup (TNS -49,162 ps against -33,643 ps), hold +8.9 / -10.0 ps, zero overflow, 826 hold buffers; not routed. `top-ref-1` (the committed flow before those) on the signed-off bank: tree -6.2 ps, global route -132.3 ps, router clean after seven iterations (6,064 to 0), routed -58.6 ps setup and -40.4 / -25.2 ps hold before the ECO; with one ECO round (`top-unchain-1`, commit 4a0f543) final -39.9 ps setup, -5.6 / -3.4 ps hold, 41 slew lines (ten at the `cam_out_data` port buffers, three on the camera reset's tie-high net), router clean, not signed off. `top-request-1` (flow of 79c72df) on the same bank: placement +8.0 ps, tree -1.8 ps, global route -228.1 ps and zero overflow, router clean after five iterations (8,316, 1,147, 547, 8, 0), final -95.0 ps setup, -38.2 ps hold slow and -30.4 ps fast, 50 slew violator lines (worst 453.3 ps; most at the `cam_out_data` port buffers). `top-route-3` on an older bank: final -45.4 ps setup, -36.6 ps hold |
 | Top sign-off | `top-unchain-1`, whole (`-j 4`, 4 h 23 min, at ec199b1): SIGNOFF OPEN, 26 checks pass (DRC, LVS, power 454.4 mW, IR 1.93% VSS and 1.78% VDD, equivalence, bench, mutants, crossings, grid, routing, SDC, exceptions, levels, goals among them); open on pending rows: setup -39.9 ps (160 endpoints), hold -5.6 ps SS and -3.4 ps FF (4 endpoints each), slew over on 19 pins at SS (worst 497.3 ps, the camera reset's tie-high net), port skew core_clk 75.4 ps (one register) and cam_clk 51.0 ps (limit 50), and the record. `top-request-1` (`signoff run signoff/ilmenite_occ.toml -j 6`, 2 h 35 min, no swap, 23.8 GB of summed resident memory at most): SIGNOFF FAIL, 23 checks pass, LVS (no short), DRC on the sampled windows, power (454.1 mW), IR (2.02% VDD, 2.04% VSS), parasitics, equivalence, bench, coverage, gate-level simulation, mutants, crossings, grid and routing among them; ir, drc and parasitics failed only on pending rows that no longer applied (removed); open are setup and hold, 43 slew pins, core_clk's port skew (82.8 ps) and the record (runs/closure_3.rst) |
 | Own checks on the routed hierarchy | `top-unchain-1` on `bank-eco-2`: flat timing FAIL (slow setup -54.6 ps, slow hold -29.6 ps, fast hold -9.0 ps), its clock skew and parasitics items passing (banks 22.2 to 42.7 ps ahead of the top's registers at SS, 2.4 to 18.3 ps at FF). `top-request-1`: flat timing FAIL (slow setup -95.0 ps, slow hold -68.0 ps, fast hold -41.8 ps; banks 55.2 to 81.2 ps ahead at SS; parasitics item fails on 4 top buffers that drive nothing), SLVT 2.8% and 5.4% pass, floor plan 19 of 19 pass, scan flush through the top's six chains passes. `top-route-3` on `bank-route-15`: flat timing FAIL (slow setup -120.4 ps, slow hold -61.3 ps, fast hold -26.1 ps, 35 drivers without parasitics) with the clock skew items passing (banks 21.4 to 45.0 ps ahead at SS); SLVT 2.9% and 4.6% pass; floor plan 19 of 19 pass; scan flush passes through the bank's four chains (2,241 flops) and the top's six (24,489 flops); four-state reset simulation passes |
-| Timing ECO | on at both levels. Top: on `top-lanes-1` the round removed 7 chained buffers, repaired slew and sized: setup -73.4 to -40.3 ps (TNS -3,316 to -900 ps) and hold +8.5 / -4.7 ps before its route, 841 cells added and 399 resized (2.40%); its route stopped on DRT-1231 at a bank pin in two sessions running (`u_bank_1/rdq_addr[4]`, then `[7]`), each restart routing the round again from the start, and was stopped by hand. on `top-ref-1` the round removed 64 buffers strung in a row on failing paths, then sized and mended hold: setup -58.6 to +1.2 ps and hold +6.1 / +6.0 ps before its route (estimates on changed nets), -39.9 ps and -5.6 / -3.4 ps after it (router clean), 1,038 cells added and 173 resized (2.28%) (`top-unchain-1`, runs/closure_4.rst); without the chain removal the round stopped at -40.2 ps (`top-ref-eco-1`). Bank: on `bank-route-17` one round added 88 cells and resized 32 (0.58% of the instances) and gave setup +8.5 ps and hold +8.5 ps slow and +0.4 ps fast, router clean, after a restart of its router in a new session (`bank-eco-2`, signed off); in the same session the router had kept 413 violations (`bank-eco-1`) |
+| Timing ECO | on at both levels. Top: since commit a73890c every net on a bank pin is routed again from the start in a round's route, for the DRT-1231 stops below; not yet run. On `top-lanes-1` the round removed 7 chained buffers, repaired slew and sized: setup -73.4 to -40.3 ps (TNS -3,316 to -900 ps) and hold +8.5 / -4.7 ps before its route, 841 cells added and 399 resized (2.40%); its route stopped on DRT-1231 at a bank pin in two sessions running (`u_bank_1/rdq_addr[4]`, then `[7]`), each restart routing the round again from the start, and was stopped by hand. on `top-ref-1` the round removed 64 buffers strung in a row on failing paths, then sized and mended hold: setup -58.6 to +1.2 ps and hold +6.1 / +6.0 ps before its route (estimates on changed nets), -39.9 ps and -5.6 / -3.4 ps after it (router clean), 1,038 cells added and 173 resized (2.28%) (`top-unchain-1`, runs/closure_4.rst); without the chain removal the round stopped at -40.2 ps (`top-ref-eco-1`). Bank: on `bank-route-17` one round added 88 cells and resized 32 (0.58% of the instances) and gave setup +8.5 ps and hold +8.5 ps slow and +0.4 ps fast, router clean, after a restart of its router in a new session (`bank-eco-2`, signed off); in the same session the router had kept 413 violations (`bank-eco-1`) |
 | Revision `eco1120` | bank signed off at 892.9 ps: two rounds (14 added and 34 resized, then 2 and 2), setup +5.4 ps, hold +0.7 ps at FF, 0.31% disturbance in sign-off (`eco1120-bank-2`); a first attempt sized toward 892.9 ps itself and ended at -6.5 ps once routed (`eco1120-bank-1`). The top's revision is not built |
 
 ## Targets against measured results
@@ -138,6 +149,7 @@ clocks, 5% derates, 10% on the SRAM and 27.8 ps of setup uncertainty.
 | top after detailed route, lane select and closed bank rows | met, clean | setup -73.4 ps (SS), hold -56.8 ps SS and -51.4 ps FF before the ECO, no router violation | `top-lanes-1` |
 | top clock tree, leaf balance | port registers within 46.3 ps (core_clk) and 50 ps (cam_clk) of the mean | core_clk -16.7 to +8.2 ps, cam_clk -29.6 to +24.6 ps at SS on placement parasitics (`top-lanes-1`: -85.1 to +14.2 and -32.8 to +41.8 ps); setup -15.8 ps, hold +3.4 ps | `top-ptrim-1` |
 | top after global route, leaf balance | met | setup -125.9 ps (SS), hold +8.9 ps SS and -10.0 ps FF, zero overflow | `top-ptrim-1` |
+| top after global route, output buffer of R25, second repair | met | setup -94.7 ps (SS), TNS -1,090.0 ps, hold +8.4 ps SS and +4.0 ps FF, zero overflow | `top-pair-3` |
 | top after one timing ECO round, committed flow | met, clean | setup -39.9 ps (SS), -72.9 ps at 892.9 ps, hold -5.6 ps SS and -3.4 ps FF, no router violation | `top-unchain-1` |
 | bank after detailed route, read request hold budget | met, clean | setup -8.8 ps (SS), hold -2.9 ps SS and -4.9 ps FF, no router violation | `bank-route-17` |
 | bank timing ECO round, before its route | met, clean | setup +7.4 ps (SS), -17.7 ps at 892.9 ps, hold +8.5 ps SS and +4.2 ps FF; route kept 413 violations | `bank-eco-1` |
