@@ -210,8 +210,12 @@ its stages (``bank-grtcheck``: ``make LEVEL=occ_bank RUN=grtcheck``, flow
 of f895a93, six threads, 6 min). Make found every earlier stage's inputs
 unchanged, and the stage wrote an 8_grt.odb identical byte for byte to the
 signed-off bank's (the same SHA-256), so its detailed route did not run
-again. Its ECO stage was started again on the same copy; its result is not
-part of this record.
+again. Its ECO stage then ran again on the same copy with flow/eco.tcl of
+a73890c (repair 10 min, route 58 min): the round added 88 cells and
+resized 32 as before, its route stopped once on DRT-1231 at the same scan
+input as in ``bank-eco-2`` and ended clean in a new session, and the
+9_eco.odb it wrote is identical byte for byte to the signed-off bank's.
+So the bank's final database, views and GDS stand.
 
 What is open
 ------------

@@ -138,6 +138,6 @@ bank-grtcheck     occ_bank      global route (39)    n/a          n/a          n
 (36) The stage's report after its incremental route; its setup repair had ended at -145.4 ps on its own estimate, having removed 134 buffers; hold is the worse of SS (+5.6 ps) and FF (-45.9 ps).
 (37) The global route stage of flow 651b092 (repeaters kept) on top-pair-1's tree stage; its setup repair ended at -75.7 ps on its own estimate; 1,339 hold buffers; hold is the worse of SS (+4.7 ps) and FF (-1.8 ps).
 (38) The global route stage of flow f895a93 (repeaters kept, a second repair on the routes of the first) on top-pair-1's tree stage; hold is the worse of SS (+8.4 ps) and FF (+4.0 ps); 1,632 hold buffers over both passes.
-(39) The bank's global route stage run again with the flow of f895a93 on a copy of bank-eco-2's stages: a database identical byte for byte to the signed-off bank's.
+(39) The bank's global route and ECO stages run again with the flow of f895a93 on a copy of bank-eco-2's stages: for each a database identical byte for byte to the signed-off bank's.
 
 The queue depth study is in ``queue_depth.rst``.

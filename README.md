@@ -105,7 +105,7 @@ CI passed in a fresh clone at commit f895a93 (11 of 11 steps, 17 minutes), which
 | RTL, both levels, full size | frozen at 72827b0, the top's read gather changed in 89523f6 (R23) and 6db0762 (R25, placed and globally routed in `top-pair-1` to `top-pair-3`); bench passes all runs on it (17 of 17, sustained 3.78, `bench-6`); mutants pass (30 of 30, 19 of 20 control, `mutants-6`; the second draw, `--seed 2`, 27 of 30 and 19 of 20, `mutants-7`) |
 | Coverage | passes in both sign-off runs; 100% of lines and 99.6% of branches on the frozen RTL (`signoff run --only coverage`); part of CI |
 | Ordering models | two Murphi models pass (`make model`); the pipeline model is bounded to eight edges |
-| Bank `occ_bank` | `bank-eco-2`: `bank-route-17` (router 6,902 to 0 violations in twelve iterations, final -8.8 ps setup, -4.9 ps hold at FF) and one ECO round: 88 cells added, 32 resized, setup +8.5 ps, hold +8.5 ps slow and +0.4 ps fast, router clean; the ECO stage run again with the flow/eco.tcl of 59b4e54 gives a database identical byte for byte (`bank-ecocheck`), and so does the global route stage with the flow of f895a93 (`bank-grtcheck`); the ECO stage with the flow/eco.tcl of a73890c has not been run on the bank |
+| Bank `occ_bank` | `bank-eco-2`: `bank-route-17` (router 6,902 to 0 violations in twelve iterations, final -8.8 ps setup, -4.9 ps hold at FF) and one ECO round: 88 cells added, 32 resized, setup +8.5 ps, hold +8.5 ps slow and +0.4 ps fast, router clean; the ECO stage run again with the flow/eco.tcl of 59b4e54 gives a database identical byte for byte (`bank-ecocheck`), and so do the global route and ECO stages with the flow of f895a93 (`bank-grtcheck`) |
 | Bank sign-off | `bank-eco-2`: SIGNOFF PASS, 28 checks; setup +9.3 ps, hold +8.5 ps SS and +0.4 ps FF, port skew 37.5 ps, clock slew 50.1 ps, IR 0.30%, power 54.1 mW; recorded |
 | Top `ilmenite_occ` | `top-pair-3` (commit f895a93, the output buffer of R25, repeaters kept and a second repair at global route) on the signed-off bank: placement +4.5 ps, tree -5.3 ps (TNS -12.2 ps) and hold -60.3 ps (the tree stage's hold repair stopped at RSZ-0064), global route -94.7 ps setup (TNS -1,090.0 ps), hold +8.4 / +4.0 ps, zero overflow; detailed route started, not recorded. `top-lanes-1` (commit 6fba566: the lane select, tie cells, closed M3 and M5 over the bank rows and the early derate on the bank views) on the signed-off bank: placement +5.7 ps, tree -14.1 ps and hold +3.2 ps, global route -158.0 ps and hold +10.6 / -12.2 ps with zero overflow; router clean after five iterations (7,469 to 0), routed before the ECO -73.4 ps setup (TNS -3,997.6 ps); its ECO round -40.3 ps setup and +8.5 / -4.7 ps hold before its route, whose router stopped twice on DRT-1231 at one bank's pins and was stopped by hand; no final or sign-off. `top-ptrim-1` (commit 5d663ea, the leaf balance) on the same placement: tree -15.8 ps and hold +3.4 ps, core_clk's port registers -16.7 to +8.2 ps and cam_clk's -29.6 to +24.6 ps from the mean; global route -125.9 ps setup (TNS -49,162 ps against -33,643 ps), hold +8.9 / -10.0 ps, zero overflow, 826 hold buffers; not routed. `top-ref-1` (the committed flow before those) on the signed-off bank: tree -6.2 ps, global route -132.3 ps, router clean after seven iterations (6,064 to 0), routed -58.6 ps setup and -40.4 / -25.2 ps hold before the ECO; with one ECO round (`top-unchain-1`, commit 4a0f543) final -39.9 ps setup, -5.6 / -3.4 ps hold, 41 slew lines (ten at the `cam_out_data` port buffers, three on the camera reset's tie-high net), router clean, not signed off. `top-request-1` (flow of 79c72df) on the same bank: placement +8.0 ps, tree -1.8 ps, global route -228.1 ps and zero overflow, router clean after five iterations (8,316, 1,147, 547, 8, 0), final -95.0 ps setup, -38.2 ps hold slow and -30.4 ps fast, 50 slew violator lines (worst 453.3 ps; most at the `cam_out_data` port buffers). `top-route-3` on an older bank: final -45.4 ps setup, -36.6 ps hold |
 | Top sign-off | `top-unchain-1`, whole (`-j 4`, 4 h 23 min, at ec199b1): SIGNOFF OPEN, 26 checks pass (DRC, LVS, power 454.4 mW, IR 1.93% VSS and 1.78% VDD, equivalence, bench, mutants, crossings, grid, routing, SDC, exceptions, levels, goals among them); open on pending rows: setup -39.9 ps (160 endpoints), hold -5.6 ps SS and -3.4 ps FF (4 endpoints each), slew over on 19 pins at SS (worst 497.3 ps, the camera reset's tie-high net), port skew core_clk 75.4 ps (one register) and cam_clk 51.0 ps (limit 50), and the record. `top-request-1` (`signoff run signoff/ilmenite_occ.toml -j 6`, 2 h 35 min, no swap, 23.8 GB of summed resident memory at most): SIGNOFF FAIL, 23 checks pass, LVS (no short), DRC on the sampled windows, power (454.1 mW), IR (2.02% VDD, 2.04% VSS), parasitics, equivalence, bench, coverage, gate-level simulation, mutants, crossings, grid and routing among them; ir, drc and parasitics failed only on pending rows that no longer applied (removed); open are setup and hold, 43 slew pins, core_clk's port skew (82.8 ps) and the record (runs/closure_3.rst) |
