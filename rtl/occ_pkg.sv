@@ -2,7 +2,7 @@
 package occ_pkg;
 
   // QUEUE SIZING
-  localparam int QUEUE_DEPTH = 24;                // accepted range 8 to 24
+  localparam int QUEUE_DEPTH = 16;                // accepted range 8 to 24
 
   // VOLUME
   localparam int BANKS = 8;
