@@ -97,7 +97,7 @@ recorded yet. Flat timing puts the banks' registers
 55 to 81 ps ahead of the top's at SS in `top-request-1` and 22 to 43 ps
 ahead in `top-unchain-1` (within the 46.3 ps), where it fails on setup
 (-54.6 ps, a scan connection between banks) and hold (-29.6 / -9.0 ps)
-(runs/closure_4.rst). The top's revision `eco1120` is not built.
+(runs/closure_4.rst). The top's revision `eco1120` is not built, and the precondition of its plan is not met: spine transit must close at 892.9 ps on the routed base, since an ECO of 3% of the top's instances cannot repair a whole bus, and the last routed top (`top-unchain-1`) reads -72.9 ps there on the spine paths themselves.
 CI passed in a fresh clone at commit f895a93 (11 of 11 steps, 17 minutes), which has the output buffer of R25, the new bench checks and the global route and ECO changes; later commits change records and this README only.
 
 | item | state |
@@ -129,7 +129,7 @@ clocks, 5% derates, 10% on the SRAM and 27.8 ps of setup uncertainty.
 | outline | about 2:1 | 822.3 x 367.7 um (2.24:1) | `top-place-1` |
 | placed setup slack, 925.9 ps | no worse than -46 ps | bank +0.4 ps, top +4.8 ps | `bank-place-2`, `top-place-4` |
 | placed setup slack, 892.9 ps | reported | bank -23.9 ps, top -28.2 ps | `bank-place-2`, `top-place-4` |
-| spine transit, 892.9 ps | met on the routed base | +4.5 ps worst (placed) | `top-place-1` |
+| spine transit, 892.9 ps | met on the routed base | **missed**: -72.9 ps worst once routed and extracted, on the far banks' `rsp_valid` and `rsp_data` across about 700 um of spine into the read gather; no later top is routed | `top-unchain-1` |
 | SLVT share | at most 28% per level | bank 2.9%, top 4.6% (final databases) | `bank-route-15`, `top-route-3` |
 | static IR drop, top share | 2.5% | 2.02% VDD, 2.04% VSS in sign-off at the bumps, workload activity (1.59% on the floor plan's grid with estimated loads, `top-route-3`) | `top-request-1` |
 | static IR drop, bank share | 0.5% | 0.29% VDD, 0.30% VSS in sign-off, workload activity, 54.1 mW | `bank-route-17` |
