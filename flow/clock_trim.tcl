@@ -204,3 +204,89 @@ proc nearest_tap {taps x y target buffer_delay} {
   }
   return $best
 }
+
+# CLOCK BRANCHES
+# Gated and ungated registers of one clock are brought to the same mean
+# arrival at the slow corner. If the gated registers arrive late, every
+# subtree that holds ungated registers only is delayed at its input;
+# otherwise each gate is delayed at its clock pin. The camera clock, whose
+# registers all lie on port paths, had its two stages 57 ps apart in the
+# extraction of top-route-2.
+proc balance_clock_branches {root_net} {
+  update_clock_timing
+  set gates [dict create]
+  set ungated {}
+  walk_clock_sinks $root_net "" gates ungated
+  set gated {}
+  dict for {gate pins} $gates {
+    lappend gated {*}$pins
+  }
+  set ungated_mean [mean_pin_arrival $ungated]
+  set gated_mean [mean_pin_arrival $gated]
+  if {$ungated_mean eq "" || $gated_mean eq ""} {
+    return
+  }
+  set late [expr {$gated_mean - $ungated_mean}]
+  set step $::env(CLOCK_BUFFER_STEP)
+  set added 0
+  if {$late > $step / 2} {
+    foreach iterm [ungated_inputs $root_net] {
+      incr added [insert_clock_delay $iterm $late $step]
+    }
+  } elseif {$late < -$step / 2} {
+    dict for {gate pins} $gates {
+      incr added [insert_clock_delay [$gate findITerm CLK] [expr {-$late}] $step]
+    }
+  }
+  puts [format "[$root_net getName]: ungated registers at %.1f ps, gated at %.1f ps: %d buffers" \
+    $ungated_mean $gated_mean $added]
+  update_clock_timing
+}
+
+# Input pins of the largest subtrees below a net that reach no clock gate,
+# and the register clock pins on nets that also feed a gate.
+proc ungated_inputs {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|INV)} $master]} {
+      set gates [dict create]
+      set below {}
+      walk_clock_sinks [[$inst findITerm Y] getNet] "" gates below
+      if {[dict size $gates] == 0 && [llength $below] > 0} {
+        lappend found $iterm
+      } elseif {[dict size $gates] > 0 && [llength $below] > 0} {
+        lappend found {*}[ungated_inputs [[$inst findITerm Y] getNet]]
+      }
+    } elseif {[regexp {^(SDF|DFF)} $master]} {
+      lappend found $iterm
+    }
+  }
+  return $found
+}
+
+# Setup repair swapped the top tree's buffers to SLVT after levelling, which
+# moved the top's registers 134 ps ahead of the banks. Every buffer and
+# inverter of the core_clk tree, below the clock gates too, is therefore
+# kept from repair, once its supplies are connected (a kept cell is skipped
+# by the global connection).
+proc keep_clock_buffers {net} {
+  set count 0
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|INV)} $master]} {
+      $inst setDoNotTouch 1
+      incr count [expr {1 + [keep_clock_buffers [[$inst findITerm Y] getNet]]}]
+    } elseif {[string match ICG* $master] && [$iterm getMTerm] eq [[$inst findITerm CLK] getMTerm]} {
+      incr count [keep_clock_buffers [[$inst findITerm GCLK] getNet]]
+    }
+  }
+  return $count
+}

@@ -248,6 +248,19 @@ foreach trim $trims {
 }
 legalise
 
+# TREE KEPT FROM REPAIR
+# Repair after the tree swaps and resizes its buffers. In the bank it put
+# the root and the chain below it in SLVT and moved the ungated registers
+# from 365 to 312 ps at the slow corner, 60 ps before the gated ones, which
+# took the read request registers 72 ps before the mean (bank-depth-1).
+connect_supplies
+foreach clock {core_clk cam_clk} {
+  set port [$block findBTerm $clock]
+  if {$port ne "NULL"} {
+    puts "$clock tree buffers kept from repair: [keep_clock_buffers [$port getNet]]"
+  }
+}
+
 # CLOCK FIGURES
 # Port budgets follow the tree from here on.
 set ::clock_tree_built 1

@@ -81,7 +81,8 @@ proc rehang_late_gates {root_net} {
 # The flattened gates, and every other gate, are then brought to the
 # ungated registers' mean arrival: late ones hung earlier on the tree, and
 # early ones, these among them, trimmed by buffers ahead of their clock pins
-# (flow/clock_trim.tcl).
+# (flow/clock_trim.tcl). Gated registers that still arrive late, as the
+# queue entries did by about 40 ps at depth 16, delay the ungated subtrees.
 proc level_after_tree {} {
   set block [ord::get_db_block]
   set buffer $::env(CTS_BUFFER)
@@ -149,4 +150,5 @@ proc level_after_tree {} {
   repair_clock_nets -max_wire_length $::env(CLOCK_WIRE_LENGTH)
   update_clock_timing
   trim_clock_gates $root_net
+  balance_clock_branches $root_net
 }
