@@ -2,8 +2,9 @@
 #   FLAT_CORNER=slow FLAT_LIBS="..." sta -no_init -exit scripts/flat_timing.tcl
 # scripts/flat_timing.sh takes the Liberty lists from the Makefile and runs
 # both corners. Other inputs come from the environment: TOP_NETLIST,
-# BANK_NETLIST, TOP_SPEF, BANK_SPEF, FLAT_SDC, FLAT_OUT, and FLAT_ESTIMATE=1
-# for a run without parasitics on ideal clocks.
+# BANK_NETLIST, TOP_SPEF, BANK_SPEF, FLAT_SDC, FLAT_OUT, FLAT_PERIOD (the
+# core period in ps, else the SDC's own), and FLAT_ESTIMATE=1 for a run
+# without parasitics on ideal clocks.
 
 # INPUTS
 proc setting_or_default {name default} {
@@ -20,6 +21,7 @@ set top_spef [setting_or_default TOP_SPEF build/ilmenite_occ/final.spef]
 set bank_spef [setting_or_default BANK_SPEF build/occ_bank/final.spef]
 set sdc_file [setting_or_default FLAT_SDC constraints/ilmenite_occ.func.sdc]
 set estimate [setting_or_default FLAT_ESTIMATE 0]
+set wanted_period [setting_or_default FLAT_PERIOD ""]
 set out [setting_or_default FLAT_OUT build/checks_flat/$corner]
 file mkdir $out
 
@@ -63,6 +65,9 @@ puts "flat timing $label"
 puts "top netlist: $top_netlist"
 puts "bank netlist: $bank_netlist"
 puts "constraints: $sdc_file"
+if {$wanted_period ne ""} {
+  puts "core period: $wanted_period ps"
+}
 set needed [list TOP_NETLIST $top_netlist BANK_NETLIST $bank_netlist FLAT_SDC $sdc_file]
 if {$estimate} {
   puts "parasitics: none, clocks ideal"
@@ -176,6 +181,11 @@ if {$estimate} {
 if {!$estimate} {
   set ::clock_tree_built 1
 }
+# The project's SDC takes the core period from ::PERIOD, as sign-off's mode
+# variables set it.
+if {$wanted_period ne ""} {
+  set ::PERIOD $wanted_period
+}
 if {[catch {read_sdc $sdc_file} message]} {
   report FAIL "constraints" "could not be read: [lindex [split $message \n] 0]"
   finish
@@ -198,6 +208,17 @@ if {[llength $clock] == 0} {
   finish
 }
 set period [get_property $clock period]
+
+# An SDC that ignores the period asked for would be timed at its own, so
+# the clock is compared with it.
+if {$wanted_period ne ""} {
+  set period_matches [expr {[string is double -strict $wanted_period] && abs($period - $wanted_period) < 0.05}]
+  report [expr {$period_matches ? "pass" : "FAIL"}] "period" \
+    [format "%s %.1f ps in %s" $clock_name $period $sdc_file] "FLAT_PERIOD $wanted_period ps"
+  if {!$period_matches} {
+    finish
+  }
+}
 
 # SLACK
 # A design with no timed path gives an enormous slack, which must not pass.

@@ -159,8 +159,8 @@ expect_failure scan_top_missing '^FAIL scan: .*missing.v does not exist' \
 # parasitics. The long wire between the banks misses setup, and the late
 # clock inside the banks misses hold and the skew limit.
 flat_small() {
-  TOP_NETLIST=tests/cases/flat_top.v BANK_NETLIST=tests/cases/flat_bank.v FLAT_SDC=tests/cases/flat.sdc \
-    TOP_SPEF=$1 BANK_SPEF=$2 FLAT_OUT_ROOT=$3 FLAT_THREADS=1 scripts/flat_timing.sh
+  TOP_NETLIST=tests/cases/flat_top.v BANK_NETLIST=tests/cases/flat_bank.v FLAT_SDC=${flat_sdc:-tests/cases/flat.sdc} \
+    FLAT_PERIOD=${flat_period:-} TOP_SPEF=$1 BANK_SPEF=$2 FLAT_OUT_ROOT=$3 FLAT_THREADS=1 scripts/flat_timing.sh
 }
 expect_pass flat_good '^flat timing: pass' \
   flat_small tests/cases/flat_top.spef tests/cases/flat_bank.spef "$out/flat_good"
@@ -172,6 +172,19 @@ expect_failure flat_late_clock_skew '^FAIL +slow clock skew u_bank_0' \
   flat_small tests/cases/flat_top.spef tests/cases/flat_bank_late_clock.spef "$out/flat_late_clock"
 expect_failure flat_missing_spef '^FAIL +slow inputs .*BANK_SPEF' \
   flat_small tests/cases/flat_top.spef "$out/missing.spef" "$out/flat_missing"
+
+# A revision is timed at its own core period. The case's SDC fixes 925.9
+# ps, and its copy takes the period that the run asks for, as the project's
+# SDC does.
+flat_at_period() {
+  local flat_period=$1 flat_sdc=$2
+  flat_small tests/cases/flat_top.spef tests/cases/flat_bank.spef "$3"
+}
+sed 's/-period 925.9/-period [expr {[info exists ::PERIOD] ? $::PERIOD : 925.9}]/' tests/cases/flat.sdc > "$out/flat_period.sdc"
+expect_pass flat_period '^pass +slow period +core_clk 892.9 ps' \
+  flat_at_period 892.9 "$out/flat_period.sdc" "$out/flat_period"
+expect_failure flat_period_ignored '^FAIL +slow period +core_clk 925.9 ps' \
+  flat_at_period 892.9 tests/cases/flat.sdc "$out/flat_period_ignored"
 
 # SLVT SHARE
 # The heavy netlist has 3 SLVT cells of 8, and would pass at 3 of 15 if
