@@ -42,13 +42,27 @@ step top_eco1120_build make LEVEL=ilmenite_occ REVISION=eco1120 gds THREADS="$TH
 step top_eco1120_signoff signoff run signoff/ilmenite_occ-eco1120.toml -j "$JOBS"
 
 # OWN CHECKS ON THE LAYOUT
-step flat_timing scripts/flat_timing.sh slow fast
-step slvt openroad -exit -no_init -threads 2 scripts/check_slvt.tcl
-step floorplan env BANK_ODB=build/occ_bank/final.odb TOP_ODB=build/ilmenite_occ/final.odb REQUIRE_TOP=1 \
-  openroad -exit -no_init -threads 2 scripts/check_floorplan.tcl
-step scan_bank env BANK_ODB=build/occ_bank/final.odb scripts/scan_shift_sim.sh occ_bank
-step scan_top env TOP_NETLIST=build/ilmenite_occ/final.v BANK_NETLIST=build/occ_bank/final.v \
-  scripts/scan_shift_sim.sh ilmenite_occ
+# Each revision is checked on its own databases, netlists and parasitics at
+# its own core period. A revision that was not built fails here too.
+for revision in base eco1120; do
+  case "$revision" in
+    base) suffix="" period=925.9 ;;
+    *) suffix="_$revision" period=892.9 ;;
+  esac
+  bank=build/occ_bank$suffix
+  top=build/ilmenite_occ$suffix
+  step "flat_timing$suffix" env FLAT_PERIOD="$period" FLAT_OUT_ROOT="build/checks_flat$suffix" \
+    TOP_NETLIST="$top/final.v" BANK_NETLIST="$bank/final.v" TOP_SPEF="$top/final.spef" BANK_SPEF="$bank/final.spef" \
+    scripts/flat_timing.sh slow fast
+  step "slvt$suffix" env BANK_ODB="$bank/final.odb" TOP_ODB="$top/final.odb" \
+    openroad -exit -no_init -threads 2 scripts/check_slvt.tcl
+  step "floorplan$suffix" env BANK_ODB="$bank/final.odb" TOP_ODB="$top/final.odb" REQUIRE_TOP=1 \
+    openroad -exit -no_init -threads 2 scripts/check_floorplan.tcl
+  step "scan_bank$suffix" env BANK_ODB="$bank/final.odb" SCAN_OUT="build/checks/scan/occ_bank$suffix" \
+    scripts/scan_shift_sim.sh occ_bank
+  step "scan_top$suffix" env TOP_NETLIST="$top/final.v" BANK_NETLIST="$bank/final.v" SCAN_OUT="build/checks/scan/ilmenite_occ$suffix" \
+    scripts/scan_shift_sim.sh ilmenite_occ
+done
 step fourstate scripts/fourstate_sim.sh
 
 echo "signoff_all: $passed passed, $failed failed"
