@@ -124,10 +124,10 @@ $(LEVEL_DIR)/9_eco.odb: $(LEVEL_DIR)/9_eco.hash
 # continuous beside cells of that flavour.
 export FILL_CELLS ?= $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 export RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
-FINAL_SCRIPTS := flow/common.tcl flow/final.tcl $(LAYER_SCRIPTS)
+FINAL_SCRIPTS := flow/common.tcl flow/repair.tcl flow/report.tcl flow/final.tcl $(LAYER_SCRIPTS)
 
 $(LEVEL_DIR)/final.hash: $(LEVEL_DIR)/9_eco.odb $(FINAL_SCRIPTS) $(SDC_FILES) FORCE
-	$(call hash,$(FILL_CELLS) $(PERIOD))
+	$(call hash,$(FILL_CELLS) $(PERIOD) $(JUDGE_PERIOD) $(SLVT_LIMIT))
 
 $(LEVEL_DIR)/final.odb: $(LEVEL_DIR)/final.hash
 	$(call run,final,$(call openroad_run,flow/final.tcl))

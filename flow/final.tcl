@@ -1,5 +1,13 @@
 source flow/common.tcl
+source flow/repair.tcl
+source flow/report.tcl
 load_stage $level_dir/9_eco.odb
+
+# SLVT SHARE
+# The ECO rounds resize and add cells after the tree stage's check, so the
+# share is checked again on the database that they leave. It is counted
+# before fill, as at placement and the tree stage.
+check_slvt [report_stage final_eco]
 
 # FILL
 # Placement blockages are removed first, so that every row is filled and
