@@ -37,7 +37,7 @@ finish() {
 
 # FUNCTION AT BOTH LEVELS
 start top_function signoff run signoff/ilmenite_occ.toml --only lock,design,bench,mutants -j 4 --out build/signoff/ci_top
-start bank_function signoff run signoff/occ_bank.toml --only lock,design,bench -j 2 --out build/signoff/ci_bank
+start bank_function signoff run signoff/occ_bank.toml --only lock,design,bench,mutants -j 2 --out build/signoff/ci_bank
 
 # BANK THROUGH PLACEMENT, TOP FLOOR PLAN
 # The flow stops with an error on an unconstrained endpoint, a constraint
