@@ -98,6 +98,14 @@ top-pair-1        ilmenite_occ  global route (36)    -248.4       -6992.5      -
 top-pair-2        ilmenite_occ  global route (37)    -162.9       -5478.8      -1.8      0         n/a    822.3 x 367.7 um             closure_7.rst
 top-pair-3        ilmenite_occ  global route (38)    -94.7        -1090.0      +4.0      0         n/a    822.3 x 367.7 um             closure_7.rst
 bank-grtcheck     occ_bank      global route (39)    n/a          n/a          n/a       n/a       n/a    192.3 x 138.5 um             closure_7.rst
+bench-7           ilmenite_occ  RTL bench            n/a          n/a          n/a       n/a       n/a    n/a                          queue_depth.rst
+bench-7           occ_bank      RTL bench (40)       n/a          n/a          n/a       n/a       n/a    n/a                          queue_depth.rst
+depth-8           ilmenite_occ  RTL bench (41)       n/a          n/a          n/a       n/a       n/a    n/a                          queue_depth.rst
+depth-16          ilmenite_occ  RTL bench (41)       n/a          n/a          n/a       n/a       n/a    n/a                          queue_depth.rst
+depth-24          ilmenite_occ  RTL bench (41)       n/a          n/a          n/a       n/a       n/a    n/a                          queue_depth.rst
+depth-8           occ_bank      floor plan (42)      n/a          n/a          n/a       n/a       n/a    192.3 x 133.1 um             queue_depth.rst
+depth-16          occ_bank      floor plan (42)      n/a          n/a          n/a       n/a       n/a    192.3 x 135.5 um             queue_depth.rst
+depth-24          occ_bank      floor plan (42)      n/a          n/a          n/a       n/a       n/a    192.3 x 138.5 um             queue_depth.rst
 ================  ============  ===================  ===========  ===========  ========  ========  =====  ===========================  ==========================
 
 (1) Worst spine path at 892.9 ps on a stand-in bank view.
@@ -139,5 +147,6 @@ bank-grtcheck     occ_bank      global route (39)    n/a          n/a          n
 (37) The global route stage of flow 651b092 (repeaters kept) on top-pair-1's tree stage; its setup repair ended at -75.7 ps on its own estimate; 1,339 hold buffers; hold is the worse of SS (+4.7 ps) and FF (-1.8 ps).
 (38) The global route stage of flow f895a93 (repeaters kept, a second repair on the routes of the first) on top-pair-1's tree stage; hold is the worse of SS (+8.4 ps) and FF (+4.0 ps); 1,632 hold buffers over both passes.
 (39) The bank's global route and ECO stages run again with the flow of f895a93 on a copy of bank-eco-2's stages: for each a database identical byte for byte to the signed-off bank's.
-
-The queue depth study is in ``queue_depth.rst``.
+(40) The bank's configuration, which runs the top's bench on the eight bank instances; commit cfe34e3, queue depth 16.
+(41) A scratch copy of the RTL of commit cfe34e3 with only the queue depth changed; +test=workload at seeds 1 to 5, and at depths 8 and 24 every run of the bench once.
+(42) The same scratch copy through the flow's synthesis and the bank's floor plan, which sets the outline from the cell area; not placed.
