@@ -104,7 +104,7 @@ depth-8           ilmenite_occ  RTL bench (41)       n/a          n/a          n
 depth-16          ilmenite_occ  RTL bench (41)       n/a          n/a          n/a       n/a       n/a    n/a                          queue_depth.rst
 depth-24          ilmenite_occ  RTL bench (41)       n/a          n/a          n/a       n/a       n/a    n/a                          queue_depth.rst
 depth-8           occ_bank      floor plan (42)      n/a          n/a          n/a       n/a       n/a    192.3 x 133.1 um             queue_depth.rst
-depth-16          occ_bank      floor plan (42)      n/a          n/a          n/a       n/a       n/a    192.3 x 135.5 um             queue_depth.rst
+depth-16          occ_bank      scan (42)            n/a          n/a          n/a       n/a       n/a    192.3 x 135.5 um             queue_depth.rst
 depth-24          occ_bank      floor plan (42)      n/a          n/a          n/a       n/a       n/a    192.3 x 138.5 um             queue_depth.rst
 ================  ============  ===================  ===========  ===========  ========  ========  =====  ===========================  ==========================
 
@@ -149,4 +149,4 @@ depth-24          occ_bank      floor plan (42)      n/a          n/a          n
 (39) The bank's global route and ECO stages run again with the flow of f895a93 on a copy of bank-eco-2's stages: for each a database identical byte for byte to the signed-off bank's.
 (40) The bank's configuration, which runs the top's bench on the eight bank instances; commit cfe34e3, queue depth 16.
 (41) A scratch copy of the RTL of commit cfe34e3 with only the queue depth changed; +test=workload at seeds 1 to 5, and at depths 8 and 24 every run of the bench once.
-(42) The same scratch copy through the flow's synthesis and the bank's floor plan, which sets the outline from the cell area; not placed.
+(42) The same scratch copy through the flow's synthesis and the bank's floor plan, which sets the outline from the cell area, and at depth 16 the scan stage; not placed.

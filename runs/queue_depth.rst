@@ -19,14 +19,15 @@ only ``QUEUE_DEPTH`` changed. The copies were not kept.
 - **Rate** (runs ``depth-8``, ``depth-16``, ``depth-24``). The bench was
   built with the sign-off command line of Verilator and run with
   ``+test=workload +period_ns=0.9259`` at seed 1, which sign-off uses, and
-  at seeds 2 to 5. At 8 and 24 the twelve runs of the bench were also run
-  once each.
+  at seeds 2 to 5. At 8 and 24 each of the twelve runs of the bench was
+  also run once, and all passed.
 - **Cost.** ``make LEVEL=occ_bank synth floorplan`` on each copy runs the
-  flow's synthesis (RVT and LVT at SS, ABC at 850 ps, buffers inserted)
-  and computes the bank outline. The copies ran the bank stages on one
-  thread instead of six, which gives the same netlist at 16 as the bank's
-  own build and the recorded outline at 24. We also repeated the method of
-  the first table of commit 1b958dc, as its description reads
+  flow's synthesis (RVT and LVT at SS, ABC at 850 ps, buffers inserted) and
+  computes the bank outline. The copies ran the bank stages on one thread
+  instead of six, which gives the same netlist at 16 as the bank's own build
+  and the recorded outline at 24. At 16 the scan stage was run too, and it
+  swapped all 1,857 flip-flops for scan flip-flops. We also repeated the
+  method of the first table of commit 1b958dc, as its description reads
   (``synth -flatten``, ``dfflibmap`` and ``abc`` on the RVT SS libraries
   without buffering, SRAMs as black boxes), with a short Yosys script
   outside the repository.
@@ -40,11 +41,14 @@ From the workload runs at seed 1::
     depth 16  sustained rate 3.7782 updates per cycle over 15743 cycles, 2000 readouts checked
     depth 24  sustained rate 3.7782 updates per cycle over 15743 cycles, 2000 readouts checked
 
-From the sign-off of the top at 16::
+From the sign-off of the top and of the bank at 16::
 
     PASS  design       14 of 14 items passed, 8 s
     PASS  bench        17 of 17 items passed, 132 s
     figures: bench_sustained_rate=3.7782 bench_cycles=18139 bench_same_word_rate=1.0579
+
+    PASS  design       14 of 14 items passed, 7 s
+    PASS  bench        15 of 15 items passed, 165 s
 
 Results
 -------
