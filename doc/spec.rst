@@ -12,11 +12,12 @@ We build the block in ASAP7 as a top level ``ilmenite_occ`` with eight
 instances (``u_bank_0`` to ``u_bank_7``) of one hardened bank partition
 ``occ_bank``. Each bank holds eight ``fakeram_256x128`` macros, so the block
 holds 64 SRAMs and about 192,000 cells (22,000 per bank and 16,000 at the top,
-by the first estimate). Measured, a bank has 9,880 logic cells in its sign-off
-(``bank-eco-2``), with its queue depth at 24, the deepest of the accepted
-range, to approach the planned bank size. The count of all levels
-(``all_levels_cells``) comes from the top's sign-off, which has not yet
-passed.
+by the first estimate). The update queue is 16 entries deep, as planned,
+because a deeper queue gives no more rate (section Queue depth). At that
+depth a bank synthesizes to 9,530 cells. The signed-off bank
+(``bank-eco-2``, 9,880 logic cells) was built at the former depth of 24.
+The count of all levels (``all_levels_cells``) comes from the top's
+sign-off, which has not yet passed.
 
 What is seen at the ports and registers, the resets and the order of
 colliding requests are given in the interface specification. This note gives
@@ -303,11 +304,19 @@ planned at 16 and accepted from 8 to 24.
 - A deeper queue absorbs longer bursts to one bank before the allocator runs
   out of credits, which is where the rate is lost.
 - Credits in transit count against the depth. An entry is counted from its
-  grant until its credit returns across the spine. The loop holds the same
-  few credits at any depth, which is a larger share of a shallow queue.
+  grant until its credit returns across the spine, and the credit can be
+  granted again seven cycles after the grant that took it. A bank that
+  takes two entries a cycle then has up to 12 credits out at any depth,
+  which is a larger share of a shallow queue.
 - The storage is 46 scan flip-flops per entry. With ``SDFHx1`` at
   1.35 x 0.27 um this is 268 um2 per bank at 16 entries, about 10% of the
   bank's cell estimate, and 134 um2 more or less for every eight entries.
+
+We keep the planned 16, which covers the credit loop with four entries to
+spare. The workload run gives 3.778 updates a cycle at 16 and at 24, and
+3.682 at 8 (runs ``depth-8``, ``depth-16`` and ``depth-24``), so 24 would
+add about 1,700 cells per bank for no rate. The cell estimate is not a
+reason for a deeper queue.
 
 Floorplan
 ---------
@@ -674,11 +683,15 @@ Status
 The first measured figures are in the run records. They replace some of the
 first estimates above:
 
-- The bank synthesizes to about 11,300 cells at a queue depth of 24, half of
-  the planned 22,000, so ``QUEUE_DEPTH`` is 24, the nearest of the accepted
-  range. Its placed outline is 192.3 x 138.5 um at 52.2% utilization.
-- The top synthesizes to about 22,300 cells, and the placed die is
-  822.3 x 367.7 um with channels of 10.8 um.
+- The bank synthesizes to 9,530 cells at the planned queue depth of 16,
+  well under the estimated 22,000, and its outline is 192.3 x 135.5 um.
+  The banks placed and routed so far were built at a depth of 24, with
+  about 11,300 cells and an outline of 192.3 x 138.5 um at 52.2%
+  utilization.
+- The top synthesizes to about 22,300 cells. Its placed die is
+  822.3 x 367.7 um with channels of 10.8 um, around banks of depth 24.
+  Around banks of depth 16 it is 822.3 x 361.8 um by the same rule (Die
+  outline from synthesis), not yet placed.
 - Placed worst setup slack at 925.9 ps is +0.4 ps in the bank and +6.7 ps at
   the top. Every spine group meets 892.9 ps after placement, once each
   slice's output is registered beside its bank.
@@ -698,27 +711,30 @@ first estimates above:
   Both levels are routed in one iteration for the first pass, with their
   violations kept.
 
-Die outline at RTL freeze
-~~~~~~~~~~~~~~~~~~~~~~~~~
+Die outline from synthesis
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The bank's outline follows from its SRAM row and the 52% utilization:
+The bank's outline follows from its SRAM row and the 52% utilization, at a
+queue depth of 16:
 
 - Width: four pairs of SRAMs, each pair 2 x 16.72 um with a 13.55 um pin
   channel (460 wires at 70% of 48.6 vertical tracks a micron), is
   188.03 um of core.
-- Height: 1,650 um2 of cells (with the scan flops), 11,236 um2 of SRAMs
-  and about 211 um2 of taps make 13,097 um2. At 52% that is 25,187 um2,
-  or 133.95 um over the core width, 134.19 um on the row grid.
-- With a 2.16 um margin the bank is 192.35 x 138.51 um.
+- Height: 1,386 um2 of cells (with the scan flops), 11,236 um2 of SRAMs
+  and about 208 um2 of taps make 12,830 um2. At 52% that is 24,673 um2,
+  or 131.22 um over the core width, which is 486 rows.
+- With a 2.16 um margin the bank is 192.35 x 135.54 um.
 
 The top places four bank columns with 10.8 um channels and a 10.26 um
 ring, and two rows around a 70.2 um spine:
 
 - Width: 4 x 192.35 + 3 x 10.8 + 2 x 10.26 = 822.3 um.
-- Height: 2 x 138.51 + 70.2 + 2 x 10.26 = 367.7 um.
+- Height: 2 x 135.54 + 70.2 + 2 x 10.26 = 361.8 um.
 
-The die is 822.3 x 367.7 um (0.302 mm2, 2.24:1), against the 800 x 378 um
-estimated from 186 x 144 um banks.
+The die is 822.3 x 361.8 um (0.298 mm2, 2.27:1), against the 800 x 378 um
+estimated from 186 x 144 um banks. At the former depth of 24 the cells
+took 1,650 um2, the bank was 192.35 x 138.51 um and the die
+822.3 x 367.7 um, which is the outline of every routed run so far.
 
 RTL freeze
 ~~~~~~~~~~
@@ -727,4 +743,7 @@ RTL freeze is declared at commit 72827b0. Its last two changes came from
 the first clock tree of the top: clock-gate enables from registered state
 only (R20), and the bank scan chains ending beside the west scan pins.
 From here an RTL change needs a reason from a report, a review or a failing
-test, and coverage is part of CI.
+test, and coverage is part of CI. Commit cfe34e3 returned ``QUEUE_DEPTH``
+from 24 to the planned 16 after freeze, because 24 had been chosen to
+approach the cell estimate, and logic added to reach a size is out of
+scope (section Queue depth).
