@@ -305,9 +305,9 @@ planned at 16 and accepted from 8 to 24.
   out of credits, which is where the rate is lost.
 - Credits in transit count against the depth. An entry is counted from its
   grant until its credit returns across the spine, and the credit can be
-  granted again seven cycles after the grant that took it. A bank that
-  takes two entries a cycle then has up to 12 credits out at any depth,
-  which is a larger share of a shallow queue.
+  granted again seven cycles after the grant that took it. To keep taking
+  two entries a cycle, a bank needs 12 credits in transit whatever its
+  depth, which is a larger share of a shallow queue.
 - The storage is 46 scan flip-flops per entry. With ``SDFHx1`` at
   1.35 x 0.27 um this is 268 um2 per bank at 16 entries, about 10% of the
   bank's cell estimate, and 134 um2 more or less for every eight entries.

@@ -97,20 +97,18 @@ Why the rate stops at 16
 The workload's rate is set by the allocator. A beat with three or four
 lanes in one bank takes a second cycle, which limits four random lanes to
 about 3.78 updates a cycle (specification, section Sustained rate). At 16
-and 24 the five seeds give the same rate to the last digit, so no bank ran
-out of credits at 16 in these runs, and the extra eight entries of 24 were
-never used.
+and 24 the five seeds give the same rate to the last digit, so the eight
+entries that 24 adds made no difference in these runs.
 
 The depth matters where credits are in transit. By the RTL's register
 stages, a credit taken by a grant can be granted again seven cycles later:
 the lane bus register, the slice register beside the bank, the bank's input
 register, the queue storage, the move into the head register with
-``qcr_valid``, the return register at the west end and the counter. A bank
-taking two entries a cycle therefore has up to 12 credits out. Sixteen
-entries cover that with four to spare. Eight do not, so a burst of lanes
-to one bank runs it out of credits and holds up the stream, and the
-workload loses 2.5%. It
-still meets the specification's 3.5 with 5% to spare.
+``qcr_valid``, the return register at the west end and the counter. To keep
+taking two entries a cycle, a bank therefore needs 12 credits out. Sixteen
+entries cover that with four to spare. Eight do not, so a burst of lanes to
+one bank runs it out of credits and holds up the stream, and the workload
+loses 2.5%. It still meets the specification's 3.5 with 5% to spare.
 
 Beside the depth, the workload's rate depends on:
 
