@@ -8,9 +8,10 @@ vehicle moves, and returns pairs of columns on a readout stream. We build it
 in ASAP7 as the top level ``ilmenite_occ`` with eight instances
 (``u_bank_0`` to ``u_bank_7``) of one hardened partition ``occ_bank``, each
 holding eight ``fakeram_256x128`` SRAMs. With the update queue 16 entries
-deep, the banks are 192.3 x 135.5 um and the die is 822.3 x 361.8 um (0.298
-mm2, 2.27:1). The banks stand in two rows of four around a 70.2 um spine,
-with 10.8 um channels between the columns and a 10.26 um ring. Every level
+deep, the banks are 192.3 x 135.5 um (``depth-16``) and the die is
+822.3 x 361.8 um (0.298 mm2, 2.27:1) by the top's outline rule. The banks
+stand in two rows of four around a 70.2 um spine, with 10.8 um channels
+between the columns and a 10.26 um ring. Every level
 built so far has banks of the former depth of 24, which are
 192.3 x 138.5 um in a die of 822.3 x 367.7 um (``top-place-1``,
 ``bank-place-2``). A 512-bit camera feature
@@ -326,8 +327,8 @@ Chain lengths are those of ``top-route-2`` (chains 0 to 3) and
 chains of the top (24,489 flops) and the four of the bank on ``top-route-3``
 and ``bank-route-15``. At 100 MHz a core chain loads in about 58.5 us and
 the camera chain in 10.3 us. These runs have banks of the former queue
-depth of 24. At 16 a bank holds 1,857 scan flops (the bank's scan stage on
-commit cfe34e3), 384 fewer, so each core chain of the top is about 768
+depth of 24. At 16 a bank holds 1,857 scan flops (the bank's scan stage of
+``depth-16``), 384 fewer, so each core chain of the top is about 768
 flops shorter and loads in about 51 us.
 
 ``scan_en`` and ``test_mode`` are static controls, held at 0 in ``func`` and

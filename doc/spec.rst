@@ -14,7 +14,7 @@ instances (``u_bank_0`` to ``u_bank_7``) of one hardened bank partition
 holds 64 SRAMs and about 192,000 cells (22,000 per bank and 16,000 at the top,
 by the first estimate). The update queue is 16 entries deep, as planned,
 because a deeper queue gives no more rate (section Queue depth). At that
-depth a bank synthesizes to 9,530 cells. The signed-off bank
+depth a bank synthesizes to 9,530 cells (``depth-16``). The signed-off bank
 (``bank-eco-2``, 9,880 logic cells) was built at the former depth of 24.
 The count of all levels (``all_levels_cells``) comes from the top's
 sign-off, which has not yet passed.
@@ -684,8 +684,8 @@ The first measured figures are in the run records. They replace some of the
 first estimates above:
 
 - The bank synthesizes to 9,530 cells at the planned queue depth of 16,
-  well under the estimated 22,000, and its outline is 192.3 x 135.5 um.
-  The banks placed and routed so far were built at a depth of 24, with
+  well under the estimated 22,000, and its outline is 192.3 x 135.5 um
+  (``depth-16``). The banks placed and routed so far were built at a depth of 24, with
   about 11,300 cells and an outline of 192.3 x 138.5 um at 52.2%
   utilization.
 - The top synthesizes to about 22,300 cells. Its placed die is
@@ -715,7 +715,7 @@ Die outline from synthesis
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The bank's outline follows from its SRAM row and the 52% utilization, at a
-queue depth of 16:
+queue depth of 16 (``depth-16``, the floor plan's own figures):
 
 - Width: four pairs of SRAMs, each pair 2 x 16.72 um with a 13.55 um pin
   channel (460 wires at 70% of 48.6 vertical tracks a micron), is
