@@ -685,9 +685,9 @@ first estimates above:
 
 - The bank synthesizes to 9,530 cells at the planned queue depth of 16,
   well under the estimated 22,000, and its outline is 192.3 x 135.5 um
-  (``depth-16``). The banks placed and routed so far were built at a depth of 24, with
-  about 11,300 cells and an outline of 192.3 x 138.5 um at 52.2%
-  utilization.
+  (``depth-16``). The banks placed and routed so far were built at a depth
+  of 24, with about 11,300 cells and an outline of 192.3 x 138.5 um at
+  52.2% utilization.
 - The top synthesizes to about 22,300 cells. Its placed die is
   822.3 x 367.7 um with channels of 10.8 um, around banks of depth 24.
   Around banks of depth 16 it is 822.3 x 361.8 um by the same rule (Die
