@@ -100,6 +100,7 @@ top-pair-3        ilmenite_occ  global route (38)    -94.7        -1090.0      +
 bank-grtcheck     occ_bank      global route (39)    n/a          n/a          n/a       n/a       n/a    192.3 x 138.5 um             closure_7.rst
 bench-7           ilmenite_occ  RTL bench            n/a          n/a          n/a       n/a       n/a    n/a                          queue_depth.rst
 bench-7           occ_bank      RTL bench (40)       n/a          n/a          n/a       n/a       n/a    n/a                          queue_depth.rst
+mutants-8         ilmenite_occ  RTL mutants          n/a          n/a          n/a       n/a       n/a    n/a                          queue_depth.rst
 depth-8           ilmenite_occ  RTL bench (41)       n/a          n/a          n/a       n/a       n/a    n/a                          queue_depth.rst
 depth-16          ilmenite_occ  RTL bench (41)       n/a          n/a          n/a       n/a       n/a    n/a                          queue_depth.rst
 depth-24          ilmenite_occ  RTL bench (41)       n/a          n/a          n/a       n/a       n/a    n/a                          queue_depth.rst

@@ -31,9 +31,10 @@ only ``QUEUE_DEPTH`` changed. The copies were not kept.
   (``synth -flatten``, ``dfflibmap`` and ``abc`` on the RVT SS libraries
   without buffering, SRAMs as black boxes), with a short Yosys script
   outside the repository.
-- **Sign-off at 16** (run ``bench-7``). ``signoff run
+- **Sign-off at 16** (runs ``bench-7`` and ``mutants-8``). ``signoff run
   signoff/ilmenite_occ.toml --only design,bench -j 3`` and ``signoff run
-  signoff/occ_bank.toml --only design,bench -j 2`` on commit cfe34e3.
+  signoff/occ_bank.toml --only design,bench -j 2`` on commit cfe34e3, then
+  ``--only coverage,mutants -j 3`` on the top's configuration.
 
 From the workload runs at seed 1::
 
@@ -49,6 +50,27 @@ From the sign-off of the top and of the bank at 16::
 
     PASS  design       14 of 14 items passed, 7 s
     PASS  bench        15 of 15 items passed, 165 s
+
+Coverage and mutants at 16::
+
+    PASS  coverage     3 of 3 items passed, 210 s
+    PASS  mutants      2 of 2 items passed, 612 s
+    note: survivor 2 (all): rtl/occ_read_gather.sv:248: u_read_gather.slot_push stuck at 1 as the condition of 'slot_push ? write_slot : '0', in the logic of u_read_gather.slot_write
+    note: survivor 93 (control): rtl/occ_recycle_sched.sv:177: 'state == ISSUE' stuck at 1, in the logic of u_alloc.command_valid
+
+Coverage is 100% of lines and 99.6% of branches, and the mutants give 29
+of 30 and 19 of 20, against 30 of 30 and 19 of 20 at 24 (``mutants-6``).
+Both bars are met. The queue entries are among the places that the draw
+picks from, so this draw need not be the one at 24, and whether survivor
+2 was drawn there is not recorded. By our reading, the mutant loads the
+slot under the write pointer in every cycle. That matters only when all
+eight slots are full, since the pointer then stands on the oldest beat,
+and the idle OR bus writes zeros over it. The bench fills the buffer only
+in ``readout``, with ``rdo_tready`` held at 0, and there it reads random
+columns of the window, which are mostly still all zero, so the
+overwritten beat looks right. The depth plays no part in this. A full
+buffer of columns with known non-zero words should catch it, and the
+bench has not been changed here.
 
 Results
 -------
@@ -151,7 +173,6 @@ Not run
 - The die at 16 is computed with the top floor plan's rule (two bank
   heights, the 70.2 um spine and two 10.26 um rings), not from a floor plan
   run.
-- Coverage and mutants were not run at 16.
 - Only the specification's workload was measured. Traffic that gathers
   its lanes in fewer banks than the uniform spread leans harder on the
   depth, and the bench has no such run.
