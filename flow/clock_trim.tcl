@@ -113,7 +113,9 @@ proc delay_chain {net} {
   return $chain
 }
 
-proc trim_clock_gates {root_net} {
+# Register clock pins below a root, by gate and ungated, and every gated
+# pin: {gates ungated gated}.
+proc clock_sinks {root_net} {
   set gates [dict create]
   set ungated {}
   walk_clock_sinks $root_net "" gates ungated
@@ -121,6 +123,11 @@ proc trim_clock_gates {root_net} {
   dict for {gate pins} $gates {
     lappend gated {*}$pins
   }
+  return [list $gates $ungated $gated]
+}
+
+proc trim_clock_gates {root_net} {
+  lassign [clock_sinks $root_net] gates ungated gated
   set ungated_mean [mean_pin_arrival $ungated]
   set gated_mean [mean_pin_arrival $gated]
   set chain [delay_chain $root_net]
@@ -214,13 +221,7 @@ proc nearest_tap {taps x y target buffer_delay} {
 # extraction of top-route-2.
 proc balance_clock_branches {root_net} {
   update_clock_timing
-  set gates [dict create]
-  set ungated {}
-  walk_clock_sinks $root_net "" gates ungated
-  set gated {}
-  dict for {gate pins} $gates {
-    lappend gated {*}$pins
-  }
+  lassign [clock_sinks $root_net] gates ungated gated
   set ungated_mean [mean_pin_arrival $ungated]
   set gated_mean [mean_pin_arrival $gated]
   if {$ungated_mean eq "" || $gated_mean eq ""} {
