@@ -270,10 +270,10 @@ module ilmenite_occ_tb;
     rdq_fired = 1'b0;
     if (core_rst_n !== 1'b1) begin
       core_reset_edges++;
+      if (upd_tready !== 1'b0 || rdq_tready !== 1'b0)
+        fail($sformatf("reset edge %0d, %0.3f ns after core_rst_n fell: upd_tready %b rdq_tready %b with upd_tvalid %b rdq_tvalid %b, expected 0",
+                       core_reset_edges, $realtime - core_reset_time, upd_tready, rdq_tready, upd_tvalid, rdq_tvalid));
       if (core_reset_edges == 1) begin
-        // A transfer at the first edge of a reset may be taken, and is lost.
-        upd_fired = upd_tvalid && upd_tready === 1'b1;
-        rdq_fired = rdq_tvalid && rdq_tready === 1'b1;
         core_reset_cycle = core_cycle;
         model.reset();
         outstanding.delete();
@@ -284,9 +284,8 @@ module ilmenite_occ_tb;
         previous_beat = '0;
       end else begin
         core_checks = 1'b1;
-        if (upd_tready !== 1'b0 || rdq_tready !== 1'b0 || rdo_tvalid !== 1'b0)
-          fail($sformatf("reset edge %0d: upd_tready %b rdq_tready %b rdo_tvalid %b, expected 0", core_reset_edges,
-                         upd_tready, rdq_tready, rdo_tvalid));
+        if (rdo_tvalid !== 1'b0)
+          fail($sformatf("reset edge %0d: rdo_tvalid %b, expected 0", core_reset_edges, rdo_tvalid));
       end
     end else begin
       if (core_reset_edges > 0) begin
@@ -296,6 +295,14 @@ module ilmenite_occ_tb;
       if (core_checks)
         core_edge();
     end
+  end
+
+  // The readies fall with core_rst_n, before any core_clk edge.
+  always @(negedge core_rst_n) begin
+    #(0.01);
+    if (upd_tready !== 1'b0 || rdq_tready !== 1'b0)
+      fail($sformatf("upd_tready %b rdq_tready %b with upd_tvalid %b rdq_tvalid %b 10 ps after core_rst_n fell, expected 0",
+                     upd_tready, rdq_tready, upd_tvalid, rdq_tvalid));
   end
 
   task automatic core_edge();
@@ -760,6 +767,13 @@ module ilmenite_occ_tb;
       fail($sformatf("STATUS %08h in a quiet block", value));
   endtask
 
+  task automatic request_prior_write(logic [31:0] value);
+    reg_we = 1'b1;
+    reg_addr = ADDR_PRIOR;
+    reg_wdata = value;
+    reg_req = 1'b1;
+  endtask
+
   // RESETS
   task automatic core_reset_pulse(real cycles);
     core_rst_n = 1'b0;
@@ -779,6 +793,23 @@ module ilmenite_occ_tb;
     reg_rst_n = 1'b0;
     #(cycles * reg_period);
     reg_rst_n = 1'b1;
+  endtask
+
+  // A register-port reset of minimum length, in which the host lowers
+  // reg_req just after the first reg_clk edge, the latest it may.
+  task automatic reg_reset_late_host();
+    reg_rst_n = 1'b0;
+    fork
+      begin
+        #(REG_RESET_CYCLES * reg_period);
+        reg_rst_n = 1'b1;
+      end
+      begin
+        @(posedge reg_clk);
+        #(0.1 * reg_period);
+        reg_req = 1'b0;
+      end
+    join
   endtask
 
   // Asserted a fraction of a period after a falling edge, so that exactly the minimum number of rising edges is seen.
@@ -1462,9 +1493,36 @@ module ilmenite_occ_tb;
     end
   endtask
 
+  // Both streams busy, and core_rst_n falls a given time before an edge at
+  // which a beat and a request wait with both readies at 1. The monitor
+  // fails if either ready is still 1 after the fall.
+  task automatic core_reset_before_edge(real lead);
+    core_traffic(48, 48);
+    wait_cycles(16);
+    do begin
+      @(posedge core_clk);
+      #(0.01);
+    end while (!(upd_tready && rdq_tready && upd_tvalid && rdq_tvalid));
+    #(core_period - 0.01 - lead);
+    fork
+      core_reset_pulse(CORE_RESET_CYCLES);
+      begin
+        @(posedge core_clk);
+        if (!(upd_tvalid && rdq_tvalid))
+          fail("no beat or request waits at the first edge of the core reset");
+      end
+    join
+    after_core_reset();
+  endtask
+
   task automatic test_reset_alone();
     access_t     result;
     logic [31:0] value;
+
+    // core reset alone in full traffic, at several phases before an edge
+    core_reset_before_edge(0.6);
+    core_reset_before_edge(0.25 * core_period);
+    core_reset_before_edge(0.02 * core_period);
 
     // R5: core reset alone with queues full, after PRIOR was written
     set_prior(32'h7777_7777);
@@ -1523,10 +1581,7 @@ module ilmenite_occ_tb;
     // a PRIOR write cut by a register-port reset lands or not, and nothing else
     wait_quiet();
     @(negedge reg_clk);
-    reg_we = 1'b1;
-    reg_addr = ADDR_PRIOR;
-    reg_wdata = 32'h0F0F_0F0F;
-    reg_req = 1'b1;
+    request_prior_write(32'h0F0F_0F0F);
     @(negedge reg_clk);
     @(negedge reg_clk);
     reg_reset_pulse(REG_RESET_CYCLES);
@@ -1562,29 +1617,17 @@ module ilmenite_occ_tb;
     written = 32'h6C39_93C6 ^ 32'($rtoi(offset * 100.0));
     reg_wait_ack_low();
     @(negedge reg_clk);
-    reg_we = 1'b1;
-    reg_addr = ADDR_PRIOR;
-    reg_wdata = written;
-    reg_req = 1'b1;
+    request_prior_write(written);
     @(posedge reg_clk);
     #(offset);
     core_rst_n = 1'b0;
-    reg_rst_n = 1'b0;
     core_reset_time = $realtime;
     fork
       begin
         #(CORE_RESET_CYCLES * core_period);
         core_rst_n = 1'b1;
       end
-      begin
-        #(REG_RESET_CYCLES * reg_period);
-        reg_rst_n = 1'b1;
-      end
-      begin
-        @(posedge reg_clk);
-        #(0.1 * reg_period);
-        reg_req = 1'b0;
-      end
+      reg_reset_late_host();
     join
     stream_restart();
     wait_ready();
@@ -1723,9 +1766,54 @@ module ilmenite_occ_tb;
                      result.data, 0.5 * step - 2.0, written));
   endtask
 
+  localparam real REG_FALLS [3] = '{0.5, 5.0, 9.8};
+
+  // A PRIOR write meets a register-port reset alone. The request rises
+  // either before the edge E0 (registered there) or just after it, reg_rst_n
+  // falls a given time after E0, and the host lowers reg_req just after the
+  // first edge of the reset. A write registered before the fall is made, and
+  // one first seen in the reset is not.
+  task automatic register_reset_in_write(real fall, bit registered);
+    access_t     result;
+    logic [31:0] kept;
+    logic [31:0] written;
+    logic [31:0] expected;
+    realtime     edge_time;
+    kept = model.prior;
+    written = ~kept ^ 32'($rtoi(fall * 1000.0));
+    expected = registered ? written : kept;
+    reg_wait_ack_low();
+    @(negedge reg_clk);
+    if (registered)
+      request_prior_write(written);
+    @(posedge reg_clk);
+    edge_time = $realtime;
+    if (!registered) begin
+      #(0.2);
+      request_prior_write(written);
+    end
+    #(edge_time + fall - $realtime);
+    reg_reset_late_host();
+    reg_access(1'b0, ADDR_PRIOR, '0, result);
+    if (result.data != expected)
+      fail($sformatf("PRIOR %08h after a write %s, reg_rst_n falling %0.1f ns after that edge, expected %08h",
+                     result.data, registered ? "registered at the edge before the register-port reset"
+                                             : "requested just after the last edge before the register-port reset",
+                     fall, expected));
+    model.prior = result.data;
+  endtask
+
   task automatic test_reset_register();
     access_t result;
     int      steps;
+
+    reg_write(ADDR_PRIOR, 32'h3C5A_A5C3);
+    foreach (REG_FALLS[i]) begin
+      register_reset_in_write(REG_FALLS[i], 1'b0);
+      register_reset_in_write(REG_FALLS[i], 1'b1);
+    end
+    check_all_registers();
+
     for (int step = 0; step < 18; step++)
       write_across_release(step);
 
