@@ -71,6 +71,7 @@ module occ_read_check (
   logic                      ready_down;
   logic                      ready_taken;
   logic                      ready_kept;
+  logic                      ready;                // rdq_tready before the reset gate
   logic                      accept;
   logic [14:0]               partner_x;
   logic                      inside_y;
@@ -147,11 +148,15 @@ module occ_read_check (
 
   always_ff @(posedge clk) begin
     if (!rst_early_n) begin
-      rdq_tready <= 1'b0;
+      ready <= 1'b0;
     end else begin
-      rdq_tready <= beat_taken ? ready_taken : ready_kept;
+      ready <= beat_taken ? ready_taken : ready_kept;
     end
   end
+
+  // The synchronizer's output falls with core_rst_n, so gating ready with it
+  // stops transfers from the fall of the reset rather than from the next edge.
+  assign rdq_tready = ready & rst_early_n;
 
   // WINDOW STATE
   // Origin, prior and pending range change at the same edge. The marker

@@ -32,11 +32,14 @@ module occ_reg_bridge (
   // as held data once it has seen the request.
   assign capture = reg_req & ~request;
 
+  // The late stage still runs at the first edge after reg_rst_n falls, and
+  // the host may hold reg_req until that edge. The early stage is already
+  // low then, so the request is dropped there and no new one is taken.
   always_ff @(posedge reg_clk) begin
     if (!rst_late_n) begin
       request <= 1'b0;
     end else begin
-      request <= reg_req;
+      request <= reg_req & rst_early_n;
     end
   end
 

@@ -3,7 +3,7 @@ module occ_reset_stage (
   input  logic clk,
   input  logic rst_n_in,
   input  logic test_mode,
-  output logic rst_early_n,   // ready and acknowledge registers
+  output logic rst_early_n,   // port readies, acknowledge and request registers
   output logic rst_late_n     // everything behind them
 );
 
@@ -14,8 +14,9 @@ module occ_reset_stage (
     .rst_n_out (rst_early_n)
   );
 
-  // The late copy enters reset one edge after the port registers, so a
-  // transfer is never taken at the edge where the logic behind it is cleared.
+  // The late copy enters reset at the first edge after the pin falls, by
+  // which time the ports have stopped taking transfers, and it leaves reset
+  // one edge after them.
   always_ff @(posedge clk) begin
     rst_late_n <= rst_early_n;
   end

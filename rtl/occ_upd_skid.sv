@@ -30,6 +30,7 @@ module occ_upd_skid (
   logic [3:0]            in_present;
   logic [3:0]            in_malformed;
   logic                  tail_valid;
+  logic                  ready;            // upd_tready before the reset gate
   logic                  push;
   logic                  pop;
   logic                  kept_one;
@@ -82,11 +83,15 @@ module occ_upd_skid (
 
   always_ff @(posedge clk) begin
     if (!rst_early_n) begin
-      upd_tready <= 1'b0;
+      ready <= 1'b0;
     end else begin
-      upd_tready <= accept_enable & ~tail_valid_next;
+      ready <= accept_enable & ~tail_valid_next;
     end
   end
+
+  // The synchronizer's output falls with core_rst_n, so gating ready with it
+  // stops transfers from the fall of the reset rather than from the next edge.
+  assign upd_tready = ready & rst_early_n;
 
   // ENTRY STORAGE
   // The entries have no reset, so their gates take none, which keeps the
