@@ -188,9 +188,11 @@ of every clock gate in front of a register with a reset value. The core
 minimum is longer because a register-port reset can take up to 20 ns to drop
 a registered request, and the core must still be in reset when it sees the
 request low. If ``reg_rst_n`` falls after ``core_rst_n`` while both are low,
-``core_rst_n`` must stay low for its minimum after ``reg_rst_n`` fell. The
-host must lower ``reg_req`` by the first ``reg_clk`` edge of a register-port
-reset.
+``core_rst_n`` must stay low for its minimum after ``reg_rst_n`` fell.
+``reg_req`` may still be 1 at the first ``reg_clk`` edge of a register-port
+reset and must be 0 from the second edge until release. A write whose
+request was registered at a ``reg_clk`` edge before ``reg_rst_n`` fell is
+made, and one whose request is first seen in the reset is not.
 
 After a core reset each bank clears all its words in 256 cycles, and
 ``upd_tready`` and ``rdq_tready`` stay at 0 until all banks are done. Each

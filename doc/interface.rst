@@ -258,30 +258,38 @@ the reset therefore lands in a register that is already out of reset.
 
 Core reset alone:
 
-- A transfer at the first edge after ``core_rst_n`` falls may be taken and
-  is then lost with the rest of the core state. From the second edge on,
-  ``upd_tready`` and ``rdq_tready`` are 0 and ``rdo_tvalid`` is 0.
+- ``upd_tready`` and ``rdq_tready`` are 0 from the fall of ``core_rst_n``,
+  and nothing is transferred on ``upd_`` or ``rdq_`` after it.
+  ``rdo_tvalid`` is 0 from the second edge of the reset.
 - Readouts in flight and buffered beats are lost.
 - After release, each bank writes 0 to all of its words (256 cycles).
   ``upd_tready`` and ``rdq_tready`` stay 0, and STATUS bit 0 reads 1, until
   every bank is done.
-- A register access acknowledged before the core reset completes with its
-  data from before the reset. An access requested during the core reset is
-  made after the core leaves reset, and no ``reg_ack`` rises while the core
-  is in reset. A PRIOR write requested during the reset therefore holds its
-  value after it.
+- An access requested two ``reg_clk`` cycles or more before ``core_rst_n``
+  falls is made before the reset. One requested less than that before the
+  fall is made before the reset or after the release, and one requested
+  during the reset is made after the release. No access is made in the
+  reset. An access made before the reset keeps its acknowledge and read
+  data, so ``reg_ack`` can still rise up to three ``reg_clk`` cycles after
+  the fall, in the reset or after it. The reset clears a PRIOR write made
+  so.
 - The camera bus and the reg_clk side are not affected.
 
 Camera reset alone: ``cam_out_valid`` is 0 from the second ``cam_clk``
 edge of the reset until two edges after the first valid input following
-release. Nothing else changes.
+release. Inputs at the first two ``cam_clk`` edges after ``cam_rst_n``
+rises are not passed. Every valid input from the third edge on comes out
+two edges later. Nothing else changes.
 
 Register-port reset alone: ``reg_ack`` and ``reg_rdata`` are 0 from the
-second ``reg_clk`` edge of the reset. The core side finishes an access that
-it had started: it lowers its acknowledge when it sees the request low. The
-host must lower ``reg_req`` at the latest at the first ``reg_clk`` edge of
-the reset, hold it low until release, and start a new access only when
-``reg_ack`` reads 0 after release. The first access after release is
+second ``reg_clk`` edge of the reset. ``reg_req`` may still be 1 at the
+first ``reg_clk`` edge of the reset. A write whose request was registered
+at a ``reg_clk`` edge before ``reg_rst_n`` fell is made. A write whose
+request is first seen in the reset is not made. The core side finishes an
+access that it had started and lowers its acknowledge when it sees the
+request low. The host must hold ``reg_req`` at 0 from the second
+``reg_clk`` edge of the reset until release, and start a new access only
+when ``reg_ack`` reads 0 after release. The first access after release is
 served normally.
 
 Core and register-port reset together: every register reads its reset
