@@ -129,7 +129,9 @@ takes the prior value of the recycle in all eight classes.
 - A header is not taken while an earlier recycle is still pending. The
   beat waits in the input stage, and ``upd_tready`` falls once the
   two-entry input buffer is full.
-- SLAB_COUNT counts recycled slabs, one per slab per axis.
+- SLAB_COUNT counts one per slab per axis. It counts a slab when its clear
+  command is issued to the banks, before its words are written. STATUS
+  bit 1 tells when the recycle is done.
 
 Readout
 -------
@@ -184,8 +186,12 @@ The port is a four-phase handshake on ``reg_clk``.
 3. The host lowers ``reg_req``, and the block then lowers ``reg_ack``.
 4. The host starts a new access only after it sees ``reg_ack`` at 0.
 
-An access takes about four ``reg_clk`` cycles. Register map (word
-addresses):
+``reg_ack`` rises at the fourth ``reg_clk`` edge after ``reg_req`` rises,
+and falls at the fourth edge after ``reg_req`` falls. An access requested
+within three edges of a register-port reset release takes up to three
+edges more.
+
+Register map (word addresses):
 
 =====  ===============  ======  =============================================
 addr   name             access  content
@@ -194,17 +200,27 @@ addr   name             access  content
 1      PRIOR            RW      eight signed 4-bit prior log-odds, class c in
                                 bits [4c + 3 : 4c], reset 0
 2      ORIGIN           RO      current origin, ox in [14:0], oy in [29:15]
-3      STATUS           RO      bit 0 initial clear busy, bit 1 recycle pending
-4      UPD_COUNT        RO      lanes taken inside the window (counted when taken,
-                                before they are written)
+3      STATUS           RO      bit 0 initial clear busy, bit 1 recycle
+                                pending (below)
+4      UPD_COUNT        RO      lanes taken inside the window (counted when
+                                taken, before they are written)
 5      DROP_COUNT       RO      lanes dropped outside the window
 6      MALFORMED_COUNT  RO      lanes dropped for mixed keep bits
-7      SLAB_COUNT       RO      slabs recycled
+7      SLAB_COUNT       RO      slabs whose clear command is issued
 8      READ_COUNT       RO      readout requests taken
 =====  ===============  ======  =============================================
 
-- Unmapped addresses (9 to 63) read 0 and ignore writes. Writes to RO
-  registers are ignored.
+- STATUS bit 1 (recycle pending) is 1 from a header's take until the east
+  end uses its origin and every slab of it is recycled, so also for at
+  most 16 core cycles after a header with zero step is taken.
+- A lane is taken, and counted in UPD_COUNT, DROP_COUNT or
+  MALFORMED_COUNT, when its beat leaves the input buffer. A beat that is
+  alone in the buffer after its transfer leaves it one core cycle later,
+  or two when the beat ahead of it has three or four lanes in one bank,
+  provided that the bank queues have room and no header is being turned
+  into clear commands.
+- Bits not listed read 0. Unmapped addresses (9 to 63) read 0 and ignore
+  writes. Writes to RO registers are ignored.
 - Counters are 32 bits and wrap. A counter read returns a value that
   includes every event more than 16 core cycles before ``reg_req`` rose.
 - ORIGIN changes when a header is taken.
@@ -320,7 +336,8 @@ PRIOR written while a header waits or          the header keeps PRIOR from the c
 its recycle runs                               transfer, and so do its clears and substituted
                                                words; later headers use the new value
 header while a recycle is pending              waits in the input stage, upd_tready falls
-header with zero step                          nothing recycled, origin unchanged
+header with zero step                          nothing recycled, origin unchanged, STATUS
+                                               bit 1 as given under Register port
 steps of 127, 128 and more                     127 or 128 slabs on that axis
 most negative step (-16384)                    128 slabs, starting at the new origin
 15-bit wrap                                    window and step computed modulo 2^15
