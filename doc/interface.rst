@@ -156,9 +156,9 @@ A request on ``rdq_`` names column (x, y). The response beat holds word
   request could not be held with every request in flight. With
   ``rdo_tready`` held at 1, ``rdq_tready`` stays 1, except for pauses
   while banks report that a clear or an update has waited 16 cycles for its
-  SRAM. Each report of one bank stops acceptance for two cycles, and reports
-  of several banks can join into one longer pause, which ends within 16
-  cycles.
+  SRAM. Each report of one bank stops acceptance twice for two cycles,
+  three cycles apart. Reports of several banks can join into one longer
+  pause, which ends within 16 cycles.
 - READ_COUNT counts transferred requests.
 
 A readout returns, for each word, the result of a prefix of that word's
@@ -167,6 +167,12 @@ transferred on ``upd_`` before the block became quiet (no update in any
 queue or pipeline) and before edge t, and none transferred at edge t or
 later. Between the two the order is free, but a later readout of the same
 word never returns an earlier prefix.
+
+An idle block with no recycle pending is quiet at most 128 core cycles
+after the last transfer on ``upd_`` or ``rdq_``. Under continuous traffic a
+readout includes every update and recycle transferred more than 16,100
+core cycles before its request. The Ilmenite-OCC specification derives
+this bound (section Readout age).
 
 Around a header, a readout is checked against either the old or the new
 origin. Each readout uses one origin for both words, and once a readout has

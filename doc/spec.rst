@@ -265,6 +265,67 @@ buffer at edge 8 with at most nine beats held. The testbench checks that
 bound at every arrival. A change to the credit or to the latency must keep
 it.
 
+Readout age
+-----------
+
+A readout reads its SRAM six edges after its request, so it returns every
+update that has written back by then. Under continuous traffic the
+interface specification bounds how long an update or a recycle can wait
+before that, and we derive the bound here for the slowest order of work
+ahead of one update. It holds for any pattern of readouts.
+
+Ahead of an update in its bank there can be at most:
+
+- 512 clear commands. A recycle in progress has up to 256 (128 per axis),
+  and a header waiting in the input buffer ahead of the update has up to
+  256 more. A third recycle cannot stand ahead, because the buffer holds
+  two beats and a header is not taken while a recycle is pending.
+- 22 updates: the 16 entries (``QUEUE_DEPTH``) that the bank's credit
+  covers, the queue head, the command in the clear engine and the four
+  lanes of the beat in the lane registers.
+
+A readout request reads one word in each of two banks, so readouts hold at
+most one SRAM of a bank at each edge. The starvation rule then bounds the
+time that each entry spends at the head of its queue:
+
+- An update waits at most 16 cycles before its bank reports. The two
+  pauses leave every SRAM of the bank free of readouts at 10, 11, 13 and
+  14 edges after the report. The 10 edges are one to ``rsp_starved``, one
+  to the east end's register, one to ``rdq_tready``, one to the first
+  refused transfer and six from a transfer to its SRAM read. The update
+  reads at the first freed edge, so it leaves the head within 26 cycles
+  and writes back three edges later.
+- A clear command starts writing at most three cycles after it is taken,
+  once the updates issued before it have written back. The SRAMs that are
+  not held write their two words within a few edges, so only one SRAM is
+  left when the bank reports after 16 cycles, and it writes on the first
+  two freed edges. The next entry is taken one cycle after the last write,
+  so a command takes at most 3 + 16 + 11 = 30 cycles.
+
+The banks work on the same commands in parallel. The allocator stops only
+for a bank whose credits are all in use, and that bank then has work, so
+the time adds up over the entries of the slowest bank. Each of the two
+headers adds about 20 cycles between the last clear report of the previous
+recycle and its own first clear write, and the update itself takes six
+cycles from ``upd_`` to its queue and 29 at the head and in the pipeline.
+
+======================================  =======  ======  ======
+work ahead of the update                entries  cycles  total
+======================================  =======  ======  ======
+clear commands of two recycles          512      30      15,360
+updates in the bank and lane registers  22       26      572
+header hand-over                        2        20      40
+the update itself                       1        35      35
+sum                                                      16,007
+======================================  =======  ======  ======
+
+A request at edge t reads at t + 6 and so sees an update that writes back
+by then. We give the bound as 16,100 cycles, which leaves about 100 cycles
+for the hand-over estimate. The bound is loose, because the second pause of
+a report also frees edges for the next command in the queue. A header waits
+for at most one recycle and the 22 updates, about 8,300 cycles, so the
+same bound covers recycles.
+
 Sustained rate
 --------------
 
