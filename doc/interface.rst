@@ -357,12 +357,13 @@ Scan
 ----
 
 Full scan with mux-D flip-flops. Chain i (0 to 3) runs from ``scan_in[i]``
-through the top's share of core registers and then chain i of the banks
-in the order ``u_bank_0``, 2, 4, 6, 7, 5, 3, 1, to ``scan_out[i]``. Chain 4 holds the cam_clk
-registers, chain 5 the reg_clk registers. The reset synchronizers are not
-in any chain, and ``test_mode`` = 1 bypasses them. Scan flops of ASAP7 have
-only an inverting output, so a chain may invert: the shift test compares
-with the chain's parity.
+through chain i of the banks in the order ``u_bank_0``, 2, 4, 6, 7, 5, 3,
+1, and then through the top's share of core registers to ``scan_out[i]``.
+Chain 4 holds the cam_clk registers, chain 5 the reg_clk registers. The
+stages of the reset synchronizers and of the register port's request and
+acknowledge synchronizers are in no chain. ``test_mode`` = 1 bypasses the
+reset synchronizers. Scan flops of ASAP7 have only an inverting output, so
+a chain may invert: the shift test compares with the chain's parity.
 
 Bank partition ``occ_bank``
 ---------------------------

@@ -677,15 +677,18 @@ Full scan uses mux-D flip-flops. ASAP7 has no scan flip-flop with an
 asynchronous reset, so functional registers use a synchronous reset from the
 domain's reset synchronizer.
 
-- The top has six chains. Chains 0 to 3 are core chains, each through its
-  share of the top's core registers and then chain i of the banks in the
-  order 0, 2, 4, 6, 7, 5, 3, 1, east along the upper row and back along the
-  lower one, so that it ends beside the west edge. Chain 4 holds the cam_clk registers, chain 5 the reg_clk
-  registers.
+- The top has six chains. Chains 0 to 3 are core chains. Chain i runs
+  from ``scan_in[i]`` through chain i of the banks in the order 0, 2, 4, 6,
+  7, 5, 3, 1, east along the upper row and back along the lower one to
+  ``u_bank_1`` beside the west edge. It then runs through its share of the
+  top's core registers to ``scan_out[i]``, so every bank scan pin keeps the
+  connection that the RTL gives it. Chain 4 holds the cam_clk registers,
+  chain 5 the reg_clk registers.
 - Each bank has four chains.
 - Chains never mix clocks.
-- Only the reset synchronizers stay out of the chains, and ``test_mode``
-  bypasses them.
+- The stages of the reset synchronizers and of the register port's request
+  and acknowledge synchronizers stay out of the chains. ``test_mode``
+  bypasses the reset synchronizers.
 - The scan flip-flops have an inverting output only, so a chain may invert.
   The shift simulation compares each chain against its parity.
 
