@@ -129,7 +129,9 @@ takes the prior value of the recycle in all eight classes.
 - A header is not taken while an earlier recycle is still pending. The
   beat waits in the input stage, and ``upd_tready`` falls once the
   two-entry input buffer is full.
-- SLAB_COUNT counts recycled slabs, one per slab per axis.
+- SLAB_COUNT counts one per slab per axis. It counts a slab when its clear
+  command is issued to the banks, before its words are written. STATUS
+  bit 1 tells when the recycle is done.
 
 Readout
 -------
@@ -154,9 +156,9 @@ A request on ``rdq_`` names column (x, y). The response beat holds word
   request could not be held with every request in flight. With
   ``rdo_tready`` held at 1, ``rdq_tready`` stays 1, except for pauses
   while banks report that a clear or an update has waited 16 cycles for its
-  SRAM. Each report of one bank stops acceptance for two cycles, and reports
-  of several banks can join into one longer pause, which ends within 16
-  cycles.
+  SRAM. Each report of one bank stops acceptance twice for two cycles,
+  three cycles apart. Reports of several banks can join into one longer
+  pause, which ends within 16 cycles.
 - READ_COUNT counts transferred requests.
 
 A readout returns, for each word, the result of a prefix of that word's
@@ -165,6 +167,12 @@ transferred on ``upd_`` before the block became quiet (no update in any
 queue or pipeline) and before edge t, and none transferred at edge t or
 later. Between the two the order is free, but a later readout of the same
 word never returns an earlier prefix.
+
+An idle block with no recycle pending is quiet at most 128 core cycles
+after the last transfer on ``upd_`` or ``rdq_``. Under continuous traffic a
+readout includes every update and recycle transferred more than 16,100
+core cycles before its request. The Ilmenite-OCC specification derives
+this bound (section Readout age).
 
 Around a header, a readout is checked against either the old or the new
 origin. Each readout uses one origin for both words, and once a readout has
@@ -184,8 +192,12 @@ The port is a four-phase handshake on ``reg_clk``.
 3. The host lowers ``reg_req``, and the block then lowers ``reg_ack``.
 4. The host starts a new access only after it sees ``reg_ack`` at 0.
 
-An access takes about four ``reg_clk`` cycles. Register map (word
-addresses):
+``reg_ack`` rises at the fourth ``reg_clk`` edge after ``reg_req`` rises,
+and falls at the fourth edge after ``reg_req`` falls. An access requested
+within three edges of a register-port reset release takes up to three
+edges more.
+
+Register map (word addresses):
 
 =====  ===============  ======  =============================================
 addr   name             access  content
@@ -194,17 +206,27 @@ addr   name             access  content
 1      PRIOR            RW      eight signed 4-bit prior log-odds, class c in
                                 bits [4c + 3 : 4c], reset 0
 2      ORIGIN           RO      current origin, ox in [14:0], oy in [29:15]
-3      STATUS           RO      bit 0 initial clear busy, bit 1 recycle pending
-4      UPD_COUNT        RO      lanes taken inside the window (counted when taken,
-                                before they are written)
+3      STATUS           RO      bit 0 initial clear busy, bit 1 recycle
+                                pending (below)
+4      UPD_COUNT        RO      lanes taken inside the window (counted when
+                                taken, before they are written)
 5      DROP_COUNT       RO      lanes dropped outside the window
 6      MALFORMED_COUNT  RO      lanes dropped for mixed keep bits
-7      SLAB_COUNT       RO      slabs recycled
+7      SLAB_COUNT       RO      slabs whose clear command is issued
 8      READ_COUNT       RO      readout requests taken
 =====  ===============  ======  =============================================
 
-- Unmapped addresses (9 to 63) read 0 and ignore writes. Writes to RO
-  registers are ignored.
+- STATUS bit 1 (recycle pending) is 1 from a header's take until the east
+  end uses its origin and every slab of it is recycled, so also for at
+  most 16 core cycles after a header with zero step is taken.
+- A lane is taken, and counted in UPD_COUNT, DROP_COUNT or
+  MALFORMED_COUNT, when its beat leaves the input buffer. A beat that is
+  alone in the buffer after its transfer leaves it one core cycle later,
+  or two when the beat ahead of it has three or four lanes in one bank,
+  provided that the bank queues have room and no header is being turned
+  into clear commands.
+- Bits not listed read 0. Unmapped addresses (9 to 63) read 0 and ignore
+  writes. Writes to RO registers are ignored.
 - Counters are 32 bits and wrap. A counter read returns a value that
   includes every event more than 16 core cycles before ``reg_req`` rose.
 - ORIGIN changes when a header is taken.
@@ -258,30 +280,38 @@ the reset therefore lands in a register that is already out of reset.
 
 Core reset alone:
 
-- A transfer at the first edge after ``core_rst_n`` falls may be taken and
-  is then lost with the rest of the core state. From the second edge on,
-  ``upd_tready`` and ``rdq_tready`` are 0 and ``rdo_tvalid`` is 0.
+- ``upd_tready`` and ``rdq_tready`` are 0 from the fall of ``core_rst_n``,
+  and nothing is transferred on ``upd_`` or ``rdq_`` after it.
+  ``rdo_tvalid`` is 0 from the second edge of the reset.
 - Readouts in flight and buffered beats are lost.
 - After release, each bank writes 0 to all of its words (256 cycles).
   ``upd_tready`` and ``rdq_tready`` stay 0, and STATUS bit 0 reads 1, until
   every bank is done.
-- A register access acknowledged before the core reset completes with its
-  data from before the reset. An access requested during the core reset is
-  made after the core leaves reset, and no ``reg_ack`` rises while the core
-  is in reset. A PRIOR write requested during the reset therefore holds its
-  value after it.
+- An access requested two ``reg_clk`` cycles or more before ``core_rst_n``
+  falls is made before the reset. One requested less than that before the
+  fall is made before the reset or after the release, and one requested
+  during the reset is made after the release. No access is made in the
+  reset. An access made before the reset keeps its acknowledge and read
+  data, so ``reg_ack`` can still rise up to three ``reg_clk`` cycles after
+  the fall, in the reset or after it. The reset clears a PRIOR write made
+  so.
 - The camera bus and the reg_clk side are not affected.
 
 Camera reset alone: ``cam_out_valid`` is 0 from the second ``cam_clk``
 edge of the reset until two edges after the first valid input following
-release. Nothing else changes.
+release. Inputs at the first two ``cam_clk`` edges after ``cam_rst_n``
+rises are not passed. Every valid input from the third edge on comes out
+two edges later. Nothing else changes.
 
 Register-port reset alone: ``reg_ack`` and ``reg_rdata`` are 0 from the
-second ``reg_clk`` edge of the reset. The core side finishes an access that
-it had started: it lowers its acknowledge when it sees the request low. The
-host must lower ``reg_req`` at the latest at the first ``reg_clk`` edge of
-the reset, hold it low until release, and start a new access only when
-``reg_ack`` reads 0 after release. The first access after release is
+second ``reg_clk`` edge of the reset. ``reg_req`` may still be 1 at the
+first ``reg_clk`` edge of the reset. A write whose request was registered
+at a ``reg_clk`` edge before ``reg_rst_n`` fell is made. A write whose
+request is first seen in the reset is not made. The core side finishes an
+access that it had started and lowers its acknowledge when it sees the
+request low. The host must hold ``reg_req`` at 0 from the second
+``reg_clk`` edge of the reset until release, and start a new access only
+when ``reg_ack`` reads 0 after release. The first access after release is
 served normally.
 
 Core and register-port reset together: every register reads its reset
@@ -312,7 +342,8 @@ PRIOR written while a header waits or          the header keeps PRIOR from the c
 its recycle runs                               transfer, and so do its clears and substituted
                                                words; later headers use the new value
 header while a recycle is pending              waits in the input stage, upd_tready falls
-header with zero step                          nothing recycled, origin unchanged
+header with zero step                          nothing recycled, origin unchanged, STATUS
+                                               bit 1 as given under Register port
 steps of 127, 128 and more                     127 or 128 slabs on that axis
 most negative step (-16384)                    128 slabs, starting at the new origin
 15-bit wrap                                    window and step computed modulo 2^15
@@ -326,12 +357,13 @@ Scan
 ----
 
 Full scan with mux-D flip-flops. Chain i (0 to 3) runs from ``scan_in[i]``
-through the top's share of core registers and then chain i of the banks
-in the order ``u_bank_0``, 2, 4, 6, 7, 5, 3, 1, to ``scan_out[i]``. Chain 4 holds the cam_clk
-registers, chain 5 the reg_clk registers. The reset synchronizers are not
-in any chain, and ``test_mode`` = 1 bypasses them. Scan flops of ASAP7 have
-only an inverting output, so a chain may invert: the shift test compares
-with the chain's parity.
+through chain i of the banks in the order ``u_bank_0``, 2, 4, 6, 7, 5, 3,
+1, and then through the top's share of core registers to ``scan_out[i]``.
+Chain 4 holds the cam_clk registers, chain 5 the reg_clk registers. The
+stages of the reset synchronizers and of the register port's request and
+acknowledge synchronizers are in no chain. ``test_mode`` = 1 bypasses the
+reset synchronizers. Scan flops of ASAP7 have only an inverting output, so
+a chain may invert: the shift test compares with the chain's parity.
 
 Bank partition ``occ_bank``
 ---------------------------
