@@ -229,7 +229,7 @@ module ilmenite_occ_tb;
   longint      headers_fired      = 0;
   logic [255:0] previous_beat     = '0;
   bit          strict_rdq_ready   = 1'b1;
-  bit          no_pause_expected  = 1'b0;         // no bank has a clear, or readouts on an SRAM that updates use
+  bit          no_pause_expected  = 1'b0;         // no clear or update can wait 16 cycles for its SRAM
   longint      header_cycle       = 0;            // transfer of the last header
 
   initial begin
@@ -2177,6 +2177,44 @@ module ilmenite_occ_tb;
     no_pause_expected = 1'b0;
   endtask
 
+  // Readouts alternate between one SRAM of the bank's pair and one SRAM of
+  // another pair, twelve in a row each, while one-slab headers recycle. A
+  // clear then waits at most twelve cycles for an SRAM and writes in the
+  // next gap, so no bank reports and rdq_tready never pauses. The markers
+  // fall at random points of the bursts.
+  localparam int BURST_READS = 12;
+
+  task automatic clears_beside_bursts(int bank);
+    int other;
+    int sram;
+    int other_sram;
+    int taken;
+    wait_quiet();
+    rdo_ready_pct = 100;
+    do
+      other = pick(8);
+    while (other / 2 == bank / 2);
+    sram = pick(8);
+    other_sram = pick(8);
+    for (int burst = 0; burst < 40; burst++) begin
+      one_sram_readouts(bank, sram, BURST_READS);
+      one_sram_readouts(other, other_sram, BURST_READS);
+    end
+    wait_cycles(24);
+    no_pause_expected = 1'b1;
+    for (int step = 0; step < 8; step++) begin
+      wait_cycles(20 + pick(24));
+      taken = headers_fired + 1;
+      send_step(step % 2 ? 0 : 1, step % 2 ? 1 : 0);
+      while (headers_fired < taken)
+        @(posedge core_clk);
+    end
+    if (rdq_queue.size() == 0)
+      fail("the readout bursts ended before the last header was taken, so its clear was not tested beside them");
+    wait_stream_empty();
+    no_pause_expected = 1'b0;
+  endtask
+
   // Updates under readouts in every cycle to their own SRAM: each update
   // waits 16 cycles, the bank reports, and the two pauses give it its
   // edges. That takes under 24 cycles per update, so with the queue full a
@@ -2226,6 +2264,10 @@ module ilmenite_occ_tb;
     set_prior(32'h5E5E_A1A1);
     for (int bank = 0; bank < 8; bank++)
       bank_without_pause(bank);
+
+    // clears between short readout bursts, every bank
+    for (int bank = 0; bank < 8; bank++)
+      clears_beside_bursts(bank);
 
     // readouts to one SRAM in every cycle, every bank
     for (int bank = 0; bank < 8; bank++)
