@@ -107,6 +107,8 @@ depth-24          ilmenite_occ  RTL bench (41)       n/a          n/a          n
 depth-8           occ_bank      floor plan (42)      n/a          n/a          n/a       n/a       n/a    192.3 x 133.1 um             queue_depth.rst
 depth-16          occ_bank      scan (42)            n/a          n/a          n/a       n/a       n/a    192.3 x 135.5 um             queue_depth.rst
 depth-24          occ_bank      floor plan (42)      n/a          n/a          n/a       n/a       n/a    192.3 x 138.5 um             queue_depth.rst
+mutants-bank-1    occ_bank      RTL mutants (43)     n/a          n/a          n/a       n/a       n/a    n/a                          mutants_8.rst
+mutants-bank-2    occ_bank      RTL mutants (43)     n/a          n/a          n/a       n/a       n/a    n/a                          mutants_8.rst
 ================  ============  ===================  ===========  ===========  ========  ========  =====  ===========================  ==========================
 
 (1) Worst spine path at 892.9 ps on a stand-in bank view.
@@ -151,3 +153,4 @@ depth-24          occ_bank      floor plan (42)      n/a          n/a          n
 (40) The bank's configuration, which runs the top's bench on the eight bank instances; commit cfe34e3, queue depth 16.
 (41) A scratch copy of the RTL of commit cfe34e3 with only the queue depth changed; +test=workload at seeds 1 to 5, and at depths 8 and 24 every run of the bench once.
 (42) The same scratch copy through the flow's synthesis and the bank's floor plan, which sets the outline from the cell area, and at depth 16 the scan stage; not placed.
+(43) The bank's configuration at queue depth 16, with design and bench; mutants-bank-1 on commit 94c3054, mutants-bank-2 on 1215b88 with the top's design and bench beside it.
