@@ -155,6 +155,11 @@ stuck at 1               between core cycles 9,389 and 9,567:         to 24
                          update could wait for its SRAM"
 =======================  ===========================================  ==============================
 
+The test's own guard fails when the bursts end before the last header is
+taken. With 4 bursts of each pair instead of 40, in another scratch copy,
+``pauses`` fails at core cycle 9,653 with "the readout bursts ended before
+the last header was taken, so its clear was not tested beside them".
+
 Sign-off checks
 ---------------
 
