@@ -1233,9 +1233,11 @@ module ilmenite_occ_tb;
     for (int i = 0; i < 150; i++)
       read_window(pick(WINDOW), pick(WINDOW));
     wait_stream_empty();
+    // Readouts inside and outside the window alternate while the buffer is
+    // full, so a held beat overwritten by the idle response bus shows.
     rdo_ready_pct = 0;
     for (int i = 0; i < 30; i++)
-      read_window(pick(WINDOW), pick(WINDOW));
+      read_window(pick(WINDOW) + (i % 2) * WINDOW, pick(WINDOW));
     wait_cycles(60);
     if (30 - rdq_queue.size() - rdq_tvalid > OUTPUT_BEATS)
       fail($sformatf("%0d readouts taken while rdo_tready was held at 0", 30 - rdq_queue.size() - rdq_tvalid));
