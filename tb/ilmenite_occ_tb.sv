@@ -1610,9 +1610,9 @@ module ilmenite_occ_tb;
   endtask
 
   // Both resets fall a given time after the register side has registered a
-  // PRIOR write. The host lowers reg_req one reg_clk edge into the reset,
-  // as a synchronous host does, so the request is dropped at the second
-  // edge. Whatever the timing, PRIOR reads 0 after both resets.
+  // PRIOR write, and the host lowers reg_req one reg_clk edge into the reset,
+  // as a synchronous host does. Whatever the timing, PRIOR reads 0 after
+  // both resets.
   task automatic joint_reset_in_write(real offset);
     access_t     result;
     logic [31:0] written;
