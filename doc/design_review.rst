@@ -93,7 +93,9 @@ simulations of its corner cases, and the review showed no functional fault.
        at which the skid buffer was cleared.
      - minor
      - Resets are staged. Ready and acknowledge registers enter reset one
-       cycle ahead of the logic behind them.
+       cycle ahead of the logic behind them. That still left the beat at the
+       first edge after the fall, so the port readies are now also gated by
+       the synchronizer's output and fall with ``core_rst_n`` itself.
      - ``+test=reset_together`` with each reset alone and together, asserted in
        every phase of an accepted beat, and an assertion that no handshake
        completes into logic at its reset edge.
@@ -212,6 +214,8 @@ simulations of its corner cases, and the review showed no functional fault.
      - The core minimum is 24 cycles (at least 20 ns at either clock), so
        the core sees the request low while it is still in reset. No RTL
        change. The host lowers ``reg_req`` by the first edge of its reset.
+       Since the reset mend of the port readies, the register side drops
+       the request at its first edge in reset.
      - ``+test=reset_together`` asserts both resets at minimum length at 20
        offsets after a PRIOR write is registered, with the host dropping the
        request one edge into the reset, and reads PRIOR as 0 each time.

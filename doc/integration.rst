@@ -189,7 +189,7 @@ the top logic, from a register of the top, as a synchronous reset.
 
 Each minimum covers the synchronizer, the staged reset pipeline and one edge
 of every clock gate in front of a register with a reset value. The core
-minimum is longer because a register-port reset can take up to 20 ns to drop
+minimum is longer because a register-port reset can take up to 10 ns to drop
 a registered request, and the core must still be in reset when it sees the
 request low. If ``reg_rst_n`` falls after ``core_rst_n`` while both are low,
 ``core_rst_n`` must stay low for its minimum after ``reg_rst_n`` fell.

@@ -262,12 +262,12 @@ such a gate opens while its domain's reset is asserted.
 
 The core minimum is longer than its own pipeline needs because of the
 register port. When ``reg_rst_n`` falls together with ``core_rst_n``, the
-register side drops a request that it has already registered only at its
-second ``reg_clk`` edge in reset, up to 20 ns later. The core must still be
+register side drops a request that it has already registered at its
+first ``reg_clk`` edge in reset, up to 10 ns later. The core must still be
 in reset when it sees the request low, or it would make that access after
 release. The request synchronizer takes at most two ``core_clk`` edges to
 show the request low, and the staged release takes at least two edges
-after ``core_rst_n`` rises, so 20 ns of low time are enough. 24 cycles are
+after ``core_rst_n`` rises, so 20 ns of low time leave a margin. 24 cycles are
 22.2 ns at 1.08 GHz and 21.4 ns at 1.12 GHz. If ``reg_rst_n`` falls later than
 ``core_rst_n`` while both are low, ``core_rst_n`` must stay low for its
 minimum after ``reg_rst_n`` fell.
@@ -282,7 +282,7 @@ Core reset alone:
 
 - ``upd_tready`` and ``rdq_tready`` are 0 from the fall of ``core_rst_n``,
   and nothing is transferred on ``upd_`` or ``rdq_`` after it.
-  ``rdo_tvalid`` is 0 from the second edge of the reset.
+  ``rdo_tvalid`` is 0 from the first ``core_clk`` edge after the fall.
 - Readouts in flight and buffered beats are lost.
 - After release, each bank writes 0 to all of its words (256 cycles).
   ``upd_tready`` and ``rdq_tready`` stay 0, and STATUS bit 0 reads 1, until

@@ -673,11 +673,15 @@ top-level gate enable on registered state:
   with only 55% of the cycle. The second stage is gated by the registered
   valid, so ``cam_out_data`` still holds the last valid beat.
 
-Resets are staged. The ready and acknowledge registers enter reset one edge
-ahead of the logic behind them and leave it one edge earlier too. Acceptance
-on ``upd_`` and ``rdq_`` waits for the initial clear, and a register access
-needs both stages released, so nothing is taken into logic that is still in
-reset.
+Resets are staged. Each port ready (``upd_tready``, ``rdq_tready``) is its
+ready register gated by the reset synchronizer's output, which is asserted
+asynchronously, so the ready falls with the reset pin and no transfer is
+taken at the first edge after the fall. The register port's request register
+takes no new request at the first ``reg_clk`` edge of its reset. The ready and
+acknowledge registers leave reset one edge ahead of the logic behind them.
+Acceptance on ``upd_`` and ``rdq_`` waits for the initial clear, and a
+register access needs both stages released, so nothing is taken into logic
+that is still in reset.
 
 Scan and test
 -------------
