@@ -1161,6 +1161,87 @@ module ilmenite_occ_tb;
     end
   endfunction
 
+  // FULL OUTPUT BUFFER
+  localparam int FULL_PAIRS = 16;
+
+  logic [29:0] full_pairs [FULL_PAIRS];
+
+  // Every voxel of both words of each pair takes a delta. An overwritten or
+  // repeated slot shows in the data only if the settled beats differ from
+  // zero and from the next pair's, so that is checked before any readout.
+  task automatic prepare_full_pairs();
+    logic [127:0] words [FULL_PAIRS][2];
+    bit           marked;
+
+    for (int i = 0; i < FULL_PAIRS; i++) begin
+      logic [14:0] x;
+      logic [14:0] y;
+      bit          repeated;
+      do begin
+        x = stream_ox + 15'(pick(WINDOW - 2) + 1);
+        y = stream_oy + 15'(pick(WINDOW));
+        repeated = 1'b0;
+        for (int j = 0; j < i; j++)
+          if (full_pairs[j] == {y, x} || full_pairs[j] == {y, x ^ 15'd1})
+            repeated = 1'b1;
+      end while (repeated);
+      full_pairs[i] = {y, x};
+      for (int half = 0; half < 2; half++)
+        send_updates(lane_of(x ^ 15'(half), y, 2'd0, random_delta()), lane_of(x ^ 15'(half), y, 2'd1, random_delta()),
+                     lane_of(x ^ 15'(half), y, 2'd2, random_delta()), lane_of(x ^ 15'(half), y, 2'd3, random_delta()));
+    end
+    wait_quiet();
+
+    foreach (full_pairs[i])
+      for (int half = 0; half < 2; half++)
+        words[i][half] = model.settled_word(full_pairs[i][14:0] ^ 15'(half), full_pairs[i][29:15], marked);
+    foreach (full_pairs[i])
+      for (int half = 0; half < 2; half++)
+        if (words[i][half] == '0 || words[i][half] == words[(i + 1) % FULL_PAIRS][half])
+          fail($sformatf("word %0d of pair %0d reads %032h, zero or as in the next pair, so a lost beat would not show", half,
+                         i, words[i][half]));
+  endtask
+
+  // The pairs are read in turn with rdo_tready held at 0 until all ten beats
+  // are held, then rdo_tready follows the pattern while the readouts go on.
+  task automatic full_buffer_round(string pattern, int first, int reads);
+    int waited;
+    int step;
+
+    rdo_ready_pct = 0;
+    for (int i = 0; i < reads; i++) begin
+      logic [29:0] column;
+      column = full_pairs[(first + i) % FULL_PAIRS];
+      read_column(column[14:0], column[29:15]);
+    end
+
+    // fill
+    waited = 0;
+    do begin
+      @(negedge core_clk);
+      waited++;
+      if (waited > 100)
+        fail($sformatf("%0d readouts taken with rdo_tready held at 0, fewer than the %0d beats of the output buffer",
+                       outstanding.size(), OUTPUT_BEATS));
+    end while (outstanding.size() < OUTPUT_BEATS || core_cycle < outstanding[OUTPUT_BEATS - 1].cycle + READ_LATENCY);
+    repeat (8)
+      @(negedge core_clk);
+    if (rdq_tready)
+      fail("rdq_tready is 1 with the output buffer full");
+
+    // release
+    step = 0;
+    while (rdq_queue.size() > 0 || rdq_tvalid || outstanding.size() > 0) begin
+      rdo_ready_pct = pattern[step % pattern.len()] == "1" ? 100 : 0;
+      @(posedge core_clk);
+      step++;
+      if (step > 20 * reads)
+        fail($sformatf("%0d readouts left after %0d cycles of rdo_tready pattern %s", outstanding.size() + rdq_queue.size(),
+                       step, pattern));
+    end
+    rdo_ready_pct = 100;
+  endtask
+
   task automatic test_readout();
     set_prior(32'h2468_ACE1);
 
@@ -1202,14 +1283,15 @@ module ilmenite_occ_tb;
     for (int i = 0; i < 150; i++)
       read_window(pick(WINDOW), pick(WINDOW));
     wait_stream_empty();
-    rdo_ready_pct = 0;
-    for (int i = 0; i < 30; i++)
-      read_window(pick(WINDOW), pick(WINDOW));
-    wait_cycles(60);
-    if (30 - rdq_queue.size() - rdq_tvalid > OUTPUT_BEATS)
-      fail($sformatf("%0d readouts taken while rdo_tready was held at 0", 30 - rdq_queue.size() - rdq_tvalid));
     rdo_ready_pct = 100;
-    wait_stream_empty();
+
+    // full output buffer, then rdo_tready held, toggling and in bursts
+    prepare_full_pairs();
+    full_buffer_round("1", 0, 24);
+    full_buffer_round("10", 5, 40);
+    full_buffer_round("1000", 11, 40);
+    full_buffer_round("111000000000", 3, 40);
+
     rdo_ready_pct = 70;
     rdq_rate_pct = 60;
     for (int i = 0; i < 100; i++)
