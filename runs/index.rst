@@ -107,6 +107,8 @@ depth-24          ilmenite_occ  RTL bench (41)       n/a          n/a          n
 depth-8           occ_bank      floor plan (42)      n/a          n/a          n/a       n/a       n/a    192.3 x 133.1 um             queue_depth.rst
 depth-16          occ_bank      scan (42)            n/a          n/a          n/a       n/a       n/a    192.3 x 135.5 um             queue_depth.rst
 depth-24          occ_bank      floor plan (42)      n/a          n/a          n/a       n/a       n/a    192.3 x 138.5 um             queue_depth.rst
+bench-8           ilmenite_occ  RTL bench            n/a          n/a          n/a       n/a       n/a    n/a                          mutants_9.rst
+mutants-9         ilmenite_occ  RTL mutants          n/a          n/a          n/a       n/a       n/a    n/a                          mutants_9.rst
 ================  ============  ===================  ===========  ===========  ========  ========  =====  ===========================  ==========================
 
 (1) Worst spine path at 892.9 ps on a stand-in bank view.

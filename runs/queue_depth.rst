@@ -70,7 +70,8 @@ in ``readout``, with ``rdo_tready`` held at 0, and there it reads random
 columns of the window, which are mostly still all zero, so the
 overwritten beat looks right. The depth plays no part in this. A full
 buffer of columns with known non-zero words should catch it, and the
-bench has not been changed here.
+bench has not been changed here. The record Full output buffer in the
+readout test adds that case.
 
 Results
 -------
