@@ -76,10 +76,7 @@ endif
 # The last misses are repaired on the routed database in rounds. Each round
 # is timed from the extraction of the one before, and only the changed nets
 # are routed again. Each round's figures go to reports/9_eco.txt.
-# One round met setup and hold at the bank with no router violation
-# (bank-eco-2), once a router stop on a pin without access (DRT-1231) was
-# taken up in a new session; in the same session the router had kept 413
-# violations (bank-eco-1).
+# A level sets its own count of rounds (one by default).
 export ECO_REPAIR ?= 1
 export ECO_ROUNDS ?= 1
 # Buffers strung in a row on failing paths are removed first where this is

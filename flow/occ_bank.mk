@@ -110,6 +110,12 @@ export CLOCK_BUFFER_STEP := 35
 export ROUTE_ITERATIONS := 64
 export ROUTE_VIOLATIONS_ALLOWED := 100000
 
+# TIMING ECO
+# At queue depth 16 one round left the queue write 1.6 ps short of setup and
+# 3.9 ps short of hold at FF in sign-off (bank-depth-2), so a second round
+# starts from the first one's extraction.
+export ECO_ROUNDS := 2
+
 # GLOBAL ROUTING
 # M2 is the pin-access layer of every cell and loses one track in seven to
 # the rails. At 8% reserve global routing gave it more wire than M4 and the

@@ -78,6 +78,51 @@ proc rehang_late_gates {root_net} {
   puts [format "late gates hung earlier on the tree: %d against the ungated mean of %.1f ps" $moved $target]
 }
 
+# PORT REGISTERS
+# Port budgets count from the mean of all registers. The builder hung one
+# queue input register on a leaf 106 um away, whose repeated wire clocked it
+# 55 ps after the mean at SS, over the port skew limit (bank-depth-2). Each
+# leaf's ungated port registers that arrive more than half a step off the
+# mean are hung, through a buffer beside them, from the tree net whose
+# arrival and wire bring them nearest the mean.
+proc hang_port_registers {root_net} {
+  update_clock_timing
+  set ports [port_registers]
+  lassign [clock_sinks $root_net] gates ungated gated
+  set target [mean_pin_arrival [concat $ungated $gated]]
+  set step $::env(CLOCK_BUFFER_STEP)
+  set leaves [dict create]
+  foreach iterm $ungated {
+    if {[dict exists $ports [string map {\\ {}} [[$iterm getInst] getName]]]} {
+      dict lappend leaves [[$iterm getNet] getName] $iterm
+    }
+  }
+  set taps [tree_taps $root_net]
+  set moved 0
+  dict for {net pins} $leaves {
+    set offset [expr {[mean_pin_arrival $pins] - $target}]
+    if {abs($offset) <= $step / 2.0} continue
+    set x 0.0
+    set y 0.0
+    foreach iterm $pins {
+      lassign [iterm_location $iterm] pin_x pin_y
+      set x [expr {$x + $pin_x / [llength $pins]}]
+      set y [expr {$y + $pin_y / [llength $pins]}]
+    }
+    lassign [nearest_tap $taps $x $y $target $step] tap estimate distance
+    foreach iterm $pins {
+      $iterm disconnect
+      $iterm connect $tap
+    }
+    estimate_parasitics -placement
+    clock_buffer $pins $x $y port_clkhang_$moved
+    puts [format "  leaf %-40s %3d port registers %+6.1f ps: from %s, %.1f um away, about %.0f ps for %.0f ps" \
+      $net [llength $pins] $offset [$tap getName] $distance $estimate $target]
+    incr moved
+  }
+  puts [format "port register leaves hung again: %d against the mean of %.1f ps" $moved $target]
+}
+
 # The flattened gates, and every other gate, are then brought to the
 # ungated registers' mean arrival: late ones hung earlier on the tree, and
 # early ones, these among them, trimmed by buffers ahead of their clock pins
@@ -151,4 +196,5 @@ proc level_after_tree {} {
   update_clock_timing
   trim_clock_gates $root_net
   balance_clock_branches $root_net
+  hang_port_registers $root_net
 }
