@@ -97,6 +97,17 @@ foreach {port clock bound} [list core_rst_n core_clk $period cam_rst_n cam_clk $
   set_false_path -hold -from [get_ports $port]
 }
 
+# READY GATES
+# upd_tready and rdq_tready are their ready registers gated by the core
+# reset synchronizer's output, so that they fall with core_rst_n through the
+# synchronizer's clear, an arc that the timer does not trace, so the fall
+# is not timed. The synchronizer's release never
+# reaches the ports: both ready registers are 0 when it releases and stay 0
+# until the banks' initial clear, at least 256 cycles later, which the
+# testbench checks after every core reset. Its clocked path to the two
+# ports is therefore false.
+set_false_path -from [get_cells {u_core_reset.u_sync.sync_stage?1?*}] -to [get_ports {upd_tready rdq_tready}]
+
 # REGISTER PORT CROSSING
 # The request and acknowledge each cross through a two-stage synchronizer.
 # Address, write data and we are held by the reg_clk side from before the
