@@ -261,7 +261,7 @@ Power grid and IR drop
 
 The supply enters through a flip-chip bump array on a 35 um grid centred on
 the die, with VDD and VSS in a checkerboard and 16 um pads. The sign-off
-configuration feeds the grid at 1,016 VDD and 1,008 VSS points, 4 um apart
+configuration feeds the grid at 824 VDD and 832 VSS points, 4 um apart
 on the M9 straps under each pad.
 
 - M9 carries four straps 1.6 um wide at a 4.0 um step (VDD, VSS, VDD,

@@ -178,7 +178,7 @@ where it lies in `$FLOW_HOME/platforms/asap7`.
 | `make bank-place`, `make top-place` | a level through detailed placement (`synth`, `floorplan`, `scan`, `pdn`, `gpl`, `place` as separate stages) |
 | `make bank-cts bank-grt bank-drt bank-eco bank-final bank-gds bank-views` | the bank's clock tree, routing, timing ECO (left out in the first pass), final database, GDS and its LEF and Liberty views, one corner a session; `bank-early-views` writes Liberty views of its global route, which the top's tree and routing read |
 | `make top-cts top-grt top-drt top-final top-gds` | the top's stages after placement, on the bank's early views, its routed LEF and, from the final stage, its routed views |
-| `make signoff` | both levels of both revisions to GDS, `signoff run` on each configuration, then flat timing, the SLVT check, the floor-plan check, the scan flush of both levels and the four-state simulation on what was built |
+| `make signoff` | both levels of both revisions to GDS, `signoff run` on each configuration, then on each revision flat timing, the SLVT check, the floor-plan check and the scan flush of both levels (the base at 925.9 ps, `eco1120` on its own databases, netlists and parasitics at 892.9 ps), and the four-state simulation |
 | `make LEVEL=occ_bank REVISION=eco1120 gds views` | the revision `eco1120` of a level, in `build/<level>_eco1120/`: its timing ECO rounds at 892.9 ps on the base's routed database (eco/eco1120.mk), fill, GDS and views |
 | `make handoff-views` | database, GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF by corner and SDC by mode of both levels and both revisions, in `build/handoff/` |
 | `make model` | the two Murphi models of the ordering protocol (outside CI, about two minutes) |
