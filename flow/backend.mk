@@ -126,10 +126,12 @@ FINAL_SCRIPTS := flow/common.tcl flow/repair.tcl flow/report.tcl flow/final.tcl 
 $(LEVEL_DIR)/final.hash: $(LEVEL_DIR)/9_eco.odb $(FINAL_SCRIPTS) $(SDC_FILES) FORCE
 	$(call hash,$(FILL_CELLS) $(PERIOD) $(JUDGE_PERIOD) $(SLVT_LIMIT))
 
-$(LEVEL_DIR)/final.odb: $(LEVEL_DIR)/final.hash
+# The stage writes the DEF and netlist too. They are grouped targets of its
+# rule, so that make sees them remade: as targets of their own without a
+# recipe, make kept their dates from before the stage, and the GDS of
+# bank-depth-3 was left from the run before.
+$(LEVEL_DIR)/final.odb $(LEVEL_DIR)/final.def $(LEVEL_DIR)/final.v &: $(LEVEL_DIR)/final.hash
 	$(call run,final,$(call openroad_run,flow/final.tcl))
-
-$(LEVEL_DIR)/final.def $(LEVEL_DIR)/final.v: $(LEVEL_DIR)/final.odb
 
 # GDS
 # Cells stay instances of the platform's layouts. The SRAMs have no layout
