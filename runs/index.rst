@@ -111,6 +111,12 @@ mutants-bank-1    occ_bank      RTL mutants (43)     n/a          n/a          n
 mutants-bank-2    occ_bank      RTL mutants (43)     n/a          n/a          n/a       n/a       n/a    n/a                          mutants_8.rst
 bench-8           ilmenite_occ  RTL bench            n/a          n/a          n/a       n/a       n/a    n/a                          mutants_9.rst
 mutants-9         ilmenite_occ  RTL mutants          n/a          n/a          n/a       n/a       n/a    n/a                          mutants_9.rst
+bank-depth-1      occ_bank      global route (44)    -68.3        -811.1       +0.2      0         n/a    192.3 x 135.5 um, 53.6%      closure_8.rst
+bank-depth-2      occ_bank      timing ECO (45)      -0.3         -0.3         -0.9      n/a       1      192.3 x 135.5 um             closure_8.rst
+bank-depth-3      occ_bank      timing ECO (46)      +9.0         0.0          -4.8      n/a       0      192.3 x 135.5 um, 54.8%      closure_8.rst
+eco1120-bank-3    occ_bank      timing ECO (47)      +0.5         0.0          -4.8      n/a       0      192.3 x 135.5 um             closure_8.rst
+top-reset-1       ilmenite_occ  detailed placement   -99.8        -99.8        -7.2      n/a       n/a    822.3 x 361.8 um, 72.3%      closure_8.rst
+top-reset-2       ilmenite_occ  global route (48)    -130.7       -1782.2      +5.5      0         n/a    822.3 x 361.8 um             closure_8.rst
 ================  ============  ===================  ===========  ===========  ========  ========  =====  ===========================  ==========================
 
 (1) Worst spine path at 892.9 ps on a stand-in bank view.
@@ -156,3 +162,8 @@ mutants-9         ilmenite_occ  RTL mutants          n/a          n/a          n
 (41) A scratch copy of the RTL of commit cfe34e3 with only the queue depth changed; +test=workload at seeds 1 to 5, and at depths 8 and 24 every run of the bench once.
 (42) The same scratch copy through the flow's synthesis and the bank's floor plan, which sets the outline from the cell area, and at depth 16 the scan stage; not placed.
 (43) The bank's configuration at queue depth 16, with design and bench; mutants-bank-1 on commit 94c3054, mutants-bank-2 on 1215b88 with the top's design and bench beside it.
+(44) Commit cfe34e3 (queue depth 16) and the committed flow, from synthesis; the tree stage read -52.7 ps; stopped by hand in its detailed route; hold is the worse of SS (+3.4 ps) and FF (+0.2 ps).
+(45) Flow of c59df54 (tree buffers kept from repair, branch balance) from the tree stage, one ECO round; timing from the final database; hold is the worse of SS (+15.5 ps) and FF (-0.9 ps); sign-off FAIL (setup -1.6 ps, hold -3.9 ps, port skew 55.0 ps, one short, record).
+(46) Flow of b924e59 (port registers hung again, two ECO rounds) from the tree stage; timing from the final database; hold is the worse of SS (+16.7 ps) and FF (-4.8 ps); GDS written again at 292b4a5; sign-off FAIL on hold at FF (-1.5 ps) and the record, 27 checks passing.
+(47) Revision eco1120 on bank-depth-3's ECO database, flow of 292b4a5, two rounds at 892.9 ps (WNS at 892.9 ps); timing from the final database; hold is the worse of SS (+16.7 ps) and FF (-4.8 ps).
+(48) Commit bd84cfb (the reset mend and a false path from the core reset synchronizer to the two readies) on bank-depth-3's early views and bank-depth-2's routed LEF; tree -60.9 ps; hold is the worse of SS (+7.3 ps) and FF (+5.5 ps); 1,262 hold buffers at global route.
