@@ -408,6 +408,33 @@ puts "cells kept for hold after the hold repair: [llength $hold_cells]"
 repair_setup_keeping $hold_cells 2
 report_figures "after sizing behind the hold repair" [timing_figures]
 
+# HOLD LEFTOVERS
+# The repair stops (RSZ-0064) on a few endpoints and puts its buffers
+# elsewhere, and its own estimate reads them better than the extraction
+# does: in bank-depth-3 a queue input register stayed 4.8 ps short at FF
+# after both rounds with 32 ps of setup slack at SS. Each endpoint still
+# short at FF, timed as the figures above, gets a buffer ahead of its D pin
+# where its functional setup slack at SS is over 30 ps, more than the
+# buffer takes there (about 26 ps). The endpoints are named first, since a
+# netlist change leaves the timer's paths stale.
+read_hold_constraints
+set short {}
+foreach path_end [find_timing_paths -path_delay min -corner fast -group_path_count 1000 \
+    -endpoint_path_count 1 -slack_max 0] {
+  lappend short [get_full_name [$path_end pin]]
+}
+read_constraints
+set leftovers 0
+foreach name $short {
+  set pin [get_pins $name]
+  if {[get_property $pin slack_max] < 30} continue
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list $pin] \
+    -buffer_name hold_leftover_$leftovers -net_name hold_leftover_net_$leftovers
+  incr leftovers
+}
+puts "hold endpoints given a buffer at their pin: $leftovers of [llength $short]"
+report_figures "after buffers at the hold leftovers" [timing_figures]
+
 # LEGALISATION
 # Cells that the repair did not touch are locked, so that only new and
 # resized cells move.
