@@ -96,7 +96,7 @@ round   cells            setup (SS)    hold FF    router             minutes
 
 In both rounds the hold repair ended at RSZ-0064 on a queue input register
 (``queue_entry[78]``, whose leaf arrives about 48 ps after the mean at FF)
-and added its buffers elsewhere, although the path has 45 ps of setup at
+and added its buffers elsewhere, although the path has 32 ps of setup at
 SS. Final: setup +9.0 ps, hold +16.7 / -4.8 ps.
 
 The GDS of this run was first left from bank-depth-2: make took the final
@@ -119,7 +119,11 @@ The record check fails too, on the figures of the depth-24 bank (9,530
 cells against 11,271 recorded, die 26,071 against 26,642 um2). Both stand
 on pending rows. Mending the hold needs either a leaf for the queue input
 registers that keeps its place at FF, or an ECO step that puts a buffer
-ahead of a register's D pin where the hold repair stops; neither was run.
+ahead of a register's D pin where the hold repair stops. Commit
+03fc3ca adds the second to the ECO: on this final database one ``BUFx2`` ahead of
+``queue_entry[78]`` gives +6.6 ps of hold at FF and +7.8 ps of setup
+(scratch probe, estimates on the new net), the next endpoints being -0.5
+and -0.02 ps in that probe. It has not run in an ECO route.
 
 =======================  ==============  ==============  ==============
 figure                   bank-depth-1    bank-depth-2    bank-depth-3

@@ -45,9 +45,13 @@ nearer tap (b924e59). `bank-depth-3` (flow of b924e59, two ECO rounds,
 router clean, GDS written again at 292b4a5) gives SIGNOFF FAIL at 925.9 ps: 27 checks pass (DRC, LVS, equivalence, clocks with a port skew of 27.7 ps, power 54.0 mW, IR 0.32%, gate-level simulation and mutants among them) with setup +7.1 ps, and it fails on hold at FF (-1.5 ps) and on the record, which still holds the depth-24 bank's figures.
 The timing miss is hold at FF on one queue input register (`queue_entry[78]`),
 whose leaf arrives about 48 ps after the mean at FF, and where the ECO's
-hold repair stops (RSZ-0064) although the path has 45 ps of setup slack.
-It stands on a pending row. The earlier signed-off bank (`bank-eco-2`,
-depth 24) is superseded.
+hold repair stops (RSZ-0064) although the path has 32 ps of setup slack at SS.
+It stands on a pending row. Since commit 03fc3ca the ECO gives such an
+endpoint a buffer ahead of its D pin where its setup slack allows (+6.6 ps
+of hold and +7.8 ps of setup for `queue_entry[78]` in a scratch probe on
+the final database); it has not run in an ECO route, so both bank
+revisions' figures here come from the flow of 292b4a5. The earlier
+signed-off bank (`bank-eco-2`, depth 24) is superseded.
 
 **Revision eco1120 of the bank.** Rebuilt once with the committed ECO
 script on `bank-depth-3` (`eco1120-bank-3`, commit 292b4a5: two rounds at
