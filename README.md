@@ -79,7 +79,7 @@ and `rsp_data`), and that is the precondition of the top's `eco1120` plan:
 an ECO of 3% of the top's instances cannot repair a whole bus, so spine
 transit must close on the routed base. The top's `eco1120` is not built.
 
-CI passed in a fresh clone at commit 292b4a5 (11 of 11 steps, 17 minutes), which has every RTL, testbench, constraint and flow change of this round; later commits change records, pending reasons and this README only.
+CI passed in a fresh clone at commit 3466373 (11 of 11 steps, 15 minutes), which has every RTL, testbench, constraint and flow change of this round, the ECO's buffer at hold leftovers (03fc3ca) among them; later commits change records and this README only.
 
 | item | state |
 |---|---|
