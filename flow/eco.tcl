@@ -412,15 +412,18 @@ report_figures "after sizing behind the hold repair" [timing_figures]
 # The repair stops (RSZ-0064) on a few endpoints and puts its buffers
 # elsewhere, and its own estimate reads them better than the extraction
 # does: in bank-depth-3 a queue input register stayed 4.8 ps short at FF
-# after both rounds with 32 ps of setup slack at SS. Each endpoint still
-# short at FF, timed as the figures above, gets a buffer ahead of its D pin
-# where its functional setup slack at SS is over 30 ps, more than the
-# buffer takes there (about 26 ps). The endpoints are named first, since a
-# netlist change leaves the timer's paths stale.
+# after both rounds with 32 ps of setup slack at SS. Each endpoint short of
+# the hold margin (HOLD_MARGIN) at FF, timed as the figures above, gets a
+# buffer ahead of its D pin where its functional setup slack at SS is over
+# 30 ps, more than the buffer takes there (about 26 ps). Endpoints between
+# zero and the margin count too: in bank-depth-4, round 2 left a queue input
+# at +3.9 ps by this estimate, and its route took it to -0.5 ps. The
+# endpoints are named first, since a netlist change leaves the timer's
+# paths stale.
 read_hold_constraints
 set short {}
 foreach path_end [find_timing_paths -path_delay min -corner fast -group_path_count 1000 \
-    -endpoint_path_count 1 -slack_max 0] {
+    -endpoint_path_count 1 -slack_max $::env(HOLD_MARGIN)] {
   lappend short [get_full_name [$path_end pin]]
 }
 read_constraints
