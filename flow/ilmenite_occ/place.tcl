@@ -270,3 +270,31 @@ if {!$request_registers} {
   error "no register takes rdq_tdata from its port"
 }
 puts "read request registers held beside their pins: $request_registers"
+
+# LATE RESET STAGE
+# The late core reset stage's register enables three clock gates besides
+# its synchronous loads: the register file's two near the register port at
+# the west edge, and the read check's header gate at the middle of the die.
+# A gate captures its enable 300 to 400 ps ahead of the registers. Left
+# free, the placer put the register beside the reset synchroniser at the
+# west edge, 330 um from the header gate, whose enable then missed setup by
+# 74.0 ps after the tree stage (top-reset-3), while the register file's
+# gates had 225 and 250 ps to spare. The register is held for global
+# placement halfway between them, a quarter of the die's width from the
+# west edge, just above the camera band, and legalised later with the rest.
+set late_reset {}
+foreach inst [$block getInsts] {
+  if {[string match {core_rst_late_n*} [$inst getName]] && [[$inst getMaster] isSequential]} {
+    lappend late_reset $inst
+  }
+}
+if {[llength $late_reset] != 1} {
+  error "expected one late core reset register (core_rst_late_n*), found [llength $late_reset]"
+}
+set late_reset [lindex $late_reset 0]
+set reset_x [expr {round($die_width / 4.0 * $dbu)}]
+set reset_y [expr {round(ceil(($spine_middle + $half_band) / $row_height + 1) * $row_height * $dbu)}]
+$late_reset setLocation $reset_x $reset_y
+$late_reset setPlacementStatus FIRM
+lappend held_cells $late_reset
+puts [format "late core reset register held at %.1f, %.1f um" [expr {double($reset_x) / $dbu}] [expr {double($reset_y) / $dbu}]]
