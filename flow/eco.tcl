@@ -412,14 +412,18 @@ report_figures "after sizing behind the hold repair" [timing_figures]
 # The repair stops (RSZ-0064) on a few endpoints and puts its buffers
 # elsewhere, and its own estimate reads them better than the extraction
 # does: in bank-depth-3 a queue input register stayed 4.8 ps short at FF
-# after both rounds with 32 ps of setup slack at SS. Each endpoint short of
-# the hold margin (HOLD_MARGIN) at FF, timed as the figures above, gets a
-# buffer ahead of its D pin where its functional setup slack at SS is over
-# 30 ps, more than the buffer takes there (about 26 ps). Endpoints between
-# zero and the margin count too: in bank-depth-4, round 2 left a queue input
-# at +3.9 ps by this estimate, and its route took it to -0.5 ps. The
-# endpoints are named first, since a netlist change leaves the timer's
-# paths stale.
+# after both rounds with 32 ps of setup slack at SS, and in bank-depth-4
+# round 2 left one at +3.9 ps by this estimate, which its route took to
+# -0.5 ps. Each endpoint short of the hold margin (HOLD_MARGIN) at FF,
+# timed as the figures above, gets a buffer ahead of its D pin where its
+# functional setup slack at SS is over 40 ps. The buffer takes about 30 ps
+# there and its route a little more: in bank-depth-5 one put in at over 30
+# ps of slack left its queue input at -0.9 ps. Where a buffer does not fit,
+# the low and super-low threshold buffers on the endpoint's input path,
+# through its buffers back to a port or another cell, are swapped for their
+# regular threshold twins, nearest the pin first, while its setup slack stays over 10 ps: a
+# BUFx2 takes about 3 ps longer at FF and 7 ps at SS as RVT. The endpoints
+# are named first, since a netlist change leaves the timer's paths stale.
 read_hold_constraints
 set short {}
 foreach path_end [find_timing_paths -path_delay min -corner fast -group_path_count 1000 \
@@ -428,14 +432,39 @@ foreach path_end [find_timing_paths -path_delay min -corner fast -group_path_cou
 }
 read_constraints
 set leftovers 0
+set swapped 0
 foreach name $short {
   set pin [get_pins $name]
-  if {[get_property $pin slack_max] < 30} continue
-  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list $pin] \
-    -buffer_name hold_leftover_$leftovers -net_name hold_leftover_net_$leftovers
-  incr leftovers
+  if {[get_property $pin slack_max] > 40} {
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list $pin] \
+      -buffer_name hold_leftover_$leftovers -net_name hold_leftover_net_$leftovers
+    incr leftovers
+    continue
+  }
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF[^_]*_ASAP7_75t_)(L|SL|R)$} [[$driver getMaster] getName] -> stem vt]} break
+    if {$vt ne "R"} {
+      set old [$driver getMaster]
+      set twin [[ord::get_db] findMaster ${stem}R]
+      if {$twin eq "NULL"} break
+      $driver swapMaster $twin
+      if {[get_property $pin slack_max] < 10} {
+        $driver swapMaster $old
+        break
+      }
+      incr swapped
+    }
+    set net [[$driver findITerm A] getNet]
+  }
 }
-puts "hold endpoints given a buffer at their pin: $leftovers of [llength $short]"
+puts "hold endpoints given a buffer at their pin: $leftovers of [llength $short]; buffers swapped to RVT on their input paths: $swapped"
 report_figures "after buffers at the hold leftovers" [timing_figures]
 
 # LEGALISATION
