@@ -42,10 +42,21 @@ set request_share [expr {0.80 * $period}]
 # with the misses standing. The top times the rest of the hold against the
 # bank's view, and flat timing times the path whole.
 set request_min [expr {0.05 * $period}]
+# The queue write leaves the slice registers beside the bank's pins, through
+# their clock-to-output and a pin driver, so it arrives at least 2% of the
+# period after the bank registers' mean. With 0, its input paths carried
+# three or four hold buffers each and kept 6 to 30 ps of setup at SS,
+# against hold at FF that each route moved by a few picoseconds: three ECO
+# builds of the bank ended 0.2 to 2.5 ps short at FF (bank-depth-4 to
+# bank-depth-6). At the top's tree stage of top-reset-4 (placement
+# estimates, early derates) the earliest queue write reached a bank 38.1 ps
+# after the bank registers' early mean. The top times the rest of the hold
+# against the bank's view, and flat timing times the path whole.
+set queue_min [expr {0.02 * $period}]
 
 # queue write and credit return
 set_input_delay {*}$outside -max $queue_share [get_ports {qin_valid[*] qin_data[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {qin_valid[*] qin_data[*]}]
+set_input_delay {*}$outside -min $queue_min [get_ports {qin_valid[*] qin_data[*]}]
 set_output_delay {*}$outside -max $top_share [get_ports qcr_valid]
 set_output_delay {*}$outside -min 0 [get_ports qcr_valid]
 

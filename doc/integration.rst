@@ -386,9 +386,11 @@ the same arcs, which leaves setup from a bank on the pessimistic side.
 
 In ``func`` the bank takes 70% of the period outside on ``qin_*`` and
 ``core_rst_n``, 80% on ``rdq_*``, 50% on the scan ports, ``scan_en`` and
-``test_mode``, and 85% on all other ports. Every minimum is 0 but that of
+``test_mode``, and 85% on all other ports. Every minimum is 0 but those of
 ``rdq_*``, which is 5% of the period, because the read request reaches a
-bank only after it has crossed the spine from a register of the top.
+bank only after it has crossed the spine from a register of the top, and
+of ``qin_*``, which is 2%, because the queue write passes the clock-to-output
+of a slice register and a pin driver on its way.
 
 Revision eco1120
 ----------------

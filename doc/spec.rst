@@ -556,7 +556,10 @@ an input's window, and the hold time, setup time and uncertainty take about
 70 ps more, so a 15% share leaves almost nothing for the buffers that hold
 needs behind the pin. The queue write therefore keeps 30% inside the bank,
 since its slice registers stand beside the pins, and the read request 20%.
-Outputs keep 15%.
+Outputs keep 15%. A bank counts the hold of the read request from 5% of the
+period and that of the queue write from 2%, the least time each takes from
+a register of the top; the top times the rest of the hold against the
+bank's view.
 
 The camera bus has 45% of its 1,000 ps outside each way. Inside, 550 ps less
 30 ps of uncertainty leaves 520 ps for the wire from a pin to its register

@@ -4,10 +4,19 @@
 # beside the bank's pins and leaves 30% inside, as does the reset, and the
 # read request 20%. The read request leaves a register of the top's read
 # stage and crosses the spine before it reaches a bank, so the bank counts
-# its hold from 5% of the period. Scan ports hop straight between
-# neighbouring banks and take half the period each side.
+# its hold from 5% of the period. The queue write passes the slice
+# register's clock-to-output and a pin driver, so the bank counts its hold
+# from 2% (the constraints give the reasons and figures). Scan ports hop
+# straight between neighbouring banks and take half the period each side.
 [[timing.port]]
-name = ["qin_*", "core_rst_n"]
+name = ["qin_*"]
+modes = ["func", "shift"]
+input_pct = [2, 70]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = ["core_rst_n"]
 modes = ["func", "shift"]
 input_pct = [0, 70]
 driver = "BUFx2_ASAP7_75t_R"
