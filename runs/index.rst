@@ -117,6 +117,12 @@ bank-depth-3      occ_bank      timing ECO (46)      +9.0         0.0          -
 eco1120-bank-3    occ_bank      timing ECO (47)      +0.5         0.0          -4.8      n/a       0      192.3 x 135.5 um             closure_8.rst
 top-reset-1       ilmenite_occ  detailed placement   -99.8        -99.8        -7.2      n/a       n/a    822.3 x 361.8 um, 72.3%      closure_8.rst
 top-reset-2       ilmenite_occ  global route (48)    -130.7       -1782.2      +5.5      0         n/a    822.3 x 361.8 um             closure_8.rst
+bank-depth-4      occ_bank      timing ECO (49)      +0.0         0.0          -0.5      n/a       0      192.3 x 135.5 um             closure_9.rst
+bank-depth-5      occ_bank      timing ECO (50)      -0.9         -0.9         -0.2      n/a       0      192.3 x 135.5 um             closure_9.rst
+bank-depth-6      occ_bank      timing ECO (51)      +9.1         0.0          -2.4      n/a       0      192.3 x 135.5 um             closure_9.rst
+top-reset-3       ilmenite_occ  clock tree (52)      -74.0        -591.7       +4.3      n/a       n/a    822.3 x 361.8 um             closure_9.rst
+top-reset-4       ilmenite_occ  detailed route (53)  -23.7        -96.4        -32.7     0         0      822.3 x 361.8 um             closure_9.rst
+bank-budget-1     occ_bank      timing ECO (54)      +6.6         0.0          +6.0      n/a       0      192.3 x 135.5 um             closure_9.rst
 ================  ============  ===================  ===========  ===========  ========  ========  =====  ===========================  ==========================
 
 (1) Worst spine path at 892.9 ps on a stand-in bank view.
@@ -167,3 +173,9 @@ top-reset-2       ilmenite_occ  global route (48)    -130.7       -1782.2      +
 (46) Flow of b924e59 (port registers hung again, two ECO rounds) from the tree stage; timing from the final database; hold is the worse of SS (+16.7 ps) and FF (-4.8 ps); GDS written again at 292b4a5; sign-off FAIL on hold at FF (-1.5 ps) and the record, 27 checks passing.
 (47) Revision eco1120 on bank-depth-3's ECO database, flow of 292b4a5, two rounds at 892.9 ps (WNS at 892.9 ps); timing from the final database; hold is the worse of SS (+16.7 ps) and FF (-4.8 ps).
 (48) Commit bd84cfb (the reset mend and a false path from the core reset synchronizer to the two readies) on bank-depth-3's early views and bank-depth-2's routed LEF; tree -60.9 ps; hold is the worse of SS (+7.3 ps) and FF (+5.5 ps); 1,262 hold buffers at global route.
+(49) Flow of 03fc3ca (a buffer at hold endpoints below zero after the repair), two ECO rounds on bank-depth-3's detailed route; timing from the final database; hold is the worse of SS (+16.7 ps) and FF (-0.5 ps); not signed off.
+(50) Flow of ae97a57 (the leftover step takes endpoints short of the hold margin), two ECO rounds on bank-depth-3's detailed route; timing from the final database; hold is the worse of SS (+16.7 ps) and FF (-0.2 ps); not signed off.
+(51) Flow of 635ede5 (a buffer only with over 40 ps of setup slack, else swaps to RVT), two ECO rounds on bank-depth-3's detailed route; timing from the final database; hold is the worse of SS (+16.7 ps) and FF (-2.4 ps); not signed off.
+(52) Commit 10c086c on bank-depth-3's early views and routed LEF; stopped by hand in its global route; hold +4.3 ps after the tree stage's repair.
+(53) Commit 58578bc (the late reset register held for placement); tree -55.6 ps, global route -89.0 ps (TNS -367.7 ps, hold +7.1 / +5.4 ps); timing from the extraction of the routed database before the ECO; hold is the worse of SS (-27.0 ps) and FF (-32.7 ps); its ECO round's route was still running at the end of the session.
+(54) Commit cea9a9a (the queue write's hold from 2% of the period), from placement, two ECO rounds with the flow of 635ede5; timing from the final database; hold is the worse of SS (+17.6 ps) and FF (+6.0 ps); router clean after the second round.

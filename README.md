@@ -15,7 +15,8 @@ bus passes through the block on its own clock.
 The routed top of run `top-unchain-1` (commit 4a0f543, banks of queue depth 24;
 flow/routed_picture.py on its GDS, M2 to M9; the grey M8 and M9 bump straps lie
 over everything): eight banks in two rows of four with the spine between
-them. No top is routed on the current RTL. The bank of run `bank-depth-3`
+them. The top of `top-reset-4` (current RTL) is routed, and its picture is
+not yet committed. The bank of run `bank-depth-3`
 (queue depth 16, commit 292b4a5) is in
 [runs/occ_bank_routed.png](runs/occ_bank_routed.png), and the placed
 pictures of `top-route-2` and `bank-route-8` are beside it.
@@ -33,66 +34,79 @@ on the RTL before 2125317, and depth 24 had been chosen to approach the
 plan's cell estimate, while 16 gives the same sustained rate (3.78 updates
 a cycle) for 1,741 fewer cells and 384 fewer flip-flops a bank
 (runs/queue_depth.rst). Both levels were therefore laid out again from
-synthesis in this round (runs/closure_8.rst). Each figure below names its
+synthesis in this round (runs/closure_8.rst, runs/closure_9.rst). Each figure below names its
 run, and the runs are recorded in [runs/](runs/index.rst) with the commit
 of the flow that made them.
 
 **Bank.** At depth 16 the tree stage needed two mends before the bank
-met its port skew: the tree's buffers are now kept from repair, which had
-swapped the root and chain to SLVT and moved the ungated registers 53 ps
-early (c59df54), and port registers off the mean are hung again from a
-nearer tap (b924e59). `bank-depth-3` (flow of b924e59, two ECO rounds,
-router clean, GDS written again at 292b4a5) gives SIGNOFF FAIL at 925.9 ps: 27 checks pass (DRC, LVS, equivalence, clocks with a port skew of 27.7 ps, power 54.0 mW, IR 0.32%, gate-level simulation and mutants among them) with setup +7.1 ps, and it fails on hold at FF (-1.5 ps) and on the record, which still holds the depth-24 bank's figures.
-The timing miss is hold at FF on one queue input register (`queue_entry[78]`),
-whose leaf arrives about 48 ps after the mean at FF, and where the ECO's
-hold repair stops (RSZ-0064) although the path has 32 ps of setup slack at SS.
-It stands on a pending row. Since commit 03fc3ca the ECO gives such an
-endpoint a buffer ahead of its D pin where its setup slack allows (+6.6 ps
-of hold and +7.8 ps of setup for `queue_entry[78]` in a scratch probe on
-the final database); it has not run in an ECO route, so both bank
-revisions' figures here come from the flow of 292b4a5. The earlier
-signed-off bank (`bank-eco-2`, depth 24) is superseded.
+met its port skew: the tree's buffers are now kept from repair (c59df54),
+and port registers off the mean are hung again from a nearer tap
+(b924e59). `bank-depth-3` (flow of b924e59, GDS at 292b4a5) gave SIGNOFF
+FAIL at 925.9 ps with 27 checks passing (DRC, LVS, equivalence, clocks with
+a port skew of 27.7 ps, power 54.0 mW, IR 0.32% among them), setup +7.1
+ps, and hold -1.5 ps at FF on one queue input register, and the record.
+Three ECO builds on its route with leftover steps for such endpoints
+(`bank-depth-4` to `-6`, commits 03fc3ca, ae97a57, 635ede5) ended 0.2 to
+2.5 ps short of hold at FF at their final stage: the queue inputs carried
+three or four hold buffers each against a hold budget counted from 0, and
+each route moved them by a few picoseconds. Commit cea9a9a counts the
+queue write's hold from 2% of the period (18.5 ps), as the read request
+counts its own from 5%; at the top's tree stage the earliest queue write
+reached a bank 38.1 ps after the bank registers' early mean, and the top
+times the rest against the bank's view. `bank-budget-1` (cea9a9a, placed
+again, two ECO rounds) ends at setup +6.6 ps, hold +17.6 ps SS and +6.0 ps
+FF, router clean (the first route's M4 short at an SRAM pin was cleared in
+the second ECO round). Its sign-off (`signoff run signoff/occ_bank.toml -j 4`) was started at the end of the session and has no result here.
+The earlier signed-off bank (`bank-eco-2`, depth 24) is superseded.
 
-**Revision eco1120 of the bank.** Rebuilt once with the committed ECO
-script on `bank-depth-3` (`eco1120-bank-3`, commit 292b4a5: two rounds at
-892.9 ps, 11 cells added and 42 resized, 0.34% disturbance, router clean),
-it gives SIGNOFF FAIL at 892.9 ps: 28 checks pass, the frozen netlist, pins,
-outline and tree among them, with setup +1.9 ps, and it fails on the
-base's hold miss at FF (-1.6 ps, the same register) and on the record. The
-earlier `eco1120-bank-2` (depth 24) is superseded.
+**Revision eco1120 of the bank.** Rebuilt once with the ECO script of
+292b4a5 on `bank-depth-3` (`eco1120-bank-3`: two rounds at 892.9 ps, 11
+cells added and 42 resized, 0.34% disturbance, router clean), it gave
+SIGNOFF FAIL at 892.9 ps: 28 checks passed, the frozen netlist, pins,
+outline and tree among them, with setup +1.9 ps, and it failed on the
+base's hold miss at FF (-1.6 ps, the same register) and on the record. It
+was built on the queue write budget of 0 and is not yet rebuilt on
+`bank-budget-1`. The earlier `eco1120-bank-2` (depth 24) is superseded.
 
-**Top.** `top-reset-2` (commit bd84cfb) places the mended RTL on the
-depth-16 bank at +4.5 ps; the tree stage reads -60.9 ps and the global
-route -130.7 ps (TNS -1,782.2 ps, hold +7.3 / +5.5 ps, zero overflow). The
-worst path is, as in `top-pair-3`, the read check into the banks'
-`bank_rdq_valid` registers, now on a top insertion of about 1,090 ps at
-SS, since the tree delays the top's registers to meet the banks' deeper
-insertion (377.5 ps). It was not routed. Its floor plan read the routed
-LEF of `bank-depth-2`, and that of `bank-depth-3` differs, so its floor
-plan runs again. A new path from the core reset synchronizer to
-`rdq_tready` (-99.8 ps at placement) is false, with its reason in the SDC.
-The last top sign-off, of `top-unchain-1` (depth 24, before R25 and the
-reset mend), was SIGNOFF OPEN with setup -39.9 ps, hold -5.6 / -3.4 ps,
-slew and port skew open; its figures stand below as history. Spine
-transit at 892.9 ps is missed there (-72.9 ps on the far banks' `rsp_valid`
-and `rsp_data`), and that is the precondition of the top's `eco1120` plan:
-an ECO of 3% of the top's instances cannot repair a whole bus, so spine
-transit must close on the routed base. The top's `eco1120` is not built.
+**Top.** `top-reset-2` (commit bd84cfb) read -130.7 ps at global route
+(TNS -1,782.2 ps). In `top-reset-3` the tree stage read -74.0 ps on the
+late core reset into the read check's header gate enable: the reset
+stage's register stood at the west edge, 330 um from that gate, which
+captures its enable 300 to 400 ps ahead of the registers. Commit 58578bc
+holds the register a quarter of the die's width from the west edge for
+global placement. `top-reset-4` (58578bc): tree -55.6 ps (TNS -385.9 ps),
+global route -89.0 ps (TNS -367.7 ps), hold +7.1 / +5.4 ps, zero overflow;
+detailed route clean in 72 min; extracted before the ECO setup -23.7 ps
+(TNS -96.4 ps) and hold -27.0 ps SS and -32.7 ps FF; its ECO round's
+repair reached setup +7.3 ps and hold -3.2 / +2.1 ps on its estimates.
+That round's route still ran at the end of the session, so the top has no
+final database of this RTL. Its stages read the bank of `bank-depth-3` (abstract, early
+views, LEF), and its ECO and final stages the routed views of
+`bank-depth-6`, not `bank-budget-1`; it has no sign-off or own checks. A
+path from the core reset synchronizer to `rdq_tready` is false, with its
+reason in the SDC. The last top sign-off, of `top-unchain-1` (depth 24,
+before R25 and the reset mend), was SIGNOFF OPEN with setup -39.9 ps, hold
+-5.6 / -3.4 ps, slew and port skew open; its figures stand below as
+history. Spine transit at 892.9 ps is missed there (-72.9 ps on the far
+banks' `rsp_valid` and `rsp_data`), and that is the precondition of the
+top's `eco1120` plan: an ECO of 3% of the top's instances cannot repair a
+whole bus, so spine transit must close on the routed base. The top's
+`eco1120` is not built.
 
-CI passed in a fresh clone at commit 3466373 (11 of 11 steps, 15 minutes), which has every RTL, testbench, constraint and flow change of this round, the ECO's buffer at hold leftovers (03fc3ca) among them; later commits change records and this README only.
+CI passed in a fresh clone at commit cea9a9a (11 of 11 steps), which has every RTL, testbench, constraint and flow change of this round, the queue write's hold budget and the ECO's leftover steps among them; later commits change records and this README only.
 
 | item | state |
 |---|---|
 | RTL, both levels, full size | frozen at 72827b0; since then R23 (89523f6), R25 (6db0762), the reset mend (2125317) and queue depth 16 (cfe34e3). Bench 17 of 17 (sustained 3.7782, `bench-7`); mutants 30 of 30 and 19 of 20 control after the readout test's full-buffer rounds (`mutants-9`; the one survivor changes no output); the bank's own draw 28 of 30 and 18 of 20 (`mutants-bank-2`, three equivalent, and the bank's `rsp_valid` reset value, which no test of the top can see since the top leaves it open) |
 | Coverage | 100% of lines and 99.6% of branches (`signoff run --only coverage`, at depth 16); part of CI |
 | Ordering models | two Murphi models pass (`make model`); the pipeline model is bounded to eight edges |
-| Bank `occ_bank` | `bank-depth-3`: 9,538 cells synthesized, 192.3 x 135.5 um, tree -3.7 ps, global route -22.9 ps, router 1 violation (an M4 short at an SRAM pin), routed -14.9 ps and hold -3.5 ps at FF; two ECO rounds (101 cells added, 36 resized), router clean; final +9.0 ps setup, hold +16.7 ps SS and -4.8 ps FF. `bank-depth-2`: SIGNOFF FAIL on setup -1.6 ps, hold -3.9 ps, port skew 55.0 ps and one short; `bank-depth-1`: tree -52.7 ps, global route -68.3 ps (runs/closure_8.rst) |
-| Bank sign-off | `bank-depth-3` (`signoff run signoff/occ_bank.toml -j 4` at 292b4a5, 27 min): SIGNOFF FAIL, 27 checks pass; setup +7.1 ps, hold +16.7 ps SS and -1.5 ps FF (one endpoint, `qin_data[78]` to `queue_entry[78]`, func and shift), port skew 27.7 ps, clock slew 36.1 ps, IR 0.32%, power 54.0 mW, DRC clean; the record fails on the depth-24 figures; both stand on pending rows. `bank-eco-2` (depth 24) had SIGNOFF PASS and is superseded |
-| Top `ilmenite_occ` | `top-reset-2` (bd84cfb, mended RTL, depth-16 bank): placement +4.5 ps, tree -60.9 ps (TNS -578.6 ps) and hold +4.3 ps, global route -130.7 ps (TNS -1,782.2 ps), hold +7.3 / +5.5 ps, zero overflow; not routed. On the depth-24 bank and earlier RTL: `top-pair-3` (f895a93) global route -94.7 ps; `top-lanes-1` routed -73.4 ps before its ECO, whose route stopped on DRT-1231; `top-unchain-1` (4a0f543) final -39.9 ps setup, -5.6 / -3.4 ps hold, router clean (runs/closure_4.rst to closure_7.rst) |
+| Bank `occ_bank` | `bank-budget-1` (cea9a9a, the queue write's hold from 2%): tree -3.7 ps, global route -9.7 ps (TNS -20.7 ps), router 1 violation (an M4 short at an SRAM pin), two ECO rounds (106 cells added, 7 resized), router clean after the second; final +6.6 ps setup, +1.6 ps at 892.9 ps, hold +17.6 ps SS and +6.0 ps FF. `bank-depth-4` to `-6` (ECO leftover steps on `bank-depth-3`'s route): final hold -0.5, -0.2 and -2.4 ps at FF. `bank-depth-3`: final +9.0 ps setup, hold -4.8 ps FF (runs/closure_8.rst, runs/closure_9.rst) |
+| Bank sign-off | `bank-budget-1`: not yet signed off. `bank-depth-3` (`signoff run signoff/occ_bank.toml -j 4` at 292b4a5, 27 min): SIGNOFF FAIL, 27 checks pass; setup +7.1 ps, hold +16.7 ps SS and -1.5 ps FF (`qin_data[78]` to `queue_entry[78]`, func and shift), port skew 27.7 ps, IR 0.32%, power 54.0 mW, DRC clean; the record fails on the depth-24 figures. `bank-eco-2` (depth 24) had SIGNOFF PASS and is superseded |
+| Top `ilmenite_occ` | `top-reset-4` (58578bc, the late reset register held for placement): tree -55.6 ps, global route -89.0 ps (TNS -367.7 ps), zero overflow, detailed route clean (72 min), extracted -23.7 ps setup and -27.0 / -32.7 ps hold before the ECO; one ECO round (803 cells added, 51 resized, 1.70%) was still routing at the end of the session. `top-reset-3`: tree -74.0 ps on the late reset into a clock gate enable; `top-reset-2`: global route -130.7 ps. On the depth-24 bank and earlier RTL: `top-unchain-1` (4a0f543) final -39.9 ps setup, -5.6 / -3.4 ps hold, router clean (runs/closure_4.rst to closure_9.rst) |
 | Top sign-off | last run on `top-unchain-1` (depth 24, before R25 and the reset mend; `-j 4`, 4 h 23 min, at ec199b1): SIGNOFF OPEN, 26 checks pass (DRC, LVS, power 454.4 mW, IR 1.93% VSS and 1.78% VDD, equivalence, bench, mutants, crossings among them); open on pending rows: setup -39.9 ps, hold -5.6 ps SS and -3.4 ps FF, slew on 19 pins at SS, port skew core_clk 75.4 ps and cam_clk 51.0 ps, and the record |
-| Own checks on the routed hierarchy | not run on this RTL (the top is not routed). On `top-unchain-1` with `bank-eco-2`: flat timing FAIL (slow setup -54.6 ps, slow hold -29.6 ps, fast hold -9.0 ps), banks 22.2 to 42.7 ps ahead of the top's registers at SS. `top-request-1`: SLVT 2.8% and 5.4%, floor plan 19 of 19 and the top's scan flush pass. `make signoff` now runs them on both revisions, `eco1120` at 892.9 ps |
-| Timing ECO | on at both levels; the bank runs two rounds. Bank: `bank-depth-3` as above. Top: since a73890c every net on a bank pin is routed again from the start in a round's route, for the DRT-1231 stops of `top-lanes-1`; not yet run. On `top-ref-1` one round gave `top-unchain-1` (1,038 cells added, 173 resized, 2.28%) |
-| Revision `eco1120` | bank: `eco1120-bank-3` (rebuilt at 292b4a5 on `bank-depth-3`, two rounds, 11 added and 42 resized), SIGNOFF FAIL at 892.9 ps, 28 checks pass; setup +1.9 ps, hold +16.7 ps SS and -1.6 ps FF, disturbance 0.34%, SLVT 2.9%, power 55.2 mW, IR 0.34%; hold and the record stand on pending rows. `eco1120-bank-2` (depth 24) had SIGNOFF PASS and is superseded. The top's revision is not built |
+| Own checks on the routed hierarchy | not run on this RTL. On `top-unchain-1` with `bank-eco-2`: flat timing FAIL (slow setup -54.6 ps, slow hold -29.6 ps, fast hold -9.0 ps), banks 22.2 to 42.7 ps ahead of the top's registers at SS. `top-request-1`: SLVT 2.8% and 5.4%, floor plan 19 of 19 and the top's scan flush pass. `make signoff` runs them on both revisions, `eco1120` at 892.9 ps |
+| Timing ECO | on at both levels; the bank runs two rounds, the top one. Endpoints still short of the hold margin after the repair get a buffer at their pin with over 40 ps of setup slack, else their input path's LVT and SLVT buffers go to RVT (635ede5). Bank: `bank-budget-1` as above. Top: `top-reset-4`'s round as above. |
+| Revision `eco1120` | bank: `eco1120-bank-3` (292b4a5 on `bank-depth-3`, queue write hold budget 0), SIGNOFF FAIL at 892.9 ps, 28 checks pass; setup +1.9 ps, hold +16.7 ps SS and -1.6 ps FF, disturbance 0.34%, SLVT 2.9%, power 55.2 mW, IR 0.34%; not yet rebuilt on `bank-budget-1`; hold and the record stand on pending rows. The top's revision is not built |
 
 ## Targets against measured results
 
@@ -104,7 +118,7 @@ clocks, 5% derates, 10% on the SRAM and 27.8 ps of setup uncertainty.
 | sustained update rate | at least 3.5 a cycle | 3.78 at queue depth 16 (3.7782, the same as at 24; 3.68 at 8) | `bench-7`, `depth-8` to `depth-24`, `+test=workload` |
 | readout latency | at most 9 cycles | 9 from the accepted request (the specification said 8 until the table was corrected, R24), asserted on every read | `bench-4` |
 | bank cells | about 22,000 (estimate) | 9,530 synthesized, 12,672 placed and 15,398 at the final stage, queue depth 16 | `depth-16`, `bank-depth-3` |
-| top cells | about 16,000 (estimate) | 26,853 placed with repeaters | `top-reset-2` |
+| top cells | about 16,000 (estimate) | 26,907 placed with repeaters | `top-reset-4` |
 | bank utilization | 52% | 53.6% placed, 54.8% final (the outline, 192.3 x 135.5 um, follows the cell area) | `bank-depth-3` |
 | channels between banks | at most 12 um | 10.8 um | `top-place-1` |
 | outline | about 2:1 | 822.3 x 361.8 um (2.27:1) | `top-reset-2` |
@@ -142,6 +156,10 @@ clocks, 5% derates, 10% on the SRAM and 27.8 ps of setup uncertainty.
 | bank at queue depth 16, two ECO rounds | met, clean | setup +9.0 ps (SS), -0.9 ps at 892.9 ps, hold +16.7 ps SS and -4.8 ps FF, router clean | `bank-depth-3` |
 | bank at queue depth 16, signed off | SIGNOFF PASS | **SIGNOFF FAIL**: hold -1.5 ps at FF on one queue input register, and the record; 27 checks pass, setup +7.1 ps, port skew 27.7 ps | `bank-depth-3` |
 | top after global route, reset mend, depth-16 bank | met | setup -130.7 ps (SS), TNS -1,782.2 ps, hold +7.3 ps SS and +5.5 ps FF, zero overflow | `top-reset-2` |
+| top after global route, late reset register held | met | setup -89.0 ps (SS), TNS -367.7 ps, hold +7.1 ps SS and +5.4 ps FF, zero overflow | `top-reset-4` |
+| top after detailed route, late reset register held | met, clean | setup -23.7 ps (SS), TNS -96.4 ps, -56.7 ps at 892.9 ps, hold -27.0 ps SS and -32.7 ps FF before the ECO, no router violation | `top-reset-4` |
+| bank after three ECO builds with leftover steps | met, clean | final hold -0.5, -0.2 and -2.4 ps at FF (setup +0.0, -0.9 and +9.1 ps), router clean | `bank-depth-4` to `bank-depth-6` |
+| bank with the queue write's hold from 2%, two ECO rounds | met, clean | setup +6.6 ps (SS), +1.6 ps at 892.9 ps, hold +17.6 ps SS and +6.0 ps FF, router clean | `bank-budget-1` |
 | bank at 1.12 GHz by ECO, signed off | SIGNOFF PASS within 3% | **SIGNOFF FAIL**: setup +1.9 ps at 892.9 ps, hold +16.7 ps SS and -1.6 ps FF, 0.34% of the cells touched (`eco1120-bank-2`, depth 24, passed with 0.31%) | `eco1120-bank-3` |
 | top at 1.12 GHz by ECO | signed off | not built | |
 
