@@ -16,8 +16,8 @@ The routed top of run `top-unchain-1` (commit 4a0f543, banks of queue depth 24;
 flow/routed_picture.py on its GDS, M2 to M9; the grey M8 and M9 bump straps lie
 over everything): eight banks in two rows of four with the spine between
 them. The top of `top-reset-4` (current RTL) is routed, and its picture is
-not yet committed. The bank of run `bank-depth-3`
-(queue depth 16, commit 292b4a5) is in
+not yet committed. The bank of run `bank-budget-1`
+(queue depth 16, commit cea9a9a; flow/routed_picture.py on its GDS) is in
 [runs/occ_bank_routed.png](runs/occ_bank_routed.png), and the placed
 pictures of `top-route-2` and `bank-route-8` are beside it.
 
