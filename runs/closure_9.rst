@@ -157,3 +157,11 @@ round   cells            setup (SS)    hold FF    router
 Neither round's hold repair stopped short, and the leftover step had
 nothing to do. Round 1's route kept the short; round 2's cleared it. Final:
 setup +6.6 ps, hold +17.6 ps SS and +6.0 ps FF, setup at 892.9 ps +1.6 ps.
+
+Sign-off (``signoff run signoff/occ_bank.toml -j 4``, started at the end
+of the session, without ``--record``): lock, size, structure, design, LVS,
+placement, equivalence, clocks, SDC, RTL, grid, macros, bench, power and
+coverage passed, and slack failed only on its pending row for the old hold
+miss, which no longer applied and is removed. DRC, gate-level simulation
+and mutants had not reported when this record was written, so the run has
+no verdict.

@@ -56,7 +56,7 @@ reached a bank 38.1 ps after the bank registers' early mean, and the top
 times the rest against the bank's view. `bank-budget-1` (cea9a9a, placed
 again, two ECO rounds) ends at setup +6.6 ps, hold +17.6 ps SS and +6.0 ps
 FF, router clean (the first route's M4 short at an SRAM pin was cleared in
-the second ECO round). Its sign-off (`signoff run signoff/occ_bank.toml -j 4`) was started at the end of the session and has no result here.
+the second ECO round). In its sign-off run (`signoff run signoff/occ_bank.toml -j 4`, without `--record`), slack, clocks, LVS, equivalence, placement, grid, power, bench and coverage had passed when this README was written, slack failing only on the now-removed pending row for the old hold miss; DRC, gate-level simulation and mutants were still running, so the bank is not signed off, and the record still holds the depth-24 figures (pending row).
 The earlier signed-off bank (`bank-eco-2`, depth 24) is superseded.
 
 **Revision eco1120 of the bank.** Rebuilt once with the ECO script of
@@ -101,7 +101,7 @@ CI passed in a fresh clone at commit cea9a9a (11 of 11 steps), which has every R
 | Coverage | 100% of lines and 99.6% of branches (`signoff run --only coverage`, at depth 16); part of CI |
 | Ordering models | two Murphi models pass (`make model`); the pipeline model is bounded to eight edges |
 | Bank `occ_bank` | `bank-budget-1` (cea9a9a, the queue write's hold from 2%): tree -3.7 ps, global route -9.7 ps (TNS -20.7 ps), router 1 violation (an M4 short at an SRAM pin), two ECO rounds (106 cells added, 7 resized), router clean after the second; final +6.6 ps setup, +1.6 ps at 892.9 ps, hold +17.6 ps SS and +6.0 ps FF. `bank-depth-4` to `-6` (ECO leftover steps on `bank-depth-3`'s route): final hold -0.5, -0.2 and -2.4 ps at FF. `bank-depth-3`: final +9.0 ps setup, hold -4.8 ps FF (runs/closure_8.rst, runs/closure_9.rst) |
-| Bank sign-off | `bank-budget-1`: not yet signed off. `bank-depth-3` (`signoff run signoff/occ_bank.toml -j 4` at 292b4a5, 27 min): SIGNOFF FAIL, 27 checks pass; setup +7.1 ps, hold +16.7 ps SS and -1.5 ps FF (`qin_data[78]` to `queue_entry[78]`, func and shift), port skew 27.7 ps, IR 0.32%, power 54.0 mW, DRC clean; the record fails on the depth-24 figures. `bank-eco-2` (depth 24) had SIGNOFF PASS and is superseded |
+| Bank sign-off | `bank-budget-1`: no verdict; in its run slack (setup and hold), clocks, LVS, equivalence, power, bench and coverage passed, and DRC, gate-level simulation and mutants had not finished. `bank-depth-3` (`signoff run signoff/occ_bank.toml -j 4` at 292b4a5, 27 min): SIGNOFF FAIL, 27 checks pass; setup +7.1 ps, hold +16.7 ps SS and -1.5 ps FF (`qin_data[78]` to `queue_entry[78]`, func and shift), port skew 27.7 ps, IR 0.32%, power 54.0 mW, DRC clean; the record fails on the depth-24 figures. `bank-eco-2` (depth 24) had SIGNOFF PASS and is superseded |
 | Top `ilmenite_occ` | `top-reset-4` (58578bc, the late reset register held for placement): tree -55.6 ps, global route -89.0 ps (TNS -367.7 ps), zero overflow, detailed route clean (72 min), extracted -23.7 ps setup and -27.0 / -32.7 ps hold before the ECO; one ECO round (803 cells added, 51 resized, 1.70%) was still routing at the end of the session. `top-reset-3`: tree -74.0 ps on the late reset into a clock gate enable; `top-reset-2`: global route -130.7 ps. On the depth-24 bank and earlier RTL: `top-unchain-1` (4a0f543) final -39.9 ps setup, -5.6 / -3.4 ps hold, router clean (runs/closure_4.rst to closure_9.rst) |
 | Top sign-off | last run on `top-unchain-1` (depth 24, before R25 and the reset mend; `-j 4`, 4 h 23 min, at ec199b1): SIGNOFF OPEN, 26 checks pass (DRC, LVS, power 454.4 mW, IR 1.93% VSS and 1.78% VDD, equivalence, bench, mutants, crossings among them); open on pending rows: setup -39.9 ps, hold -5.6 ps SS and -3.4 ps FF, slew on 19 pins at SS, port skew core_clk 75.4 ps and cam_clk 51.0 ps, and the record |
 | Own checks on the routed hierarchy | not run on this RTL. On `top-unchain-1` with `bank-eco-2`: flat timing FAIL (slow setup -54.6 ps, slow hold -29.6 ps, fast hold -9.0 ps), banks 22.2 to 42.7 ps ahead of the top's registers at SS. `top-request-1`: SLVT 2.8% and 5.4%, floor plan 19 of 19 and the top's scan flush pass. `make signoff` runs them on both revisions, `eco1120` at 892.9 ps |
