@@ -11,12 +11,9 @@ holding eight ``fakeram_256x128`` SRAMs. With the update queue 16 entries
 deep, the banks are 192.3 x 135.5 um (``depth-16``) and the die is
 822.3 x 361.8 um (0.298 mm2, 2.27:1) by the top's outline rule. The banks
 stand in two rows of four around a 70.2 um spine, with 10.8 um channels
-between the columns and a 10.26 um ring. Every level
-built so far has banks of the former depth of 24, which are
-192.3 x 138.5 um in a die of 822.3 x 367.7 um (``top-place-1``,
-``bank-place-2``). A 512-bit camera feature
-bus of the SoC crosses the block on a separate clock. The design is not
-signed off.
+between the columns and a 10.26 um ring. A 512-bit camera feature
+bus of the SoC crosses the block on a separate clock. The README's Status
+gives the build and sign-off state of each level.
 
 Hand-off views
 --------------
@@ -62,8 +59,7 @@ written SDC has those reference pins resolved. The core period comes from
 (``eco/eco1120.mk``). ``make signoff`` builds both levels of both revisions
 to GDS and runs the sign-off command and our checks, which takes hours.
 
-The hand-off target has been run on the bank of both revisions. The top of
-``eco1120`` has not been built, so ``make handoff-views`` stops there.
+Until the top of ``eco1120`` is built, ``make handoff-views`` stops there.
 
 Pins and layers
 ---------------
@@ -429,26 +425,23 @@ the period and on the share of cells added, resized and moved.
 | bank ports     | percentages of Bank abstract     | the same percentages            |
 +----------------+----------------------------------+---------------------------------+
 
-The bank of the revision is signed off (SIGNOFF PASS, ``eco1120-bank-2``):
-setup +5.4 ps at 892.9 ps, hold +0.7 ps at FF, and 16 cells added, 36
-resized and 1 moved, 0.31% of the bank. It was closed against the bank's own
-port budgets at the new period, not against the top's extracted arrivals at
-each copy's pins. The top's revision waits for a base top that is routed
-and signed off.
+The bank of the revision is closed against the bank's own port budgets at
+the new period, not against the top's extracted arrivals at each copy's
+pins. The top's revision starts from a base top that is routed and signed
+off.
 
 Open items
 ----------
 
-The design is not signed off. The bank is signed off in both revisions
-(``bank-eco-2``, ``eco1120-bank-2``), and the top is not. Every miss of the
-top stands in ``signoff/pending`` with its figure, and the Status table of
-the README gives the latest state of each level. We do not copy them here,
-because their figures change from run to run.
+The design is not signed off. Every miss of each level stands in
+``signoff/pending`` with its figure, and the Status table of the README
+gives the latest state of each level. We do not copy them here, because
+their figures change from run to run.
 
 The open items that touch integration are:
 
 - setup and hold at the top, and flat timing across the hierarchy with the
-  signed-off bank
+  routed bank
 - port skew, slew and the other electrical checks of the top
 - LVS, DRC, power and IR of the top, which passed in the whole sign-off of
   ``top-unchain-1`` and are to pass again on the next routed top

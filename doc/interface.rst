@@ -282,8 +282,9 @@ Core reset alone:
 
 - ``upd_tready`` and ``rdq_tready`` are 0 from the fall of ``core_rst_n``,
   and nothing is transferred on ``upd_`` or ``rdq_`` after it.
-  ``rdo_tvalid`` is 0 from the first ``core_clk`` edge after the fall.
-- Readouts in flight and buffered beats are lost.
+  ``rdo_tvalid`` is 0 from the second ``core_clk`` edge of the reset, so a
+  beat may still be transferred at the first. Other readouts in flight and
+  buffered beats are lost.
 - After release, each bank writes 0 to all of its words (256 cycles).
   ``upd_tready`` and ``rdq_tready`` stay 0, and STATUS bit 0 reads 1, until
   every bank is done.

@@ -14,9 +14,7 @@ instances (``u_bank_0`` to ``u_bank_7``) of one hardened bank partition
 holds 64 SRAMs and about 192,000 cells (22,000 per bank and 16,000 at the top,
 by the first estimate). The update queue is 16 entries deep, as planned,
 because a deeper queue gives no more rate (section Queue depth). At that
-depth a bank synthesizes to 9,530 cells (``depth-16``). The signed-off bank
-(``bank-eco-2``, 9,880 logic cells) was built at the former depth of 24.
-The count of all levels (``all_levels_cells``) comes from the top's
+depth a bank synthesizes to 9,530 cells (``depth-16``). The count of all levels (``all_levels_cells``) comes from the top's
 sign-off, which has not yet passed.
 
 What is seen at the ports and registers, the resets and the order of
@@ -360,7 +358,8 @@ Queue depth
 ~~~~~~~~~~~
 
 ``QUEUE_DEPTH`` moves both size and rate more than any other parameter. It is
-planned at 16 and accepted from 8 to 24.
+planned at 16 and accepted from 8 to 24. The target of 3.5 updates a cycle
+holds at every accepted depth.
 
 - A deeper queue absorbs longer bursts to one bank before the allocator runs
   out of credits, which is where the rate is lost.
@@ -496,22 +495,24 @@ west   ``upd_`` (293 with ``core_clk`` and        382   M4 and M6        0.5 um
        reset), ``reg_`` (75 with ``reg_clk`` and
        reset), scan (14)
 east   ``rdq_`` (32), ``rdo_`` (260)              292   M4 and M6        0.5 um
-north  ``cam_in_`` (513), ``cam_clk``,            515   M7 (bus), M5     1 um (bus)
+north  ``cam_in_`` (513), ``cam_clk``,            515   M7               1.024 um
        ``cam_rst_n``
-south  ``cam_out_`` (513)                         513   M7               1 um
+south  ``cam_out_`` (513)                         513   M7               1.024 um
 =====  =========================================  ====  ===============  ==========
 
 - **West and east.** The pins sit in a window centred on the spine, 191 um on
   the west and 146 um on the east, alternating M4 and M6. Pins on one layer
   are then 1 um apart, which is about 21 M4 or 16 M6 tracks. Pins beside the spine
   reach the west or east end in the ring on M5 and M7.
-- **Camera bus.** 513 pins at 1 um pitch on M7 occupy x = 144 to 656 um on
-  both the north and the south edge, at the same x, so each bit runs straight
-  down on M7 over a bank, the spine and the other bank. 1 um is 15.6 M7 tracks
-  (pitch 0.064 um), which leaves most of M7 over the banks to the top.
-- **Camera clock.** ``cam_clk`` and ``cam_rst_n`` are M5 pins at the mouth of
-  the middle channel (x = 394 to 406 um), under the M7 band. The clock runs
-  down that channel to the spine.
+- **Camera bus.** All 515 north pins stand on M7 tracks 1.024 um (16
+  tracks of 0.064 um) apart, centred on ``cam_clk`` at the centre line of
+  the die, from about x = 148 to 674 um. The 513 south pins stand at the
+  same x as their north partners, so each bit runs straight down on M7 over
+  a bank, the spine and the other bank, and most of M7 over the banks is
+  left to the top.
+- **Camera clock.** ``cam_clk`` and ``cam_rst_n`` are M7 pins in the middle
+  of that row, between ``cam_in_valid`` and ``cam_in_data[256]``, above the
+  middle channel.
 
 Both camera stages sit in one horizontal band at the centre of the spine, so
 their via stacks stay clear of the M6 buses above and below the band. The 1,026
@@ -756,13 +757,11 @@ first estimates above:
 
 - The bank synthesizes to 9,530 cells at the planned queue depth of 16,
   well under the estimated 22,000, and its outline is 192.3 x 135.5 um
-  (``depth-16``). The banks placed and routed so far were built at a depth
-  of 24, with about 11,300 cells and an outline of 192.3 x 138.5 um at
-  52.2% utilization.
-- The top synthesizes to about 22,300 cells. Its placed die is
-  822.3 x 367.7 um with channels of 10.8 um, around banks of depth 24.
-  Around banks of depth 16 it is 822.3 x 361.8 um by the same rule (Die
-  outline from synthesis), not yet placed.
+  (``depth-16``).
+- The top synthesizes to about 22,300 cells. Around banks of depth 16 its
+  die is 822.3 x 361.8 um with channels of 10.8 um (Die outline from
+  synthesis).
+- The build and sign-off state of each level is in the README's Status.
 - Placed worst setup slack at 925.9 ps is +0.4 ps in the bank and +6.7 ps at
   the top. Every spine group meets 892.9 ps after placement, once each
   slice's output is registered beside its bank.
@@ -805,7 +804,7 @@ ring, and two rows around a 70.2 um spine:
 The die is 822.3 x 361.8 um (0.298 mm2, 2.27:1), against the 800 x 378 um
 estimated from 186 x 144 um banks. At the former depth of 24 the cells
 took 1,650 um2, the bank was 192.35 x 138.51 um and the die
-822.3 x 367.7 um, which is the outline of every routed run so far.
+822.3 x 367.7 um.
 
 RTL freeze
 ~~~~~~~~~~
