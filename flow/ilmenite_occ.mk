@@ -174,7 +174,7 @@ export GRT_KEEP_BUFFERS := 1
 export GRT_SECOND_REPAIR := 1
 
 # TIMING ECO
-# One round on the routed top, as at the bank (flow/eco.tcl): slew and
+# Rounds on the routed top, as at the bank (flow/eco.tcl): slew and
 # capacitance on the extracted wires, setup by sizing, then hold. The routed
 # top of top-request-1, with no ECO, kept -95.0 ps of setup on overloaded
 # small repeaters of the spine bus, -38.2 ps of hold and 43 slew pins, which
@@ -187,6 +187,12 @@ export ECO_UNCHAIN := 1
 # The route of top-lanes-1's round stopped twice on bank pins without an
 # access point, on nets that still had their wires (see flow/eco.tcl).
 export ECO_BLOCK_PIN_NETS := 1
+# Two rounds, as at the bank: the round of top-reset-4 read hold at -3.2 ps
+# (SS) and +2.1 ps (FF) on its own estimates before its route, and a route
+# moves such endpoints by a few picoseconds (bank-depth-4: +3.9 ps before
+# the route, -0.5 ps after it). The second round repairs from the first
+# one's extraction.
+export ECO_ROUNDS := 2
 
 # DETAILED ROUTING
 # Sixteen iterations, with violations kept for sign-off to list. After the
