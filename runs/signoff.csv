@@ -15,18 +15,18 @@ occ_bank,synth_cells,9530
 occ_bank,timed_endpoints,9962
 occ_bank,wire_length_um,338210
 occ_bank-eco1120,bench_cycles,18139
-occ_bank-eco1120,bench_same_word_rate,1.0817
+occ_bank-eco1120,bench_same_word_rate,1.0579
 occ_bank-eco1120,bench_sustained_rate,3.7782
-occ_bank-eco1120,cell_area_um2,2484.8
-occ_bank-eco1120,core_area_um2,25231.5
-occ_bank-eco1120,die_area_um2,26642.1
-occ_bank-eco1120,disturbance,0.00308229
+occ_bank-eco1120,cell_area_um2,2176.17
+occ_bank-eco1120,core_area_um2,24673
+occ_bank-eco1120,die_area_um2,26070.8
+occ_bank-eco1120,disturbance,0.000917131
 occ_bank-eco1120,excepted_endpoints,0
 occ_bank-eco1120,exceptions,4
-occ_bank-eco1120,hold_slack_ns,0.000737
+occ_bank-eco1120,hold_slack_ns,0.006206
 occ_bank-eco1120,period_ns,0.8929
-occ_bank-eco1120,power_mw,55.2527
-occ_bank-eco1120,setup_slack_ns,0.005374
-occ_bank-eco1120,synth_cells,11271
-occ_bank-eco1120,timed_endpoints,11514
-occ_bank-eco1120,wire_length_um,367234
+occ_bank-eco1120,power_mw,55.1255
+occ_bank-eco1120,setup_slack_ns,0.00265
+occ_bank-eco1120,synth_cells,9530
+occ_bank-eco1120,timed_endpoints,9962
+occ_bank-eco1120,wire_length_um,338209
