@@ -91,6 +91,7 @@ stage                         setup (SS)        TNS         hold SS / FF     tim
 detailed placement            +7.9 ps           0.0 ps      -6.0 ps (ideal)  2 min
 clock tree                    -55.6 ps          -385.4 ps   +3.3 ps          23 min
 global route                  -84.5 ps          -1,144.0    +7.5 / +5.4 ps   45 min
+detailed route, extracted     -43.6 ps          -587.1 ps   -29.9 / -18.4    74 min
 ============================  ================  ==========  ===============  ==========
 
 Placement gave 26,907 logic cells (global placement 18 min), and -25.1 ps
@@ -117,5 +118,36 @@ between a bank and a top register is timed with the late derate on one
 side and the early one on the other over about 1 ns of clock path each,
 about 100 ps in all (5% of each side), of which the credit returns only
 the common part. That is an estimate from the reported arrivals, not a
-measured split. A trunk shared further along the spine, or less insertion
-at the top's registers, would shrink it; neither is built.
+measured split.
+
+Where the insertion comes from (the tree stage's log, placement
+estimates, SS): the top's own register tree, built from the root at the
+west edge over registers spread along the 800 um spine, gave a mean
+register arrival of 879.8 ps before any levelling; the bank trunk brought
+the latest bank pin to 546.8 ps, so the banks' registers (pin plus the
+bank's mean insertion of 379.4 ps) stood 46.5 ps after the top's, and two
+buffers at the top tree's root took its mean to 937.1 ps. At global route
+(a scratch probe tracing the trunk on the stage's database) the trunk
+runs from the root east to the die's centre and back out to each column,
+nine BUFx12 about 100 um apart at 70 to 80 ps a hop, and reaches
+``u_bank_1/core_clk`` at 662.5 ps and ``u_bank_6/core_clk`` at 661.3 ps.
+The top's register tree is thus the deeper of the two, and it parts from
+the trunk at the root. Rooting the top's register tree at the trunk's
+centre buffer (374 ps from the root) would give the bank-to-top paths that
+much shared clock path and the top's tree half the reach; it is not built
+or tried, and the tree builder does not balance gated branches below a
+tree of one's own (``signoff help closing``, Clock gates, trunks and
+fences).
+
+The routed top
+~~~~~~~~~~~~~~
+
+The detailed route ended clean after four iterations (8,426, 608, 211
+and 0 violations). Extracted before the ECO: setup -43.6 ps (TNS -587.1
+ps), -76.6 ps at 892.9 ps, hold -29.9 ps SS and -18.4 ps FF, against
+-23.7 ps and -27.0 / -32.7 ps in top-reset-4 on bank-depth-3's views. The
+first ECO round's slew repair took setup to -40.2 ps and its sizing to
+-9.5 ps (TNS -32.4 ps) on its own estimates; the round was still running
+when this record was written, so the top has no ECO result, final
+database, sign-off or own checks here.
+
