@@ -146,8 +146,15 @@ The detailed route ended clean after four iterations (8,426, 608, 211
 and 0 violations). Extracted before the ECO: setup -43.6 ps (TNS -587.1
 ps), -76.6 ps at 892.9 ps, hold -29.9 ps SS and -18.4 ps FF, against
 -23.7 ps and -27.0 / -32.7 ps in top-reset-4 on bank-depth-3's views. The
-first ECO round's slew repair took setup to -40.2 ps and its sizing to
--9.5 ps (TNS -32.4 ps) on its own estimates; the round was still running
-when this record was written, so the top has no ECO result, final
-database, sign-off or own checks here.
+first ECO round, on its own estimates: slew repair -40.2 ps, sizing -9.5
+ps (TNS -32.4 ps), sizing at the judging period -0.4 ps, hold repair +8.2
+/ +6.0 ps; the sizing behind the hold repair took setup to +1.1 ps and
+hold back to -24.0 / -23.9 ps, and the leftover step to +1.3 / +4.4 ps
+(799 cells added, 62 resized, 11 removed, 1.71% of the instances; 10,211
+nets to route again, 1,621 of them on bank pins). The sizing behind the
+hold repair undoing most of that repair at the top, as in top-reset-4
+(-27.6 / -20.1 ps there), is listed as a weakness; the cells that it keeps
+are those within twice the hold margin, which the repaired paths leave.
+The round's route was running when this record was written, so the top
+has no ECO result, final database, sign-off or own checks here.
 

@@ -93,7 +93,7 @@ Spine transit at 892.9 ps is missed there (-72.9 ps on the far banks'
 bus, so spine transit must close on the routed base. The top's `eco1120`
 is not built.
 
-CI passed in a fresh clone at commit 3cc6c80 (11 of 11 steps), which has every RTL, testbench, constraint and sign-off configuration change of this round; later commits give the top two ECO rounds (flow/ilmenite_occ.mk, read by no stage that CI runs), the sign-off records and pending rows, run records and this README.
+CI passed in a fresh clone at commit 5a3c001 (11 of 11 steps), which has every RTL, testbench, constraint, flow and sign-off configuration change of this round, the top's two ECO rounds and the bank's new record among them; later commits change records and this README only.
 
 | item | state |
 |---|---|
