@@ -153,8 +153,9 @@ hold back to -24.0 / -23.9 ps, and the leftover step to +1.3 / +4.4 ps
 (799 cells added, 62 resized, 11 removed, 1.71% of the instances; 10,211
 nets to route again, 1,621 of them on bank pins). The sizing behind the
 hold repair undoing most of that repair at the top, as in top-reset-4
-(-27.6 / -20.1 ps there), is listed as a weakness; the cells that it keeps
-are those within twice the hold margin, which the repaired paths leave.
+(-27.6 / -20.1 ps there), is listed as a weakness: it keeps the cells of
+hold paths within twice the hold margin, and which paths it took from over
+that margin to -24 ps has not been read.
 The round's route was running when this record was written, so the top
 has no ECO result, final database, sign-off or own checks here.
 
