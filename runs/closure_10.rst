@@ -153,9 +153,31 @@ hold back to -24.0 / -23.9 ps, and the leftover step to +1.3 / +4.4 ps
 (799 cells added, 62 resized, 11 removed, 1.71% of the instances; 10,211
 nets to route again, 1,621 of them on bank pins). The sizing behind the
 hold repair undoing most of that repair at the top, as in top-reset-4
-(-27.6 / -20.1 ps there), is listed as a weakness: it keeps the cells of
-hold paths within twice the hold margin, and which paths it took from over
-that margin to -24 ps has not been read.
+(-27.6 / -20.1 ps there), is not the sizing's doing. A scratch probe on
+the routed database (``9_drt.odb`` and its SPEF, the step's own
+parasitics: placement estimates, then the SPEF read for each corner)
+repaired hold alone and read the SPEF again, with no other edit between:
+
+=====================================  ============  ============
+state                                  hold SS       hold FF
+=====================================  ============  ============
+extracted, before the repair           -29.9 ps      -18.4 ps
+after ``repair_timing -hold``          +7.2 ps       +6.0 ps
+after the SPEF is read again           -24.0 ps      -23.9 ps
+=====================================  ============  ============
+
+The sizing passes read the SPEF again before each pass, so that resized
+cells see their extracted wires. On a net that a hold buffer has split,
+the file still describes the old wire up to a pin that now hangs on the
+buffer's output, and the buffer's input is not in it, so the timer loses
+the wire delay that the hold path had (a reading of the annotation, not
+traced pin by pin). The figures after the sizing behind the hold repair,
+and the 38 endpoints that the leftover step then buffered in this round,
+rest on that reading. The step's own comment already names pins moved to
+new buffers as what the file cannot annotate. The mend, in
+``flow/eco.tcl``, changes the bank's ECO too, so it is left for a build
+of both levels; the bank's rounds read the same before and after that
+sizing (+16.4 / +6.0 ps in bank-budget-2's round 1).
 The round's route was running when this record was written, so the top
 has no ECO result, final database, sign-off or own checks here.
 

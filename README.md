@@ -105,7 +105,7 @@ CI passed in a fresh clone at commit 5a3c001 (11 of 11 steps), which has every R
 | Top `ilmenite_occ` | `top-reset-5` (2c742d7, from synthesis on `bank-budget-2`): placed +7.9 ps, tree -55.6 ps, global route -84.5 ps (TNS -1,144.0 ps), hold +7.5 / +5.4 ps, zero overflow; detailed route clean (74 min), extracted -43.6 ps setup and -29.9 / -18.4 ps hold before the ECO, whose first round was running when this was written. `top-reset-4` (58578bc): routed clean, -23.7 ps setup and -27.0 / -32.7 ps hold before its ECO, whose route was cut off. `top-reset-3`: tree -74.0 ps on the late reset into a clock gate enable; `top-reset-2`: global route -130.7 ps. On the depth-24 bank and earlier RTL: `top-unchain-1` (4a0f543) final -39.9 ps setup, -5.6 / -3.4 ps hold, router clean (runs/closure_4.rst to closure_10.rst) |
 | Top sign-off | last run on `top-unchain-1` (depth 24, before R25 and the reset mend; `-j 4`, 4 h 23 min, at ec199b1): SIGNOFF OPEN, 26 checks pass (DRC, LVS, power 454.4 mW, IR 1.93% VSS and 1.78% VDD, equivalence, bench, mutants, crossings among them); open on pending rows: setup -39.9 ps, hold -5.6 ps SS and -3.4 ps FF, slew on 19 pins at SS, port skew core_clk 75.4 ps and cam_clk 51.0 ps, and the record |
 | Own checks on the routed hierarchy | on this RTL only the bank's scan flush, which passes on both revisions (`bank-budget-2`, `eco1120-bank-4`: 1,857 flops in 4 chains); flat timing, the SLVT check and the floor-plan check need the top's final database and were not run. On `top-unchain-1` with `bank-eco-2`: flat timing FAIL (slow setup -54.6 ps, slow hold -29.6 ps, fast hold -9.0 ps), banks 22.2 to 42.7 ps ahead of the top's registers at SS. `top-request-1`: SLVT 2.8% and 5.4%, floor plan 19 of 19 and the top's scan flush pass. `make signoff` runs them on both revisions, `eco1120` at 892.9 ps |
-| Timing ECO | on at both levels, two rounds each (the top's second from 2c742d7). Endpoints still short of the hold margin at FF after the repair get a buffer at their pin with over 40 ps of setup slack, else their input path's LVT and SLVT buffers go to RVT (635ede5). Bank: `bank-budget-2` as above. Top: no round on this RTL has finished its route |
+| Timing ECO | on at both levels, two rounds each (the top's second from 2c742d7). Endpoints still short of the hold margin at FF after the repair get a buffer at their pin with over 40 ps of setup slack, else their input path's LVT and SLVT buffers go to RVT (635ede5). Bank: `bank-budget-2` as above. Top: no round on this RTL has finished its route. Open weakness: the sizing passes after the hold repair read the SPEF again, which misreads the nets split by new hold buffers (at the top hold reads -24.0 ps against +7.2 ps on the same netlist, a probe in runs/closure_10.rst), and the leftover step buffers on that reading; not mended |
 | Revision `eco1120` | bank: `eco1120-bank-4` (committed ECO script on `bank-budget-2`, two rounds at 892.9 ps): **SIGNOFF PASS**, 29 checks, with `--record`: setup +2.65 ps at 892.9 ps, hold +13.7 ps SS and +6.2 ps FF, disturbance 0.09%, SLVT 2.5%, power 55.1 mW, IR 0.34%. The top's revision is not built |
 
 ## Targets against measured results
