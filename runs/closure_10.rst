@@ -178,6 +178,17 @@ new buffers as what the file cannot annotate. The mend, in
 ``flow/eco.tcl``, changes the bank's ECO too, so it is left for a build
 of both levels; the bank's rounds read the same before and after that
 sizing (+16.4 / +6.0 ps in bank-budget-2's round 1).
-The round's route was running when this record was written, so the top
-has no ECO result, final database, sign-off or own checks here.
+The round's route (74 min; 10,828, 566, 1 and 0 violations over four
+iterations) ended clean. Extracted after it: setup -59.8 ps (TNS -156.1
+ps), -92.8 ps at 892.9 ps, hold +4.6 ps SS and +2.4 ps FF. Setup is worse
+than before the round on two endpoints only, bit 200 of the read gather's
+two output slots (``u_read_gather.g_output[0].data[200]`` -59.8 ps and
+``g_output[1].data[200]`` -57.5 ps; the next is ``data[215]`` at -13.1
+ps, then eight more down to -0.3 ps; a scratch probe on the round's
+database and SPEF); why those two went from about +1 ps on the round's
+estimate to -60 ps after the route has not been read. Hold after the route
+(+4.6 / +2.4 ps) sits near the repair's own figure (+7.2 / +6.0 ps in the
+probe above), not near the -24 ps read after the SPEF. The second round
+was running when this record was written, so the top has no final
+database, sign-off or own checks here.
 

@@ -73,8 +73,10 @@ sides with only a few picoseconds of reconvergence credit
 (runs/closure_10.rst; an estimate from the reported arrivals). Its
 detailed route ended clean in 74 min; extracted before the ECO it reads
 setup -43.6 ps (TNS -587.1 ps), -76.6 ps at 892.9 ps, and hold -29.9 ps SS
-and -18.4 ps FF. Its first of two ECO rounds was running when this README
-was written (2c742d7 gives the top two rounds, as the bank has, since
+and -18.4 ps FF. After its first ECO round's route (clean, 74 min):
+setup -59.8 ps on two endpoints of the read gather's bit 200 (the next
+-13.1 ps), hold +4.6 / +2.4 ps; its second round was running when this
+README was written (2c742d7 gives the top two rounds, as the bank has, since
 `top-reset-4`'s single round read hold at -3.2 ps SS on its own estimates
 before its route). `top-reset-4` (58578bc, on `bank-depth-3`'s files) had
 routed clean in 72 min with -23.7 ps setup and -27.0 / -32.7 ps hold
@@ -102,7 +104,7 @@ CI passed in a fresh clone at commit 5a3c001 (11 of 11 steps), which has every R
 | Ordering models | two Murphi models pass (`make model`); the pipeline model is bounded to eight edges |
 | Bank `occ_bank` | `bank-budget-2` (44573ae, from synthesis, the figures of `bank-budget-1` of cea9a9a at every stage): tree -3.7 ps, global route -9.7 ps (TNS -20.7 ps), router 1 violation (an M4 short at an SRAM pin), two ECO rounds (106 cells added, 7 resized), router clean after the second; final +6.6 ps setup, +1.6 ps at 892.9 ps, hold +17.6 ps SS and +6.0 ps FF, SLVT 2.5%. `bank-depth-4` to `-6` (ECO leftover steps on `bank-depth-3`'s route, queue write hold budget 0): final hold -0.5, -0.2 and -2.4 ps at FF (runs/closure_8.rst to closure_10.rst) |
 | Bank sign-off | `bank-budget-2`: **SIGNOFF PASS**, 29 checks (`signoff run signoff/occ_bank.toml -j 4`, 28 min, files of 0a101af; figures recorded by a whole run with `--record` just before): setup +4.65 ps, hold +17.6 ps SS and +6.2 ps FF, port skew 25.9 ps, clock slew 33.7 ps, IR 0.32% VDD and 0.31% VSS, power 53.9 mW, DRC clean, mutants 28 of 30 and 18 of 20. `bank-eco-2` (depth 24) had SIGNOFF PASS and is superseded |
-| Top `ilmenite_occ` | `top-reset-5` (2c742d7, from synthesis on `bank-budget-2`): placed +7.9 ps, tree -55.6 ps, global route -84.5 ps (TNS -1,144.0 ps), hold +7.5 / +5.4 ps, zero overflow; detailed route clean (74 min), extracted -43.6 ps setup and -29.9 / -18.4 ps hold before the ECO, whose first round was running when this was written. `top-reset-4` (58578bc): routed clean, -23.7 ps setup and -27.0 / -32.7 ps hold before its ECO, whose route was cut off. `top-reset-3`: tree -74.0 ps on the late reset into a clock gate enable; `top-reset-2`: global route -130.7 ps. On the depth-24 bank and earlier RTL: `top-unchain-1` (4a0f543) final -39.9 ps setup, -5.6 / -3.4 ps hold, router clean (runs/closure_4.rst to closure_10.rst) |
+| Top `ilmenite_occ` | `top-reset-5` (2c742d7, from synthesis on `bank-budget-2`): placed +7.9 ps, tree -55.6 ps, global route -84.5 ps (TNS -1,144.0 ps), hold +7.5 / +5.4 ps, zero overflow; detailed route clean (74 min), extracted -43.6 ps setup and -29.9 / -18.4 ps hold before the ECO; after the first ECO round's route -59.8 ps setup (two endpoints, the next -13.1 ps) and +4.6 / +2.4 ps hold; the second round was running when this was written. `top-reset-4` (58578bc): routed clean, -23.7 ps setup and -27.0 / -32.7 ps hold before its ECO, whose route was cut off. `top-reset-3`: tree -74.0 ps on the late reset into a clock gate enable; `top-reset-2`: global route -130.7 ps. On the depth-24 bank and earlier RTL: `top-unchain-1` (4a0f543) final -39.9 ps setup, -5.6 / -3.4 ps hold, router clean (runs/closure_4.rst to closure_10.rst) |
 | Top sign-off | last run on `top-unchain-1` (depth 24, before R25 and the reset mend; `-j 4`, 4 h 23 min, at ec199b1): SIGNOFF OPEN, 26 checks pass (DRC, LVS, power 454.4 mW, IR 1.93% VSS and 1.78% VDD, equivalence, bench, mutants, crossings among them); open on pending rows: setup -39.9 ps, hold -5.6 ps SS and -3.4 ps FF, slew on 19 pins at SS, port skew core_clk 75.4 ps and cam_clk 51.0 ps, and the record |
 | Own checks on the routed hierarchy | on this RTL only the bank's scan flush, which passes on both revisions (`bank-budget-2`, `eco1120-bank-4`: 1,857 flops in 4 chains); flat timing, the SLVT check and the floor-plan check need the top's final database and were not run. On `top-unchain-1` with `bank-eco-2`: flat timing FAIL (slow setup -54.6 ps, slow hold -29.6 ps, fast hold -9.0 ps), banks 22.2 to 42.7 ps ahead of the top's registers at SS. `top-request-1`: SLVT 2.8% and 5.4%, floor plan 19 of 19 and the top's scan flush pass. `make signoff` runs them on both revisions, `eco1120` at 892.9 ps |
 | Timing ECO | on at both levels, two rounds each (the top's second from 2c742d7). Endpoints still short of the hold margin at FF after the repair get a buffer at their pin with over 40 ps of setup slack, else their input path's LVT and SLVT buffers go to RVT (635ede5). Bank: `bank-budget-2` as above. Top: no round on this RTL has finished its route. Open weakness: the sizing passes after the hold repair read the SPEF again, which misreads the nets split by new hold buffers (at the top hold reads -24.0 ps against +7.2 ps on the same netlist, a probe in runs/closure_10.rst), and the leftover step buffers on that reading; not mended |
