@@ -188,9 +188,9 @@ ps, then eight more down to -0.3 ps; a scratch probe on the round's
 database and SPEF). On ``g_output[0].data[200]`` the path is
 ``u_bank_1/rsp_data[72]`` through the gather's OR4 and AO21 to
 ``place17497`` (BUFx3, two loads, 22.3 fF), whose wire to the register
-takes 67.1 ps and arrives with 209.9 ps of slew; the route of that last
-net, which the round routed again, is where the round's estimate of about
-+1 ps was lost, and the detour itself has not been looked at. Hold after the route
+takes 67.1 ps and arrives with 209.9 ps of slew. Whether that net was
+among those that the round routed again, and how its wire runs, has not
+been looked at. Hold after the route
 (+4.6 / +2.4 ps) sits near the repair's own figure (+7.2 / +6.0 ps in the
 probe above), not near the -24 ps read after the SPEF. The second round
 was running when this record was written, so the top has no final
