@@ -96,17 +96,27 @@ define newline
 
 endef
 
-define eco_round
-$(call run,9_eco_$(1),ECO_ROUND=$(1) ECO_STEP=repair $(call openroad_run,flow/eco.tcl))
+define eco_route
 $(call run,9_eco_$(1)_route,( for attempt in 1 2 3 4; do ECO_ROUND=$(1) ECO_STEP=route $(call openroad_run,flow/eco.tcl); status=$$?; [ $$status -eq 3 ] || break; done; exit $$status ))
 endef
+
+define eco_round
+$(call run,9_eco_$(1),ECO_ROUND=$(1) ECO_STEP=repair $(call openroad_run,flow/eco.tcl))
+$(call eco_route,$(1))
+endef
+
+# A level may name a script for one more round after its rounds
+# (ECO_FIX_SCRIPT), whose repair step is that script and whose route step
+# is the rounds' own.
+ECO_LAST = $(if $(ECO_FIX_SCRIPT),$(words $(shell seq $(ECO_ROUNDS)) fix),$(ECO_ROUNDS))
 
 define eco_rounds
 $(call run,9_drt_extract,EXTRACT_ODB=$(LEVEL_DIR)/9_drt.odb EXTRACT_SPEF=$(LEVEL_DIR)/9_drt.spef $(call openroad_run,flow/extract.tcl))
 @rm -f $(LEVEL_DIR)/reports/9_eco.txt $(LEVEL_DIR)/9_eco_*.odb
 $(foreach round,$(shell seq $(ECO_ROUNDS)),$(call eco_round,$(round))$(newline))
-cp $(LEVEL_DIR)/9_eco_$(ECO_ROUNDS).odb $@
-cp $(LEVEL_DIR)/reports/9_eco_$(ECO_ROUNDS)_violations.rpt $(LEVEL_DIR)/reports/9_eco_violations.rpt
+$(if $(ECO_FIX_SCRIPT),$(call run,9_eco_$(ECO_LAST),ECO_ROUND=$(ECO_LAST) $(call openroad_run,$(ECO_FIX_SCRIPT)))$(newline)$(call eco_route,$(ECO_LAST)))
+cp $(LEVEL_DIR)/9_eco_$(ECO_LAST).odb $@
+cp $(LEVEL_DIR)/reports/9_eco_$(ECO_LAST)_violations.rpt $(LEVEL_DIR)/reports/9_eco_violations.rpt
 endef
 
 # The router's report on the ECO's database goes with it to a revision.

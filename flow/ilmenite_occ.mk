@@ -193,6 +193,17 @@ export ECO_BLOCK_PIN_NETS := 1
 # the route, -0.5 ps after it). The second round repairs from the first
 # one's extraction.
 export ECO_ROUNDS := 2
+# One more round for the last violations (flow/eco_fix.tcl): after
+# top-reset-5's second round, 15 pins on 14 spine nets read 323.6 to 412.6
+# ps of slew at SS against the libraries' 320 ps (the far banks' rsp_data
+# and spine repeaters 164 to 233 um from their loads), which the rounds'
+# repair_design had found and left (a probe on each round's database), and
+# setup read -1.3 ps. Nets over SPLIT_SLEW get a buffer halfway along, 10%
+# inside the limit as repair_design's margin is.
+ECO_FIX_SCRIPT := flow/eco_fix.tcl
+export SPLIT_SLEW := 288
+export SPLIT_BUFFER := BUFx6f_ASAP7_75t_L
+$(LEVEL_DIR)/9_eco.hash: $(ECO_FIX_SCRIPT)
 
 # DETAILED ROUTING
 # Sixteen iterations, with violations kept for sign-off to list. After the
