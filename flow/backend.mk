@@ -105,16 +105,21 @@ $(call run,9_eco_$(1),ECO_ROUND=$(1) ECO_STEP=repair $(call openroad_run,flow/ec
 $(call eco_route,$(1))
 endef
 
-# A level may name a script for one more round after its rounds
-# (ECO_FIX_SCRIPT), whose repair step is that script and whose route step
-# is the rounds' own.
-ECO_LAST = $(if $(ECO_FIX_SCRIPT),$(words $(shell seq $(ECO_ROUNDS)) fix),$(ECO_ROUNDS))
+# A level may name scripts for more rounds after its rounds
+# (ECO_FIX_SCRIPTS), one round each in their order, whose repair step is
+# the script and whose route step is the rounds' own.
+ECO_LAST = $(words $(shell seq $(ECO_ROUNDS)) $(ECO_FIX_SCRIPTS))
+
+define eco_fix_round
+$(call run,9_eco_$(1),ECO_ROUND=$(1) $(call openroad_run,$(2)))
+$(call eco_route,$(1))
+endef
 
 define eco_rounds
 $(call run,9_drt_extract,EXTRACT_ODB=$(LEVEL_DIR)/9_drt.odb EXTRACT_SPEF=$(LEVEL_DIR)/9_drt.spef $(call openroad_run,flow/extract.tcl))
 @rm -f $(LEVEL_DIR)/reports/9_eco.txt $(LEVEL_DIR)/9_eco_*.odb
 $(foreach round,$(shell seq $(ECO_ROUNDS)),$(call eco_round,$(round))$(newline))
-$(if $(ECO_FIX_SCRIPT),$(call run,9_eco_$(ECO_LAST),ECO_ROUND=$(ECO_LAST) $(call openroad_run,$(ECO_FIX_SCRIPT)))$(newline)$(call eco_route,$(ECO_LAST)))
+$(foreach index,$(shell seq $(words $(ECO_FIX_SCRIPTS))),$(call eco_fix_round,$(words $(shell seq $(ECO_ROUNDS)) $(wordlist 1,$(index),$(ECO_FIX_SCRIPTS))),$(word $(index),$(ECO_FIX_SCRIPTS)))$(newline))
 cp $(LEVEL_DIR)/9_eco_$(ECO_LAST).odb $@
 cp $(LEVEL_DIR)/reports/9_eco_$(ECO_LAST)_violations.rpt $(LEVEL_DIR)/reports/9_eco_violations.rpt
 endef

@@ -200,10 +200,16 @@ export ECO_ROUNDS := 2
 # repair_design had found and left (a probe on each round's database), and
 # setup read -1.3 ps. Nets over SPLIT_SLEW get a buffer halfway along, 10%
 # inside the limit as repair_design's margin is.
-ECO_FIX_SCRIPT := flow/eco_fix.tcl
+# A last round delays the clock leaves of port registers that arrive early
+# (flow/eco_clock.tcl): after the second round, routed and extracted, two
+# core_clk leaves at the west edge were 53.4 to 54.7 ps before the mean,
+# against sign-off's 46.3 ps. A leaf is moved beyond PORT_LEAF_SHARE percent
+# of its clock's period.
+ECO_FIX_SCRIPTS := flow/eco_fix.tcl flow/eco_clock.tcl
 export SPLIT_SLEW := 288
 export SPLIT_BUFFER := BUFx6f_ASAP7_75t_L
-$(LEVEL_DIR)/9_eco.hash: $(ECO_FIX_SCRIPT)
+export PORT_LEAF_SHARE := 4
+$(LEVEL_DIR)/9_eco.hash: $(ECO_FIX_SCRIPTS)
 
 # DETAILED ROUTING
 # Sixteen iterations, with violations kept for sign-off to list. After the
