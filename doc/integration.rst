@@ -407,7 +407,15 @@ The revision is built by ``make LEVEL=<level> REVISION=eco1120``, in
 the base's own ECO stage left before fill, and each round is one repair
 session and one route session of ``flow/eco.tcl``. ``eco/eco1120.mk`` sets
 the core period to 892.9 ps, sizes toward 878 ps to cover the error of the
-repair's estimates on rerouted nets, and runs two rounds. The sign-off
+repair's estimates on rerouted nets, and runs two rounds. At the top, the
+base's ECO stage and the revision's both follow their rounds with two more
+(``ECO_FIX_SCRIPTS`` in ``flow/ilmenite_occ.mk``): one whose repair step is
+``flow/eco_fix.tcl`` (a buffer halfway along each net over 288 ps of slew
+at SS, then setup sizing) and one of ``flow/eco_clock.tcl`` (clock buffers
+ahead of the loads of a leaf whose port registers arrive more than 4% of
+the period early, then hold repair). In the revision the second may add
+clock buffers, which the revision's frozen tree would not allow; the top's
+revision has not been built to see whether it does. The sign-off
 configurations ``signoff/occ_bank-eco1120.toml`` and
 ``signoff/ilmenite_occ-eco1120.toml`` freeze logic, pins, outline and clock
 tree against the base's final database and carry the revision's goals on

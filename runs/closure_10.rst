@@ -196,3 +196,5 @@ probe above), not near the -24 ps read after the SPEF. The second round
 was running when this record was written, so the top has no final
 database, sign-off or own checks here.
 
+
+The rounds and the sign-off that followed are in runs/closure_11.rst.

@@ -1,4 +1,20 @@
 name,figure,value
+ilmenite_occ,bench_cycles,18139
+ilmenite_occ,bench_same_word_rate,1.0579
+ilmenite_occ,bench_sustained_rate,3.7782
+ilmenite_occ,cell_area_um2,5427.24
+ilmenite_occ,core_area_um2,294959
+ilmenite_occ,die_area_um2,297512
+ilmenite_occ,excepted_endpoints,544
+ilmenite_occ,exceptions,17
+ilmenite_occ,hold_slack_ns,0.003689
+ilmenite_occ,max_delays_ns,11.9259
+ilmenite_occ,period_ns,0.9259
+ilmenite_occ,power_mw,453.897
+ilmenite_occ,setup_slack_ns,0.006888
+ilmenite_occ,synth_cells,21568
+ilmenite_occ,timed_endpoints,29827
+ilmenite_occ,wire_length_um,914340
 occ_bank,bench_cycles,18139
 occ_bank,bench_same_word_rate,1.0579
 occ_bank,bench_sustained_rate,3.7782

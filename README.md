@@ -12,19 +12,19 @@ bus passes through the block on its own clock.
 
 ![routed top level](runs/ilmenite_occ_routed.png)
 
-The routed top of run `top-unchain-1` (commit 4a0f543, banks of queue depth 24;
-flow/routed_picture.py on its GDS, M2 to M9; the grey M8 and M9 bump straps lie
-over everything): eight banks in two rows of four with the spine between
-them. No top of the current RTL has a final database yet. The bank of run
-`bank-budget-1` (queue depth 16, commit cea9a9a; flow/routed_picture.py on
-its GDS; `bank-budget-2` gave the same figures at every stage) is in
-[runs/occ_bank_routed.png](runs/occ_bank_routed.png), and the placed
-pictures of `top-route-2` and `bank-route-8` are beside it.
+The routed top of run `top-reset-5` (flow of 24cdd9c, queue depth 16, four ECO
+rounds; flow/routed_picture.py on its GDS, M2 to M9; the grey M8 and M9 bump
+straps lie over everything): eight banks in two rows of four with the spine
+between them. The bank of run `bank-budget-1` (queue depth 16, commit cea9a9a;
+flow/routed_picture.py on its GDS; `bank-budget-2` gave the same figures at
+every stage) is in [runs/occ_bank_routed.png](runs/occ_bank_routed.png), and
+the placed pictures of `top-route-2` and `bank-route-8` are beside it.
 
 ## Status
 
 The design is **not signed off**: the bank is signed off at its current
-RTL in both revisions, and the top is not. RTL freeze was declared at commit 72827b0, and four changes
+RTL in both revisions and the top in its base revision, and the top's
+revision `eco1120` is not built. RTL freeze was declared at commit 72827b0, and four changes
 have followed it: the read gather's lane select (89523f6, R23), its output
 buffer (6db0762, R25), port readies that fall with their reset and a
 register port that takes no request in its reset (2125317), and an update
@@ -34,7 +34,7 @@ on the RTL before 2125317, and depth 24 had been chosen to approach the
 plan's cell estimate, while 16 gives the same sustained rate (3.78 updates
 a cycle) for 1,741 fewer cells and 384 fewer flip-flops a bank
 (runs/queue_depth.rst). Both levels were therefore laid out again from
-synthesis (runs/closure_8.rst to closure_10.rst). Each figure below names its
+synthesis (runs/closure_8.rst to closure_11.rst). Each figure below names its
 run, and the runs are recorded in [runs/](runs/index.rst) with the commit
 of the flow that made them.
 
@@ -61,41 +61,42 @@ checks): setup +2.65 ps at 892.9 ps, hold +6.2 ps FF, disturbance 0.09%,
 frozen logic, pins, outline and tree unchanged, IR 0.34%, power 55.1 mW.
 The bank's scan flush passes on both revisions (1,857 flops in 4 chains).
 
-**Top.** `top-reset-5` (flow of 2c742d7, from synthesis on
-`bank-budget-2`): placed +7.9 ps, tree -55.6 ps (TNS -385.4 ps), global
-route -84.5 ps (TNS -1,144.0 ps), hold +7.5 / +5.4 ps, zero overflow. Its
-worst paths are the far banks' `rsp_data` into the read gather's output
-and the core reset synchroniser into the read check's request gate enable.
-The top's registers are clocked about 1 ns after the root at SS, and the
-branches to the banks and to the top's registers part near the root, so
-that a bank-to-top path carries the 5% derates over that length on both
-sides with only a few picoseconds of reconvergence credit
-(runs/closure_10.rst; an estimate from the reported arrivals). Its
-detailed route ended clean in 74 min; extracted before the ECO it reads
-setup -43.6 ps (TNS -587.1 ps), -76.6 ps at 892.9 ps, and hold -29.9 ps SS
-and -18.4 ps FF. After its first ECO round's route (clean, 74 min):
-setup -59.8 ps on two endpoints of the read gather's bit 200 (the next
--13.1 ps), hold +4.6 / +2.4 ps; its second round was running when this
-README was written (2c742d7 gives the top two rounds, as the bank has, since
-`top-reset-4`'s single round read hold at -3.2 ps SS on its own estimates
-before its route). `top-reset-4` (58578bc, on `bank-depth-3`'s files) had
-routed clean in 72 min with -23.7 ps setup and -27.0 / -32.7 ps hold
-before its ECO, whose route was cut off by the end of its session. In
-`top-reset-3` the late core reset stage stood at the west edge, 330 um
-from the read check's header gate (tree -74.0 ps); 58578bc holds it a
-quarter of the die's width from the west edge for global placement. The
-top has no final database, sign-off or own checks on this RTL. A path
-from the core reset synchronizer to `rdq_tready` is false, with its reason
-in the SDC. The last top sign-off, of `top-unchain-1` (depth 24, before
-R25 and the reset mend), was SIGNOFF OPEN with setup -39.9 ps, hold -5.6 /
--3.4 ps, slew and port skew open; its figures stand below as history.
-Spine transit at 892.9 ps is missed there (-72.9 ps on the far banks'
-`rsp_valid` and `rsp_data`), and that is the precondition of the top's
-`eco1120` plan: an ECO of 3% of the top's instances cannot repair a whole
-bus, so spine transit must close on the routed base. The top's `eco1120`
-is not built.
+**Top.** `top-reset-5`, from synthesis on `bank-budget-2` (flow of 2c742d7
+through its second ECO round, then the rounds that 6385f61 and 24cdd9c add):
+placed +7.9 ps, tree -55.6 ps (TNS -385.4 ps), global route -84.5 ps (TNS
+-1,144.0 ps), zero overflow, detailed route clean in 74 min and -43.6 ps
+before the ECO. Four ECO rounds, each routed clean: two of flow/eco.tcl
+(setup -59.8 ps, then -1.3 ps, after their routes), one of
+flow/eco_fix.tcl, which buffers halfway the 33 spine nets whose routed slew
+the rounds' own repair had left over 288 ps (15 pins were over the
+libraries' 320 ps), and one of flow/eco_clock.tcl, which delays the two
+clock leaves of the update skid's port registers (54.9 ps early at SS in
+sign-off, against 46.3 ps) and repairs the hold that this takes. Final:
+setup +6.9 ps, hold +8.1 ps SS and +3.7 ps FF, -26.1 ps at 892.9 ps, no
+electrical violator, SLVT 4.6%. The whole sign-off of the third round's
+database (`signoff run signoff/ilmenite_occ.toml -j 10` at 349fa8f, 74
+min) was SIGNOFF OPEN with 28 checks passing, DRC, LVS, equivalence, IR
+(2.13% VSS, 1.99% VDD) and power (453.9 mW) among them, and only port skew
+and the record open. On the fourth round's final database `signoff run
+signoff/ilmenite_occ.toml -j 12 --record` (864487a, 69 min) gave **SIGNOFF
+PASS** (29 checks) and wrote the top's figures to runs/signoff.csv: setup
++6.89 ps, hold +8.1 ps SS and +3.7 ps FF, core_clk port skew 27.8 ps,
+cam_clk 44.8 ps, DRC and LVS clean, IR 2.14% VSS and 1.99% VDD, power
+453.9 mW. The second to fourth rounds were resumed by hand from the
+database before them with the recipe's commands, and a stage restarted by
+an edited comment removed the rounds' databases before round 3
+(runs/closure_11.rst); a rebuild from the committed files runs all four
+rounds from the detailed route. The top's registers are clocked about 1 ns
+after the root at SS, and the branches to the banks and to the top's
+registers part near the root, so that a bank-to-top path carries the 5%
+derates over that length on both sides with a few picoseconds of
+reconvergence credit (runs/closure_10.rst). A path from the core reset
+synchronizer to `rdq_tready` is false, with its reason in the SDC. Spine
+transit at 892.9 ps, the precondition of the top's `eco1120` plan, is
+still missed (-26.1 ps on the far banks' responses into the read gather),
+and the top's `eco1120` is not built.
 
-CI passed in a fresh clone at commit 5a3c001 (11 of 11 steps), which has every RTL, testbench, constraint, flow and sign-off configuration change of this round, the top's two ECO rounds and the bank's new record among them; later commits change records and this README only.
+CI passed in a fresh clone at commit 864487a (11 of 11 steps), which has every RTL, testbench, constraint, flow and sign-off configuration change, the top's third and fourth ECO rounds among them; later commits change records, the integration notes, the wording of one pending row, runs/signoff.csv (written by the sign-off) and this README only.
 
 | item | state |
 |---|---|
@@ -104,10 +105,10 @@ CI passed in a fresh clone at commit 5a3c001 (11 of 11 steps), which has every R
 | Ordering models | two Murphi models pass (`make model`); the pipeline model is bounded to eight edges |
 | Bank `occ_bank` | `bank-budget-2` (44573ae, from synthesis, the figures of `bank-budget-1` of cea9a9a at every stage): tree -3.7 ps, global route -9.7 ps (TNS -20.7 ps), router 1 violation (an M4 short at an SRAM pin), two ECO rounds (106 cells added, 7 resized), router clean after the second; final +6.6 ps setup, +1.6 ps at 892.9 ps, hold +17.6 ps SS and +6.0 ps FF, SLVT 2.5%. `bank-depth-4` to `-6` (ECO leftover steps on `bank-depth-3`'s route, queue write hold budget 0): final hold -0.5, -0.2 and -2.4 ps at FF (runs/closure_8.rst to closure_10.rst) |
 | Bank sign-off | `bank-budget-2`: **SIGNOFF PASS**, 29 checks (`signoff run signoff/occ_bank.toml -j 4`, 28 min, files of 0a101af; figures recorded by a whole run with `--record` just before): setup +4.65 ps, hold +17.6 ps SS and +6.2 ps FF, port skew 25.9 ps, clock slew 33.7 ps, IR 0.32% VDD and 0.31% VSS, power 53.9 mW, DRC clean, mutants 28 of 30 and 18 of 20. `bank-eco-2` (depth 24) had SIGNOFF PASS and is superseded |
-| Top `ilmenite_occ` | `top-reset-5` (2c742d7, from synthesis on `bank-budget-2`): placed +7.9 ps, tree -55.6 ps, global route -84.5 ps (TNS -1,144.0 ps), hold +7.5 / +5.4 ps, zero overflow; detailed route clean (74 min), extracted -43.6 ps setup and -29.9 / -18.4 ps hold before the ECO; after the first ECO round's route -59.8 ps setup (two endpoints, the next -13.1 ps) and +4.6 / +2.4 ps hold; the second round was running when this was written. `top-reset-4` (58578bc): routed clean, -23.7 ps setup and -27.0 / -32.7 ps hold before its ECO, whose route was cut off. `top-reset-3`: tree -74.0 ps on the late reset into a clock gate enable; `top-reset-2`: global route -130.7 ps. On the depth-24 bank and earlier RTL: `top-unchain-1` (4a0f543) final -39.9 ps setup, -5.6 / -3.4 ps hold, router clean (runs/closure_4.rst to closure_10.rst) |
-| Top sign-off | last run on `top-unchain-1` (depth 24, before R25 and the reset mend; `-j 4`, 4 h 23 min, at ec199b1): SIGNOFF OPEN, 26 checks pass (DRC, LVS, power 454.4 mW, IR 1.93% VSS and 1.78% VDD, equivalence, bench, mutants, crossings among them); open on pending rows: setup -39.9 ps, hold -5.6 ps SS and -3.4 ps FF, slew on 19 pins at SS, port skew core_clk 75.4 ps and cam_clk 51.0 ps, and the record |
-| Own checks on the routed hierarchy | on this RTL only the bank's scan flush, which passes on both revisions (`bank-budget-2`, `eco1120-bank-4`: 1,857 flops in 4 chains); flat timing, the SLVT check and the floor-plan check need the top's final database and were not run. On `top-unchain-1` with `bank-eco-2`: flat timing FAIL (slow setup -54.6 ps, slow hold -29.6 ps, fast hold -9.0 ps), banks 22.2 to 42.7 ps ahead of the top's registers at SS. `top-request-1`: SLVT 2.8% and 5.4%, floor plan 19 of 19 and the top's scan flush pass. `make signoff` runs them on both revisions, `eco1120` at 892.9 ps |
-| Timing ECO | on at both levels, two rounds each (the top's second from 2c742d7). Endpoints still short of the hold margin at FF after the repair get a buffer at their pin with over 40 ps of setup slack, else their input path's LVT and SLVT buffers go to RVT (635ede5). Bank: `bank-budget-2` as above. Top: no round on this RTL has finished its route. Open weakness: the sizing passes after the hold repair read the SPEF again, which misreads the nets split by new hold buffers (at the top hold reads -24.0 ps against +7.2 ps on the same netlist, a probe in runs/closure_10.rst), and the leftover step buffers on that reading; not mended |
+| Top `ilmenite_occ` | `top-reset-5` (from synthesis on `bank-budget-2`; flow of 2c742d7 to its second ECO round, then 6385f61 and 24cdd9c): placed +7.9 ps, tree -55.6 ps, global route -84.5 ps (TNS -1,144.0 ps), zero overflow; detailed route clean, -43.6 ps and -29.9 / -18.4 ps hold before the ECO; after each ECO round's route setup -59.8, -1.3, +7.1 and +6.9 ps, every route clean; final +6.9 ps setup, hold +8.1 ps SS and +3.7 ps FF, -26.1 ps at 892.9 ps, SLVT 4.6%, 35,378 logic cells (runs/closure_10.rst, closure_11.rst). Earlier tops: `top-reset-4` (58578bc) routed clean, -23.7 ps before an ECO that was cut off; `top-unchain-1` (depth 24) final -39.9 ps |
+| Top sign-off | `top-reset-5` after its third round (349fa8f, `-j 10`, 74 min): SIGNOFF OPEN, 28 checks pass: setup +7.12 ps, hold +4.6 ps SS and +4.1 ps FF, no slew, capacitance or fanout violator, DRC (258 rules) and LVS clean, 0 router violations, power 453.9 mW, IR 2.13% VSS and 1.99% VDD, equivalence, bench, gate-level simulation, mutants 30 of 30 and 19 of 20, crossings, exceptions; open: core_clk port skew 54.9 ps at SS (22 port registers of the update skid) and the record. After its fourth round (864487a, `-j 12 --record`, 69 min): **SIGNOFF PASS**, 29 checks: setup +6.89 ps, hold +8.1 ps SS and +3.7 ps FF, core_clk port skew 27.8 ps (46.3 ps allowed), cam_clk 44.8 ps (50 ps), DRC and LVS clean, 0 opens of 37,366 nets, IR 2.14% VSS and 1.99% VDD, power 453.9 mW, mutants 30 of 30 and 19 of 20; the figures are in runs/signoff.csv |
+| Own checks on the routed hierarchy | on `top-reset-5`'s final database after the fourth round with `bank-budget-2` (runs/closure_11.rst): SLVT pass (bank 3.1%, top 6.6% of logic cells), floor plan 19 of 19, the top's scan flush pass (21,424 flops in 6 chains), the bank's on both revisions (1,857 flops in 4 chains); flat timing FAIL: 62 drivers without parasitics (clock buffers whose output drives nothing, in the top and in each bank), setup -213.2 ps on the reset path to `rdq_tready` that the SDC declares false and that the check did not take as false, hold -24.5 ps SS (`rdo_tready` into the read gather) and -18.1 ps FF (`upd_tkeep[2]` into the skid), where the level sign-offs pass, and the banks' registers 49.0 to 55.3 ps ahead of the top's at SS against 46.3 ps (31 to 37 ps at FF); none of these was looked into further. The `eco1120` checks were not run, since the top's `eco1120` is not built |
+| Timing ECO | on at both levels, two rounds of flow/eco.tcl each; at the top two more, one of flow/eco_fix.tcl (nets over 288 ps of slew at SS get a buffer halfway, then setup sizing) and one of flow/eco_clock.tcl (clock leaves of port registers more than 4% of the period early get clock buffers, then hold repair), from 6385f61 and 24cdd9c. Endpoints still short of the hold margin at FF after a round's repair get a buffer at their pin with over 40 ps of setup slack, else their input path's LVT and SLVT buffers go to RVT (635ede5). Open weaknesses: the sizing passes after the hold repair read the SPEF again, which misreads the nets split by new hold buffers (round 1 of `top-reset-5`: -24.0 ps against +7.2 ps on the same netlist; round 2 did not show it), and the leftover step buffers on that reading; the two top-only scripts repeat lines of flow/eco.tcl and of each other (legalisation, removal of wires around changed cells, figures) rather than share them, since a change to flow/eco.tcl rebuilds the bank and a change to either script reruns the top's ECO stage from its detailed route; eco_fix.tcl looks at SS only |
 | Revision `eco1120` | bank: `eco1120-bank-4` (committed ECO script on `bank-budget-2`, two rounds at 892.9 ps): **SIGNOFF PASS**, 29 checks, with `--record`: setup +2.65 ps at 892.9 ps, hold +13.7 ps SS and +6.2 ps FF, disturbance 0.09%, SLVT 2.5%, power 55.1 mW, IR 0.34%. The top's revision is not built |
 
 ## Targets against measured results
@@ -120,15 +121,15 @@ clocks, 5% derates, 10% on the SRAM and 27.8 ps of setup uncertainty.
 | sustained update rate | at least 3.5 a cycle | 3.78 at queue depth 16 (3.7782, the same as at 24; 3.68 at 8) | `bench-7`, `depth-8` to `depth-24`, `+test=workload` |
 | readout latency | at most 9 cycles | 9 from the accepted request (the specification said 8 until the table was corrected, R24), asserted on every read | `bench-4` |
 | bank cells | about 22,000 (estimate) | 9,530 synthesized, 12,672 placed and 15,265 at the final stage (logic, without taps), queue depth 16 | `depth-16`, `bank-budget-2` |
-| top cells | about 16,000 (estimate) | 26,907 placed with repeaters | `top-reset-4` |
+| top cells | about 16,000 (estimate) | 26,907 placed with repeaters (`top-reset-4`); 35,378 logic cells at the final stage, after four ECO rounds | `top-reset-4`, `top-reset-5` |
 | bank utilization | 52% | 53.6% placed, 54.8% final (the outline, 192.3 x 135.5 um, follows the cell area) | `bank-budget-2` |
 | channels between banks | at most 12 um | 10.8 um | `top-place-1` |
 | outline | about 2:1 | 822.3 x 361.8 um (2.27:1) | `top-reset-2` |
 | placed setup slack, 925.9 ps | no worse than -46 ps | bank -28.7 ps (`rsp_valid` to its port), top +4.5 ps | `bank-depth-1`, `top-reset-2` |
 | placed setup slack, 892.9 ps | reported | bank -33.6 ps, top -28.5 ps | `bank-depth-1`, `top-reset-2` |
-| spine transit, 892.9 ps | met on the routed base | **missed**: -72.9 ps worst once routed and extracted, on the far banks' `rsp_valid` and `rsp_data` across about 700 um of spine into the read gather; no later top is routed | `top-unchain-1` |
-| SLVT share | at most 28% per level | bank 2.5%, its `eco1120` 2.5% (final stage, counting taps); top 4.6% (final database, depth 24) | `bank-budget-2`, `eco1120-bank-4`, `top-route-3` |
-| static IR drop, top share | 2.5% | 2.02% VDD, 2.04% VSS in sign-off at the bumps, workload activity (1.59% on the floor plan's grid with estimated loads, `top-route-3`) | `top-request-1` |
+| spine transit, 892.9 ps | met on the routed base | **missed**: -26.1 ps after the fourth ECO round, routed and extracted, on the far banks' responses into the read gather (-72.9 ps on `top-unchain-1`) | `top-reset-5` |
+| SLVT share | at most 28% per level | bank 2.5%, its `eco1120` 2.5%, top 4.6% (final stage, counting taps); the own check counts 3.1% and 6.6% of logic cells | `bank-budget-2`, `eco1120-bank-4`, `top-reset-5` |
+| static IR drop, top share | 2.5% | 2.13% VSS, 1.99% VDD in sign-off at the bumps, workload activity, after the third ECO round | `top-reset-5` |
 | static IR drop, bank share | 0.5% | 0.32% VDD, 0.31% VSS in sign-off, workload activity, 53.9 mW | `bank-budget-2` |
 | bank after the clock tree | met, hold at FF too | setup -13.6 ps, hold -18.8 ps | `bank-clock-i` |
 | bank after global route | met | setup -1.8 ps, hold -28.5 ps at FF, zero overflow, with the SRAM row flipped (-178.2 ps before) | `bank-route-4`, `bank-route-3` |
@@ -151,8 +152,8 @@ clocks, 5% derates, 10% on the SRAM and 27.8 ps of setup uncertainty.
 | bank after detailed route, read request hold budget | met, clean | setup -8.8 ps (SS), hold -2.9 ps SS and -4.9 ps FF, no router violation | `bank-route-17` |
 | bank timing ECO round, before its route | met, clean | setup +7.4 ps (SS), -17.7 ps at 892.9 ps, hold +8.5 ps SS and +4.2 ps FF; route kept 413 violations | `bank-eco-1` |
 | bank after one timing ECO round | met, clean | setup +8.5 ps (SS), -15.0 ps at 892.9 ps, hold +8.5 ps SS and +0.4 ps FF, no router violation | `bank-eco-2` |
-| flat timing across the hierarchy | met | setup -54.6 ps, hold -29.6 ps (SS); hold -9.0 ps (FF) | `top-unchain-1` on `bank-eco-2` |
-| clock skew, bank against top registers | at most 5% of the period (46.3 ps) | banks 22.2 to 42.7 ps ahead at SS, 2.4 to 18.3 ps at FF (55.2 to 81.2 ps at SS in `top-request-1`) | `top-unchain-1` |
+| flat timing across the hierarchy | met | **FAIL**: setup -213.2 ps on a path the SDC declares false, hold -24.5 ps (SS) and -18.1 ps (FF) on input ports, 62 drivers without parasitics; across banks setup +1.3 ps and hold +2.7 ps (SS) | `top-reset-5` on `bank-budget-2` |
+| clock skew, bank against top registers | at most 5% of the period (46.3 ps) | **missed** at SS: banks 49.0 to 55.3 ps ahead; 31.0 to 37.0 ps at FF | `top-reset-5` |
 | bank after the timing ECO, signed off | SIGNOFF PASS | setup +9.3 ps (SS), hold +8.5 ps SS and +0.4 ps FF, IR 0.30%, 54.1 mW (queue depth 24, superseded) | `bank-eco-2` |
 | bank at queue depth 16, detailed route | met, clean | setup -14.9 ps (SS), hold +16.7 ps SS and -3.5 ps FF, 1 router violation (an M4 short at an SRAM pin) | `bank-depth-3` |
 | bank at queue depth 16, two ECO rounds | met, clean | setup +9.0 ps (SS), -0.9 ps at 892.9 ps, hold +16.7 ps SS and -4.8 ps FF, router clean | `bank-depth-3` |
@@ -166,6 +167,8 @@ clocks, 5% derates, 10% on the SRAM and 27.8 ps of setup uncertainty.
 | top after global route, banks of `bank-budget-2` | met | setup -84.5 ps (SS), TNS -1,144.0 ps, hold +7.5 ps SS and +5.4 ps FF, zero overflow | `top-reset-5` |
 | top after detailed route, banks of `bank-budget-2` | met, clean | setup -43.6 ps (SS), TNS -587.1 ps, -76.6 ps at 892.9 ps, hold -29.9 ps SS and -18.4 ps FF before the ECO, no router violation | `top-reset-5` |
 | bank at 1.12 GHz by ECO, signed off | SIGNOFF PASS within 3% | SIGNOFF PASS: setup +2.65 ps at 892.9 ps, hold +13.7 ps SS and +6.2 ps FF, 0.09% of the cells touched (`eco1120-bank-3`, on the queue write hold budget of 0, failed hold at FF by 1.6 ps) | `eco1120-bank-4` |
+| top after four ECO rounds, committed flow | met, clean | setup +6.9 ps (SS), -26.1 ps at 892.9 ps, hold +8.1 ps SS and +3.7 ps FF, no router violation, no electrical violator | `top-reset-5` |
+| top signed off | SIGNOFF PASS | SIGNOFF PASS, 29 checks: setup +6.89 ps, hold +3.7 ps FF, port skew 27.8 ps, IR 2.14%, 453.9 mW | `top-reset-5` |
 | top at 1.12 GHz by ECO | signed off | not built | |
 
 The top's own figures time the bank by its Liberty view, so they leave out
