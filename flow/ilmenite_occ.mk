@@ -204,8 +204,12 @@ export ECO_ROUNDS := 2
 # (flow/eco_clock.tcl): after the second round, routed and extracted, two
 # core_clk leaves at the west edge were 53.4 to 54.7 ps before the mean,
 # against sign-off's 46.3 ps. A leaf is moved beyond PORT_LEAF_SHARE percent
-# of its clock's period.
-ECO_FIX_SCRIPTS := flow/eco_fix.tcl flow/eco_clock.tcl
+# of its clock's period. A later revision keeps the base's clock tree, so it
+# has no such round: it starts from the base after this round.
+ECO_FIX_SCRIPTS := flow/eco_fix.tcl
+ifeq ($(REVISION),base)
+ECO_FIX_SCRIPTS += flow/eco_clock.tcl
+endif
 export SPLIT_SLEW := 288
 export SPLIT_BUFFER := BUFx6f_ASAP7_75t_L
 export PORT_LEAF_SHARE := 4
