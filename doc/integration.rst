@@ -145,22 +145,23 @@ to that mean, not to the clock pin. Sign-off holds each port register within
 5% of the period of that mean (46.3 ps on ``core_clk`` and 50 ps on
 ``cam_clk``).
 
-+------------------------------------------------+------------------------------------+-------------------+
-| figure                                         | value                              | run               |
-+================================================+====================================+===================+
-| core_clk registers of the top, mean, extracted | 935.9 ps SS, 529.4 ps FF           | ``top-route-2``   |
-+------------------------------------------------+------------------------------------+-------------------+
-| cam_clk registers, mean, extracted             | 407.5 ps SS                        | ``top-route-2``   |
-+------------------------------------------------+------------------------------------+-------------------+
-| registers inside the routed bank, mean         | 351.3 ps SS, 192.9 ps FF           | ``bank-route-17`` |
-+------------------------------------------------+------------------------------------+-------------------+
-| banks against the top registers, tree stage    | within 4.6 ps SS, 2.2 ps FF        | ``top-route-3``   |
-+------------------------------------------------+------------------------------------+-------------------+
-| banks ahead of the top registers, flat timing  | 21.4 to 45.0 ps SS, 17 to 21 ps FF | ``top-route-3``   |
-+------------------------------------------------+------------------------------------+-------------------+
++--------------------------------------------------+------------------------------------+--------------------------+
+| figure                                           | value                              | run                      |
++==================================================+====================================+==========================+
+| port skew in sign-off, core_clk                  | 27.8 ps SS (46.3 ps allowed)       | ``top-reset-5``          |
++--------------------------------------------------+------------------------------------+--------------------------+
+| port skew in sign-off, cam_clk                   | 44.8 ps SS (50 ps allowed)         | ``top-reset-5``          |
++--------------------------------------------------+------------------------------------+--------------------------+
+| port skew in sign-off, the bank                  | 25.9 ps SS                         | ``bank-budget-2``        |
++--------------------------------------------------+------------------------------------+--------------------------+
+| banks' registers ahead of the top's, flat timing | 49.0 to 55.3 ps SS, 31.0 to 37.0   | ``top-reset-5`` on       |
+|                                                  | ps FF (46.3 ps allowed)            | ``bank-budget-2``        |
++--------------------------------------------------+------------------------------------+--------------------------+
 
-The records give no mean arrival for the top registers of ``top-route-3``,
-and sign-off has not yet measured its port skew.
+Sign-off times the top with the banks' Liberty views, whose arcs hold the
+bank's own insertion delay, and meets each level's port skew. Flat timing,
+which reads both netlists with their parasitics, puts the banks' registers
+further ahead of the top's at SS than the 5%, which is an open item.
 
 Resets
 ------
@@ -277,26 +278,20 @@ their drops add:
   pins and the top rails
 - 0.5% in a bank (3.2 mV), from its M5 pins to its cells and SRAM pins
 
-+-------------+-------------+--------------------------------------------------------------------+-------------------+
-| share       | limit       | measured                                                           | run               |
-+=============+=============+====================================================================+===================+
-| top         | 2.5%        | VDD 0.99% at the bank pins and 1.42% at the top cells, VSS 1.35%   | ``top-place-1``   |
-|             |             | and 1.52%, floor plan grid, estimated loads                        |                   |
-+-------------+-------------+--------------------------------------------------------------------+-------------------+
-| top         | 2.5%        | 1.59%, floor plan grid with eight-row M5-to-M8 stacks, estimated   | ``top-route-3``   |
-|             |             | loads                                                              |                   |
-+-------------+-------------+--------------------------------------------------------------------+-------------------+
-| bank        | 0.5%        | 0.30% in the sign-off of the bank                                  | ``bank-route-17`` |
-+-------------+-------------+--------------------------------------------------------------------+-------------------+
-| both levels | 3% per rail | not measured                                                       |                   |
-+-------------+-------------+--------------------------------------------------------------------+-------------------+
++-------------+-------------+-------------------------------------------------+--------------------+
+| share       | limit       | measured in sign-off, TT, the workload's power  | run                |
++=============+=============+=================================================+====================+
+| top         | 2.5%        | 2.14% VSS, 1.99% VDD (453.9 mW)                 | ``top-reset-5``    |
++-------------+-------------+-------------------------------------------------+--------------------+
+| bank        | 0.5%        | 0.32% VDD, 0.31% VSS (53.9 mW)                  | ``bank-budget-2``  |
++-------------+-------------+-------------------------------------------------+--------------------+
+| bank,       | 0.5%        | 0.34% VDD, 0.33% VSS (55.1 mW)                  | ``eco1120-bank-4`` |
+| ``eco1120`` |             |                                                 |                    |
++-------------+-------------+-------------------------------------------------+--------------------+
 
-The top figures come from our check of the floor plan grid at TT and 0.7 V,
-with 3 mW per SRAM and 20 mW of logic in each bank and at the top. They are
-estimates, because the power of the workload run has not been used yet.
-Sign-off's IR check of the top passed on ``top-route-1`` with no figure
-recorded, could not run on ``top-route-2``, and has no recorded verdict on
-``top-route-3``.
+The two levels' drops add to 2.45% on VSS and 2.31% on VDD in the base
+revision, inside the 3% per rail. That is the sum of the two checks; the
+hierarchy has not been solved as one grid.
 
 Scan and test
 -------------
@@ -309,25 +304,21 @@ register-port synchronizers are in no chain.
 +---------+--------------+------------------------------------------------------------------+---------------------+
 | chain   | clock        | path                                                             | flops               |
 +=========+==============+==================================================================+=====================+
-| 0 to 3  | ``core_clk`` | ``scan_in[i]``, chain i of ``u_bank_0``, 2, 4, 6, 7, 5, 3 and 1, | 5,845 to 5,854 each |
+| 0 to 3  | ``core_clk`` | ``scan_in[i]``, chain i of ``u_bank_0``, 2, 4, 6, 7, 5, 3 and 1, | 5,079 to 5,087 each |
 |         |              | then the core registers of the top, to ``scan_out[i]``           |                     |
 +---------+--------------+------------------------------------------------------------------+---------------------+
 | 4       | ``cam_clk``  | the two camera stages                                            | 1,026               |
 +---------+--------------+------------------------------------------------------------------+---------------------+
 | 5       | ``reg_clk``  | the ``reg_clk`` side of the register port                        | 74                  |
 +---------+--------------+------------------------------------------------------------------+---------------------+
-| bank, 4 | ``core_clk`` | ``scan_in`` at the west end of the bank pin edge to ``scan_out`` | 2,241 in all        |
+| bank, 4 | ``core_clk`` | ``scan_in`` at the west end of the bank pin edge to ``scan_out`` | 1,857 in all        |
 |         |              | at its east end                                                  |                     |
 +---------+--------------+------------------------------------------------------------------+---------------------+
 
-Chain lengths are those of ``top-route-2`` (chains 0 to 3) and
-``top-place-1`` (chains 4 and 5). The scan flush passes through the six
-chains of the top (24,489 flops) and the four of the bank on ``top-route-3``
-and ``bank-route-15``. At 100 MHz a core chain loads in about 58.5 us and
-the camera chain in 10.3 us. These runs have banks of the former queue
-depth of 24. At 16 a bank holds 1,857 scan flops (the bank's scan stage of
-``depth-16``), 384 fewer, so each core chain of the top is about 768
-flops shorter and loads in about 51 us.
+Chain lengths are those of the scan flush on ``top-reset-5`` with the banks
+of ``bank-budget-2`` (21,424 flops in the top's six chains, 464 or 465 in
+each of the bank's four). At 100 MHz a core chain loads in about 50.9 us
+and the camera chain in 10.3 us.
 
 ``scan_en`` and ``test_mode`` are static controls, held at 0 in ``func`` and
 at 1 in ``shift`` by case analysis in the SDC. ``scan_en`` is also the test
@@ -408,15 +399,14 @@ the base's own ECO stage left before fill, and each round is one repair
 session and one route session of ``flow/eco.tcl``. ``eco/eco1120.mk`` sets
 the core period to 892.9 ps, sizes toward 878 ps to cover the error of the
 repair's estimates on rerouted nets, and runs two rounds. At the top, the
-base's ECO stage and the revision's both follow their rounds with two more
-(``ECO_FIX_SCRIPTS`` in ``flow/ilmenite_occ.mk``): one whose repair step is
-``flow/eco_fix.tcl`` (a buffer halfway along each net over 288 ps of slew
-at SS, then setup sizing) and one of ``flow/eco_clock.tcl`` (clock buffers
-ahead of the loads of a leaf whose port registers arrive more than 4% of
-the period early, then hold repair). In the revision the second may add
-clock buffers, which the revision's frozen tree would not allow; the top's
-revision has not been built to see whether it does. The sign-off
-configurations ``signoff/occ_bank-eco1120.toml`` and
+base's ECO stage follows its rounds with two more (``ECO_FIX_SCRIPTS`` in
+``flow/ilmenite_occ.mk``): one whose repair step is ``flow/eco_fix.tcl`` (a
+buffer halfway along each net over 288 ps of slew at SS, then setup
+sizing) and one of ``flow/eco_clock.tcl`` (clock buffers ahead of the loads
+of a leaf whose port registers arrive more than 4% of the period early,
+then hold repair). The top's revision starts from the base after both and
+runs the first of them only, since it keeps the base's clock tree. The
+sign-off configurations ``signoff/occ_bank-eco1120.toml`` and
 ``signoff/ilmenite_occ-eco1120.toml`` freeze logic, pins, outline and clock
 tree against the base's final database and carry the revision's goals on
 the period and on the share of cells added, resized and moved.
@@ -443,15 +433,13 @@ Open items
 
 The design is not signed off. Every miss of each level stands in
 ``signoff/pending`` with its figure, and the Status table of the README
-gives the latest state of each level. We do not copy them here, because
-their figures change from run to run.
+gives the latest state of each level. We do not copy the figures here,
+because they change from run to run.
 
 The open items that touch integration are:
 
-- setup and hold at the top, and flat timing across the hierarchy with the
-  routed bank
-- port skew, slew and the other electrical checks of the top
-- LVS, DRC, power and IR of the top, which passed in the whole sign-off of
-  ``top-unchain-1`` and are to pass again on the next routed top
-- the drop of the whole hierarchy with the power of the workload run
-- the top of ``eco1120``, its views and its sign-off
+- flat timing across the hierarchy with the routed banks, the banks'
+  clock arrival against the top's registers among its misses
+- spine transit at 892.9 ps on the routed base
+- the top of ``eco1120``, its views, its sign-off and the own checks on it
+- the drop of the whole hierarchy solved as one grid

@@ -14,8 +14,7 @@ instances (``u_bank_0`` to ``u_bank_7``) of one hardened bank partition
 holds 64 SRAMs and about 192,000 cells (22,000 per bank and 16,000 at the top,
 by the first estimate). The update queue is 16 entries deep, as planned,
 because a deeper queue gives no more rate (section Queue depth). At that
-depth a bank synthesizes to 9,530 cells (``depth-16``). The count of all levels (``all_levels_cells``) comes from the top's
-sign-off, which has not yet passed.
+depth a bank synthesizes to 9,530 cells (``depth-16``).
 
 What is seen at the ports and registers, the resets and the order of
 colliding requests are given in the interface specification. This note gives
@@ -752,34 +751,25 @@ Model checking
 Status
 ------
 
-The first measured figures are in the run records. They replace some of the
-first estimates above:
+The first measured figures, from the runs named, replace some of the first
+estimates above. The build and sign-off state of each level is in the
+README's Status.
 
 - The bank synthesizes to 9,530 cells at the planned queue depth of 16,
   well under the estimated 22,000, and its outline is 192.3 x 135.5 um
   (``depth-16``).
-- The top synthesizes to about 22,300 cells. Around banks of depth 16 its
-  die is 822.3 x 361.8 um with channels of 10.8 um (Die outline from
-  synthesis).
-- The build and sign-off state of each level is in the README's Status.
-- Placed worst setup slack at 925.9 ps is +0.4 ps in the bank and +6.7 ps at
-  the top. Every spine group meets 892.9 ps after placement, once each
-  slice's output is registered beside its bank.
-- The top's static drop on the floor plan's grid is 1.52% of the supply with
-  estimated loads.
+- The top synthesizes to 21,568 cells (``top-reset-5``). Around banks of
+  depth 16 its die is 822.3 x 361.8 um with channels of 10.8 um (Die
+  outline from synthesis).
 - The bank's clock tree has a mean register arrival of about 350 ps at the
-  slow corner. With 5% derates a 15% input share then leaves no room for
-  hold buffers, so the queue write and the reset keep 30% inside the bank
-  and the read request 20% (Timing budgets).
+  slow corner (351.3 ps in ``bank-route-17``). With 5% derates a 15% input
+  share then leaves no room for hold buffers, so the queue write and the
+  reset keep 30% inside the bank and the read request 20% (Timing budgets).
 - After global route the bank misses setup by up to 178 ps on nets into the
   SRAM pins, which run the whole 84 um height of a pin channel unrepeated
   once repeaters are kept out of the channels. With the SRAM row flipped,
   so that address, enables and clock face the channel mouths, global route
-  meets setup within 1.8 ps.
-- The detailed router does not converge on the bank: about 31,000
-  violations after one iteration, mostly in the band under the SRAM row.
-  Both levels are routed in one iteration for the first pass, with their
-  violations kept.
+  meets setup within 1.8 ps (``bank-route-3``, ``bank-route-4``).
 
 Die outline from synthesis
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
