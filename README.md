@@ -107,8 +107,8 @@ CI passed in a fresh clone at commit 864487a (11 of 11 steps), which has every R
 | Bank sign-off | `bank-budget-2`: **SIGNOFF PASS**, 29 checks (`signoff run signoff/occ_bank.toml -j 4`, 28 min, files of 0a101af; figures recorded by a whole run with `--record` just before): setup +4.65 ps, hold +17.6 ps SS and +6.2 ps FF, port skew 25.9 ps, clock slew 33.7 ps, IR 0.32% VDD and 0.31% VSS, power 53.9 mW, DRC clean, mutants 28 of 30 and 18 of 20. `bank-eco-2` (depth 24) had SIGNOFF PASS and is superseded |
 | Top `ilmenite_occ` | `top-reset-5` (from synthesis on `bank-budget-2`; flow of 2c742d7 to its second ECO round, then 6385f61 and 24cdd9c): placed +7.9 ps, tree -55.6 ps, global route -84.5 ps (TNS -1,144.0 ps), zero overflow; detailed route clean, -43.6 ps and -29.9 / -18.4 ps hold before the ECO; after each ECO round's route setup -59.8, -1.3, +7.1 and +6.9 ps, every route clean; final +6.9 ps setup, hold +8.1 ps SS and +3.7 ps FF, -26.1 ps at 892.9 ps, SLVT 4.6%, 35,378 logic cells (runs/closure_10.rst, closure_11.rst). Earlier tops: `top-reset-4` (58578bc) routed clean, -23.7 ps before an ECO that was cut off; `top-unchain-1` (depth 24) final -39.9 ps |
 | Top sign-off | `top-reset-5` after its third round (349fa8f, `-j 10`, 74 min): SIGNOFF OPEN, 28 checks pass: setup +7.12 ps, hold +4.6 ps SS and +4.1 ps FF, no slew, capacitance or fanout violator, DRC (258 rules) and LVS clean, 0 router violations, power 453.9 mW, IR 2.13% VSS and 1.99% VDD, equivalence, bench, gate-level simulation, mutants 30 of 30 and 19 of 20, crossings, exceptions; open: core_clk port skew 54.9 ps at SS (22 port registers of the update skid) and the record. After its fourth round (864487a, `-j 12 --record`, 69 min): **SIGNOFF PASS**, 29 checks: setup +6.89 ps, hold +8.1 ps SS and +3.7 ps FF, core_clk port skew 27.8 ps (46.3 ps allowed), cam_clk 44.8 ps (50 ps), DRC and LVS clean, 0 opens of 37,366 nets, IR 2.14% VSS and 1.99% VDD, power 453.9 mW, mutants 30 of 30 and 19 of 20; the figures are in runs/signoff.csv |
-| Own checks on the routed hierarchy | on `top-reset-5`'s final database after the fourth round with `bank-budget-2` (runs/closure_11.rst): SLVT pass (bank 3.1%, top 6.6% of logic cells), floor plan 19 of 19, the top's scan flush pass (21,424 flops in 6 chains), the bank's on both revisions (1,857 flops in 4 chains); flat timing FAIL: 62 drivers without parasitics (clock buffers whose output drives nothing, in the top and in each bank), setup -213.2 ps on the reset path to `rdq_tready` that the SDC declares false and that the check did not take as false, hold -24.5 ps SS (`rdo_tready` into the read gather) and -18.1 ps FF (`upd_tkeep[2]` into the skid), where the level sign-offs pass, and the banks' registers 49.0 to 55.3 ps ahead of the top's at SS against 46.3 ps (31 to 37 ps at FF); none of these was looked into further. The `eco1120` checks were not run, since the top's `eco1120` is not built |
-| Timing ECO | on at both levels, two rounds of flow/eco.tcl each; at the top two more, one of flow/eco_fix.tcl (nets over 288 ps of slew at SS get a buffer halfway, then setup sizing) and one of flow/eco_clock.tcl (clock leaves of port registers more than 4% of the period early get clock buffers, then hold repair), from 6385f61 and 24cdd9c. Endpoints still short of the hold margin at FF after a round's repair get a buffer at their pin with over 40 ps of setup slack, else their input path's LVT and SLVT buffers go to RVT (635ede5). Open weaknesses: the sizing passes after the hold repair read the SPEF again, which misreads the nets split by new hold buffers (round 1 of `top-reset-5`: -24.0 ps against +7.2 ps on the same netlist; round 2 did not show it), and the leftover step buffers on that reading; the two top-only scripts repeat lines of flow/eco.tcl and of each other (legalisation, removal of wires around changed cells, figures) rather than share them, since a change to flow/eco.tcl rebuilds the bank and a change to either script reruns the top's ECO stage from its detailed route; eco_fix.tcl looks at SS only |
+| Own checks on the routed hierarchy | on `top-reset-5`'s final database after the fourth round with `bank-budget-2` (runs/closure_11.rst): SLVT pass (bank 3.1%, top 6.6% of logic cells), floor plan 19 of 19, the top's scan flush pass (21,424 flops in 6 chains), the bank's on both revisions (1,857 flops in 4 chains); flat timing FAIL: 62 drivers without parasitics (clock buffers whose output drives nothing, in the top and in each bank), setup -213.2 ps on the reset path to `rdq_tready` that the SDC declares false and that the check did not take as false, hold -24.5 ps SS (`rdo_tready` into the read gather) and -18.1 ps FF (`upd_tkeep[2]` into the skid), where the level sign-offs pass, and the banks' registers 49.0 to 55.3 ps ahead of the top's at SS against 46.3 ps (31 to 37 ps at FF); flat timing stands in signoff/pending under `flat_timing` with these figures and the causes found so far: the SDC's false-path pattern for the reset path matches no cell in a session that reads the Verilog netlist (a probe with sta), and the flat session's port budgets count from a bank register, since most core_clk registers of the hierarchy are in the banks. The `eco1120` checks were not run, since the top's `eco1120` is not built |
+| Timing ECO | on at both levels, two rounds of flow/eco.tcl each; at the top two more, one of flow/eco_fix.tcl (nets over 288 ps of slew at SS get a buffer halfway, then setup sizing) and one of flow/eco_clock.tcl (clock leaves of port registers more than 4% of the period early get clock buffers, then hold repair), from 6385f61 and 24cdd9c; the top's `eco1120`, which keeps the base's clock tree, runs the first of the two only (a0c0c03). Endpoints still short of the hold margin at FF after a round's repair get a buffer at their pin with over 40 ps of setup slack, else their input path's LVT and SLVT buffers go to RVT (635ede5). Open weaknesses: the sizing passes after the hold repair read the SPEF again, which misreads the nets split by new hold buffers (round 1 of `top-reset-5`: -24.0 ps against +7.2 ps on the same netlist; round 2 did not show it), and the leftover step buffers on that reading; the two top-only scripts repeat lines of flow/eco.tcl and of each other (legalisation, removal of wires around changed cells, figures) rather than share them, since a change to flow/eco.tcl rebuilds the bank and a change to either script reruns the top's ECO stage from its detailed route; eco_fix.tcl looks at SS only |
 | Revision `eco1120` | bank: `eco1120-bank-4` (committed ECO script on `bank-budget-2`, two rounds at 892.9 ps): **SIGNOFF PASS**, 29 checks, with `--record`: setup +2.65 ps at 892.9 ps, hold +13.7 ps SS and +6.2 ps FF, disturbance 0.09%, SLVT 2.5%, power 55.1 mW, IR 0.34%. The top's revision is not built |
 
 ## Targets against measured results
