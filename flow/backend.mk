@@ -89,7 +89,7 @@ export ECO_BLOCK_PIN_NETS ?= 0
 ECO_SCRIPTS := flow/common.tcl flow/repair.tcl flow/hold.tcl flow/extract.tcl flow/eco.tcl $(LAYER_SCRIPTS)
 
 $(LEVEL_DIR)/9_eco.hash: $(LEVEL_DIR)/9_drt.odb $(ECO_SCRIPTS) $(SDC_FILES) FORCE
-	$(call hash,$(ECO_REPAIR) $(ECO_ROUNDS) $(ECO_UNCHAIN) $(ECO_BLOCK_PIN_NETS) $(PERIOD) $(JUDGE_PERIOD) $(HOLD_MARGIN) $(ROUTE_ITERATIONS) $(MAX_ROUTING_LAYER) $(DONT_USE_CELLS) $(CELL_PADDING) $(CHANNEL_CELL_PADDING))
+	$(call hash,$(ECO_REPAIR) $(ECO_ROUNDS) $(ECO_UNCHAIN) $(ECO_BLOCK_PIN_NETS) $(PERIOD) $(JUDGE_PERIOD) $(HOLD_MARGIN) $(ROUTE_ITERATIONS) $(MAX_ROUTING_LAYER) $(DONT_USE_CELLS) $(CELL_PADDING) $(CHANNEL_CELL_PADDING) $(ECO_FIX_SETTINGS))
 
 define newline
 
@@ -107,7 +107,8 @@ endef
 
 # A level may name scripts for more rounds after its rounds
 # (ECO_FIX_SCRIPTS), one round each in their order, whose repair step is
-# the script and whose route step is the rounds' own.
+# the script and whose route step is the rounds' own. Settings of those
+# rounds that a level names in ECO_FIX_SETTINGS enter the stage's hash.
 ECO_LAST = $(words $(shell seq $(ECO_ROUNDS)) $(ECO_FIX_SCRIPTS))
 
 define eco_fix_round

@@ -209,6 +209,22 @@ export ECO_ROUNDS := 2
 ECO_FIX_SCRIPTS := flow/eco_fix.tcl
 ifeq ($(REVISION),base)
 ECO_FIX_SCRIPTS += flow/eco_clock.tcl
+else
+# The revision's last round swaps thresholds on the cells of the paths still
+# short of setup, with every wire kept (flow/eco_vt.tcl). In eco1120 the
+# third round read -3.1 ps on its own estimates and -7.7 ps once routed and
+# extracted, on a queue write bit behind five spine repeaters and on the
+# register port's prior check; each round that sizes or buffers moves the
+# spine's rerouted nets by a few picoseconds again. Endpoints are taken to
+# SWAP_MARGIN ps of setup. A swap may take hold down to SWAP_HOLD_MARGIN ps
+# at SS and FF, under the rounds' margin, since no wire changes after it
+# and the hold read is the routed one; the constraints keep their 8 ps of
+# hold uncertainty.
+ECO_FIX_SCRIPTS += flow/eco_vt.tcl
+export SWAP_MARGIN := 3
+export SWAP_HOLD_MARGIN := 1
+# A revision's settings of these rounds are part of its ECO stage's hash.
+ECO_FIX_SETTINGS = $(ECO_FIX_SCRIPTS) $(SPLIT_SLEW) $(SPLIT_BUFFER) $(SWAP_MARGIN) $(SWAP_HOLD_MARGIN)
 endif
 export SPLIT_SLEW := 288
 export SPLIT_BUFFER := BUFx6f_ASAP7_75t_L
