@@ -152,7 +152,14 @@ $(LEVEL_DIR)/7_cts.hash $(LEVEL_DIR)/8_grt.hash: \
 $(BACKEND_TARGETS): private export SLOW_MACRO_LIBS := $(BANK_TREE_VIEWS)/occ_bank_slow.lib
 $(BACKEND_TARGETS): private export FAST_MACRO_LIBS := $(BANK_TREE_VIEWS)/occ_bank_fast.lib
 $(BACKEND_TARGETS): private export TYPICAL_MACRO_LIBS := $(BANK_TREE_VIEWS)/occ_bank_typical.lib
-ROUTED_TARGETS := $(LEVEL_DIR)/9_eco.odb $(LEVEL_DIR)/final.odb
+# The final stage's rule has three grouped targets, and make takes the
+# variables of the one that it was asked for: built for the GDS alone (its
+# DEF), the stage timed the top by the bank's abstract views, whose arcs
+# leave out the bank's insertion delay (eco1120-top-1 read -46.3 ps and
+# hold -64.6 ps across the bank edge in its final report, against +2.6 ps
+# and +8.0 ps from the same wires in the ECO). The database, netlist and
+# parasitics do not depend on them; the reports do.
+ROUTED_TARGETS := $(LEVEL_DIR)/9_eco.odb $(LEVEL_DIR)/final.odb $(LEVEL_DIR)/final.def $(LEVEL_DIR)/final.v
 $(LEVEL_DIR)/9_eco.hash $(LEVEL_DIR)/final.hash: \
   $(foreach corner,slow fast typical,$(BANK_ROUTED_VIEWS)/occ_bank_$(corner).lib)
 $(ROUTED_TARGETS): private export SLOW_MACRO_LIBS := $(BANK_ROUTED_VIEWS)/occ_bank_slow.lib
