@@ -59,7 +59,7 @@ written SDC has those reference pins resolved. The core period comes from
 (``eco/eco1120.mk``). ``make signoff`` builds both levels of both revisions
 to GDS and runs the sign-off command and our checks, which takes hours.
 
-Until the top of ``eco1120`` is built, ``make handoff-views`` stops there.
+The hand-off views of the top of ``eco1120`` have not been made.
 
 Pins and layers
 ---------------
@@ -405,7 +405,9 @@ buffer halfway along each net over 288 ps of slew at SS, then setup
 sizing) and one of ``flow/eco_clock.tcl`` (clock buffers ahead of the loads
 of a leaf whose port registers arrive more than 4% of the period early,
 then hold repair). The top's revision starts from the base after both and
-runs the first of them only, since it keeps the base's clock tree. The
+runs the first of them only, since it keeps the base's clock tree, and
+then a round of ``flow/eco_vt.tcl``, which swaps thresholds on the cells
+of the paths still within 3 ps of setup and keeps every wire. The
 sign-off configurations ``signoff/occ_bank-eco1120.toml`` and
 ``signoff/ilmenite_occ-eco1120.toml`` freeze logic, pins, outline and clock
 tree against the base's final database and carry the revision's goals on
@@ -441,5 +443,7 @@ The open items that touch integration are:
 - flat timing across the hierarchy with the routed banks, the banks'
   clock arrival against the top's registers among its misses
 - spine transit at 892.9 ps on the routed base
-- the top of ``eco1120``, its views, its sign-off and the own checks on it
+- the sign-off of the top of ``eco1120`` (its one failed check, levels,
+  needs a sign-off run of the bank's revision beside it) and its hand-off
+  views, which have not been made
 - the drop of the whole hierarchy solved as one grid

@@ -15,6 +15,23 @@ ilmenite_occ,setup_slack_ns,0.006888
 ilmenite_occ,synth_cells,21568
 ilmenite_occ,timed_endpoints,29827
 ilmenite_occ,wire_length_um,914340
+ilmenite_occ-eco1120,bench_cycles,18139
+ilmenite_occ-eco1120,bench_same_word_rate,1.0579
+ilmenite_occ-eco1120,bench_sustained_rate,3.7782
+ilmenite_occ-eco1120,cell_area_um2,5435.03
+ilmenite_occ-eco1120,core_area_um2,294959
+ilmenite_occ-eco1120,die_area_um2,297512
+ilmenite_occ-eco1120,disturbance,0.00491706
+ilmenite_occ-eco1120,excepted_endpoints,544
+ilmenite_occ-eco1120,exceptions,17
+ilmenite_occ-eco1120,hold_slack_ns,0.001446
+ilmenite_occ-eco1120,max_delays_ns,11.8929
+ilmenite_occ-eco1120,period_ns,0.8929
+ilmenite_occ-eco1120,power_mw,22.8922
+ilmenite_occ-eco1120,setup_slack_ns,0.002614
+ilmenite_occ-eco1120,synth_cells,21568
+ilmenite_occ-eco1120,timed_endpoints,29827
+ilmenite_occ-eco1120,wire_length_um,914458
 occ_bank,bench_cycles,18139
 occ_bank,bench_same_word_rate,1.0579
 occ_bank,bench_sustained_rate,3.7782
