@@ -443,7 +443,5 @@ The open items that touch integration are:
 - flat timing across the hierarchy with the routed banks, the banks'
   clock arrival against the top's registers among its misses
 - spine transit at 892.9 ps on the routed base
-- the sign-off of the top of ``eco1120`` (its one failed check, levels,
-  needs a sign-off run of the bank's revision beside it) and its hand-off
-  views, which have not been made
+- the hand-off views of the top of ``eco1120``, which have not been made
 - the drop of the whole hierarchy solved as one grid

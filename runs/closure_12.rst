@@ -169,3 +169,17 @@ session (``eco1120-bank-4``), and that run's folder is not in this build
 folder, which holds this run's folder only. Without it the banks' power
 is not counted, so the run's power and IR figures are those of the top's
 logic, and ``--record`` wrote them to runs/signoff.csv as they are.
+
+Sign-off again
+--------------
+
+``signoff run signoff/occ_bank-eco1120.toml -j 4`` on ``eco1120-bank-4``'s
+unchanged files gave **SIGNOFF PASS**, 30 checks, its figures matching
+runs/signoff.csv (setup +2.65 ps, hold +6.2 ps at FF, port skew 25.9 ps,
+IR 0.34% VDD and 0.33% VSS, 55.1 mW). The top's run was started again
+beside it, from the same checkout with the pending row of ``levels``
+left out, ``-j 10 --record``, 80 min: **SIGNOFF PASS**, 30 checks. Its
+timing, clocks, layout and frozen figures are those of the first run; the
+bank's run now counts, so ``levels`` passes, the power is 463.9 mW and the
+IR drop 2.21% VSS and 2.06% VDD against 2.5%, and ``--record`` wrote these
+figures to runs/signoff.csv over those of the first run.

@@ -186,4 +186,4 @@ eco1120-top-1     ilmenite_occ  timing ECO (58)      +2.6         0.0          +
 (55) Commit 44573ae from synthesis in an empty build folder; every stage as in bank-budget-1; timing from the final database; hold is the worse of SS (+17.6 ps) and FF (+6.0 ps); SIGNOFF PASS (29 checks).
 (56) Revision eco1120 on bank-budget-2's ECO database, committed ECO script, two rounds at 892.9 ps (WNS at 892.9 ps); timing from the final database; hold is the worse of SS (+14.8 ps) and FF (+6.0 ps); SIGNOFF PASS (29 checks).
 (57) Commit 2c742d7 from synthesis on bank-budget-2 (the floor plan on a LEF of the bank's detailed route, identical to its final LEF); tree -55.6 ps (TNS -385.4 ps), global route -84.5 ps (TNS -1,144.0 ps, hold +7.5 / +5.4 ps, 951 hold buffers); router clean after four iterations, -43.6 ps (TNS -587.1 ps) and hold -29.9 / -18.4 ps extracted before the ECO (closure_10.rst); then two ECO rounds of 2c742d7, a third of 6385f61 and a fourth of 24cdd9c, each routed clean, the second to fourth resumed by hand with the recipe's commands; timing from the final database; hold is the worse of SS (+8.1 ps) and FF (+3.7 ps); sign-off after the third round SIGNOFF OPEN (28 checks pass; port skew and the record open), after the fourth SIGNOFF PASS (29 checks).
-(58) Revision eco1120 on top-reset-5's ECO database with eco1120-bank-4's views, at 892.9 ps (WNS at 892.9 ps): two rounds of flow/eco.tcl, one of flow/eco_fix.tcl and one of flow/eco_vt.tcl (5b4afc3), each routed clean, the fourth's route in a scratch folder on a byte-identical database; timing from the fourth round's extraction (the final report was timed by the bank's abstract views); hold is the worse of SS (+8.0 ps) and FF (+1.4 ps); sign-off FAIL on levels alone (no run of the bank's revision in the build folder), 29 checks passing.
+(58) Revision eco1120 on top-reset-5's ECO database with eco1120-bank-4's views, at 892.9 ps (WNS at 892.9 ps): two rounds of flow/eco.tcl, one of flow/eco_fix.tcl and one of flow/eco_vt.tcl (5b4afc3), each routed clean, the fourth's route in a scratch folder on a byte-identical database; timing from the fourth round's extraction (the final report was timed by the bank's abstract views); hold is the worse of SS (+8.0 ps) and FF (+1.4 ps); sign-off FAIL on levels alone (no run of the bank's revision in the build folder), 29 checks passing; run again beside a sign-off of eco1120-bank-4 (SIGNOFF PASS, 30 checks): SIGNOFF PASS (30 checks).

@@ -27,7 +27,7 @@ ilmenite_occ-eco1120,exceptions,17
 ilmenite_occ-eco1120,hold_slack_ns,0.001446
 ilmenite_occ-eco1120,max_delays_ns,11.8929
 ilmenite_occ-eco1120,period_ns,0.8929
-ilmenite_occ-eco1120,power_mw,22.8922
+ilmenite_occ-eco1120,power_mw,463.896
 ilmenite_occ-eco1120,setup_slack_ns,0.002614
 ilmenite_occ-eco1120,synth_cells,21568
 ilmenite_occ-eco1120,timed_endpoints,29827

@@ -22,10 +22,10 @@ the placed pictures of `top-route-2` and `bank-route-8` are beside it.
 
 ## Status
 
-The design is **not signed off**: the bank is signed off at its current
-RTL in both revisions and the top in its base revision; the top's revision
-`eco1120` is built and its sign-off failed on one check only (levels,
-below), and flat timing across the hierarchy fails in both revisions. RTL freeze was declared at commit 72827b0, and four changes
+The design is **not signed off**: every level passes sign-off in both
+revisions (the bank and the top, base and `eco1120`), but flat timing
+across the hierarchy, one of the project's own checks, fails in both
+revisions (signoff/pending). RTL freeze was declared at commit 72827b0, and four changes
 have followed it: the read gather's lane select (89523f6, R23), its output
 buffer (6db0762, R25), port readies that fall with their reset and a
 register port that takes no request in its reset (2125317), and an update
@@ -109,21 +109,21 @@ cells, +2.6 ps setup, hold +8.0 ps SS and +1.4 ps FF, routed clean; the
 clock-leaf round of the base is left out, since the revision keeps the
 base's tree (a0c0c03). Rounds 1 to 3 ran in the make; round 4's repair ran
 in the build folder and its route in a scratch folder on a byte-identical
-database, whose results were copied in. `signoff run
-signoff/ilmenite_occ-eco1120.toml -j 10 --record` (at 5b4afc3's files, 70
-min): **SIGNOFF FAIL** on `levels` alone, 29 checks passing: setup +2.61
-ps at 892.9 ps, hold +8.0 ps SS and +1.4 ps FF, port skew 27.7 ps
-(core_clk, 44.6 ps allowed) and 44.8 ps (cam_clk), no electrical violator,
-DRC (258 rules) and LVS clean, 0 opens of 37,400 nets, frozen logic, pins,
-outline and tree unchanged, disturbance 0.49%. `levels` failed because
-this build folder holds no sign-off run of the bank's `eco1120` on its GDS
-(the runs of earlier sessions are not in it), so the banks' power was not
-counted: its power (22.9 mW) and IR drop (2.08% VSS, 1.99% VDD) are the
-top's logic alone, and its figures in runs/signoff.csv are those of that
-run. The run's final stage report is not valid (built for the GDS alone, it
-timed the top by the bank's abstract views; de61061 mends the flow).
+database, whose results were copied in. A first `signoff run
+signoff/ilmenite_occ-eco1120.toml -j 10 --record` (at 5b4afc3, 70 min)
+failed on `levels` alone, since this build folder held no sign-off run of
+the bank's revision; `signoff run signoff/occ_bank-eco1120.toml -j 4` then
+gave **SIGNOFF PASS** (30 checks, its figures matching runs/signoff.csv),
+and the top's run again, beside it, with `--record` (80 min) gave
+**SIGNOFF PASS**, 30 checks: setup +2.61 ps at 892.9 ps, hold +8.0 ps SS
+and +1.4 ps FF, port skew 27.7 ps (core_clk, 44.6 ps allowed) and 44.8 ps
+(cam_clk), no electrical violator, DRC (258 rules) and LVS clean, 0 opens
+of 37,400 nets, frozen logic, pins, outline and tree unchanged,
+disturbance 0.49%, power 463.9 mW, IR 2.21% VSS and 2.06% VDD. The run's
+final stage report is not valid (built for the GDS alone, it timed the top
+by the bank's abstract views; de61061 mends the flow).
 
-CI passed in a fresh clone at commit de61061 (11 of 11 steps, 9 min beside a sign-off), which has every RTL, testbench, constraint, flow and sign-off configuration change, the revision's fourth top round and the final stage's views among them; later commits change records, the pending list, runs/signoff.csv (written by the sign-off) and this README only.
+CI passed in a fresh clone at commit de61061 (11 of 11 steps, 9 min beside a sign-off), which has every RTL, testbench, constraint, flow and sign-off configuration change, the revision's fourth top round and the final stage's views among them; later commits change records, the pending list, the integration notes, runs/signoff.csv (written by the sign-off) and this README only.
 
 | item | state |
 |---|---|
@@ -136,7 +136,7 @@ CI passed in a fresh clone at commit de61061 (11 of 11 steps, 9 min beside a sig
 | Top sign-off | `top-reset-5` after its third round (349fa8f, `-j 10`, 74 min): SIGNOFF OPEN, 28 checks pass: setup +7.12 ps, hold +4.6 ps SS and +4.1 ps FF, no slew, capacitance or fanout violator, DRC (258 rules) and LVS clean, 0 router violations, power 453.9 mW, IR 2.13% VSS and 1.99% VDD, equivalence, bench, gate-level simulation, mutants 30 of 30 and 19 of 20, crossings, exceptions; open: core_clk port skew 54.9 ps at SS (22 port registers of the update skid) and the record. After its fourth round (864487a, `-j 12 --record`, 69 min): **SIGNOFF PASS**, 29 checks: setup +6.89 ps, hold +8.1 ps SS and +3.7 ps FF, core_clk port skew 27.8 ps (46.3 ps allowed), cam_clk 44.8 ps (50 ps), DRC and LVS clean, 0 opens of 37,366 nets, IR 2.14% VSS and 1.99% VDD, power 453.9 mW, mutants 30 of 30 and 19 of 20; the figures are in runs/signoff.csv |
 | Own checks on the routed hierarchy | on `top-reset-5`'s final database after the fourth round with `bank-budget-2` (runs/closure_11.rst): SLVT pass (bank 3.1%, top 6.6% of logic cells), floor plan 19 of 19, the top's scan flush pass (21,424 flops in 6 chains), the bank's on both revisions (1,857 flops in 4 chains); flat timing FAIL: 62 drivers without parasitics (clock buffers whose output drives nothing, in the top and in each bank), setup -213.2 ps on the reset path to `rdq_tready` that the SDC declares false and that the check did not take as false, hold -24.5 ps SS (`rdo_tready` into the read gather) and -18.1 ps FF (`upd_tkeep[2]` into the skid), where the level sign-offs pass, and the banks' registers 49.0 to 55.3 ps ahead of the top's at SS against 46.3 ps (31 to 37 ps at FF); flat timing stands in signoff/pending under `flat_timing` with these figures and the causes found so far: the SDC's false-path pattern for the reset path matches no cell in a session that reads the Verilog netlist (a probe with sta), and the flat session's port budgets count from a bank register, since most core_clk registers of the hierarchy are in the banks. On `eco1120-top-1` with `eco1120-bank-4` at 892.9 ps (the `eco1120` steps of scripts/signoff_all.sh, run one by one; runs/closure_12.rst): SLVT pass (bank 3.1%, top 6.7%), floor plan 19 of 19, scan flush pass at both levels; flat timing FAIL with the same misses (setup -229.5 ps SS and -54.6 ps FF on the reset path, -29.1 ps on `rdo_tdata[119]`, hold -24.7 ps SS and -13.4 ps FF on input ports, banks 48.9 to 55.3 ps ahead at SS against 44.6 ps, 62 drivers without parasitics) and one more, setup -11.4 ps at SS on a scan link from `u_bank_5` into `u_bank_3` timed in the functional mode, not traced; it stands in signoff/pending under `flat_timing_eco1120` |
 | Timing ECO | on at both levels, two rounds of flow/eco.tcl each; at the top two more, one of flow/eco_fix.tcl (nets over 288 ps of slew at SS get a buffer halfway, then setup sizing) and one of flow/eco_clock.tcl (clock leaves of port registers more than 4% of the period early get clock buffers, then hold repair), from 6385f61 and 24cdd9c; the top's `eco1120`, which keeps the base's clock tree, runs the first of the two only (a0c0c03) and then flow/eco_vt.tcl (5b4afc3: threshold swaps on the cells of paths short of 3 ps of setup, wires kept, hold down to 1 ps at most). Endpoints still short of the hold margin at FF after a round's repair get a buffer at their pin with over 40 ps of setup slack, else their input path's LVT and SLVT buffers go to RVT (635ede5). Open weaknesses: the sizing passes after the hold repair read the SPEF again, which misreads the nets split by new hold buffers (round 1 of `top-reset-5`: -24.0 ps against +7.2 ps on the same netlist; round 2 did not show it), and the leftover step buffers on that reading; the two top-only scripts repeat lines of flow/eco.tcl and of each other (legalisation, removal of wires around changed cells, figures) rather than share them, since a change to flow/eco.tcl rebuilds the bank and a change to either script reruns the top's ECO stage from its detailed route, and flow/eco_vt.tcl repeats their round set-up; eco_fix.tcl looks at SS only; the rounds of flow/eco.tcl reroute every net on a bank pin, so their sizing of the spine paths does not survive the route (top `eco1120`: -4.1 ps estimated, -27.1 ps routed); the base top's fix-round settings (SPLIT_SLEW and the like) are not in its ECO hash, as the revision's are (ECO_FIX_SETTINGS) |
-| Revision `eco1120` | bank: `eco1120-bank-4` (committed ECO script on `bank-budget-2`, two rounds at 892.9 ps): **SIGNOFF PASS**, 29 checks, with `--record`: setup +2.65 ps at 892.9 ps, hold +13.7 ps SS and +6.2 ps FF, disturbance 0.09%, SLVT 2.5%, power 55.1 mW, IR 0.34%. Top: `eco1120-top-1` (four rounds, the last of flow/eco_vt.tcl): SIGNOFF FAIL on `levels` alone (no sign-off run of the bank's revision in this build folder), 29 checks pass: setup +2.61 ps at 892.9 ps, hold +8.0 / +1.4 ps, disturbance 0.49%, frozen logic, pins, outline and tree unchanged |
+| Revision `eco1120` | bank: `eco1120-bank-4` (committed ECO script on `bank-budget-2`, two rounds at 892.9 ps): **SIGNOFF PASS**, 29 checks, with `--record`: setup +2.65 ps at 892.9 ps, hold +13.7 ps SS and +6.2 ps FF, disturbance 0.09%, SLVT 2.5%, power 55.1 mW, IR 0.34%; run again this session beside the top's: SIGNOFF PASS, 30 checks. Top: `eco1120-top-1` (four rounds, the last of flow/eco_vt.tcl): **SIGNOFF PASS**, 30 checks, with `--record`: setup +2.61 ps at 892.9 ps, hold +8.0 / +1.4 ps, disturbance 0.49%, frozen logic, pins, outline and tree unchanged, power 463.9 mW, IR 2.21% |
 
 ## Targets against measured results
 
@@ -196,7 +196,7 @@ clocks, 5% derates, 10% on the SRAM and 27.8 ps of setup uncertainty.
 | bank at 1.12 GHz by ECO, signed off | SIGNOFF PASS within 3% | SIGNOFF PASS: setup +2.65 ps at 892.9 ps, hold +13.7 ps SS and +6.2 ps FF, 0.09% of the cells touched (`eco1120-bank-3`, on the queue write hold budget of 0, failed hold at FF by 1.6 ps) | `eco1120-bank-4` |
 | top after four ECO rounds, committed flow | met, clean | setup +6.9 ps (SS), -26.1 ps at 892.9 ps, hold +8.1 ps SS and +3.7 ps FF, no router violation, no electrical violator | `top-reset-5` |
 | top signed off | SIGNOFF PASS | SIGNOFF PASS, 29 checks: setup +6.89 ps, hold +3.7 ps FF, port skew 27.8 ps, IR 2.14%, 453.9 mW | `top-reset-5` |
-| top at 1.12 GHz by ECO | signed off within 3% | **SIGNOFF FAIL** on `levels` alone (no run of the bank's revision in the build folder): setup +2.61 ps at 892.9 ps, hold +1.4 ps FF, 0.49% of the cells touched | `eco1120-top-1` |
+| top at 1.12 GHz by ECO | signed off within 3% | SIGNOFF PASS, 30 checks: setup +2.61 ps at 892.9 ps, hold +1.4 ps FF, 0.49% of the cells touched, IR 2.21%, 463.9 mW | `eco1120-top-1` |
 
 The top's own figures time the bank by its Liberty view, so they leave out
 paths inside a bank; flat timing reads both netlists with their extracted
